@@ -1,0 +1,324 @@
+=====================================
+Cell Search Engine Interface
+=====================================
+
+The engine is seen from outside through four interfaces on clk_core and clk_ring, the register ring, and the memory windows behind it. This document gives what is seen at the ports and registers, fully enough to verify from. Unit arithmetic is given in the specification. Widths are in bits, addresses are word addresses, and numbers in hexadecimal carry a 0x prefix.
+
+1 Ports
+=======
+
+The block has these ports. Every input and output has a register next to its pin, except the clocks, resets, test_mode and scan_en.
+
+.. table:: Ports
+
+   ==================  =====  ======  ===========  ==========================================
+   Port                Dir    Width   Clock        Function
+   ==================  =====  ======  ===========  ==========================================
+   clk_core            in     1       (clock)      core clock, 1.125 GHz
+   clk_ring            in     1       (clock)      register ring clock, 100 MHz
+   clk_scan            in     1       (clock)      scan shift clock, 100 MHz
+   rst_core_n          in     1       async        reset of the core, half and quarter domains
+   rst_ring_n          in     1       async        reset of the ring domain
+   test_mode           in     1       static       selects clk_scan and the reset ports directly
+   scan_en             in     1       clk_scan     scan shift enable, low in functional mode
+   scan_in             in     16      clk_scan     scan chain inputs
+   scan_out            out    16      clk_scan     scan chain outputs
+   sample_data         in     64      clk_core     two-antenna sample
+   sample_valid        in     1       clk_core     sample strobe
+   report_data         out    64      clk_core     report word
+   report_valid        out    1       clk_core     report valid
+   report_ready        in     1       clk_core     report ready
+   llr_data            out    128     clk_core     LLR beat
+   llr_valid           out    1       clk_core     LLR beat valid
+   llr_ready           in     1       clk_core     LLR beat ready
+   ring_in_data        in     8       clk_ring     ring byte in
+   ring_in_frame       in     1       clk_ring     ring frame marker in
+   ring_out_data       out    8       clk_ring     ring byte out
+   ring_out_frame      out    1       clk_ring     ring frame marker out
+   ==================  =====  ======  ===========  ==========================================
+
+2 Readiness
+===========
+
+The engine is ready when the core domains have left reset and the hardware clear of the LLR and measurement memories has ended (section 8). While it is not ready, sample_valid is ignored, report_valid and llr_valid are low, and every ring access to this node is answered not ready. STATUS.engine_ready shows the state. The measurement clear takes 256 clk_quarter cycles, so the engine is ready about 1,100 core cycles after rst_core_n rises.
+
+3 Sample Port
+=============
+
+A sample is taken in every clk_core cycle in which sample_valid is high and the engine is ready. The front end sends samples at least four core cycles apart. There is no backpressure.
+
+The sample word holds both antennas as 16-bit two's complement values.
+
+.. table:: Sample word
+
+   =======  ====================
+   Bits     Field
+   =======  ====================
+   15:0     antenna 0, in-phase
+   31:16    antenna 0, quadrature
+   47:32    antenna 1, in-phase
+   63:48    antenna 1, quadrature
+   =======  ====================
+
+The n-th sample taken after the engine becomes ready has index n, counted from 0. Records carry the index modulo 4096. The first correlation window ends on sample 255.
+
+A sample is dropped when it arrives while four samples already wait for the array, that is, while four written samples have no ended window yet. A dropped sample is not written and takes no index. Each drop sets the sticky STATUS.overrun flag and adds one to DROP_COUNT, which saturates at 0xFFFF. Both are cleared by a core reset, and the flag also by a write of CONTROL.overrun_clear.
+
+4 Report Port
+=============
+
+A report word is offered with report_valid high and is held, unchanged, until a cycle in which report_ready is high. The port has a two-entry buffer, so report_ready goes only into registers. Reports leave in the order in which the scheduler makes them. The measurement report of a block always follows the cell report of that block.
+
+Bits 63:60 give the report type.
+
+.. table:: Report types
+
+   ======  =====================
+   Type    Report
+   ======  =====================
+   0x1     cell report
+   0x2     measurement report
+   0x3     drop report
+   ======  =====================
+
+A cell report is sent for every candidate whose chain has ended, after the broadcast-channel block has been combined.
+
+.. table:: Cell report (type 0x1)
+
+   =======  =============================================================
+   Bits     Field
+   =======  =============================================================
+   59:50    physical cell identity, 3 x N_ID1 + N_ID2 (0 to 1007)
+   49:47    block index (3 least significant bits of the SS/PBCH block index)
+   46:35    end sample index of the primary window, modulo 4096
+   34:31    primary hypothesis (section 6.4)
+   30:19    fractional frequency offset, signed, 2048 = 30 kHz
+   18:3     secondary metric
+   2:1      LLR slot that took the block
+   0        1 if the slot combines across bursts
+   =======  =============================================================
+
+A measurement report is sent after each update of a measurement entry, with the entry's new contents.
+
+.. table:: Measurement report (type 0x2)
+
+   =======  =============================================================
+   Bits     Field
+   =======  =============================================================
+   59:55    cell list entry (0 to 31)
+   54:52    beam (block index)
+   51:44    blocks counted, saturating at 255
+   43:22    power sum, saturating
+   21:0     quality sum, saturating
+   =======  =============================================================
+
+A drop report is sent for a candidate that is not taken through the chain.
+
+.. table:: Drop report (type 0x3)
+
+   =======  =============================================================
+   Bits     Field
+   =======  =============================================================
+   59:48    end sample index, modulo 4096
+   47:44    primary hypothesis
+   43:28    primary metric
+   27:26    reason: 0 too late at admission, 1 a symbol was overwritten in
+            the chain, 2 candidate queue full
+   25:0     zero
+   =======  =============================================================
+
+5 LLR Port
+==========
+
+An LLR slot is sent as 55 beats of 128 bits, a header and then 54 beats of LLRs, each beat held until a cycle with llr_ready high. The port has a two-entry buffer. Slots are sent one at a time, in the order in which they are closed.
+
+.. table:: LLR header beat
+
+   =======  =============================================================
+   Bits     Field
+   =======  =============================================================
+   9:0      physical cell identity
+   19:10    frame number of the first burst in the slot, 0 if unknown
+   20       1 if the frame number is known and bursts were combined
+   24:21    bursts combined
+   32:25    blocks combined
+   34:33    slot
+   127:35   zero
+   =======  =============================================================
+
+LLR i (0 to 863) is the combined soft value of bit i of the rate-matched broadcast-channel codeword, after descrambling by the cell identity and block index (3GPP TS 38.211, section 7.3.3.1). It stands in beat 1 + i / 16, bits 8(i mod 16) + 7 down to 8(i mod 16), as a signed 8-bit value that saturates at +127 and -127. A positive value favours bit value 0.
+
+6 Register Ring
+===============
+
+6.1 Frames
+----------
+
+The ring is a byte-serial daisy chain on clk_ring. A frame is 13 bytes, with ring_in_frame high for every byte, and frames are separated by at least one cycle with the marker low. The node forwards every byte with one register delay. It changes only byte 0 of a frame that is not for it, and only bytes 1, 4 to 11 and 12 of a frame that is for it. The node never starts a frame of its own.
+
+.. table:: Frame
+
+   =======  =============================================================
+   Byte     Field
+   =======  =============================================================
+   0        hop count. A frame whose hop count is 0 on arrival is for this
+            node. Every node forwards byte 0 less one (0 leaves as 0xFF).
+   1        bits 7:6 command (0 write, 1 read, 2 poll), bits 5:0 tag
+   2, 3     word address, most significant byte first
+   4 to 11  data, most significant byte first
+   12       status, sent as 0x00 by the host and written by the node
+   =======  =============================================================
+
+6.2 Commands
+------------
+
+A write carries its address and data. A read carries its address, and its data bytes are not used. Both are answered in their own frame with the status accepted, not ready, refused or error, and nothing is done unless the status is accepted. A poll collects the data of the last accepted read: the node writes the read's tag into bits 5:0 of byte 1, the data into bytes 4 to 11, and the status data valid. While the read is still crossing, a poll is answered pending. A poll after the data has been collected, or with no read made, is answered no read.
+
+.. table:: Status byte
+
+   ======  ============  ==============================================================
+   Code    Name          Meaning
+   ======  ============  ==============================================================
+   0x01    accepted      write or read taken; it is performed exactly once
+   0x02    data valid    poll: bytes 4 to 11 hold the read data of the tag in byte 1
+   0x03    not ready     engine not ready, or an access is still in flight or uncollected
+   0x04    pending       poll: the read is still crossing
+   0x05    refused       write to a read-only register, or a replica write while the
+                         search runs
+   0x06    error         unknown command or unmapped address
+   0x07    no read       poll with no read data to collect
+   ======  ============  ==============================================================
+
+Only one access is in flight at a time. A write or read is accepted only when the previous access has been performed and, for a read, its data collected by a poll. Accesses are therefore performed in the order in which they are accepted. A write is performed in the quarter domain a few ring cycles after its frame. A read returns the value at the time it is performed.
+
+6.3 Register Map
+----------------
+
+Registers are 64 bits wide. Bits not named read as zero and are ignored on write.
+
+.. table:: Registers
+
+   =======  ==============  ====  ===========  =============================================
+   Address  Name            Type  Reset        Fields
+   =======  ==============  ====  ===========  =============================================
+   0x0000   IDENTITY        RO    0x0C5E0001   block code and revision
+   0x0001   CONTROL         RW    0            0 search_enable; 1 overrun_clear (reads 0,
+                                               a write of 1 clears STATUS.overrun)
+   0x0002   STATUS          RO    0            0 engine_ready; 1 search_running; 2 overrun;
+                                               3 chain_busy
+   0x0003   THRESHOLD       RW    0xFFFF       15:0 primary metric threshold
+   0x0004   HYPOTHESIS_MASK RW    0x7FFF       14:0 one bit per primary hypothesis
+   0x0005   BURST_PERIOD    RW    153600       23:0 burst period in samples
+   0x0006   SEARCH_WINDOW   RW    0            23:0 samples at the start of each burst
+                                               period in which peaks are taken (0: all)
+   0x0007   COMBINE_PERIOD  RW    1            3:0 bursts combined in a slot when the frame
+                                               number is known (0 acts as 1)
+   0x0008   PEAK_HOLD       RW    8            7:0 samples for which a peak raises the
+                                               threshold (section 7.2)
+   0x0009   FRAME_PHASE     WO    (none)       4:0 cell list entry; 14:5 frame phase;
+                                               15 valid (section 7.4)
+   0x000A   DROP_COUNT      RO    0            15:0 samples dropped
+   0x000B   SAMPLE_COUNT    RO    0            23:0 samples taken
+   0x000C   ADMIT_COUNT     RO    0            15:0 candidates admitted; 31:16 dropped
+   0x000D   BURST_COUNT     RO    0            15:0 burst periods ended
+   =======  ==============  ====  ===========  =============================================
+
+6.4 Memory Windows
+------------------
+
+Four memories are mapped into the address space.
+
+.. table:: Memory windows
+
+   ===============  =================  ====  ======================================================
+   Addresses        Memory             Type  Word
+   ===============  =================  ====  ======================================================
+   0x1000 - 0x10FF  replicas           RW    tap k at 0x1000 + k; bit 2h is the in-phase sign and
+                                             bit 2h+1 the quadrature sign of hypothesis h, 1 for
+                                             negative; bits 63:30 zero. Writes are refused while
+                                             the search runs.
+   0x2000 - 0x21FF  peak candidates    RO    address bit 8 selects the bank; bits 33:0 a record
+   0x3000 - 0x30FF  measurements       RW    entry 8 x (cell list entry) + beam
+   0x4000 - 0x407F  cell list          RW    section 7.4
+   ===============  =================  ====  ======================================================
+
+Hypothesis h (0 to 14) is the primary sequence N_ID2 = h / 5 at the frequency offset (h mod 5 - 2) x 15 kHz. The replicas are computed by the host. The engine only takes their signs.
+
+A candidate record holds the primary metric in bits 15:0, the end sample index in bits 27:16, the hypothesis in bits 31:28, bit 32 set when the metric saturated, and bit 33 set when group B ended the window. A measurement entry holds the quality sum in bits 21:0, the power sum in bits 43:22, the block count in bits 51:44, and zero above.
+
+7 Engine Operation
+==================
+
+7.1 Search
+----------
+
+Setting CONTROL.search_enable starts the array on the next window, and clearing it stops the array after the window in progress. STATUS.search_running is high from the start of the first window to the end of the last. For every sample n from 255 on, the array ends the window of samples n - 255 to n for all 15 hypotheses on both antennas, and the peak unit forms the primary metric of each hypothesis (specification, correlator array). The largest metric among the hypotheses whose HYPOTHESIS_MASK bit is set, the lowest hypothesis on a tie, becomes a candidate when it exceeds the effective threshold.
+
+7.2 Peak Hold
+-------------
+
+A correlation peak spreads over several windows. After a candidate, the effective threshold becomes that candidate's metric for the next PEAK_HOLD samples, so that only a larger metric nearby replaces it, and then returns to THRESHOLD. The threshold and mask are taken when the peak unit starts to drain a window, so a change applies from the next window, one sample later. Only the candidate that is not replaced within the hold goes to admission.
+
+7.3 Admission
+-------------
+
+Candidates wait in a queue of eight. The chain takes one candidate at a time. When it is free, the scheduler admits the waiting candidate whose timing (end index modulo BURST_PERIOD, within 8 samples) was served longest ago, and among equals the one with the largest metric. A candidate is admitted only while at most 256 samples have been written after its end sample, and one that waits longer is dropped with reason 0. A candidate that arrives to a full queue is dropped with reason 2, unless its metric is larger than the smallest in the queue, which is then dropped in its place.
+
+7.4 Cell List and Combining
+---------------------------
+
+Entries 0 to 31 of the cell list are the tracked cells, and entries 32 to 127 hold the scheduler's service record (specification, scheduler). A tracked cell entry holds these fields.
+
+.. table:: Tracked cell entry
+
+   =======  ==============================================================
+   Bits     Field
+   =======  ==============================================================
+   0        valid
+   10:1     physical cell identity
+   11       frame phase valid
+   21:12    frame phase
+   33:22    last end sample index
+   49:34    burst counter of the last block served
+   51:50    LLR slot
+   52       LLR slot assigned
+   63:53    zero
+   =======  ==============================================================
+
+A new cell identity takes the lowest free entry. When all 32 are taken, the cell is reported with no measurement. The burst counter counts ended burst periods from reset. Once the host has written a cell's frame phase p with FRAME_PHASE, the frame number of the burst with counter b is taken as (p + 2b) mod 1024. FRAME_PHASE updates only those two fields, in order with the scheduler's own updates.
+
+Blocks of one burst of one cell are always combined in one slot. Without a frame phase, a slot holds one burst and is sent when the burst period ends. With a frame phase, a slot combines COMBINE_PERIOD bursts, each corrected by the codeword difference between its frame number and the slot's first, and is then sent. A slot is also sent when a fifth cell needs a slot, the oldest first.
+
+8 Resets
+========
+
+A core reset (rst_core_n low) resets the core, half and quarter domains together. Samples, candidates, the chain, queued reports and LLR beats are lost, and the registers return to their reset values. The replica memory and the cell list keep their contents. After the release, the hardware writes zero to LLR memory words 0 to 431 and to all 256 measurement entries, and the engine is not ready until this clear has ended. The ring node keeps running and answers not ready meanwhile.
+
+A ring reset (rst_ring_n low) resets the ring node alone. Frames in flight are lost, and ring_out_frame is low while the reset is held. The core domains keep running. An access in flight when either reset starts is performed exactly once or not at all, never with a changed address or data, and a read's data is lost.
+
+9 Shared Resources
+==================
+
+Requests can meet on these resources. The table gives the outcome.
+
+.. table:: Shared resources
+
+   ======================  ===================================  ==========================================================
+   Resource                Requesters                           Outcome
+   ======================  ===================================  ==========================================================
+   sample buffer bank      ingress write, group A, group B,     the ingress write is performed, and the array waits one
+                           estimator lanes, transform loads     cycle if it needed that bank; the groups and the estimator
+                                                                lanes never need one bank together; loads take free cycles
+   replica memory          array, ring read, ring write         the array first; a ring read waits for a cycle in which
+                                                                group A stalls; a ring write is refused while the search
+                                                                runs
+   peak candidate banks    peak unit, ring read                 the peak unit first; the read waits for a free cycle
+   LLR memory              clear, channel store, combining,     clear before all else, then the channel store, then
+                           slot output                          combining, then output
+   measurement memory      clear, update, ring access           clear first; updates and ring accesses in arrival order,
+                                                                each read, add and write whole, so none is lost
+   cell list               scheduler, ring access,              serialized in arrival order; FRAME_PHASE changes two
+                           FRAME_PHASE                          fields only
+   report port             cell, measurement and drop reports   in the order made
+   ring crossing           ring accesses                        one at a time, in accepted order
+   ======================  ===================================  ==========================================================
