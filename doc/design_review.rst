@@ -1,0 +1,110 @@
+=====================================
+Cell Search Engine Design Review
+=====================================
+
+The plan was reviewed before design work by reviews that had only the requirements and the plan, and that reported only faults shown with a failing case. A second review of the plan added five cases (S1 to S5). The table gives each case, its severity, the fix taken into the specification, and the test or run that covers it. The last column names the run as listed in the verification plan. Its result on the current design is given in the verification plan and in runs/.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - One 256x32 replica memory gives 4,688 bits in a sample period and a window needs 7,680. Sharing each read among up to four end samples made windows end up to 439 cycles after their newest sample, and the 24-cycle peak bound was counted from the wrong point.
+     - Two groups of 32 lanes (30 search, 2 estimator), group B fed by a register delay of group A's replica reads. Each window ends two cycles after its newest sample is written. The bound counts from that write.
+     - RTL assertion of the 24-cycle bound in cse_peak, active in every run; workload run with peaks in windows of both groups.
+   * - R2
+     - high
+     - At 56 lanes a redirect could not reach the array before the next pass, and a pass boundary split one end sample's hypotheses between two masks.
+     - LANES is 64, chosen by throughput. The peak unit takes the mask and threshold when it starts to drain a window, so no window waits and no window mixes two masks.
+     - Bench run redirect, against the case's per-window metrics and the candidate records.
+   * - R3
+     - high
+     - A block spans 1,096 samples. Symbol 1 cannot be decoded before symbol 2 gives the cell identity, and it is overwritten at c + 1,043, before a one-at-a-time secondary search ends.
+     - Symbol order 0, 2, 1, 3, with symbol 2 read by both the secondary and broadcast units. The search takes eight sequences at a time. Admission only within 256 samples of the end sample, with the deadlines derived in the Chain unit specification.
+     - Bench run admission (latest allowed sample decodes, one later is dropped with reason 0).
+   * - R4
+     - high
+     - LLRs of different bursts belong to different codewords, and blocks with different indices differ by their second scrambling.
+     - Descrambling by cell identity and block index before combining. Combining across bursts only with the host's frame phase, after a sign correction by the codeword difference. Otherwise a slot holds one burst.
+     - Bench run combine, with and without a frame phase, against the full-chain codewords.
+   * - R5
+     - high
+     - The overrun flag could not fire and the sustained-rate figure could not fail.
+     - A sample that arrives while four samples wait for the array is dropped and counted, with a sticky flag. sustained_msps is the highest rate with no drop.
+     - Bench run overrun (drops above the sustainable rate), and the rate steps of the workload run.
+   * - R6
+     - high
+     - LLR slots and measurement entries are accumulated in SRAM, which no reset clears, so a new cell after a core reset adds onto stale data.
+     - The hardware clears the 432 slot words and 256 measurement entries after every core reset, and the ports and windows are not ready until the clear ends.
+     - Bench run reset_core (new cell in the same slot after a reset in mid-traffic); sign-off gate simulation from random and all-ones starts.
+   * - R7
+     - medium
+     - A request raised before a core reset was performed after it, and a ring reset during a request could write zero to address zero or a mix of old and new data.
+     - Holding registers take no reset. The quarter side ignores a request that is already high when it leaves reset, and the ring node raises no request while the engine is not ready.
+     - Bench runs reset_core and reset_ring (a reset in mid-write, then an access in the first cycle after it ends).
+   * - R8
+     - medium
+     - A window's 30 results became final in one cycle with no register to hold them, and the peak bound had no drain time.
+     - A result register in each lane, and a drain through four magnitude units in eight cycles within the 24-cycle budget.
+     - As R1.
+   * - R9
+     - medium
+     - The estimator and the ring had no replica-memory cycles, and ring reads could not be answered in the same frame.
+     - Estimator lanes follow the array's sweep. Ring reads of the replica memory use group A's stall cycles. Ring reads are collected by a poll frame.
+     - Bench run replica (ring read during a search returns the written word).
+   * - R10
+     - medium
+     - The replica memory could be reloaded while the array runs, so windows mixed two replica sets.
+     - Replica writes are refused while the search runs.
+     - Bench run replica (refused write, unchanged results).
+   * - R11
+     - medium
+     - The unit table summed to 56,500 cells before buffers, and a rule that tuned LANES to 50,000 cells always picked the slowest array.
+     - LANES is set by throughput (64). The planned size is corrected from the first synthesis, counted with hold buffers and the tree.
+     - First synthesis and placement counts in runs/.
+   * - R12
+     - medium
+     - The region table gave the core domain 44% of the strip for 55% of the content.
+     - Regions re-apportioned and recomputed from the first synthesis. The report port moves to the west end of the core region.
+     - Floorplan check of per-region density after placement.
+   * - R13
+     - medium
+     - A channel store at 10-bit I and Q needs 85 words, and only 80 are free.
+     - 8-bit I and Q, four entries a word, words 432 to 495.
+     - Detection-rate study of the Chain unit specification, section 7; bench secondary detection in the workload run.
+   * - R14
+     - note
+     - The drop analysis adds one SRAM figure per macro type.
+     - Each type with an instance on clk_core takes 2.0 mW and fakeram7_128x64 1.0 mW.
+     - Sign-off power and drop checks.
+   * - S1
+     - high
+     - With a replica delay of 147 steps the two groups read the same bank for 147 of every 256 steps (group A at tap 0 of the window ending at 1,000 reads sample 745, bank 1, while group B reads 853, also bank 1), so the array sustains about 5.6 Msps.
+     - An even delay puts the groups one or three banks apart in every step. The delay is 128 steps, which also ends both groups' windows on time at spacings of 128 cycles or more (Array unit specification, sections 4.2 and 4.3). RTL assertions check that no two readers meet on one bank.
+     - Bank assertions in every run; sustained_msps of the workload run.
+   * - S2
+     - high
+     - Metric-order admission starves a weaker cell whose block starts 5 samples after a stronger one's in every burst: the stronger one always wins and the chain is busy until the weaker one's symbol 0 is overwritten.
+     - Admission by the timing served longest ago, then by metric, with the service record in the cell list.
+     - Bench run fairness.
+   * - S3
+     - medium
+     - A read response sent by the node collides with a frame that arrives to be forwarded, since the ring has no backpressure.
+     - The node never starts a frame. Read data is collected by a poll frame that the node fills in, with a pending status until the data has crossed.
+     - Bench run ring_forward (a read followed at once by a frame for a further node).
+   * - S4
+     - high
+     - An asynchronously asserted reset reaches the data inputs of synchronous-reset registers at different times, so an SRAM address register can clear while its write enable loads 1 and writes a retained memory.
+     - Assertion and release of both resets pass a two-flop synchronizer, so every synchronous reset starts and ends on a timed edge.
+     - Not shown by RTL simulation, in which every register sees the reset on one edge. Covered by the synchronizer structure that sign-off's crossing check holds.
+   * - S5
+     - high
+     - The difference encoder omitted the payload scrambling, whose segment follows the frame number's second and third bits, so frames 0 and 2 differ in about half of the payload bits and combining cancels half of the LLRs.
+     - The encoder adds the two frames' scrambling segments to the payload difference before the CRC. Tests use codewords from the full transport chain.
+     - Unit test of the difference encoder (frames 0 and 2, 0 and 4); bench run combine with a frame phase.
