@@ -1,0 +1,96 @@
+// ============================================================================
+// cse_pbch_gold.v : Gold sequence generator with fast skip
+// ============================================================================
+module cse_pbch_gold (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        load,
+  input  wire [30:0] initial_value,
+  input  wire [12:0] skip,
+  input  wire        advance_pair,
+  input  wire        advance_single,
+  output wire [1:0]  bits,
+  output wire        ready
+);
+
+  reg [30:0] first_state;
+  reg [30:0] second_state;
+  reg [12:0] remaining;
+
+  // --------------------------------------------------------------------------
+  // Next states
+  // --------------------------------------------------------------------------
+  function [30:0] first_advance;
+    input [30:0] state;
+    input integer count;
+    integer i;
+    begin
+      first_advance = state;
+      for (i = 0; i < count; i = i + 1)
+        first_advance = {first_advance[3] ^ first_advance[0], first_advance[30:1]};
+    end
+  endfunction
+
+  function [30:0] second_advance;
+    input [30:0] state;
+    input integer count;
+    integer i;
+    begin
+      second_advance = state;
+      for (i = 0; i < count; i = i + 1)
+        second_advance = {second_advance[3] ^ second_advance[2] ^ second_advance[1] ^ second_advance[0],
+                          second_advance[30:1]};
+    end
+  endfunction
+
+  wire [30:0] first_by_one;
+  wire [30:0] first_by_two;
+  wire [30:0] first_by_sixteen;
+  wire [30:0] second_by_one;
+  wire [30:0] second_by_two;
+  wire [30:0] second_by_sixteen;
+
+  assign first_by_one      = first_advance(first_state, 1);
+  assign first_by_two      = first_advance(first_state, 2);
+  assign first_by_sixteen  = first_advance(first_state, 16);
+  assign second_by_one     = second_advance(second_state, 1);
+  assign second_by_two     = second_advance(second_state, 2);
+  assign second_by_sixteen = second_advance(second_state, 16);
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (reset) begin
+      first_state  <= 31'd1;
+      second_state <= 31'd0;
+      remaining    <= 13'd0;
+    end else if (load) begin
+      first_state  <= 31'd1;
+      second_state <= initial_value;
+      remaining    <= skip;
+    end else if (remaining >= 13'd16) begin
+      first_state  <= first_by_sixteen;
+      second_state <= second_by_sixteen;
+      remaining    <= remaining - 13'd16;
+    end else if (remaining >= 13'd2) begin
+      first_state  <= first_by_two;
+      second_state <= second_by_two;
+      remaining    <= remaining - 13'd2;
+    end else if (remaining == 13'd1) begin
+      first_state  <= first_by_one;
+      second_state <= second_by_one;
+      remaining    <= 13'd0;
+    end else if (advance_pair) begin
+      first_state  <= first_by_two;
+      second_state <= second_by_two;
+    end else if (advance_single) begin
+      first_state  <= first_by_one;
+      second_state <= second_by_one;
+    end
+  end
+
+  assign bits  = first_state[1:0] ^ second_state[1:0];
+  assign ready = (remaining == 13'd0) && !load;
+
+endmodule
