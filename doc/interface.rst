@@ -139,7 +139,7 @@ An LLR slot is sent as 55 beats of 128 bits, a header and then 54 beats of LLRs,
    =======  =============================================================
    9:0      physical cell identity
    19:10    frame number of the first burst in the slot, 0 if unknown
-   20       1 if the frame number is known and bursts were combined
+   20       1 if the frame number is known (the cell's frame phase was given)
    24:21    bursts combined
    32:25    blocks combined
    34:33    slot
@@ -172,7 +172,7 @@ The ring is a byte-serial daisy chain on clk_ring. A frame is 13 bytes, with rin
 6.2 Commands
 ------------
 
-A write carries its address and data. A read carries its address, and its data bytes are not used. Both are answered in their own frame with the status accepted, not ready, refused or error, and nothing is done unless the status is accepted. A poll collects the data of the last accepted read: the node writes the read's tag into bits 5:0 of byte 1, the data into bytes 4 to 11, and the status data valid. While the read is still crossing, a poll is answered pending. A poll after the data has been collected, or with no read made, is answered no read.
+A write carries its address and data. A read carries its address, and its data bytes are not used. Both are answered in their own frame with the status accepted, not ready, refused or error, and nothing is done unless the status is accepted. A poll collects the data of the last accepted read: the node writes the read's tag into bits 5:0 of byte 1, the data into bytes 4 to 11, and the status data valid. While the read is still crossing, a poll is answered pending, and while the engine is not ready, not ready. A poll after the data has been collected, or with no read made, is answered no read.
 
 .. table:: Status byte
 
@@ -220,7 +220,8 @@ Registers are 64 bits wide. Bits not named read as zero and are ignored on write
    0x000A   DROP_COUNT      RO    0            15:0 samples dropped
    0x000B   SAMPLE_COUNT    RO    0            23:0 samples taken
    0x000C   ADMIT_COUNT     RO    0            15:0 candidates admitted; 31:16 dropped
-   0x000D   BURST_COUNT     RO    0            15:0 burst periods ended
+                                               (both wrap)
+   0x000D   BURST_COUNT     RO    0            15:0 burst periods ended (wraps)
    =======  ==============  ====  ===========  =============================================
 
 6.4 Memory Windows
@@ -242,7 +243,9 @@ Four memories are mapped into the address space.
    0x4000 - 0x407F  cell list          RW    section 7.4
    ===============  =================  ====  ======================================================
 
-Hypothesis h (0 to 14) is the primary sequence N_ID2 = h / 5 at the frequency offset (h mod 5 - 2) x 15 kHz. The replicas are computed by the host. The engine only takes their signs.
+Hypothesis h (0 to 14) is the primary sequence N_ID2 = h / 5 at the frequency offset (h mod 5 - 2) x 15 kHz. The replicas are computed by the host, and the engine only takes their signs. Sign quantization biases the fractional offset estimate by up to 2.5 kHz, and the estimator removes the bias with a fixed table for each hypothesis. The table holds for replicas made as the reference model's replica generator makes them (the useful part of the primary symbol at unit amplitude, rotated by the hypothesis offset), which the host must therefore use.
+
+BURST_PERIOD must be at least 512 and PEAK_HOLD at most 251. A read of FRAME_PHASE returns zero.
 
 A candidate record holds the primary metric in bits 15:0, the end sample index in bits 27:16, the hypothesis in bits 31:28, bit 32 set when the metric saturated, and bit 33 set when group B ended the window. A measurement entry holds the quality sum in bits 21:0, the power sum in bits 43:22, the block count in bits 51:44, and zero above.
 
@@ -294,7 +297,7 @@ Blocks of one burst of one cell are always combined in one slot. Without a frame
 
 A core reset (rst_core_n low) resets the core, half and quarter domains together. Samples, candidates, the chain, queued reports and LLR beats are lost, and the registers return to their reset values. The replica memory and the cell list keep their contents. After the release, the hardware writes zero to LLR memory words 0 to 431 and to all 256 measurement entries, and the engine is not ready until this clear has ended. The ring node keeps running and answers not ready meanwhile.
 
-A ring reset (rst_ring_n low) resets the ring node alone. Frames in flight are lost, and ring_out_frame is low while the reset is held. The core domains keep running. An access in flight when either reset starts is performed exactly once or not at all, never with a changed address or data, and a read's data is lost.
+A ring reset (rst_ring_n low) resets the ring node alone. Frames in flight are lost, and ring_out_frame is low while the reset is held. The node leaves reset two clk_ring cycles after rst_ring_n rises, and a frame may start in that cycle or later. The core domains keep running. An access in flight when either reset starts is performed exactly once or not at all, never with a changed address or data, and a read's data is lost.
 
 9 Shared Resources
 ==================
@@ -317,8 +320,10 @@ Requests can meet on these resources. The table gives the outcome.
                            slot output                          combining, then output
    measurement memory      clear, update, ring access           clear first; updates and ring accesses in arrival order,
                                                                 each read, add and write whole, so none is lost
-   cell list               scheduler, ring access,              serialized in arrival order; FRAME_PHASE changes two
-                           FRAME_PHASE                          fields only
+   cell list               scheduler, ring access,              serialized, each operation whole; operations that wait
+                           FRAME_PHASE                          together are taken in the order ring access, update,
+                                                                search, service record, look-up; FRAME_PHASE changes
+                                                                two fields only
    report port             cell, measurement and drop reports   in the order made
    ring crossing           ring accesses                        one at a time, in accepted order
    ======================  ===================================  ==========================================================
