@@ -218,7 +218,8 @@ Registers are 64 bits wide. Bits not named read as zero and are ignored on write
    0x0009   FRAME_PHASE     WO    (none)       4:0 cell list entry; 14:5 frame phase;
                                                15 valid (section 7.4)
    0x000A   DROP_COUNT      RO    0            15:0 samples dropped
-   0x000B   SAMPLE_COUNT    RO    0            23:0 samples taken
+   0x000B   SAMPLE_COUNT    RO    0            23:0 samples written (dropped ones are not
+                                               counted)
    0x000C   ADMIT_COUNT     RO    0            15:0 candidates admitted; 31:16 dropped
                                                (both wrap)
    0x000D   BURST_COUNT     RO    0            15:0 burst periods ended (wraps)
@@ -255,7 +256,7 @@ A candidate record holds the primary metric in bits 15:0, the end sample index i
 7.1 Search
 ----------
 
-Setting CONTROL.search_enable starts the array on the next window, and clearing it stops the array after the window in progress. STATUS.search_running is high from the start of the first window to the end of the last. For every sample n from 255 on, the array ends the window of samples n - 255 to n for all 15 hypotheses on both antennas, and the peak unit forms the primary metric of each hypothesis (specification, correlator array). The largest metric among the hypotheses whose HYPOTHESIS_MASK bit is set, the lowest hypothesis on a tie, becomes a candidate when it exceeds the effective threshold.
+Setting CONTROL.search_enable starts the array on the next window, and clearing it stops the array after the window in progress. STATUS.search_running is high from the start of the first window to the end of the last, and also while the array sweeps for an admitted candidate's estimator lanes with the search stopped. For every sample n from 255 on, the array ends the window of samples n - 255 to n for all 15 hypotheses on both antennas, and the peak unit forms the primary metric of each hypothesis (specification, correlator array). The largest metric among the hypotheses whose HYPOTHESIS_MASK bit is set, the lowest hypothesis on a tie, becomes a candidate when it exceeds the effective threshold.
 
 7.2 Peak Hold
 -------------

@@ -227,7 +227,6 @@ module cse (
     .write_valid      (write_valid),
     .write_index      (write_index),
     .write_data       (write_data),
-    .newest_index     (newest_index),
     .a_read           (a_read),
     .a_index          (a_index),
     .a_data           (a_data),
@@ -252,7 +251,6 @@ module cse (
     .quarter_phase      (quarter_phase),
     .search_enable      (search_enable),
     .search_running     (search_running),
-    .newest_index       (newest_index),
     .write_next_valid   (write_next_valid),
     .write_next_bank    (write_next_bank),
     .array_next_end     (array_next_end),
@@ -313,6 +311,7 @@ module cse (
   // Half domain chain
   // ==========================================================================
   wire         derotated_valid;
+  wire         derotated_first;
   wire [63:0]  derotated_data;
   wire         transform_done;
 
@@ -332,6 +331,7 @@ module cse (
     .load_data        (load_data),
     .load_overwritten (load_overwritten),
     .derotated_valid  (derotated_valid),
+    .derotated_first  (derotated_first),
     .derotated_data   (derotated_data),
     .transform_done   (transform_done),
     .symbol_ready     (symbol_ready),
@@ -352,6 +352,7 @@ module cse (
     .reset           (half_reset),
     .scan_en         (scan_en),
     .derotated_valid (derotated_valid),
+    .derotated_first (derotated_first),
     .derotated_data  (derotated_data),
     .transform_done  (transform_done),
     .sss_bin_read    (sss_bin_read),
@@ -458,6 +459,7 @@ module cse (
   wire         measure_report_taken;
   wire         cell_list_request;
   wire         cell_list_write;
+  wire         cell_list_phase;
   wire [6:0]   cell_list_address;
   wire [63:0]  cell_list_write_data;
   wire         cell_list_done;
@@ -476,6 +478,7 @@ module cse (
   wire [7:0]   peak_hold;
   wire [15:0]  admit_count;
   wire [15:0]  admit_drop_count;
+  wire [15:0]  burst_count;
 
   cse_scheduler u_scheduler (
     .clk                     (clk_quarter_root),
@@ -520,6 +523,7 @@ module cse (
     .send_done               (send_done),
     .cell_list_request       (cell_list_request),
     .cell_list_write         (cell_list_write),
+    .cell_list_phase         (cell_list_phase),
     .cell_list_address       (cell_list_address),
     .cell_list_write_data    (cell_list_write_data),
     .cell_list_done          (cell_list_done),
@@ -535,7 +539,8 @@ module cse (
     .report_word             (report_word),
     .report_taken            (report_taken),
     .admit_count             (admit_count),
-    .admit_drop_count        (admit_drop_count)
+    .admit_drop_count        (admit_drop_count),
+    .burst_count             (burst_count)
   );
 
   cse_measure u_measure (
@@ -574,10 +579,11 @@ module cse (
 
   wire         access_request;
   wire         access_write;
+  wire         access_nop;
+  wire         replica_locked;
   wire [15:0]  access_address;
   wire [63:0]  access_write_data;
   wire         access_acknowledge;
-  wire [1:0]   access_status;
   wire [63:0]  access_read_data;
 
   cse_regs u_regs (
@@ -586,15 +592,16 @@ module cse (
     .scan_en              (scan_en),
     .access_request       (access_request),
     .access_write         (access_write),
+    .access_nop           (access_nop),
     .access_address       (access_address),
     .access_write_data    (access_write_data),
     .access_acknowledge   (access_acknowledge),
-    .access_status        (access_status),
     .access_read_data     (access_read_data),
     .llr_clear_done       (llr_clear_done),
     .measure_clear_done   (measure_clear_done),
     .engine_ready         (engine_ready),
     .search_enable        (search_enable),
+    .replica_locked       (replica_locked),
     .search_running       (search_running),
     .overrun              (overrun),
     .overrun_clear        (overrun_clear),
@@ -603,6 +610,7 @@ module cse (
     .chain_busy           (chain_busy),
     .admit_count          (admit_count),
     .admit_drop_count     (admit_drop_count),
+    .burst_count          (burst_count),
     .threshold_setting    (threshold_setting),
     .mask_setting         (mask_setting),
     .burst_period         (burst_period),
@@ -622,6 +630,7 @@ module cse (
     .candidate_read_data  (candidate_read_data),
     .cell_list_request    (cell_list_request),
     .cell_list_write      (cell_list_write),
+    .cell_list_phase      (cell_list_phase),
     .cell_list_address    (cell_list_address),
     .cell_list_write_data (cell_list_write_data),
     .cell_list_done       (cell_list_done),
@@ -643,12 +652,13 @@ module cse (
     .ring_out_data      (ring_out_data),
     .ring_out_frame     (ring_out_frame),
     .engine_ready       (engine_ready),
+    .replica_locked     (replica_locked),
     .access_request     (access_request),
     .access_write       (access_write),
+    .access_nop         (access_nop),
     .access_address     (access_address),
     .access_write_data  (access_write_data),
     .access_acknowledge (access_acknowledge),
-    .access_status      (access_status),
     .access_read_data   (access_read_data)
   );
 
