@@ -79,7 +79,44 @@ module cse_cordic (
   reg signed [18:0]  pre_x1;
   reg signed [18:0]  pre_y1;
   reg        [18:0]  pre_z;
+  reg                pre_up;
 
+  reg signed [18:0]  next_x0;
+  reg signed [18:0]  next_y0;
+  reg signed [18:0]  next_x1;
+  reg signed [18:0]  next_y1;
+
+  always @(*) begin
+    case (quadrant)
+      2'd0: begin
+        next_x0 = guard_x0;
+        next_y0 = guard_y0;
+        next_x1 = guard_x1;
+        next_y1 = guard_y1;
+      end
+      2'd1: begin
+        next_x0 = -guard_y0;
+        next_y0 = guard_x0;
+        next_x1 = -guard_y1;
+        next_y1 = guard_x1;
+      end
+      2'd2: begin
+        next_x0 = -guard_x0;
+        next_y0 = -guard_y0;
+        next_x1 = -guard_x1;
+        next_y1 = -guard_y1;
+      end
+      default: begin
+        next_x0 = guard_y0;
+        next_y0 = -guard_x0;
+        next_x1 = guard_y1;
+        next_y1 = -guard_x1;
+      end
+    endcase
+  end
+
+  // Every stage registers the direction of the next one from its own sums,
+  // so that no decode of the direction sits in front of the next adders.
   always @(posedge clk) begin
     if (reset) begin
       pre_valid     <= 1'b0;
@@ -89,50 +126,30 @@ module cse_cordic (
       pre_x1        <= 19'd0;
       pre_y1        <= 19'd0;
       pre_z         <= 19'd0;
+      pre_up        <= 1'b1;
     end else begin
       pre_valid     <= in_valid;
       pre_vectoring <= in_vectoring;
       pre_z         <= start_angle;
-      case (quadrant)
-        2'd0: begin
-          pre_x0 <= guard_x0;
-          pre_y0 <= guard_y0;
-          pre_x1 <= guard_x1;
-          pre_y1 <= guard_y1;
-        end
-        2'd1: begin
-          pre_x0 <= -guard_y0;
-          pre_y0 <= guard_x0;
-          pre_x1 <= -guard_y1;
-          pre_y1 <= guard_x1;
-        end
-        2'd2: begin
-          pre_x0 <= -guard_x0;
-          pre_y0 <= -guard_y0;
-          pre_x1 <= -guard_x1;
-          pre_y1 <= -guard_y1;
-        end
-        default: begin
-          pre_x0 <= guard_y0;
-          pre_y0 <= -guard_x0;
-          pre_x1 <= guard_y1;
-          pre_y1 <= -guard_x1;
-        end
-      endcase
+      pre_x0        <= next_x0;
+      pre_y0        <= next_y0;
+      pre_x1        <= next_x1;
+      pre_y1        <= next_y1;
+      pre_up        <= in_vectoring ? next_y0[18] : ~start_angle[18];
     end
   end
 
   // ==========================================================================
-  // Iterations, two per stage
+  // Iterations, one per stage
   // ==========================================================================
+  // One iteration per register keeps a stage to one 19-bit add. Two in one
+  // stage chain the second direction on the first sum and miss the half period.
   genvar s;
   generate
-    for (s = 0; s < 6; s = s + 1) begin : stage
-      localparam integer FIRST  = 2 * s;
-      localparam integer SECOND = 2 * s + 1;
-
+    for (s = 0; s < 11; s = s + 1) begin : stage
       wire               valid_in;
       wire               vectoring_in;
+      wire               up;
       wire signed [18:0] x0_in;
       wire signed [18:0] y0_in;
       wire signed [18:0] x1_in;
@@ -142,6 +159,7 @@ module cse_cordic (
       if (s == 0) begin : from_pre
         assign valid_in     = pre_valid;
         assign vectoring_in = pre_vectoring;
+        assign up           = pre_up;
         assign x0_in        = pre_x0;
         assign y0_in        = pre_y0;
         assign x1_in        = pre_x1;
@@ -150,6 +168,7 @@ module cse_cordic (
       end else begin : from_stage
         assign valid_in     = stage[s-1].valid;
         assign vectoring_in = stage[s-1].vectoring;
+        assign up           = stage[s-1].direction.up_next;
         assign x0_in        = stage[s-1].x0;
         assign y0_in        = stage[s-1].y0;
         assign x1_in        = stage[s-1].x1;
@@ -157,44 +176,17 @@ module cse_cordic (
         assign z_in         = stage[s-1].z;
       end
 
-      // First iteration
-      wire               up_a;
-      wire signed [18:0] x0_a;
-      wire signed [18:0] y0_a;
-      wire signed [18:0] x1_a;
-      wire signed [18:0] y1_a;
-      wire        [18:0] z_a;
+      wire signed [18:0] x0_next;
+      wire signed [18:0] y0_next;
+      wire signed [18:0] x1_next;
+      wire signed [18:0] y1_next;
+      wire        [18:0] z_next;
 
-      assign up_a = vectoring_in ? y0_in[18] : ~z_in[18];
-      assign x0_a = up_a ? x0_in - (y0_in >>> FIRST) : x0_in + (y0_in >>> FIRST);
-      assign y0_a = up_a ? y0_in + (x0_in >>> FIRST) : y0_in - (x0_in >>> FIRST);
-      assign x1_a = up_a ? x1_in - (y1_in >>> FIRST) : x1_in + (y1_in >>> FIRST);
-      assign y1_a = up_a ? y1_in + (x1_in >>> FIRST) : y1_in - (x1_in >>> FIRST);
-      assign z_a  = up_a ? z_in - arctangent(FIRST) : z_in + arctangent(FIRST);
-
-      // Second iteration, absent in the last stage
-      wire signed [18:0] x0_b;
-      wire signed [18:0] y0_b;
-      wire signed [18:0] x1_b;
-      wire signed [18:0] y1_b;
-      wire        [18:0] z_b;
-
-      if (SECOND < 11) begin : second
-        wire up_b;
-
-        assign up_b = vectoring_in ? y0_a[18] : ~z_a[18];
-        assign x0_b = up_b ? x0_a - (y0_a >>> SECOND) : x0_a + (y0_a >>> SECOND);
-        assign y0_b = up_b ? y0_a + (x0_a >>> SECOND) : y0_a - (x0_a >>> SECOND);
-        assign x1_b = up_b ? x1_a - (y1_a >>> SECOND) : x1_a + (y1_a >>> SECOND);
-        assign y1_b = up_b ? y1_a + (x1_a >>> SECOND) : y1_a - (x1_a >>> SECOND);
-        assign z_b  = up_b ? z_a - arctangent(SECOND) : z_a + arctangent(SECOND);
-      end else begin : single
-        assign x0_b = x0_a;
-        assign y0_b = y0_a;
-        assign x1_b = x1_a;
-        assign y1_b = y1_a;
-        assign z_b  = z_a;
-      end
+      assign x0_next = up ? x0_in - (y0_in >>> s) : x0_in + (y0_in >>> s);
+      assign y0_next = up ? y0_in + (x0_in >>> s) : y0_in - (x0_in >>> s);
+      assign x1_next = up ? x1_in - (y1_in >>> s) : x1_in + (y1_in >>> s);
+      assign y1_next = up ? y1_in + (x1_in >>> s) : y1_in - (x1_in >>> s);
+      assign z_next  = up ? z_in - arctangent(s) : z_in + arctangent(s);
 
       reg               valid;
       reg               vectoring;
@@ -216,22 +208,34 @@ module cse_cordic (
         end else begin
           valid     <= valid_in;
           vectoring <= vectoring_in;
-          x0        <= x0_b;
-          y0        <= y0_b;
-          x1        <= x1_b;
-          y1        <= y1_b;
-          z         <= z_b;
+          x0        <= x0_next;
+          y0        <= y0_next;
+          x1        <= x1_next;
+          y1        <= y1_next;
+          z         <= z_next;
+        end
+      end
+
+      // Direction of the next stage, absent after the last
+      if (s < 10) begin : direction
+        reg up_next;
+
+        always @(posedge clk) begin
+          if (reset)
+            up_next <= 1'b1;
+          else
+            up_next <= vectoring_in ? y0_next[18] : ~z_next[18];
         end
       end
     end
   endgenerate
 
-  assign out_valid     = stage[5].valid;
-  assign out_vectoring = stage[5].vectoring;
-  assign out_x0        = stage[5].x0;
-  assign out_y0        = stage[5].y0;
-  assign out_x1        = stage[5].x1;
-  assign out_y1        = stage[5].y1;
-  assign out_angle     = stage[5].z;
+  assign out_valid     = stage[10].valid;
+  assign out_vectoring = stage[10].vectoring;
+  assign out_x0        = stage[10].x0;
+  assign out_y0        = stage[10].y0;
+  assign out_x1        = stage[10].x1;
+  assign out_y1        = stage[10].y1;
+  assign out_angle     = stage[10].z;
 
 endmodule

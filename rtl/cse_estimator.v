@@ -200,21 +200,29 @@ module cse_estimator (
   reg  signed [25:0] product_real;
   reg  signed [25:0] product_imag;
 
-  wire signed [23:0] product;
-
-  assign product = operand_second * operand_first;
+  // The product is registered before it is accumulated, so that the
+  // multiplier and the 26-bit adder fall in different half cycles.
+  reg                product_valid;
+  reg  [1:0]         product_kind_held;
+  reg  signed [23:0] product;
 
   always @(posedge clk) begin
     if (reset) begin
-      operand_valid  <= 1'b0;
-      operand_kind   <= 2'd0;
-      operand_second <= 12'd0;
-      operand_first  <= 12'd0;
+      operand_valid     <= 1'b0;
+      operand_kind      <= 2'd0;
+      operand_second    <= 12'd0;
+      operand_first     <= 12'd0;
+      product_valid     <= 1'b0;
+      product_kind_held <= 2'd0;
+      product           <= 24'd0;
     end else begin
-      operand_valid  <= (state == PRODUCT) && !product_count[3];
-      operand_kind   <= product_kind;
-      operand_second <= second_shifted[11:0];
-      operand_first  <= first_shifted[11:0];
+      operand_valid     <= (state == PRODUCT) && !product_count[3];
+      operand_kind      <= product_kind;
+      operand_second    <= second_shifted[11:0];
+      operand_first     <= first_shifted[11:0];
+      product_valid     <= operand_valid;
+      product_kind_held <= operand_kind;
+      product           <= operand_second * operand_first;
     end
   end
 
@@ -222,8 +230,8 @@ module cse_estimator (
     if (reset || state == SHIFT) begin
       product_real <= 26'd0;
       product_imag <= 26'd0;
-    end else if (operand_valid) begin
-      case (operand_kind)
+    end else if (product_valid) begin
+      case (product_kind_held)
         2'd0, 2'd1: product_real <= product_real + {{2{product[23]}}, product};
         2'd2:       product_imag <= product_imag + {{2{product[23]}}, product};
         default:    product_imag <= product_imag - {{2{product[23]}}, product};
@@ -245,8 +253,21 @@ module cse_estimator (
   assign vector_length = bit_length(vector_mask);
   assign vector_excess = vector_length - 5'd15;
   assign vector_shift  = (vector_length > 5'd15) ? vector_excess[3:0] : 4'd0;
-  assign vector_x      = product_real >>> vector_shift;
-  assign vector_y      = product_imag >>> vector_shift;
+
+  // The shift is registered in the last product cycle, in which the sums
+  // are already final, so that the bit length and the shifter fall in
+  // different half cycles.
+  reg  [3:0]         normalize_shift;
+
+  always @(posedge clk) begin
+    if (reset)
+      normalize_shift <= 4'd0;
+    else
+      normalize_shift <= vector_shift;
+  end
+
+  assign vector_x      = product_real >>> normalize_shift;
+  assign vector_y      = product_imag >>> normalize_shift;
 
   // ==========================================================================
   // Rotator
@@ -412,6 +433,29 @@ module cse_estimator (
 
   assign frequency_wide = {{6{frequency[12]}}, frequency};
 
+  // Load phase and count. Their next values are formed apart from the
+  // reset, so that the late reset meets only the last gate before each
+  // register.
+  wire [18:0] phase_next;
+  wire [8:0]  load_count_next;
+
+  assign phase_next      = (state == LOAD_SETUP) ? start_phase
+                         : load_take             ? phase + frequency_wide
+                         :                         phase;
+  assign load_count_next = (state == LOAD_SETUP) ? 9'd0
+                         : load_take             ? load_count + 9'd1
+                         :                         load_count;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      phase      <= 19'd0;
+      load_count <= 9'd0;
+    end else begin
+      phase      <= phase_next;
+      load_count <= load_count_next;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       state            <= IDLE;
@@ -423,9 +467,7 @@ module cse_estimator (
       offset_pending   <= 1'b0;
       frequency        <= 13'd0;
       symbol_step      <= 19'd0;
-      phase            <= 19'd0;
       order            <= 2'd0;
-      load_count       <= 9'd0;
       flush_count      <= 4'd0;
       load_request     <= 1'b0;
       load_first_index <= 12'd0;
@@ -485,7 +527,7 @@ module cse_estimator (
 
         PRODUCT: begin
           product_count <= product_count + 4'd1;
-          if (product_count == 4'd8)
+          if (product_count == 4'd10)
             state <= NORMALIZE;
         end
 
@@ -516,8 +558,6 @@ module cse_estimator (
         LOAD_SETUP: begin
           load_request     <= 1'b1;
           load_first_index <= end_index + first_offset;
-          phase            <= start_phase;
-          load_count       <= 9'd0;
           state            <= LOAD;
         end
 
@@ -528,8 +568,6 @@ module cse_estimator (
             dropped      <= 1'b1;
             state        <= FINISH;
           end else if (load_valid) begin
-            phase      <= phase + frequency_wide;
-            load_count <= load_count + 9'd1;
             if (load_count == 9'd255) begin
               load_request <= 1'b0;
               flush_count  <= 4'd15;

@@ -66,19 +66,22 @@ module cse_llr_port (
     .gated_clk   (data_clk)
   );
 
+  // llr_ready meets only the last select before output_data. A taken beat is
+  // also copied into spare_data when it goes straight to the output, because
+  // spare_data is read only while spare_valid is high.
+  wire [127:0] output_fill;
+
+  assign output_fill = spare_valid ? spare_data : (take ? llr_beat_data : output_data);
+
   always @(posedge data_clk) begin
     if (reset) begin
       output_data <= 128'd0;
       spare_data  <= 128'd0;
-    end else if (!output_valid || transfer) begin
-      if (spare_valid)
-        output_data <= spare_data;
-      else if (take)
-        output_data <= llr_beat_data;
-      if (spare_valid && take)
+    end else begin
+      if (!output_valid || llr_ready)
+        output_data <= output_fill;
+      if (take)
         spare_data <= llr_beat_data;
-    end else if (take) begin
-      spare_data <= llr_beat_data;
     end
   end
 

@@ -272,6 +272,11 @@ module cse_pbch #(
   // Pass slot generator
   // ==========================================================================
   reg  [2:0]  phase;
+  reg  [7:0]  phase_step;
+  reg         phase_early;
+  reg         pass_decide;
+  reg         pass_estimate;
+  reg         pass_equalize;
   reg  [1:0]  generator_run;
   reg  [6:0]  generator_index;
   reg  [1:0]  generator_weight;
@@ -402,6 +407,11 @@ module cse_pbch #(
   always @(posedge clk) begin
     if (reset) begin
       phase               <= 3'd0;
+      phase_step          <= 8'd1;
+      phase_early         <= 1'b1;
+      pass_decide         <= 1'b0;
+      pass_estimate       <= 1'b0;
+      pass_equalize       <= 1'b0;
       pass_active         <= 1'b0;
       pass_finished       <= 1'b0;
       generator_run       <= 2'd0;
@@ -430,9 +440,21 @@ module cse_pbch #(
       pass_finished <= 1'b0;
       pbch_bin_read <= 1'b0;
 
+      // Datapath selects come from these registered decodes, so that no
+      // decode sits in front of the multipliers. phase_step is phase in one
+      // hot and phase_early is phase <= 2. The pass decodes lag pass_kind by
+      // one cycle, which is safe because pass_kind settles at least two
+      // cycles before the pass starts and the datapath uses them only in a
+      // pass.
+      pass_decide   <= (pass_kind == PASS_DECIDE);
+      pass_estimate <= (pass_kind == PASS_ESTIMATE);
+      pass_equalize <= (pass_kind == PASS_EQUALIZE);
+
       if (pass_start) begin
         pass_active         <= 1'b1;
         phase               <= 3'd7;
+        phase_step          <= 8'h80;
+        phase_early         <= 1'b0;
         generator_run       <= 2'd0;
         generator_index     <= 7'd0;
         generator_weight    <= 2'd0;
@@ -441,7 +463,9 @@ module cse_pbch #(
         read_kind           <= SLOT_NONE;
         current_kind        <= SLOT_NONE;
       end else if (pass_active) begin
-        phase <= phase + 3'd1;
+        phase       <= phase + 3'd1;
+        phase_step  <= {phase_step[6:0], phase_step[7]};
+        phase_early <= phase_step[7] || phase_step[0] || phase_step[1];
 
         if (slot_boundary) begin
           // Processing stage takes the slot read in the previous slot
@@ -636,13 +660,13 @@ module cse_pbch #(
     operand_a_right = 12'sd0;
     operand_b_left  = 12'sd0;
     operand_b_right = 12'sd0;
-    if (pass_kind == PASS_DECIDE) begin
+    if (pass_decide) begin
       operand_a_left  = {{2{channel_new[{antenna, 1'b0}][9]}}, channel_new[{antenna, 1'b0}]};
       operand_a_right = {{2{channel_upper[{antenna, 1'b0}][9]}}, channel_upper[{antenna, 1'b0}]};
       operand_b_left  = {{2{channel_new[{antenna, 1'b1}][9]}}, channel_new[{antenna, 1'b1}]};
       operand_b_right = {{2{channel_upper[{antenna, 1'b1}][9]}}, channel_upper[{antenna, 1'b1}]};
-    end else if (pass_kind == PASS_ESTIMATE) begin
-      if (phase <= 3'd2) begin
+    end else if (pass_estimate) begin
+      if (phase_early) begin
         operand_a_left  = work[{antenna, 1'b0}];
         operand_a_right = work[{antenna, 1'b0}];
         operand_b_left  = work[{antenna, 1'b1}];
@@ -656,7 +680,7 @@ module cse_pbch #(
     end else begin
       operand_a_left = work[{antenna, 1'b0}];
       operand_b_left = work[{antenna, 1'b1}];
-      if (phase <= 3'd2) begin
+      if (phase_early) begin
         operand_a_right = {{4{sample_i[7]}}, sample_i};
         operand_b_right = {{4{sample_q[7]}}, sample_q};
       end else begin
@@ -666,25 +690,27 @@ module cse_pbch #(
     end
   end
 
-  // LLR gain, rounding, saturation and descrambling
+  // LLR gain, rounding, saturation and descrambling. The product is shifted
+  // first and rounded after, (p + 2^(s-1)) >> s = ((2p >> s) + 1) >> 1, so
+  // that no carry runs through the full width ahead of the shifter.
   function [7:0] finish_llr;
     input signed [28:0] product;
     input [4:0]         shift;
     input               negate;
-    reg signed [29:0] rounded;
-    reg signed [29:0] shifted;
+    reg signed [29:0] halves;
+    reg signed [9:0]  rounded;
     reg signed [7:0]  limited;
     begin
-      rounded = {product[28], product};
-      if (shift != 5'd0)
-        rounded = rounded + (30'sd1 <<< (shift - 5'd1));
-      shifted = rounded >>> shift;
-      if (shifted > 30'sd127)
+      halves  = $signed({product, 1'b0}) >>> shift;
+      rounded = {halves[8], halves[8:0]} + 10'sd1;
+      if (halves[29:8] != {22{halves[29]}})
+        limited = halves[29] ? -8'sd127 : 8'sd127;
+      else if (rounded > 10'sd255)
         limited = 8'sd127;
-      else if (shifted < -30'sd127)
+      else if (rounded < -10'sd254)
         limited = -8'sd127;
       else
-        limited = shifted[7:0];
+        limited = rounded[8:1];
       finish_llr = negate ? -limited : limited;
     end
   endfunction
@@ -772,7 +798,7 @@ module cse_pbch #(
       end
 
       // Phase 0: interpolation or second difference, packing
-      if (pass_active && phase == 3'd0) begin
+      if (pass_active && phase_step[0]) begin
         for (n = 0; n < 4; n = n + 1)
           work[n] <= work_value(channel_lower[n], channel_upper[n], channel_new[n],
                                 current_weight, processing_data);
@@ -797,31 +823,31 @@ module cse_pbch #(
       end
 
       // Write issued at phase 4
-      if (pass_active && phase == 3'd3)
+      if (pass_active && phase_step[3])
         write_pending <= 1'b0;
 
       // Phases 1 to 4: multiplications
-      if (pass_active && phase >= 3'd1 && phase <= 3'd4) begin
+      if (pass_active && (|phase_step[4:1])) begin
         product_a <= operand_a_left * operand_a_right;
         product_b <= operand_b_left * operand_b_right;
       end
 
       // Phases 2 to 5: accumulation
-      if (pass_active && phase >= 3'd2 && phase <= 3'd5) begin
-        if (pass_kind == PASS_DECIDE && processing_dmrs && current_later && phase <= 3'd3)
+      if (pass_active && (|phase_step[5:2])) begin
+        if (pass_decide && processing_dmrs && current_later && (|phase_step[3:2]))
           metric <= metric + product_sum;
-        if (pass_kind == PASS_ESTIMATE && processing_dmrs && current_second) begin
-          if (phase <= 3'd3)
+        if (pass_estimate && processing_dmrs && current_second) begin
+          if (|phase_step[3:2])
             noise_accumulator <= noise_accumulator + {7'd0, product_sum[21:0]};
           else
             signal_sum <= signal_sum + {7'd0, product_sum[17:0]};
         end
-        if (pass_kind == PASS_EQUALIZE && processing_data) begin
-          if (phase == 3'd2)
+        if (pass_equalize && processing_data) begin
+          if (phase_step[2])
             equalized_i <= product_sum[20:0];
-          else if (phase == 3'd3)
+          else if (phase_step[3])
             equalized_i <= equalized_i + product_sum[20:0];
-          else if (phase == 3'd4)
+          else if (phase_step[4])
             equalized_q <= product_difference;
           else
             equalized_q <= equalized_q + product_difference;
@@ -829,13 +855,13 @@ module cse_pbch #(
       end
 
       // LLR gain and finish
-      if (pass_active && phase == 3'd4)
+      if (pass_active && phase_step[4])
         llr_product <= equalized_i * $signed({1'b0, gain_mantissa});
-      if (pass_active && phase == 3'd5)
+      if (pass_active && phase_step[5])
         llr_i <= finish_llr(llr_product, gain_shift, current_scrambling[0]);
-      if (pass_active && phase == 3'd6)
+      if (pass_active && phase_step[6])
         llr_product <= equalized_q * $signed({1'b0, gain_mantissa});
-      if (pass_active && phase == 3'd7)
+      if (pass_active && phase_step[7])
         llr_q <= finish_llr(llr_product, gain_shift, current_scrambling[1]);
     end
   end

@@ -60,33 +60,50 @@ module cse_pbch_gold (
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
+  // The next state is formed apart from the reset, so that the reset, which
+  // arrives late on its tree, meets only the last gate before each register.
+  reg [30:0] first_next;
+  reg [30:0] second_next;
+  reg [12:0] remaining_next;
+
+  always @(*) begin
+    first_next     = first_state;
+    second_next    = second_state;
+    remaining_next = remaining;
+    if (load) begin
+      first_next     = 31'd1;
+      second_next    = initial_value;
+      remaining_next = skip;
+    end else if (remaining >= 13'd16) begin
+      first_next     = first_by_sixteen;
+      second_next    = second_by_sixteen;
+      remaining_next = remaining - 13'd16;
+    end else if (remaining >= 13'd2) begin
+      first_next     = first_by_two;
+      second_next    = second_by_two;
+      remaining_next = remaining - 13'd2;
+    end else if (remaining == 13'd1) begin
+      first_next     = first_by_one;
+      second_next    = second_by_one;
+      remaining_next = 13'd0;
+    end else if (advance_pair) begin
+      first_next  = first_by_two;
+      second_next = second_by_two;
+    end else if (advance_single) begin
+      first_next  = first_by_one;
+      second_next = second_by_one;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       first_state  <= 31'd1;
       second_state <= 31'd0;
       remaining    <= 13'd0;
-    end else if (load) begin
-      first_state  <= 31'd1;
-      second_state <= initial_value;
-      remaining    <= skip;
-    end else if (remaining >= 13'd16) begin
-      first_state  <= first_by_sixteen;
-      second_state <= second_by_sixteen;
-      remaining    <= remaining - 13'd16;
-    end else if (remaining >= 13'd2) begin
-      first_state  <= first_by_two;
-      second_state <= second_by_two;
-      remaining    <= remaining - 13'd2;
-    end else if (remaining == 13'd1) begin
-      first_state  <= first_by_one;
-      second_state <= second_by_one;
-      remaining    <= 13'd0;
-    end else if (advance_pair) begin
-      first_state  <= first_by_two;
-      second_state <= second_by_two;
-    end else if (advance_single) begin
-      first_state  <= first_by_one;
-      second_state <= second_by_one;
+    end else begin
+      first_state  <= first_next;
+      second_state <= second_next;
+      remaining    <= remaining_next;
     end
   end
 

@@ -75,24 +75,25 @@ module cse_sss (
     end
   endfunction
 
-  // clamp((value + rounding) >> shift, -127, 127)
+  // clamp((value + rounding) >> shift, -127, 127), shifted first and rounded
+  // after, (v + 2^(s-1)) >> s = ((2v >> s) + 1) >> 1, so that no carry runs
+  // through the full width ahead of the shifter
   function [7:0] quantize;
     input [15:0] value;
     input [3:0]  shift;
-    reg   signed [16:0] sum;
-    reg   signed [16:0] shifted;
+    reg   signed [16:0] halves;
+    reg   signed [9:0]  rounded;
     begin
-      if (shift == 4'd0)
-        sum = {value[15], value};
-      else
-        sum = {value[15], value} + (17'sd1 <<< (shift - 4'd1));
-      shifted = sum >>> shift;
-      if (shifted > 17'sd127)
+      halves  = $signed({value, 1'b0}) >>> shift;
+      rounded = {halves[8], halves[8:0]} + 10'sd1;
+      if (halves[16:8] != {9{halves[16]}})
+        quantize = halves[16] ? -8'd127 : 8'd127;
+      else if (rounded > 10'sd255)
         quantize = 8'd127;
-      else if (shifted < -17'sd127)
+      else if (rounded < -10'sd254)
         quantize = -8'd127;
       else
-        quantize = shifted[7:0];
+        quantize = rounded[8:1];
     end
   endfunction
 
@@ -211,13 +212,11 @@ module cse_sss (
   // Coherent combining
   // ==========================================================================
   reg  [31:0] data_quantized;
-  reg  [63:0] channel_word;
+  reg  [31:0] channel_upper;
+  reg  [31:0] channel_entries;
   reg         combine_valid;
   reg  [6:0]  combine_element;
 
-  wire [31:0] channel_entries;
-
-  assign channel_entries = combine_element[0] ? channel_word[63:32] : channel_word[31:0];
 
   function signed [17:0] product;
     input [7:0] first;
@@ -368,7 +367,8 @@ module cse_sss (
       pss_window       <= 7'd0;
       estimate_low     <= 32'd0;
       data_quantized   <= 32'd0;
-      channel_word     <= 64'd0;
+      channel_upper    <= 32'd0;
+      channel_entries  <= 32'd0;
       combine_valid    <= 1'b0;
       combine_element  <= 7'd0;
       kept_enable      <= 1'b1;
@@ -457,10 +457,16 @@ module cse_sss (
         COMBINE: begin
           combine_valid   <= response_valid;
           combine_element <= response_element;
+          // The entries of an element are selected as they are registered,
+          // so that no select sits in front of the four multipliers.
           if (response_valid) begin
             data_quantized <= quantized;
-            if (!response_element[0])
-              channel_word <= store_read_data;
+            if (!response_element[0]) begin
+              channel_upper   <= store_read_data[63:32];
+              channel_entries <= store_read_data[31:0];
+            end else begin
+              channel_entries <= channel_upper;
+            end
           end
 
           if (combine_valid && combine_element == 7'd126) begin

@@ -203,23 +203,30 @@ module cse_transform (
     .sine   (table_sine)
   );
 
-  reg  signed [15:0] twiddle_cosine;
-  reg  signed [15:0] twiddle_sine;
   reg         [63:0] operand_top;
-  reg         [63:0] operand_bottom;
-  reg  signed [31:0] product_i;
-  reg  signed [31:0] product_q;
+  reg         [31:0] bottom_second;
+  reg  signed [31:0] real_cosine_product;
+  reg  signed [31:0] real_sine_product;
+  reg  signed [31:0] imag_cosine_product;
+  reg  signed [31:0] imag_sine_product;
   reg         [31:0] top_second;
   reg         [31:0] result_first;
 
-  // Antenna 0 is multiplied in odd cycles, antenna 1 in even cycles
-  wire               multiply_first;
-  wire signed [15:0] bottom_i;
-  wire signed [15:0] bottom_q;
+  // Antenna 0 is multiplied in odd cycles, antenna 1 in even cycles. Each
+  // multiplier has its own operand registers, loaded one cycle ahead, so
+  // that no antenna select or shared fan-out sits in front of it.
+  reg  signed [15:0] real_bottom_i;
+  reg  signed [15:0] real_bottom_q;
+  reg  signed [15:0] real_cosine;
+  reg  signed [15:0] real_sine;
+  reg  signed [15:0] imag_bottom_i;
+  reg  signed [15:0] imag_bottom_q;
+  reg  signed [15:0] imag_cosine;
+  reg  signed [15:0] imag_sine;
 
-  assign multiply_first = cycle[0];
-  assign bottom_i       = multiply_first ? operand_bottom[15:0]  : operand_bottom[47:32];
-  assign bottom_q       = multiply_first ? operand_bottom[31:16] : operand_bottom[63:48];
+  wire [63:0]        bottom_read_data;
+
+  assign bottom_read_data = top_bank_delay[1] ? bank0_read_data : bank1_read_data;
 
   // (top 2^14 +- product + half) >> (14 + shift), with shift 2 in the first
   // stage and 1 in the others
@@ -268,6 +275,13 @@ module cse_transform (
     end
   endfunction
 
+  // Twiddle products, summed in the butterfly's own adder
+  wire [31:0] product_i;
+  wire [31:0] product_q;
+
+  assign product_i = real_cosine_product + real_sine_product;
+  assign product_q = imag_cosine_product - imag_sine_product;
+
   wire        first_stage;
   wire [31:0] second_top;
   wire [31:0] second_bottom;
@@ -280,24 +294,48 @@ module cse_transform (
 
   always @(posedge datapath_clk) begin
     if (reset) begin
-      twiddle_cosine      <= 16'd0;
-      twiddle_sine        <= 16'd0;
       operand_top         <= 64'd0;
-      operand_bottom      <= 64'd0;
-      product_i           <= 32'd0;
-      product_q           <= 32'd0;
+      bottom_second       <= 32'd0;
+      real_cosine_product <= 32'd0;
+      real_sine_product   <= 32'd0;
+      imag_cosine_product <= 32'd0;
+      imag_sine_product   <= 32'd0;
+      real_bottom_i       <= 16'd0;
+      real_bottom_q       <= 16'd0;
+      real_cosine         <= 16'd0;
+      real_sine           <= 16'd0;
+      imag_bottom_i       <= 16'd0;
+      imag_bottom_q       <= 16'd0;
+      imag_cosine         <= 16'd0;
+      imag_sine           <= 16'd0;
       top_second          <= 32'd0;
       result_first        <= 32'd0;
       result_first_bottom <= 32'd0;
     end else begin
-      product_i <= bottom_i * twiddle_cosine + bottom_q * twiddle_sine;
-      product_q <= bottom_q * twiddle_cosine - bottom_i * twiddle_sine;
+      real_cosine_product <= real_bottom_i * real_cosine;
+      real_sine_product   <= real_bottom_q * real_sine;
+      imag_cosine_product <= imag_bottom_q * imag_cosine;
+      imag_sine_product   <= imag_bottom_i * imag_sine;
 
       if (!cycle[0]) begin
-        twiddle_cosine      <= table_cosine;
-        twiddle_sine        <= table_sine;
+        real_bottom_i <= bottom_read_data[15:0];
+        real_bottom_q <= bottom_read_data[31:16];
+        real_cosine   <= table_cosine;
+        real_sine     <= table_sine;
+        imag_bottom_i <= bottom_read_data[15:0];
+        imag_bottom_q <= bottom_read_data[31:16];
+        imag_cosine   <= table_cosine;
+        imag_sine     <= table_sine;
+      end else begin
+        real_bottom_i <= bottom_second[15:0];
+        real_bottom_q <= bottom_second[31:16];
+        imag_bottom_i <= bottom_second[15:0];
+        imag_bottom_q <= bottom_second[31:16];
+      end
+
+      if (!cycle[0]) begin
         operand_top         <= top_bank_delay[1] ? bank1_read_data : bank0_read_data;
-        operand_bottom      <= top_bank_delay[1] ? bank0_read_data : bank1_read_data;
+        bottom_second       <= bottom_read_data[63:32];
         top_second          <= operand_top[63:32];
         result_first        <= butterfly(operand_top[31:0], product_i, product_q, 1'b0, first_stage);
         result_first_bottom <= butterfly(operand_top[31:0], product_i, product_q, 1'b1, first_stage);

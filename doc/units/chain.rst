@@ -92,7 +92,7 @@ The pre-rotation stage turns the data by a multiple of a quarter turn. In rotati
 
 Iterations i = 0 to 10 follow. In rotation mode d = +1 when z >= 0 and -1 otherwise, and in vectoring mode d = +1 when Y < 0 and -1 otherwise. Then x' = x - d (y >> i), y' = y + d (x >> i) and z' = z - d A(i), with arithmetic shifts and z wrapping in 19 bits. A(i) = round(atan(2^-i) 2^18 / pi) is 65536, 38688, 20442, 10377, 5208, 2607, 1304, 652, 326, 163 and 81. The gain of the eleven iterations is G = 1.64676, and the residual angle after them is at most atan(2^-10), or 0.056 degrees.
 
-Two iterations are done in each half cycle, so the pipeline is an input register, the pre-rotation register, six iteration registers and an output register. derotated_valid rises at the eighth half edge after the edge that takes a load sample. The pipeline registers are behind a clock gate that is open only during the offset angle, the loads and fifteen half cycles after each load. The output is sat16((x + 2) >> 2) for I and Q, that is the rotated sample scaled by G / 2 = 0.823. A sample saturates only when its magnitude exceeds 39,795, which needs both components near full scale.
+One iteration is done in each half cycle, so the pipeline is an input register, the pre-rotation register, eleven iteration registers and an output register. Two iterations in one half cycle would chain the second direction on the first 19-bit sum and do not fit the half period at the slow corner. derotated_valid rises at the thirteenth half edge after the edge that takes a load sample. The pipeline registers are behind a clock gate that is open only during the offset angle, the loads and fifteen half cycles after each load. The output is sat16((x + 2) >> 2) for I and Q, that is the rotated sample scaled by G / 2 = 0.823. A sample saturates only when its magnitude exceeds 39,795, which needs both components near full scale.
 
 2.5 Derotation
 --------------
@@ -110,7 +110,7 @@ The sequencer runs these steps for one candidate. transform_done, sss_symbol_don
    Step  Action                                         Ends on
    ====  =============================================  ==============================================
    1     wait for the partial correlations              rising edge of partial_valid
-   2     offset angle (section 2.3)                     23 half cycles, then the first load_request
+   2     offset angle (section 2.3)                     30 half cycles, then the first load_request
    3     load symbol 0, derotate, stream                256th load sample, or load_overwritten
    4     wait for the transform                         transform_done
    5     sss_start with symbol_number 0                 sss_symbol_done
@@ -184,7 +184,7 @@ The scaling needs no saturation. The inputs have 16-bit components and so a magn
 3.4 Schedule
 ------------
 
-A load writes the 256 input samples, one per derotated_valid, to their bit-reversed indices. The stages then follow. Every bank input is a register, so an access is set up in one half cycle and made at the edge that ends the next. For butterfly p of a stage the read of both operands is set up in cycle 2p, the banks read at the end of cycle 2p + 1 and the data is registered at the end of cycle 2p + 2. The four multipliers form the twiddle products of antenna 0 in cycle 2p + 3 and of antenna 1 in cycle 2p + 4. The write of both results is set up in cycle 2p + 5 and made at the end of cycle 2p + 6. Reads are therefore made at the ends of odd cycles and writes at the ends of even cycles, and the banks never see both in one cycle. The next stage starts after the last write of the previous one, so a stage takes 260 half cycles and the eight stages 2,080. Stage 1 starts in the half cycle after the 256th input sample, and transform_done is high in the 2,081st half cycle after it, while the last write is made. The butterfly registers are behind a clock gate that is open only during the stages.
+A load writes the 256 input samples, one per derotated_valid, to their bit-reversed indices. The stages then follow. Every bank input is a register, so an access is set up in one half cycle and made at the edge that ends the next. For butterfly p of a stage the read of both operands is set up in cycle 2p, the banks read at the end of cycle 2p + 1 and the data is registered at the end of cycle 2p + 2. The four multipliers form the twiddle products of antenna 0 in cycle 2p + 3 and of antenna 1 in cycle 2p + 4. Each multiplier has its own operand registers, loaded in the cycle before, and its product is registered alone, so that the sum of the two products of a real or imaginary part is formed in the butterfly's adder. The write of both results is set up in cycle 2p + 5 and made at the end of cycle 2p + 6. Reads are therefore made at the ends of odd cycles and writes at the ends of even cycles, and the banks never see both in one cycle. The next stage starts after the last write of the previous one, so a stage takes 260 half cycles and the eight stages 2,080. Stage 1 starts in the half cycle after the 256th input sample, and transform_done is high in the 2,081st half cycle after it, while the last write is made. The butterfly registers are behind a clock gate that is open only during the stages.
 
 3.5 Readout
 -----------
@@ -308,8 +308,8 @@ The timeline counts in sample periods of 73.24 half cycles, from the write of th
    ==========================================  =======  =============================================
    admission to the quarter edge               0.03     up to 2
    estimator lanes                             5.75     up to 4 periods, then 256 core cycles
-   offset angle                                0.31     23
-   load and derotation                         3.75     10 + 256 + 9
+   offset angle                                0.41     30
+   load and derotation                         3.82     10 + 256 + 14
    transform                                   28.41    2,081
    secondary detector, symbol 0                3.56     261
    secondary detector, symbol 2                3.58     262
@@ -319,14 +319,14 @@ The timeline counts in sample periods of 73.24 half cycles, from the write of th
 5.2 Deadlines
 -------------
 
-A candidate is admitted at the latest when sample c + 256 is written. Its symbol 0 load then starts by c + 262.1 and ends by c + 265.9. Symbol 0 is overwritten when sample c + 769 is written, so the margin is 503 sample periods.
+A candidate is admitted at the latest when sample c + 256 is written. Its symbol 0 load then starts by c + 262.2 and ends by c + 266.0. Symbol 0 is overwritten when sample c + 769 is written, so the margin is 503 sample periods.
 
-Symbol 0's transform and channel store end by c + 298, long before symbol 2 is written at c + 548. Symbol 2's load therefore starts when sample c + 548 is written, whenever the candidate was admitted. Its load, transform and detector reading take 35.7 periods and the search 77.5 more, so sss_done comes by c + 661.2, and symbol 1's load ends by c + 665.0. Symbol 1 is overwritten when sample c + 1,043 is written, so the margin is 378 sample periods. The chain waits for the broadcast-channel unit's pbch_symbol_done of symbol 2 as well, so this margin holds while that unit takes at most 455 sample periods (33,300 half cycles) from symbol_ready of symbol 2. Symbol 2 (overwritten at c + 1,317) and symbol 3 (at c + 1,591) are read right after their last sample is written.
+Symbol 0's transform and channel store end by c + 298.2, long before symbol 2 is written at c + 548. Symbol 2's load therefore starts when sample c + 548 is written, whenever the candidate was admitted. Its load, transform and detector reading take 35.8 periods and the search 77.5 more, so sss_done comes by c + 661.3, and symbol 1's load ends by c + 665.1. Symbol 1 is overwritten when sample c + 1,043 is written, so the margin is 378 sample periods. The chain waits for the broadcast-channel unit's pbch_symbol_done of symbol 2 as well, so this margin holds while that unit takes at most 455 sample periods (33,300 half cycles) from symbol_ready of symbol 2. Symbol 2 (overwritten at c + 1,317) and symbol 3 (at c + 1,591) are read right after their last sample is written.
 
 5.3 Throughput
 --------------
 
-Symbol 3 is written at c + 822. Its load starts then if the broadcast-channel unit has finished symbol 1 within 128 sample periods (9,400 half cycles) of its symbol_ready, and its transform ends at c + 854.3. With P the broadcast-channel unit's time from symbol_ready of symbol 3 to pbch_done, the chain ends at c + 854.3 + P, whatever the admission time. The next block of a burst ends its primary symbol 1,096 samples or more after c and can be admitted until 256 samples after that, so every block position of a burst is served while P is at most 497 sample periods (36,400 half cycles). The chain therefore takes one candidate per block position, up to the number of blocks in the burst. A second candidate at the same position waits until the chain is free and is dropped by the scheduler once its admission limit has passed.
+Symbol 3 is written at c + 822. Its load starts then if the broadcast-channel unit has finished symbol 1 within 128 sample periods (9,400 half cycles) of its symbol_ready, and its transform ends at c + 854.4. With P the broadcast-channel unit's time from symbol_ready of symbol 3 to pbch_done, the chain ends at c + 854.4 + P, whatever the admission time. The next block of a burst ends its primary symbol 1,096 samples or more after c and can be admitted until 256 samples after that, so every block position of a burst is served while P is at most 497 sample periods (36,400 half cycles). The chain therefore takes one candidate per block position, up to the number of blocks in the burst. A second candidate at the same position waits until the chain is free and is dropped by the scheduler once its admission limit has passed.
 
 5.4 Safety Net
 --------------
@@ -391,18 +391,18 @@ The 8-bit store, the 8-bit kept values and the fixed-point transform lose one bl
 9 Size
 ======
 
-The cell counts below come from a synthesis of each module alone at the SS corner with a 1,777.8 ps clock, registers kept. They are estimates before the first synthesis of the block.
+The cell counts below come from a synthesis of the whole block by make synth at the SS corner, registers kept (its unit_cells.txt), with the pipeline of sections 2.4 and 3.4.
 
 .. table:: Cell estimates
 
    ====================  ======  ========  =========  =======================================================
    Module                Plan    Cells     Registers  Main parts
    ====================  ======  ========  =========  =======================================================
-   cse_estimator         3,500   7,116     1,044      CORDIC of two 19-bit lanes by 11 iterations in 7 stages,
+   cse_estimator         3,500   7,903     1,571      CORDIC of two 19-bit lanes by 11 iterations in 12 stages,
                                                       12 x 12 multiplier, sequencer
-   cse_transform         6,000   4,696     558        four 16 x 16 multipliers, twiddle table, bank inputs
-   cse_sss               4,000   5,530     1,514      127 x 8-bit kept register, eight accumulators, four
+   cse_transform         6,000   5,287     686        four 16 x 16 multipliers, twiddle table, bank inputs
+   cse_sss               4,000   5,264     1,514      127 x 8-bit kept register, eight accumulators, four
                                                       8 x 8 multipliers
    ====================  ======  ========  =========  =======================================================
 
-The estimator is twice its plan because the derotation needs two full CORDIC lanes at one sample per half cycle. The secondary detector is above its plan by the kept register.
+The estimator is twice its plan because the derotation needs two full CORDIC lanes at one sample per half cycle, with one iteration in each stage. The secondary detector is above its plan by the kept register.

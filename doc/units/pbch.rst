@@ -326,4 +326,4 @@ The block LLR words of symbols 1 and 2 take 63 words and the symbol 2 store 48 w
 
 The arithmetic is exact up to the LLR gain. The widest values are the noise sum N (29 bits) and the divider's numerator 3744 x 2^24 (36 bits). The input shift leaves q(Y) of symbols 1 and 3 one bit of headroom, and clipping there only happens when a bin of symbol 1 or 3 is twice the largest of symbol 2.
 
-The plan gives the unit 8,000 cells including the difference encoder. A synthesis of cse_pbch alone with the project's synthesis script and a single 1,777.8 ps clock gave 10,301 cells, 1,739 of them registers, and met the period by 34 ps in its layout estimate. The longest path runs from the slot phase counter through the multiplier operand selection and a 12 x 12 multiplier into its product register. The registers and their enable and reset logic are about two thirds of the cells. The LLR port alone gave 794 cells, 260 of them registers, and met the core period by 62 ps in the same estimate. In the unit, the largest register groups are the beat register (128), the slot headers (172), the combining words (192), the channel values and their window (120) and the packer (64). The datapath has two 12 x 12 multipliers and one 21 x 8 multiplier, and the difference encoder needs only its 56-bit difference, a CRC register and a masked xor per LLR of a word, because the polar transform of a single word of eight LLRs has a closed form.
+The plan gives the unit 8,000 cells including the difference encoder. A synthesis of cse_pbch alone with the project's synthesis script and a single 1,777.8 ps clock gave 10,301 cells, 1,739 of them registers, and met the period by 34 ps in its layout estimate. Its longest path ran from the slot phase counter through the multiplier operand selection and a 12 x 12 multiplier into its product register. The slot phase and the pass kind are therefore also held decoded in registers (phase_step, phase_early and the pass flags), so that the operand selection, the accumulator enables and the LLR multiplier select start at a register. The LLR finish shifts before it rounds, which gives the same result without a carry through 30 bits ahead of the shifter, and the Gold generators form their next state apart from the reset. In a synthesis of the whole block by make synth the unit has 10,495 cells, 1,751 of them registers. The registers and their enable and reset logic are about two thirds of the cells. The LLR port alone gave 794 cells, 260 of them registers, and met the core period by 62 ps in the same estimate. In the unit, the largest register groups are the beat register (128), the slot headers (172), the combining words (192), the channel values and their window (120) and the packer (64). The datapath has two 12 x 12 multipliers and one 21 x 8 multiplier, and the difference encoder needs only its 56-bit difference, a CRC register and a masked xor per LLR of a word, because the polar transform of a single word of eight LLRs has a closed form.
