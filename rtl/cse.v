@@ -52,32 +52,37 @@ module cse (
   wire half_reset;
   wire quarter_reset;
   wire ring_reset;
+  wire engine_ready;
+  wire llr_clear_done;
+  wire measure_clear_done;
 
   cse_clkgen u_clkgen (
-    .clk_core         (clk_core),
-    .clk_ring         (clk_ring),
-    .clk_scan         (clk_scan),
-    .test_mode        (test_mode),
-    .scan_en          (scan_en),
-    .rst_core_n       (rst_core_n),
-    .rst_ring_n       (rst_ring_n),
-    .clk_core_root    (clk_core_root),
-    .clk_half_root    (clk_half_root),
-    .clk_quarter_root (clk_quarter_root),
-    .clk_ring_root    (clk_ring_root),
-    .half_phase       (half_phase),
-    .quarter_phase    (quarter_phase),
-    .core_reset       (core_reset),
-    .half_reset       (half_reset),
-    .quarter_reset    (quarter_reset),
-    .ring_reset       (ring_reset)
+    .clk_core           (clk_core),
+    .clk_ring           (clk_ring),
+    .clk_scan           (clk_scan),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .rst_core_n         (rst_core_n),
+    .rst_ring_n         (rst_ring_n),
+    .clk_core_root      (clk_core_root),
+    .clk_half_root      (clk_half_root),
+    .clk_quarter_root   (clk_quarter_root),
+    .clk_ring_root      (clk_ring_root),
+    .half_phase         (half_phase),
+    .quarter_phase      (quarter_phase),
+    .core_reset         (core_reset),
+    .half_reset         (half_reset),
+    .quarter_reset      (quarter_reset),
+    .ring_reset         (ring_reset),
+    .llr_clear_done     (llr_clear_done),
+    .measure_clear_done (measure_clear_done),
+    .engine_ready       (engine_ready)
   );
 
   // ==========================================================================
   // Signals between the domains
   // ==========================================================================
   // Engine state (quarter)
-  wire         engine_ready;
   wire         search_enable;
   wire         overrun_clear;
 
@@ -148,7 +153,6 @@ module cse (
   wire         send_valid;
   wire [1:0]   send_slot;
   wire         send_done;
-  wire         llr_clear_done;
 
   // Transform results (half, shared by the secondary and broadcast units)
   wire         sss_bin_read;
@@ -453,7 +457,6 @@ module cse (
   wire [7:0]   measure_entry;
   wire [23:0]  measure_power;
   wire [23:0]  measure_quality;
-  wire         measure_clear_done;
   wire         measure_report_valid;
   wire [63:0]  measure_report_word;
   wire         measure_report_taken;
@@ -597,8 +600,6 @@ module cse (
     .access_write_data    (access_write_data),
     .access_acknowledge   (access_acknowledge),
     .access_read_data     (access_read_data),
-    .llr_clear_done       (llr_clear_done),
-    .measure_clear_done   (measure_clear_done),
     .engine_ready         (engine_ready),
     .search_enable        (search_enable),
     .replica_locked       (replica_locked),

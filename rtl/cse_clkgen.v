@@ -18,7 +18,10 @@ module cse_clkgen (
   output wire core_reset,
   output wire half_reset,
   output wire quarter_reset,
-  output wire ring_reset
+  output wire ring_reset,
+  input  wire llr_clear_done,
+  input  wire measure_clear_done,
+  output reg  engine_ready
 );
 
   // --------------------------------------------------------------------------
@@ -130,5 +133,19 @@ module cse_clkgen (
   assign core_reset    = test_mode ? ~rst_core_n : domain_reset;
   assign half_reset    = core_reset;
   assign quarter_reset = core_reset;
+
+  // --------------------------------------------------------------------------
+  // Engine readiness
+  // --------------------------------------------------------------------------
+  // Kept on the running clock, because the divided domains are stopped while
+  // the reset request is high and their registers are unknown until then.
+  // The ring node takes this through its synchronizer, so it must be known
+  // from the first cycle of a reset.
+  always @(posedge clk_core_selected) begin
+    if (reset_request || domain_reset)
+      engine_ready <= 1'b0;
+    else
+      engine_ready <= llr_clear_done & measure_clear_done;
+  end
 
 endmodule

@@ -16,9 +16,7 @@ module cse_regs (
   output reg  [63:0] access_read_data,
 
   // Readiness and status
-  input  wire        llr_clear_done,
-  input  wire        measure_clear_done,
-  output reg         engine_ready,
+  input  wire        engine_ready,
   output reg         search_enable,
   output reg         replica_locked,
   input  wire        search_running,
@@ -354,14 +352,12 @@ module cse_regs (
   end
 
   // ==========================================================================
-  // Readiness and replica lock
+  // Replica lock
   // ==========================================================================
   always @(posedge clk) begin
     if (reset) begin
-      engine_ready   <= 1'b0;
       replica_locked <= 1'b0;
     end else begin
-      engine_ready   <= llr_clear_done & measure_clear_done;
       replica_locked <= search_enable | search_running;
     end
   end

@@ -27,6 +27,10 @@ module tb_control;
   wire quarter_reset;
   wire ring_reset;
 
+  reg          llr_clear_done = 1'b0;
+  wire         engine_ready;
+  wire         measure_clear_done;
+
   cse_clkgen u_clkgen (
     .clk_core         (clk_core),
     .clk_ring         (clk_ring),
@@ -44,7 +48,10 @@ module tb_control;
     .core_reset       (core_reset),
     .half_reset       (half_reset),
     .quarter_reset    (quarter_reset),
-    .ring_reset       (ring_reset)
+    .ring_reset       (ring_reset),
+    .llr_clear_done   (llr_clear_done),
+    .measure_clear_done (measure_clear_done),
+    .engine_ready     (engine_ready)
   );
 
   // ==========================================================================
@@ -69,7 +76,6 @@ module tb_control;
   reg  [23:0]  block_power = 24'd0;
   reg  [23:0]  block_quality = 24'd0;
   reg          send_done = 1'b0;
-  reg          llr_clear_done = 1'b0;
   reg  [7:0]   ring_in_data = 8'd0;
   reg          ring_in_frame = 1'b0;
   reg          report_ready = 1'b1;
@@ -79,7 +85,6 @@ module tb_control;
   // ==========================================================================
   // Units under test
   // ==========================================================================
-  wire         engine_ready;
   wire         search_enable;
   wire         replica_locked;
   wire         overrun_clear;
@@ -117,7 +122,6 @@ module tb_control;
   wire [7:0]   measure_entry;
   wire [23:0]  measure_power;
   wire [23:0]  measure_quality;
-  wire         measure_clear_done;
   wire         measure_report_valid;
   wire [63:0]  measure_report_word;
   wire         measure_report_taken;
@@ -261,8 +265,6 @@ module tb_control;
     .access_write_data    (access_write_data),
     .access_acknowledge   (access_acknowledge),
     .access_read_data     (access_read_data),
-    .llr_clear_done       (llr_clear_done),
-    .measure_clear_done   (measure_clear_done),
     .engine_ready         (engine_ready),
     .search_enable        (search_enable),
     .replica_locked       (replica_locked),
