@@ -5,6 +5,7 @@
     "rtl/cse_sram_256x64.v", "rtl/cse_sram_256x32.v", "rtl/cse_sram_256x34.v", "rtl/cse_sram_128x64.v",
     "rtl/cse_clkgen.v",
     "rtl/cse_ingress.v", "rtl/cse_sample_buffer.v", "rtl/cse_corr_lane.v", "rtl/cse_correlator.v", "rtl/cse_peak.v",
+    "rtl/cse_cordic.v", "rtl/cse_twiddle.v", "rtl/cse_pbch_gold.v", "rtl/cse_pbch_divider.v", "rtl/cse_pbch_diff.v",
     "rtl/cse_estimator.v", "rtl/cse_transform.v", "rtl/cse_sss.v", "rtl/cse_pbch.v", "rtl/cse_llr_port.v",
     "rtl/cse_measure.v", "rtl/cse_scheduler.v", "rtl/cse_report_port.v", "rtl/cse_regs.v", "rtl/cse_ring_node.v",
     "rtl/cse.v"
@@ -24,7 +25,11 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=reset_core", "+test=reset_ring", "+test=overrun", "+test=redirect",
+      "+test=admission", "+test=combine +phase=1", "+test=combine +phase=0", "+test=replica",
+      "+test=fairness +weak=599", "+test=fairness +case=fairness_apart", "+test=ring_forward"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cse_model/__init__.py",
