@@ -261,12 +261,18 @@ Setting CONTROL.search_enable starts the array on the next window, and clearing 
 7.2 Peak Hold
 -------------
 
-A correlation peak spreads over several windows. After a candidate, the effective threshold becomes that candidate's metric for the next PEAK_HOLD samples, so that only a larger metric nearby replaces it, and then returns to THRESHOLD. The threshold and mask are taken when the peak unit starts to drain a window, so a change applies from the next window, one sample later. Only the candidate that is not replaced within the hold goes to admission.
+A correlation peak spreads over several windows, so the engine raises its threshold for a while after each candidate. It keeps one effective threshold for each primary sequence N_ID2 (hypotheses 0 to 4, 5 to 9 and 10 to 14). In a window, a hypothesis takes part when its HYPOTHESIS_MASK bit is set and its metric exceeds the effective threshold of its own primary sequence. The largest metric among those, the lowest hypothesis on a tie, becomes a candidate.
+
+After a candidate of primary sequence s, the effective threshold of s becomes that candidate's metric for the next PEAK_HOLD samples, so that only a larger metric of s nearby replaces it, and then returns to THRESHOLD. A candidate never raises the threshold of another primary sequence. The thresholds and the mask are taken when the peak unit starts to drain a window, so a change applies from the next window, one sample later. For each primary sequence, only the candidate that is not replaced within the hold goes to admission.
+
+Two cells of one primary sequence whose blocks end within PEAK_HOLD samples of each other give one peak, because the array cannot tell the later block from a delayed path of the earlier one. Only the larger peak becomes a candidate, so the weaker cell is not served in such a burst. Cells of different primary sequences are held apart and are both candidates however close their blocks lie.
 
 7.3 Admission
 -------------
 
-Candidates wait in a queue of eight. The chain takes one candidate at a time. When it is free, the scheduler admits the waiting candidate whose timing (end index modulo BURST_PERIOD, within 8 samples) was served longest ago, and among equals the one with the largest metric. A candidate is admitted only while at most 256 samples have been written after its end sample, and one that waits longer is dropped with reason 0. A candidate that arrives to a full queue is dropped with reason 2, unless its metric is larger than the smallest in the queue, which is then dropped in its place.
+Candidates wait in a queue of eight. The chain takes one candidate at a time. When it is free, the scheduler admits the waiting candidate whose timing was served longest ago, and among equals the one with the largest metric. Two candidates have the same timing when their primary sequences are equal and their end indices modulo BURST_PERIOD lie within 8 samples of each other. A candidate is admitted only while at most 256 samples have been written after its end sample, and one that waits longer is dropped with reason 0. A candidate that arrives to a full queue is dropped with reason 2, unless its metric is larger than the smallest in the queue, which is then dropped in its place.
+
+Two cells whose blocks overlap in every burst are therefore served in turn, one in each burst, when their primary sequences differ. For example, cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart are served in alternate bursts, the stronger first.
 
 7.4 Cell List and Combining
 ---------------------------

@@ -97,7 +97,7 @@ module cse (
   wire         peak_valid;
   wire [33:0]  peak_record;
   wire [8:0]   peak_address;
-  wire [15:0]  peak_threshold;
+  wire [47:0]  peak_threshold;
   wire [14:0]  peak_mask;
 
   // Register access to core memories (quarter -> core)

@@ -20,7 +20,7 @@ module cse_peak (
   output reg          result_taken,
 
   // Scheduler
-  input  wire [15:0]  peak_threshold,
+  input  wire [47:0]  peak_threshold,
   input  wire [14:0]  peak_mask,
   output reg          peak_valid,
   output reg  [33:0]  peak_record,
@@ -40,7 +40,7 @@ module cse_peak (
   reg         batch_valid;
   reg  [2:0]  batch;
   reg         busy;
-  reg  [15:0] threshold;
+  reg  [47:0] threshold;
   reg  [15:0] mask;
   reg         window_group;
   reg  [11:0] window_end;
@@ -55,7 +55,7 @@ module cse_peak (
       result_taken  <= 1'b0;
       batch_valid   <= 1'b0;
       batch         <= 3'd0;
-      threshold     <= 16'd0;
+      threshold     <= 48'd0;
       mask          <= 16'd0;
       window_group  <= 1'b0;
       window_end    <= 12'd0;
@@ -172,22 +172,52 @@ module cse_peak (
   end
 
   // ==========================================================================
-  // Stage 4: antenna sums and metrics
+  // Stage 4: antenna sums, metrics and thresholds
   // ==========================================================================
   reg  [31:0] metric;
   reg  [1:0]  saturated;
   reg  [1:0]  enabled;
+  reg  [15:0] limit_even;
+  reg  [15:0] limit_odd;
   reg         metric_valid;
   reg  [2:0]  metric_batch;
   wire [24:0] sum_even;
   wire [24:0] sum_odd;
   wire [3:0]  hypothesis_even;
   wire [3:0]  hypothesis_odd;
+  wire [15:0] threshold_0;
+  wire [15:0] threshold_1;
+  wire [15:0] threshold_2;
 
   assign sum_even        = {1'b0, magnitude[23:0]} + {1'b0, magnitude[47:24]};
   assign sum_odd         = {1'b0, magnitude[71:48]} + {1'b0, magnitude[95:72]};
   assign hypothesis_even = {magnitude_batch, 1'b0};
   assign hypothesis_odd  = {magnitude_batch, 1'b1};
+  assign threshold_0     = threshold[15:0];
+  assign threshold_1     = threshold[31:16];
+  assign threshold_2     = threshold[47:32];
+
+  // Primary sequence of each lane pair: hypotheses 0 to 4, 5 to 9 and
+  // 10 to 14 are batches 0 to 2, 2 to 4 and 5 to 7, split within batch 2.
+  always @(posedge data_clk) begin
+    if (reset) begin
+      limit_even <= 16'd0;
+      limit_odd  <= 16'd0;
+    end else begin
+      if (magnitude_batch <= 3'd2)
+        limit_even <= threshold_0;
+      else if (magnitude_batch <= 3'd4)
+        limit_even <= threshold_1;
+      else
+        limit_even <= threshold_2;
+      if (magnitude_batch <= 3'd1)
+        limit_odd <= threshold_0;
+      else if (magnitude_batch <= 3'd4)
+        limit_odd <= threshold_1;
+      else
+        limit_odd <= threshold_2;
+    end
+  end
 
   // Batch 7 holds hypothesis 14 and two empty lanes.
   always @(posedge data_clk) begin
@@ -209,18 +239,20 @@ module cse_peak (
   end
 
   // ==========================================================================
-  // Stage 5: best hypothesis
+  // Stage 5: best hypothesis above its threshold
   // ==========================================================================
-  // Three comparisons in parallel. A later hypothesis replaces an earlier
-  // one only when strictly greater, so the lowest wins a tie.
+  // Five comparisons in parallel. Only a hypothesis above the threshold of
+  // its own primary sequence takes part. A later hypothesis replaces an
+  // earlier one only when strictly greater, so the lowest wins a tie.
   reg  [15:0] best_metric;
   reg  [3:0]  best_hypothesis;
   reg         best_saturated;
   reg         best_found;
-  reg         above;
   reg         record_ready;
   wire [15:0] metric_even;
   wire [15:0] metric_odd;
+  wire        above_even;
+  wire        above_odd;
   wire        even_over_best;
   wire        odd_over_best;
   wire        odd_over_even;
@@ -231,13 +263,15 @@ module cse_peak (
 
   assign metric_even    = metric[15:0];
   assign metric_odd     = metric[31:16];
+  assign above_even     = enabled[0] & (metric_even > limit_even);
+  assign above_odd      = enabled[1] & (metric_odd > limit_odd);
   assign first_batch    = metric_valid & (metric_batch == 3'd0);
   assign best_known     = best_found & ~first_batch;
   assign even_over_best = metric_even > best_metric;
   assign odd_over_best  = metric_odd > best_metric;
   assign odd_over_even  = metric_odd > metric_even;
-  assign take_odd       = enabled[1] & (~best_known | odd_over_best) & (~enabled[0] | odd_over_even);
-  assign take_even      = enabled[0] & (~best_known | even_over_best) & ~take_odd;
+  assign take_odd       = above_odd & (~best_known | odd_over_best) & (~above_even | odd_over_even);
+  assign take_even      = above_even & (~best_known | even_over_best) & ~take_odd;
 
   always @(posedge data_clk) begin
     if (reset) begin
@@ -245,18 +279,14 @@ module cse_peak (
       best_hypothesis <= 4'd0;
       best_saturated  <= 1'b0;
       best_found      <= 1'b0;
-      above           <= 1'b0;
       record_ready    <= 1'b0;
     end else begin
       record_ready <= metric_valid & (metric_batch == 3'd7);
       if (metric_valid) begin
         if (first_batch)
-          best_found <= enabled[0] | enabled[1];
+          best_found <= above_even | above_odd;
         else
-          best_found <= best_found | enabled[0] | enabled[1];
-        above <= (first_batch ? 1'b0 : above)
-               | (enabled[0] & (metric_even > threshold))
-               | (enabled[1] & (metric_odd > threshold));
+          best_found <= best_found | above_even | above_odd;
         if (take_odd) begin
           best_metric     <= metric_odd;
           best_hypothesis <= {metric_batch, 1'b1};
@@ -286,7 +316,7 @@ module cse_peak (
   wire [33:0] record;
   wire [7:0]  write_pointer;
 
-  assign candidate_write = record_ready & above;
+  assign candidate_write = record_ready & best_found;
   assign record          = {window_group, best_saturated, best_hypothesis, window_end, best_metric};
   assign write_pointer   = window_group ? pointer_b : pointer_a;
 

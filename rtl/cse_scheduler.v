@@ -26,7 +26,7 @@ module cse_scheduler (
   input  wire [33:0] peak_record,
   input  wire [8:0]  peak_address,
   /* verilator lint_on UNUSEDSIGNAL */
-  output reg  [15:0] peak_threshold,
+  output reg  [47:0] peak_threshold,
   output wire [14:0] peak_mask,
 
   // Admission
@@ -134,6 +134,19 @@ module cse_scheduler (
   localparam [2:0] OPERATION_LOOKUP = 3'd4;
 
   integer k;
+
+  // Primary sequence N_ID2 of a hypothesis
+  function [1:0] primary_of;
+    input [3:0] hypothesis;
+    begin
+      if (hypothesis < 4'd5)
+        primary_of = 2'd0;
+      else if (hypothesis < 4'd10)
+        primary_of = 2'd1;
+      else
+        primary_of = 2'd2;
+    end
+  endfunction
 
   assign peak_mask = mask_setting;
 
@@ -247,6 +260,7 @@ module cse_scheduler (
   reg  [15:0] peak_metric;
   reg  [11:0] peak_end;
   reg  [3:0]  peak_hypothesis;
+  reg  [1:0]  peak_primary;
   reg  [23:0] peak_timing;
 
   assign capture_age    = newest - peak_fields[27:16];
@@ -260,12 +274,14 @@ module cse_scheduler (
       peak_metric     <= 16'd0;
       peak_end        <= 12'd0;
       peak_hypothesis <= 4'd0;
+      peak_primary    <= 2'd0;
       peak_timing     <= 24'd0;
     end else begin
       peak_taken      <= peak_event & ((search_window == 24'd0) | (capture_timing < search_window));
       peak_metric     <= peak_fields[15:0];
       peak_end        <= peak_fields[27:16];
       peak_hypothesis <= peak_fields[31:28];
+      peak_primary    <= primary_of(peak_fields[31:28]);
       peak_timing     <= capture_timing;
     end
   end
@@ -273,52 +289,97 @@ module cse_scheduler (
   // ==========================================================================
   // Peak hold
   // ==========================================================================
-  reg         held_valid;
-  reg  [11:0] held_end;
-  reg  [3:0]  held_hypothesis;
-  reg  [15:0] held_metric;
-  reg  [23:0] held_timing;
+  // One held candidate for each primary sequence. A peak meets only the
+  // held candidate of its own sequence.
+  reg  [2:0]  held_valid;
+  reg  [11:0] held_end [0:2];
+  reg  [3:0]  held_hypothesis [0:2];
+  reg  [15:0] held_metric [0:2];
+  reg  [23:0] held_timing [0:2];
+  reg  [2:0]  hold_active;
+  reg  [2:0]  hold_expired;
+  reg  [2:0]  within_hold;
+  reg  [2:0]  peak_here;
+  reg  [2:0]  displaced;
+  reg  [2:0]  release_held;
+  reg  [11:0] hold_distance;
+  reg  [11:0] held_age;
+  reg  [1:0]  release_primary;
+  reg  [2:0]  admit_state;
   reg         insert_valid;
   reg  [11:0] insert_end;
   reg  [3:0]  insert_hypothesis;
   reg  [15:0] insert_metric;
   reg  [23:0] insert_timing;
   wire        insert_consumed;
-  wire [11:0] hold_distance;
-  wire [11:0] held_age;
-  wire        within_hold;
-  wire        hold_active;
-  wire        hold_expired;
-  wire        release_held;
+  wire        release_any;
   wire        lost_peak;
+  wire        queue_open;
 
-  assign hold_distance = peak_end - held_end;
-  assign held_age      = newest - held_end;
-  assign within_hold   = held_valid & (hold_distance <= {4'd0, peak_hold});
-  assign hold_active   = held_valid & (held_age <= {4'd0, peak_hold});
-  assign hold_expired  = held_valid & (held_age > {3'd0, {1'b0, peak_hold} + HOLD_MARGIN});
-  assign release_held  = ~insert_valid & ((peak_taken & held_valid & ~within_hold) | (~peak_taken & hold_expired));
-  assign lost_peak     = insert_valid & peak_taken & held_valid & ~within_hold;
+  assign queue_open = (admit_state == ADMIT_IDLE);
+
+  always @(*) begin
+    for (k = 0; k < 3; k = k + 1) begin
+      hold_distance   = peak_end - held_end[k];
+      held_age        = newest - held_end[k];
+      peak_here[k]    = peak_taken & (peak_primary == k[1:0]);
+      within_hold[k]  = held_valid[k] & (hold_distance <= {4'd0, peak_hold});
+      hold_active[k]  = held_valid[k] & (held_age <= {4'd0, peak_hold});
+      hold_expired[k] = held_valid[k] & (held_age > {3'd0, {1'b0, peak_hold} + HOLD_MARGIN});
+      displaced[k]    = peak_here[k] & held_valid[k] & ~within_hold[k];
+    end
+  end
+
+  // One release a cycle through the insertion register. A displaced
+  // candidate goes first, so that its new peak is not lost, then expired
+  // ones, the lowest sequence first. Expiries wait while an admission
+  // choice holds the queue, so that the register is free for the one
+  // displacement that a sample period can bring.
+  always @(*) begin
+    release_held    = 3'd0;
+    release_primary = 2'd0;
+    if (!insert_valid) begin
+      if (displaced != 3'd0) begin
+        release_held = displaced;
+      end else if (queue_open) begin
+        for (k = 2; k >= 0; k = k - 1) begin
+          if (hold_expired[k] && !peak_here[k])
+            release_held = 3'd1 << k;
+        end
+      end
+    end
+    for (k = 0; k < 3; k = k + 1) begin
+      if (release_held[k])
+        release_primary = k[1:0];
+    end
+  end
+
+  assign release_any = release_held != 3'd0;
+  assign lost_peak   = insert_valid & (displaced != 3'd0);
 
   always @(posedge clk) begin
     if (reset) begin
-      held_valid      <= 1'b0;
-      held_end        <= 12'd0;
-      held_hypothesis <= 4'd0;
-      held_metric     <= 16'd0;
-      held_timing     <= 24'd0;
-      peak_threshold  <= 16'hFFFF;
-    end else begin
-      if (peak_taken && (!held_valid || (within_hold && peak_metric > held_metric) || release_held)) begin
-        held_valid      <= 1'b1;
-        held_end        <= peak_end;
-        held_hypothesis <= peak_hypothesis;
-        held_metric     <= peak_metric;
-        held_timing     <= peak_timing;
-      end else if (release_held) begin
-        held_valid <= 1'b0;
+      held_valid     <= 3'd0;
+      peak_threshold <= 48'hFFFF_FFFF_FFFF;
+      for (k = 0; k < 3; k = k + 1) begin
+        held_end[k]        <= 12'd0;
+        held_hypothesis[k] <= 4'd0;
+        held_metric[k]     <= 16'd0;
+        held_timing[k]     <= 24'd0;
       end
-      peak_threshold <= hold_active ? held_metric : threshold_setting;
+    end else begin
+      for (k = 0; k < 3; k = k + 1) begin
+        if (peak_here[k] && (!held_valid[k] || (within_hold[k] && peak_metric > held_metric[k]) || release_held[k])) begin
+          held_valid[k]      <= 1'b1;
+          held_end[k]        <= peak_end;
+          held_hypothesis[k] <= peak_hypothesis;
+          held_metric[k]     <= peak_metric;
+          held_timing[k]     <= peak_timing;
+        end else if (release_held[k]) begin
+          held_valid[k] <= 1'b0;
+        end
+        peak_threshold[16*k +: 16] <= hold_active[k] ? held_metric[k] : threshold_setting;
+      end
     end
   end
 
@@ -329,12 +390,12 @@ module cse_scheduler (
       insert_hypothesis <= 4'd0;
       insert_metric     <= 16'd0;
       insert_timing     <= 24'd0;
-    end else if (release_held) begin
+    end else if (release_any) begin
       insert_valid      <= 1'b1;
-      insert_end        <= held_end;
-      insert_hypothesis <= held_hypothesis;
-      insert_metric     <= held_metric;
-      insert_timing     <= held_timing;
+      insert_end        <= held_end[release_primary];
+      insert_hypothesis <= held_hypothesis[release_primary];
+      insert_metric     <= held_metric[release_primary];
+      insert_timing     <= held_timing[release_primary];
     end else if (insert_consumed) begin
       insert_valid <= 1'b0;
     end
@@ -351,7 +412,6 @@ module cse_scheduler (
   reg  [3:0]  queue_hypothesis [0:7];
   reg  [15:0] queue_metric [0:7];
   reg  [23:0] queue_timing [0:7];
-  reg  [2:0]  admit_state;
   reg         drop_valid;
   reg  [33:0] drop_fields;
 
@@ -434,7 +494,6 @@ module cse_scheduler (
   end
 
   // Insertion and expiry decisions
-  wire queue_open;
   wire insert_free;
   wire insert_replace;
   wire insert_reject;
@@ -442,7 +501,6 @@ module cse_scheduler (
   wire queue_write;
   wire [2:0] queue_write_index;
 
-  assign queue_open        = (admit_state == ADMIT_IDLE);
   assign insert_free       = queue_open & insert_valid & free_found;
   assign insert_replace    = queue_open & insert_valid & ~free_found & ~drop_valid & (insert_metric > smallest_metric);
   assign insert_reject     = queue_open & insert_valid & ~free_found & ~drop_valid & (insert_metric <= smallest_metric);
@@ -470,7 +528,7 @@ module cse_scheduler (
     if (reset)
       payload_enable <= 1'b1;
     else
-      payload_enable <= insert_valid | release_held;
+      payload_enable <= insert_valid | release_any;
   end
 
   cse_clock_gate u_payload_gate (
@@ -502,6 +560,7 @@ module cse_scheduler (
   reg         lookup_busy;
   reg  [2:0]  lookup_target;
   wire [23:0] lookup_timing;
+  wire [1:0]  lookup_primary;
   reg         lookup_abort;
   reg         lookup_done;
   reg         lookup_found;
@@ -526,7 +585,8 @@ module cse_scheduler (
   reg  [2:0] best_index;
 
   assign lookup_start  = queue_open & ~lookup_busy & lookup_wanted;
-  assign lookup_timing = queue_timing[lookup_target];
+  assign lookup_timing  = queue_timing[lookup_target];
+  assign lookup_primary = primary_of(queue_hypothesis[lookup_target]);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -571,7 +631,7 @@ module cse_scheduler (
   assign scan_key    = {scan_served, queue_metric[scan_index]};
   assign best_age    = newest - queue_end[best_index];
   assign admit_start = queue_open & (chain_state == CHAIN_IDLE) & ~chain_busy_level & (queue_valid != 8'd0)
-                     & ((queue_valid & ~queue_looked) == 8'd0) & ~lookup_busy & ~insert_valid;
+                     & ((queue_valid & ~queue_looked) == 8'd0) & ~lookup_busy & ~insert_valid & ~release_any;
   assign check_drop   = (admit_state == ADMIT_CHECK) & (best_age > AGE_LIMIT) & ~drop_valid;
   assign admit_remove = (admit_state == ADMIT_CHECK) & (best_age <= AGE_LIMIT);
 
@@ -773,8 +833,9 @@ module cse_scheduler (
   assign lookup_address = RECORD_FIRST + lookup_offset;
 
   assign timing_difference = lookup_timing - read_word[23:0];
-  assign timing_close      = (timing_difference[23:3] == 21'd0)
-                           | ((timing_difference[23:3] == 21'h1FFFFF) & (timing_difference[2:0] != 3'd0));
+  assign timing_close      = (read_word[33:32] == lookup_primary)
+                           & ((timing_difference[23:3] == 21'd0)
+                              | ((timing_difference[23:3] == 21'h1FFFFF) & (timing_difference[2:0] != 3'd0)));
   assign search_match      = read_word[0] & (read_word[10:1] == chain_cell_id);
   assign scan_hit          = pipe_valid[2] & ((operation == OPERATION_SEARCH) ? search_match : timing_close);
   assign scan_last         = (issue_count == issue_total) & (pipe_valid[1:0] == 2'b00);
@@ -864,7 +925,7 @@ module cse_scheduler (
             memory_enable     <= 1'b1;
             memory_write      <= 1'b1;
             memory_address    <= RECORD_FIRST + record_write;
-            memory_write_data <= {32'd0, admit_sequence, chain_timing};
+            memory_write_data <= {30'd0, primary_of(chain_hypothesis), admit_sequence, chain_timing};
             memory_state      <= MEMORY_WRITE;
           end else if (lookup_busy && !lookup_done) begin
             operation    <= OPERATION_LOOKUP;

@@ -240,7 +240,9 @@ Each group's lanes 0 to 7, 8 to 15, 16 to 23 and 24 to 29 have one clock gate, e
 5.1 Metric
 ----------
 
-For each search lane the magnitude is m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) on the 24-bit results, with |-2^23| = 2^23, which fits 24 unsigned bits [``magnitude``]. For each hypothesis the antenna sum is M = m0 + m1 (25 bits), and the metric is min(M >> 8, 65535) with the saturation flag set when M >> 8 exceeds 65535 [``metric``]. The best hypothesis is the one with the largest metric among those whose peak_mask bit is set, the lowest on a tie, and it is a candidate when its metric is strictly greater than peak_threshold [``peak_search``]. peak_threshold and peak_mask are taken at the first drain cycle of a window, so a change applies from the next window.
+For each search lane the magnitude is ``m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)`` on the 24-bit results, with ``|-2^23| = 2^23``, which fits 24 unsigned bits [``magnitude``]. For each hypothesis the antenna sum is M = m0 + m1 (25 bits), and the metric is min(M >> 8, 65535) with the saturation flag set when M >> 8 exceeds 65535 [``metric``].
+
+peak_threshold holds one 16-bit threshold for each primary sequence, sequence s = h / 5 in bits 16s + 15 to 16s. Hypothesis h takes part when its peak_mask bit is set and its metric is strictly greater than the threshold of its own sequence. The candidate is the hypothesis with the largest metric among those that take part, the lowest on a tie, and a window without one gives no candidate [``peak_choice``, ``peak_search``]. A strong metric of one sequence below its raised threshold therefore never hides a weaker metric of another sequence above its own. peak_threshold and peak_mask are taken at the first drain cycle of a window, so a change applies from the next window.
 
 5.2 Pipeline
 ------------
@@ -255,14 +257,17 @@ The drain takes four lanes (two hypotheses) per cycle in eight cycles. Each batc
    1       result_data registered (batch s, s = 0 to 7)
    2       eight absolute values
    3       four magnitudes: max + min / 2 and min + max / 2 are formed
-           beside the comparison of |I| and |Q|, which selects one
-   4       two antenna sums, metrics and saturation flags
-   5       running best (three comparisons in parallel, so the earlier
-           hypothesis keeps a tie) and the flag "a masked metric is above
-           the threshold"
+           beside the comparison of ``|I|`` and ``|Q|``, which selects one
+   4       two antenna sums, metrics and saturation flags, and the
+           threshold of each of the two hypotheses, selected from the
+           three by the batch number
+   5       running best over the hypotheses above their thresholds: the
+           two threshold comparisons and the three comparisons among the
+           metrics and the best run in parallel, so the earlier hypothesis
+           keeps a tie
    ======  ============================================================
 
-After batch 7 leaves stage 5 the record is complete. It is written to the candidate memory in the next cycle, when the flag is set.
+A batch holds hypotheses 2s and 2s + 1, so the threshold of the even hypothesis is that of sequence 0 for batches 0 to 2, 1 for batches 3 and 4 and 2 for batches 5 to 7, and that of the odd one is sequence 0 for batches 0 and 1, 1 for batches 2 to 4 and 2 for batches 5 and 6. The selected thresholds are registered beside the metrics, so stage 5 starts from registers. The threshold comparisons run beside the other three and only gate the selection, which adds one gate to the path and no stage. In a synthesis of the whole block with its synthesis script at the SS corner, timed without a layout estimate, the path from a threshold register into the running best has 81.8 ps of slack and the worst path into the running best (from a metric register through a metric comparison) has 41.2 ps. After batch 7 leaves stage 5 the record is complete. It is written to the candidate memory in the next cycle, when a hypothesis took part.
 
 5.3 Candidate Memory and Peak Events
 ------------------------------------
@@ -287,7 +292,7 @@ The bound counts from the edge at which the window's last sample is written (edg
    1            group sample register loaded
    2            accumulate, result registers loaded, result_valid (window end)
    3 to 10      batches 0 to 7 registered by the peak unit
-   11 to 14     stages 2 to 5 of batch 7, record and threshold flag complete
+   11 to 14     stages 2 to 5 of batch 7, record and candidate flag complete
    15 to 18     first quarter edge: candidate written (edge 15), peak_valid rises
    19 to 22     next quarter edge: peak_valid captured by the scheduler
    ===========  ==================================================================

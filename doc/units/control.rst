@@ -42,35 +42,40 @@ A peak record carries its end sample e (12 bits). Its age is a = (newest_index -
 2.3 Peak Hold and Search Window
 -------------------------------
 
-A peak whose timing is not below SEARCH_WINDOW is ignored when SEARCH_WINDOW is not zero. An accepted peak becomes the held candidate H unless a held candidate is already there.
+A peak whose timing is not below SEARCH_WINDOW is ignored when SEARCH_WINDOW is not zero. The scheduler keeps one held candidate H_s for each primary sequence s = hypothesis / 5 (0 to 2), and a peak meets only the held candidate of its own sequence. A peak of one sequence therefore never replaces, releases or raises the threshold of another.
 
-The rules for a peak of end e and metric m, with a held candidate of end e_H and metric m_H, are these.
+The rules for a peak of sequence s, end e and metric m, with a held candidate H_s of end e_H and metric m_H, are these.
 
 .. table:: Peak hold decisions
 
    ==========================================  ===========================================
    Condition                                   Outcome
    ==========================================  ===========================================
-   no held candidate                           the peak becomes H
-   (e - e_H) mod 4096 <= PEAK_HOLD, m > m_H    the peak replaces H, and H is not reported
+   no held candidate of sequence s             the peak becomes H_s
+   (e - e_H) mod 4096 <= PEAK_HOLD, m > m_H    the peak replaces H_s, and H_s is not
+                                               reported
    (e - e_H) mod 4096 <= PEAK_HOLD, m <= m_H   the peak is ignored
-   (e - e_H) mod 4096 > PEAK_HOLD              H goes to the queue and the peak becomes H
-   (newest_index - e_H) mod 4096 >             H goes to the queue
-   PEAK_HOLD + 4, at any quarter edge
+   (e - e_H) mod 4096 > PEAK_HOLD              H_s goes to the queue and the peak becomes
+                                               H_s
+   (newest_index - e_H) mod 4096 >             H_s goes to the queue
+   PEAK_HOLD + 4, at a quarter edge without
+   a peak of sequence s
    ==========================================  ===========================================
 
-The scheduler drives peak_threshold with m_H while (newest_index - e_H) mod 4096 <= PEAK_HOLD, and with THRESHOLD otherwise. peak_mask is HYPOTHESIS_MASK. Both are registers. The peak unit takes them when it starts to drain a window, so windows drained before the update still compare against the previous threshold, and the scheduler's own comparison above removes the smaller peaks that they give. This answers finding R2: a change applies from the next window, and no window waits for it.
+peak_threshold holds three 16-bit thresholds, sequence s in bits 16s + 15 to 16s. The scheduler drives the field of sequence s with m_H of H_s while (newest_index - e_H) mod 4096 <= PEAK_HOLD, and with THRESHOLD otherwise. peak_mask is HYPOTHESIS_MASK. Both are registers. The peak unit takes them when it starts to drain a window, so windows drained before the update still compare against the previous thresholds, and the scheduler's own comparison above removes the smaller peaks that they give. This answers finding R2: a change applies from the next window, and no window waits for it.
 
-The release margin of 4 samples covers the most written samples that can wait for the array (the drop rule of the ingress), so the peak of the last window of the hold has reached the scheduler when H is released. A peak hold above 251 samples therefore releases every held candidate after the admission limit of section 2.5, and it is dropped as late.
+The release margin of 4 samples covers the most written samples that can wait for the array (the drop rule of the ingress), so the peak of the last window of the hold has reached the scheduler when H_s is released. A peak hold above 251 samples therefore releases every held candidate after the admission limit of section 2.5, and it is dropped as late.
 
-A peak is captured at the first quarter edge, its timing and window test are registered at the second, and the hold decision is made at the third. The hold compares end samples and metrics, so the two cycles change no outcome.
+A peak is captured at the first quarter edge, its timing, window test and primary sequence are registered at the second, and the hold decision is made at the third. The hold compares end samples and metrics, so the two cycles change no outcome.
 
-A held candidate passes to the queue through a one-entry insertion register. The register is busy only while a full queue waits for the drop report register (section 2.8). If H must be released while the insertion register is busy, the new peak is dropped without a report and counted in ADMIT_COUNT's dropped field. This happens only while the report port is stalled.
+A held candidate passes to the queue through a one-entry insertion register, one release per quarter cycle. When several are due at one edge, a candidate displaced by a new peak goes first, so that the peak is kept, and then the expired ones, the lowest sequence first. Expired candidates are also held back while an admission choice holds the queue (section 2.5), and an admission does not start in a cycle with a release. A choice holds the queue for at most about 20 quarter cycles (eight to visit the entries, the check, and the record write behind at most one ring operation), about half a sample period, and a window gives at most one peak, so the register is free for the one displacement that can come during a choice. The delays are a few quarter cycles, far inside the admission limit. The register stays busy for longer only while a full queue waits for the drop report register (section 2.8). If H_s must be released for a new peak while the insertion register is busy, the new peak is dropped without a report and counted in ADMIT_COUNT's dropped field. This happens only while the report port is stalled.
+
+Two cells of one primary sequence whose blocks end within PEAK_HOLD samples of each other share H_s, and only the larger peak is held and queued. The array cannot tell the later block from a delayed path of the earlier cell, because both match the same primary sequence, so this limit is kept. Cells of different primary sequences are held separately and both reach the queue.
 
 2.4 Candidate Queue
 -------------------
 
-The queue has eight entries. An entry holds the end sample (12 bits), the hypothesis (4), the metric (16), the timing (24), and the lookup result (looked-up flag, served flag, 8-bit service stamp).
+The queue has eight entries. An entry holds the end sample (12 bits), the hypothesis (4), the metric (16), the timing (24), and the lookup result (looked-up flag, served flag, 8-bit service stamp). The entry's primary sequence is its hypothesis / 5.
 
 A candidate from the insertion register takes the lowest free entry. When all eight are taken, the entry with the smallest metric (the lowest index on a tie) is found. If the new metric is larger, that entry is dropped with reason 2 and the new candidate takes its place. Otherwise the new candidate is dropped with reason 2.
 
@@ -79,9 +84,20 @@ At every quarter edge the lowest-numbered entry whose age exceeds 256 samples is
 2.5 Service Record and Admission
 --------------------------------
 
-Cell list words 32 to 127 hold the service record, a circular log of the 96 latest admissions. Each word holds the admitted candidate's timing in bits 23:0 and the admission sequence number (8 bits, counting admissions modulo 256) in bits 31:24. A write pointer and a count of words written since reset (saturating at 96) are registers. After a core reset the count is zero, so words left from before the reset are not used.
+Cell list words 32 to 127 hold the service record, a circular log of the 96 latest admissions. A write pointer and a count of words written since reset (saturating at 96) are registers. After a core reset the count is zero, so words left from before the reset are not used. Each word has this layout.
 
-The lookup of a queued candidate reads the record from the newest word back, over the count, and stops at the first word whose timing matches the candidate's. Its stamp is that word's sequence number. A candidate with no match has never been served. The lookup engine looks up one entry at a time, the lowest entry that is not looked up. Every admission clears all looked-up flags, so every waiting candidate is looked up again against the new record. A lookup of an entry that is dropped or replaced while it runs is discarded.
+.. table:: Service record word
+
+   =======  ==============================================================
+   Bits     Field
+   =======  ==============================================================
+   23:0     timing of the admitted candidate (section 2.2)
+   31:24    admission sequence number, counting admissions modulo 256
+   33:32    primary sequence of the admitted candidate (hypothesis / 5)
+   63:34    zero
+   =======  ==============================================================
+
+A word and a candidate have the same timing when the word's primary sequence equals the candidate's and the two timings match (section 2.2). The lookup of a queued candidate reads the record from the newest word back, over the count, and stops at the first word with the same timing. Its stamp is that word's sequence number. A candidate with no such word has never been served. The lookup engine looks up one entry at a time, the lowest entry that is not looked up. Every admission clears all looked-up flags, so every waiting candidate is looked up again against the new record. A lookup of an entry that is dropped or replaced while it runs is discarded.
 
 Admission starts when the chain is free (the scheduler's own chain state is idle and the registered chain_busy is low), the queue is not empty, every valid entry is looked up and the lookup engine is idle. The scheduler then visits the eight entries in eight quarter cycles and keeps the best by this key, larger first:
 
@@ -93,7 +109,7 @@ The chosen candidate is admitted only if its age is at most 256, which is the li
 
 An admission drives admit_valid for one quarter period with admit_end_index and admit_hypothesis (both held until the next admission), writes the record word at the write pointer, advances the pointer, the count and the sequence number, increments ADMIT_COUNT's admitted field, and takes the candidate's burst as b = B - 1 when t >= p and b = B otherwise (section 2.1).
 
-This rule answers the starvation case of two cells whose blocks overlap in every burst. With metric order the stronger cell is admitted in every burst. With the record, the weaker cell's timing has never been served (or was served longer ago) once the stronger one is served, so the two alternate from burst to burst.
+This rule answers the starvation case of two cells whose blocks overlap in every burst. With metric order the stronger cell is admitted in every burst. With the record, the weaker cell's timing has never been served (or was served longer ago) once the stronger one is served, so the two alternate from burst to burst. Cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart reach the queue through separate holds, and the primary sequence in the record keeps their timings apart, so they alternate too. Two cells of one primary sequence within PEAK_HOLD samples are one candidate (section 2.3) and are not served in turn.
 
 2.6 Cell List
 -------------

@@ -246,22 +246,46 @@ def metric(results, hypothesis):
     return shifted, 0
 
 
-def peak_search(results, mask, threshold):
-    """Best masked hypothesis of one window and whether it is a candidate.
+def primary_sequence(hypothesis):
+    """N_ID2 of a hypothesis (interface, section 6.4)."""
+    return hypothesis // 5
 
-    Returns (candidate, metric, hypothesis, saturated). The lowest hypothesis
-    wins a tie. With an empty mask there is no candidate.
+
+def unpack_thresholds(word):
+    """The three 16-bit thresholds of peak_threshold, sequence 0 first."""
+    return tuple((word >> (16 * sequence)) & 0xFFFF for sequence in range(3))
+
+
+def peak_choice(values, mask, thresholds):
+    """Candidate hypothesis from the 15 metrics of one window, or None.
+
+    A hypothesis takes part when its mask bit is set and its metric is
+    strictly above the threshold of its own primary sequence. The largest
+    metric among those wins, the lowest hypothesis on a tie.
     """
     best = None
     for hypothesis in range(HYPOTHESES):
         if not (mask >> hypothesis) & 1:
             continue
-        value, saturated = metric(results, hypothesis)
-        if best is None or value > best[0]:
-            best = (value, hypothesis, saturated)
+        if values[hypothesis] <= thresholds[primary_sequence(hypothesis)]:
+            continue
+        if best is None or values[hypothesis] > values[best]:
+            best = hypothesis
+    return best
+
+
+def peak_search(results, mask, thresholds):
+    """Candidate of one window from its lane results.
+
+    thresholds holds one threshold for each primary sequence. Returns
+    (candidate, metric, hypothesis, saturated), with zeros when there is no
+    candidate.
+    """
+    metrics = [metric(results, hypothesis) for hypothesis in range(HYPOTHESES)]
+    best = peak_choice([value for value, _ in metrics], mask, thresholds)
     if best is None:
         return False, 0, 0, 0
-    return best[0] > threshold, best[0], best[1], best[2]
+    return True, metrics[best][0], best, metrics[best][1]
 
 
 def candidate_record(metric_value, end_index, hypothesis, saturated, group):
@@ -300,13 +324,13 @@ class CandidateMemory:
         return self.banks[(window_address >> 8) & 1][window_address & 0xFF]
 
 
-def peak_events(samples, replicas, end_indices, mask, threshold, memory=None):
+def peak_events(samples, replicas, end_indices, mask, thresholds, memory=None):
     """Candidate records of a list of windows, as (record, peak_address)."""
     memory = memory or CandidateMemory()
     events = []
     for end_index in end_indices:
         results = window_results(samples, replicas, end_index)
-        found, value, hypothesis, saturated = peak_search(results, mask, threshold)
+        found, value, hypothesis, saturated = peak_search(results, mask, thresholds)
         if found:
             group = window_group(end_index)
             record = candidate_record(value, end_index, hypothesis, saturated, group)

@@ -17,6 +17,7 @@ RECORD_FIRST = 32
 RECORD_ENTRIES = 96
 SLOTS = 4
 NEVER_SERVED = 256
+PRIMARY_SEQUENCES = 3
 
 REPORT_CELL = 0x1
 REPORT_MEASURE = 0x2
@@ -129,8 +130,13 @@ def phase_merge(word, phase, phase_valid):
     return (word & ~(0x7FF << 11)) | ((phase & 0x3FF) << 12) | ((phase_valid & 1) << 11)
 
 
-def record_word(timing, sequence):
-    return (timing & MASK24) | ((sequence & 0xFF) << 24)
+def primary_of(hypothesis):
+    """Primary sequence N_ID2 of a hypothesis."""
+    return hypothesis // 5
+
+
+def record_word(timing, sequence, primary):
+    return (timing & MASK24) | ((sequence & 0xFF) << 24) | ((primary & 0x3) << 32)
 
 
 # ----------------------------------------------------------------------------
@@ -158,6 +164,11 @@ def candidate_timing(position, age, period):
 def timing_match(first, second):
     difference = (first - second) & MASK24
     return difference <= TIMING_TOLERANCE or difference >= (1 << 24) - TIMING_TOLERANCE
+
+
+def same_timing(timing, primary, word):
+    """A record word is the timing of a candidate: same sequence, within 8 samples."""
+    return ((word >> 32) & 0x3) == primary and timing_match(timing, word & MASK24)
 
 
 def frame_number(phase, burst):
@@ -210,7 +221,7 @@ class Scheduler:
         self.sample_count = 0
         self.position = 0
         self.burst_count = 0
-        self.held = None
+        self.held = [None] * PRIMARY_SEQUENCES
         self.queue = [None] * QUEUE_ENTRIES
         self.record_write = 0
         self.record_count = 0
@@ -258,11 +269,19 @@ class Scheduler:
     # ------------------------------------------------------------------
     # Peaks and the hold
     # ------------------------------------------------------------------
-    def peak_threshold(self):
-        if self.held is not None:
-            if sample_age(self.newest_index, self.held.end_index) <= self.settings.peak_hold:
-                return self.held.metric
-        return self.settings.threshold
+    def peak_thresholds(self):
+        """Effective threshold of each primary sequence, sequence 0 first."""
+        values = []
+        for held in self.held:
+            if held is not None and sample_age(self.newest_index, held.end_index) <= self.settings.peak_hold:
+                values.append(held.metric)
+            else:
+                values.append(self.settings.threshold)
+        return tuple(values)
+
+    def peak_threshold_word(self):
+        """peak_threshold as driven to the peak unit (48 bits)."""
+        return sum(value << (16 * sequence) for sequence, value in enumerate(self.peak_thresholds()))
 
     def peak(self, record):
         metric = record & 0xFFFF
@@ -274,21 +293,24 @@ class Scheduler:
         if window and timing >= window:
             return
         candidate = Candidate(end_index, hypothesis, metric, timing)
-        if self.held is not None:
-            distance = (end_index - self.held.end_index) & MASK12
+        primary = primary_of(hypothesis)
+        held = self.held[primary]
+        if held is not None:
+            distance = (end_index - held.end_index) & MASK12
             if distance <= self.settings.peak_hold:
-                if metric > self.held.metric:
-                    self.held = candidate
+                if metric > held.metric:
+                    self.held[primary] = candidate
                 return
-            self._insert(self.held)
-        self.held = candidate
+            self._insert(held)
+        self.held[primary] = candidate
 
     def _release_held(self):
-        if self.held is None:
-            return
-        if sample_age(self.newest_index, self.held.end_index) > self.settings.peak_hold + HOLD_MARGIN:
-            self._insert(self.held)
-            self.held = None
+        for primary, held in enumerate(self.held):
+            if held is None:
+                continue
+            if sample_age(self.newest_index, held.end_index) > self.settings.peak_hold + HOLD_MARGIN:
+                self._insert(held)
+                self.held[primary] = None
 
     # ------------------------------------------------------------------
     # Queue
@@ -316,12 +338,12 @@ class Scheduler:
                 self._drop(entry, DROP_LATE)
                 self.queue[index] = None
 
-    def lookup(self, timing):
+    def lookup(self, timing, primary):
         """Admissions since the timing was last served, or NEVER_SERVED."""
         for step in range(self.record_count):
             address = RECORD_FIRST + (self.record_write - 1 - step) % RECORD_ENTRIES
             word = self.cell_list[address]
-            if timing_match(timing, word & MASK24):
+            if same_timing(timing, primary, word):
                 return (self.sequence - (word >> 24)) & 0xFF
         return NEVER_SERVED
 
@@ -331,7 +353,7 @@ class Scheduler:
         for index, entry in enumerate(self.queue):
             if entry is None:
                 continue
-            key = (self.lookup(entry.timing), entry.metric)
+            key = (self.lookup(entry.timing, primary_of(entry.hypothesis)), entry.metric)
             if best is None or key > best_key:
                 best, best_key = index, key
         return best
@@ -354,7 +376,8 @@ class Scheduler:
         previous = 1 if (period and candidate.timing >= self.position) else 0
         burst = (self.burst_count - previous) & 0xFFFF
         address = RECORD_FIRST + self.record_write
-        self.cell_list[address] = record_word(candidate.timing, self.sequence)
+        self.cell_list[address] = record_word(candidate.timing, self.sequence,
+                                              primary_of(candidate.hypothesis))
         self.record_write = (self.record_write + 1) % RECORD_ENTRIES
         self.record_count = min(self.record_count + 1, RECORD_ENTRIES)
         self.sequence = (self.sequence + 1) & 0xFF

@@ -207,7 +207,8 @@ class Checker:
             if (value_i, value_q) != wanted:
                 self.fail("window %d lane %d gave %s, expected %s" % (end, lane, (value_i, value_q), wanted))
                 return
-        found, value, hypothesis, saturated = array.peak_search(expected, window["mask"], window["threshold"])
+        thresholds = array.unpack_thresholds(window["threshold"])
+        found, value, hypothesis, saturated = array.peak_search(expected, window["mask"], thresholds)
         if found:
             group = array.window_group(end)
             record = array.candidate_record(value, end, hypothesis, saturated, group)

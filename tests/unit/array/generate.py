@@ -74,9 +74,28 @@ class Case:
             value_q = -amplitude if sign_q else amplitude
             self.samples[index] = array.sample_word(value_i, value_q, value_i, value_q)
 
+    def overlay(self, end_sample, hypothesis, amplitude):
+        """Add a match of one hypothesis to the window that ends on end_sample."""
+        for tap in range(array.TAPS):
+            index = end_sample - (array.TAPS - 1) + tap
+            sign_i, sign_q = array.replica_signs(self.replicas[tap], hypothesis)
+            step_i = -amplitude if sign_i else amplitude
+            step_q = -amplitude if sign_q else amplitude
+            word = self.samples[index]
+            values = [array.sample_component(word, antenna, quadrature)
+                      + (step_q if quadrature else step_i)
+                      for antenna in range(2) for quadrature in (0, 1)]
+            self.samples[index] = array.sample_word(*(max(-32768, min(32767, v)) for v in values))
+
     # Commands
     def at(self, sample, code, first=0, second=0):
         self.commands.append((sample, code, first, second))
+
+    def threshold(self, sample, first, second=None, third=None):
+        """Thresholds of primary sequences 0, 1 and 2; one value sets all three."""
+        second = first if second is None else second
+        third = first if third is None else third
+        self.at(sample, THRESHOLD, first | (second << 16), third)
 
     def load_replicas(self, sample=0):
         for address, word in enumerate(self.replicas):
@@ -120,7 +139,7 @@ def workload():
     case.load_replicas(0)
     for address in (0, 1, 77, 255):
         case.at(0, REPLICA_READ, address)
-    case.at(100, THRESHOLD, 2600)
+    case.threshold(100, 2600)
     case.at(100, MASK, 0x7FFF)
     case.at(100, SEARCH, 1)
     case.at(400, REPLICA_WRITE, 5, 0x12345678 & 0x3FFFFFFF)
@@ -129,8 +148,8 @@ def workload():
     case.at(430, ADMIT, 420, 3)
     case.at(500, MASK, 0x5555)
     case.at(560, LOAD, 240)
-    case.at(600, THRESHOLD, 400)
-    case.at(900, THRESHOLD, 2600)
+    case.threshold(600, 400)
+    case.threshold(900, 2600)
     case.at(650, MASK, 0x7FFF)
     case.at(740, ADMIT, 733, 11)
     case.at(760, ADMIT, 741, 2)
@@ -153,7 +172,7 @@ def overload():
 
     case.at(0, READY, 1)
     case.load_replicas(0)
-    case.at(0, THRESHOLD, 2600)
+    case.threshold(0, 2600)
     case.at(0, SEARCH, 1)
     case.at(300, STATUS)
     case.at(600, LOAD, RELATIVE | 300)
@@ -182,7 +201,7 @@ def stopstart():
 
     case.at(0, READY, 1)
     case.load_replicas(0)
-    case.at(100, THRESHOLD, 2600)
+    case.threshold(100, 2600)
     case.at(100, SEARCH, 1)
     case.at(500, SEARCH, 0)
     case.at(520, ADMIT, 480, 5)
@@ -207,7 +226,7 @@ def limit():
 
     case.at(0, READY, 1)
     case.load_replicas(0)
-    case.at(100, THRESHOLD, 380)
+    case.threshold(100, 380)
     case.at(100, SEARCH, 1)
     case.at(610, ADMIT, 600, 8)
     case.at(612, LOAD, 350)
@@ -225,7 +244,7 @@ def fast():
 
     case.at(0, READY, 1)
     case.load_replicas(0)
-    case.at(100, THRESHOLD, 380)
+    case.threshold(100, 380)
     case.at(100, SEARCH, 1)
     case.at(1490, STATUS)
     return case
@@ -242,7 +261,7 @@ def reset():
 
     case.at(0, READY, 1)
     case.load_replicas(0)
-    case.at(100, THRESHOLD, 2600)
+    case.threshold(100, 2600)
     case.at(100, SEARCH, 1)
     case.at(610, ADMIT, 600, 4)
     case.at(634, ADMIT, 630, 9)
@@ -251,8 +270,44 @@ def reset():
     return case
 
 
+def sequences():
+    """Each primary sequence compared with its own threshold."""
+    case = Case(7)
+    case.noise(900, 6000, REAL_TIME_SPACING)
+    case.overlay(600, 7, 3000)
+    case.overlay(600, 12, 2000)
+    case.overlay(700, 7, 3000)
+    case.overlay(705, 12, 2000)
+    case.expect["first_window"] = 255
+    case.expect["overrun_final"] = 0
+    case.expect["all_on_time"] = True
+
+    case.at(0, READY, 1)
+    case.load_replicas(0)
+    case.at(100, SEARCH, 1)
+
+    # One sequence at a time above the noise
+    case.threshold(300, 380, 0xFFFF, 0xFFFF)
+    case.threshold(340, 0xFFFF, 380, 0xFFFF)
+    case.threshold(380, 0xFFFF, 0xFFFF, 380)
+    case.threshold(420, 380, 0xFFFF, 380)
+    case.at(440, MASK, 0x5AF3)
+    case.threshold(460, 380, 380, 380)
+    case.at(480, MASK, 0x7FFF)
+
+    # Sequence 1 held above its peaks: the weaker sequence 2 peaks in the
+    # same window and 5 samples later are candidates.
+    case.threshold(500, 2600)
+    case.threshold(590, 2600, 0xFFFE, 2600)
+    case.threshold(640, 2600)
+    case.threshold(690, 2600, 0xFFFE, 2600)
+    case.threshold(720, 2600)
+    case.at(890, STATUS)
+    return case
+
+
 CASES = {"reset": reset, "workload": workload, "overload": overload, "stopstart": stopstart,
-         "limit": limit, "fast": fast}
+         "limit": limit, "fast": fast, "sequences": sequences}
 
 
 if __name__ == "__main__":

@@ -99,7 +99,7 @@ module tb_array;
   reg          engine_ready;
   reg          search_enable;
   reg          overrun_clear;
-  reg  [15:0]  peak_threshold;
+  reg  [47:0]  peak_threshold;
   reg  [14:0]  peak_mask;
   reg          admit_valid;
   reg  [11:0]  admit_end_index;
@@ -334,7 +334,7 @@ module tb_array;
       engine_ready       <= 1'b0;
       search_enable      <= 1'b0;
       overrun_clear      <= 1'b0;
-      peak_threshold     <= 16'hFFFF;
+      peak_threshold     <= 48'hFFFF_FFFF_FFFF;
       peak_mask          <= 15'h7FFF;
       admit_valid        <= 1'b0;
       admit_end_index    <= 12'd0;
@@ -360,7 +360,7 @@ module tb_array;
                 command       <= command + 1;
               end
               COMMAND_THRESHOLD: begin
-                peak_threshold <= first[15:0];
+                peak_threshold <= {second[15:0], first};
                 command        <= command + 1;
               end
               COMMAND_MASK: begin

@@ -92,12 +92,12 @@ class Bench:
         self.chain_busy = 0
         self.tag = 0
         self.thresholds = []
-        self.threshold = 0xFFFF
+        self.threshold = 0xFFFFFFFFFFFF
 
     def follow_threshold(self):
-        value = self.scheduler.peak_threshold()
+        value = self.scheduler.peak_threshold_word()
         if value != self.threshold:
-            self.thresholds.append("%04x" % value)
+            self.thresholds.append("%012x" % value)
             self.threshold = value
 
     def command(self, text):
@@ -412,7 +412,37 @@ def to_sample(bench, target):
 class MetricOrder(model.Scheduler):
     """Admission in metric order alone: the rule that starves a weaker cell."""
 
-    def lookup(self, timing):
+    def lookup(self, timing, primary):
+        return model.NEVER_SERVED
+
+
+class SharedHold(model.Scheduler):
+    """One peak hold and timing identity for all primary sequences.
+
+    A peak raises the threshold of every hypothesis, and two timings within
+    8 samples are one whatever their sequences. This rule never serves the
+    weaker of two cells whose blocks end within the hold.
+    """
+
+    def peak_thresholds(self):
+        values = [held for held in self.held if held is not None]
+        if values and model.sample_age(self.newest_index, values[0].end_index) <= self.settings.peak_hold:
+            return (values[0].metric,) * model.PRIMARY_SEQUENCES
+        return (self.settings.threshold,) * model.PRIMARY_SEQUENCES
+
+    def peak(self, record):
+        # Every peak is filed under sequence 0, so they share one hold.
+        super().peak(record & ~(0xF << 28))
+        held = self.held[0]
+        if held is not None and held.end_index == (record >> 16) & 0xFFF:
+            held.hypothesis = (record >> 28) & 0xF
+
+    def lookup(self, timing, primary):
+        for step in range(self.record_count):
+            address = model.RECORD_FIRST + (self.record_write - 1 - step) % model.RECORD_ENTRIES
+            word = self.cell_list[address]
+            if model.timing_match(timing, word & model.MASK24):
+                return (self.sequence - (word >> 24)) & 0xFF
         return model.NEVER_SERVED
 
 
@@ -449,6 +479,53 @@ def scenario_fairness(metric_order=False):
     bench.read(0x4000)
     bench.read(0x4001)
     bench.read(0x3000 + 8 * 0 + 2)
+    return bench
+
+
+# ----------------------------------------------------------------------------
+# Scenario: two primary sequences 5 samples apart in every burst
+# ----------------------------------------------------------------------------
+def scenario_sequences(shared_hold=False):
+    bench = Bench()
+    if shared_hold:
+        bench.scheduler = SharedHold()
+        bench.registers.cell_list = bench.scheduler.cell_list
+        bench.registers.measure = bench.scheduler.measure.memory
+    start(bench, clear_cells=True)
+    bench.write(0x0005, BURST)
+    bench.write(0x0008, 8)
+    bench.write(0x0003, 0x0400)
+    bench.command("ready_random 1")
+
+    # Cell 400 (N_ID2 1) and the weaker cell 599 (N_ID2 2) five samples
+    # later, with a delayed path of 400 two samples after its peak, which
+    # its own hold must absorb.
+    cells = {7: (400, 40000), 12: (599, 30000)}
+    for burst in range(6):
+        base = BURST * burst
+        bench.busy(1)
+        to_sample(bench, base + 300)
+        bench.peak(base + 299, 7, 5000)
+        to_sample(bench, base + 302)
+        bench.peak(base + 301, 8, 4000)
+        to_sample(bench, base + 305)
+        bench.peak(base + 304, 12, 3000)
+        to_sample(bench, base + 345)
+        bench.busy(0)
+        bench.command("wait_admit %x" % (burst + 1))
+        bench.command("wait 20")
+        end_index, hypothesis = bench.scheduler.admissions[-1]
+        cell_id, metric = cells[hypothesis]
+        bench.cell(cell_id, metric, 3 + burst)
+        bench.block(burst % 8, 1500 + burst, 2500 + 3 * burst)
+        to_sample(bench, base + 700)
+        bench.done()
+    to_sample(bench, BURST * 6 + 10)
+    bench.read(0x000C)
+    bench.read(0x4000)
+    bench.read(0x4001)
+    for word in range(32, 38):
+        bench.read(0x4000 + word)
     return bench
 
 
@@ -575,6 +652,16 @@ def scenario_hold():
     bench.peak(214, 5, 2500)
     to_sample(bench, 240)
 
+    # Release by a later peak of the same sequence, 8 samples on, and a
+    # peak of another sequence within that hold, which is held apart
+    to_sample(bench, 400)
+    bench.peak(399, 1, 3000)
+    to_sample(bench, 408)
+    bench.peak(407, 2, 2900)
+    to_sample(bench, 410)
+    bench.peak(409, 6, 2800)
+    to_sample(bench, 430)
+
     # Outside the search window: ignored
     to_sample(bench, 600)
     bench.peak(599, 6, 9000)
@@ -611,6 +698,7 @@ def main():
         "ring": scenario_ring(),
         "resets": scenario_resets(),
         "fairness": scenario_fairness(),
+        "sequences": scenario_sequences(),
         "combining": scenario_combining(),
         "hold": scenario_hold(),
     }
@@ -630,6 +718,11 @@ def main():
     expected = scenarios["fairness"].expected()
     expected["admits"] = scenario_fairness(metric_order=True).expected()["admits"]
     with open(os.path.join(out, "fairness_metric.json"), "w") as handle:
+        json.dump(expected, handle, indent=1)
+    # Expected log of one shared hold and timing, which the bench must fail
+    expected = scenarios["sequences"].expected()
+    expected["admits"] = scenario_sequences(shared_hold=True).expected()["admits"]
+    with open(os.path.join(out, "sequences_shared.json"), "w") as handle:
         json.dump(expected, handle, indent=1)
     with open(os.path.join(out, "measure.txt"), "w") as handle:
         handle.write("\n".join(measure_bench.commands) + "\n")

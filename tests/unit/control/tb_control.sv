@@ -88,7 +88,7 @@ module tb_control;
   wire         search_enable;
   wire         replica_locked;
   wire         overrun_clear;
-  wire [15:0]  peak_threshold;
+  wire [47:0]  peak_threshold;
   wire [14:0]  peak_mask;
   wire         admit_valid;
   wire [11:0]  admit_end_index;
@@ -391,7 +391,7 @@ module tb_control;
   integer frame_bytes;
   reg [7:0] frame_out [0:15];
   integer admits = 0;
-  reg [15:0] last_threshold = 16'hFFFF;
+  reg [47:0] last_threshold = 48'hFFFF_FFFF_FFFF;
   integer combines = 0;
 
   always @(posedge clk_core_root) begin
@@ -419,7 +419,7 @@ module tb_control;
     if (send_valid)
       $fdisplay(log_file, "send %0d", send_slot);
     if (!quarter_reset && peak_threshold != last_threshold)
-      $fdisplay(log_file, "threshold %04x", peak_threshold);
+      $fdisplay(log_file, "threshold %012x", peak_threshold);
     if (!quarter_reset)
       last_threshold <= peak_threshold;
   end
