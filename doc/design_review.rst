@@ -91,8 +91,8 @@ The plan was reviewed before design work by reviews that had only the requiremen
    * - S2
      - high
      - Metric-order admission starves a weaker cell whose block starts 5 samples after a stronger one's in every burst: the stronger one always wins and the chain is busy until the weaker one's symbol 0 is overwritten.
-     - Admission by the timing served longest ago, then by metric, with the service record in the cell list.
-     - Bench run fairness.
+     - Admission by the timing served longest ago, then by metric, with the service record in the cell list. The bench then showed that the weaker cell was still never a candidate, because the stronger peak raised one shared threshold and the two timings counted as one. The peak hold and the timing match are now per primary sequence. Two cells of one primary sequence within the hold remain one peak, as the interface states.
+     - Bench run fairness (cells 400 and 599, blocks 5 samples apart); control unit case sequences.
    * - S3
      - medium
      - A read response sent by the node collides with a frame that arrives to be forwarded, since the ring has no backpressure.

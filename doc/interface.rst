@@ -198,32 +198,32 @@ Registers are 64 bits wide. Bits not named read as zero and are ignored on write
 
 .. table:: Registers
 
-   =======  ==============  ====  ===========  =============================================
-   Address  Name            Type  Reset        Fields
-   =======  ==============  ====  ===========  =============================================
-   0x0000   IDENTITY        RO    0x0C5E0001   block code and revision
-   0x0001   CONTROL         RW    0            0 search_enable; 1 overrun_clear (reads 0,
-                                               a write of 1 clears STATUS.overrun)
-   0x0002   STATUS          RO    0            0 engine_ready; 1 search_running; 2 overrun;
-                                               3 chain_busy
-   0x0003   THRESHOLD       RW    0xFFFF       15:0 primary metric threshold
-   0x0004   HYPOTHESIS_MASK RW    0x7FFF       14:0 one bit per primary hypothesis
-   0x0005   BURST_PERIOD    RW    153600       23:0 burst period in samples
-   0x0006   SEARCH_WINDOW   RW    0            23:0 samples at the start of each burst
-                                               period in which peaks are taken (0: all)
-   0x0007   COMBINE_PERIOD  RW    1            3:0 bursts combined in a slot when the frame
-                                               number is known (0 acts as 1)
-   0x0008   PEAK_HOLD       RW    8            7:0 samples for which a peak raises the
-                                               threshold (section 7.2)
-   0x0009   FRAME_PHASE     WO    (none)       4:0 cell list entry; 14:5 frame phase;
-                                               15 valid (section 7.4)
-   0x000A   DROP_COUNT      RO    0            15:0 samples dropped
-   0x000B   SAMPLE_COUNT    RO    0            23:0 samples written (dropped ones are not
-                                               counted)
-   0x000C   ADMIT_COUNT     RO    0            15:0 candidates admitted; 31:16 dropped
-                                               (both wrap)
-   0x000D   BURST_COUNT     RO    0            15:0 burst periods ended (wraps)
-   =======  ==============  ====  ===========  =============================================
+   =======  ===============  ====  ===========  =============================================
+   Address  Name             Type  Reset        Fields
+   =======  ===============  ====  ===========  =============================================
+   0x0000   IDENTITY         RO    0x0C5E0001   block code and revision
+   0x0001   CONTROL          RW    0            0 search_enable; 1 overrun_clear (reads 0,
+                                                a write of 1 clears STATUS.overrun)
+   0x0002   STATUS           RO    0            0 engine_ready; 1 search_running; 2 overrun;
+                                                3 chain_busy
+   0x0003   THRESHOLD        RW    0xFFFF       15:0 primary metric threshold
+   0x0004   HYPOTHESIS_MASK  RW    0x7FFF       14:0 one bit per primary hypothesis
+   0x0005   BURST_PERIOD     RW    153600       23:0 burst period in samples
+   0x0006   SEARCH_WINDOW    RW    0            23:0 samples at the start of each burst
+                                                period in which peaks are taken (0: all)
+   0x0007   COMBINE_PERIOD   RW    1            3:0 bursts combined in a slot when the frame
+                                                number is known (0 acts as 1)
+   0x0008   PEAK_HOLD        RW    8            7:0 samples for which a peak raises the
+                                                threshold (section 7.2)
+   0x0009   FRAME_PHASE      WO    (none)       4:0 cell list entry; 14:5 frame phase;
+                                                15 valid (section 7.4)
+   0x000A   DROP_COUNT       RO    0            15:0 samples dropped
+   0x000B   SAMPLE_COUNT     RO    0            23:0 samples written (dropped ones are not
+                                                counted)
+   0x000C   ADMIT_COUNT      RO    0            15:0 candidates admitted; 31:16 dropped
+                                                (both wrap)
+   0x000D   BURST_COUNT      RO    0            15:0 burst periods ended (wraps)
+   =======  ===============  ====  ===========  =============================================
 
 6.4 Memory Windows
 ------------------
@@ -256,7 +256,7 @@ A candidate record holds the primary metric in bits 15:0, the end sample index i
 7.1 Search
 ----------
 
-Setting CONTROL.search_enable starts the array on the next window, and clearing it stops the array after the window in progress. STATUS.search_running is high from the start of the first window to the end of the last, and also while the array sweeps for an admitted candidate's estimator lanes with the search stopped. For every sample n from 255 on, the array ends the window of samples n - 255 to n for all 15 hypotheses on both antennas, and the peak unit forms the primary metric of each hypothesis (specification, correlator array). The largest metric among the hypotheses whose HYPOTHESIS_MASK bit is set, the lowest hypothesis on a tie, becomes a candidate when it exceeds the effective threshold.
+Setting CONTROL.search_enable starts the array on the next window, and clearing it stops the array after the window in progress. STATUS.search_running is high from the start of the first window to the end of the last, and also while the array sweeps for an admitted candidate's estimator lanes with the search stopped. For every sample n from 255 on, the array ends the window of samples n - 255 to n for all 15 hypotheses on both antennas, and the peak unit forms the primary metric of each hypothesis (specification, correlator array). A window's candidate is chosen as section 7.2 gives. Stopping the search needs samples to arrive, because the window in progress ends only on its newest sample.
 
 7.2 Peak Hold
 -------------

@@ -125,7 +125,7 @@ Each group ends a window every two sample periods (256 of 293 cycles), so the ar
 4.2 Peak path
 -------------
 
-When a window ends, each lane copies its accumulators into a result register. The peak unit drains a group's 30 results through four magnitude units in eight cycles, adds the two antennas of each hypothesis, takes the maximum over the enabled hypotheses and compares it with the threshold. A peak must reach the scheduler within 24 core cycles of the write of the last sample of its window, including the wait for the next quarter edge. The budget is the following.
+When a window ends, each lane copies its accumulators into a result register. The peak unit drains a group's 30 results through four magnitude units in eight cycles, adds the two antennas of each hypothesis, compares each hypothesis with the threshold of its own primary sequence, and takes the largest of those that pass among the enabled hypotheses. The scheduler holds a peak per primary sequence, raising only that sequence's threshold for PEAK_HOLD samples, so a weaker cell of another sequence whose block starts a few samples later is still a candidate. A peak must reach the scheduler within 24 core cycles of the write of the last sample of its window, including the wait for the next quarter edge. The budget is the following.
 
 .. table:: Peak latency budget
 
@@ -140,7 +140,7 @@ When a window ends, each lane copies its accumulators into a result register. Th
    total                                   24
    ======================================  ======
 
-An RTL assertion checks the bound in every simulation, counting from the sample write. The peak unit takes the hypothesis mask and the threshold when it starts to drain a window, so a change that the scheduler makes after a peak applies to the next window, one sample period later, and no window waits for it.
+An RTL assertion checks the bound in every simulation, counting from the sample write. The peak unit takes the hypothesis mask and the three thresholds when it starts to drain a window, so a change that the scheduler makes after a peak applies to the next window, one sample period later, and no window waits for it.
 
 4.3 Candidate path
 ------------------
