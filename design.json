@@ -1,7 +1,7 @@
 {
   "top": "cse",
   "files": [
-    "rtl/cse_clock_gate.v", "rtl/cse_clock_mux.v", "rtl/cse_sync.v", "rtl/cse_reset_sync.v",
+    "rtl/cse_clock_gate.v", "rtl/cse_clock_mux.v", "rtl/cse_test_mux.v", "rtl/cse_sync.v", "rtl/cse_reset_sync.v",
     "rtl/cse_sram_256x64.v", "rtl/cse_sram_256x32.v", "rtl/cse_sram_256x34.v", "rtl/cse_sram_128x64.v",
     "rtl/cse_clkgen.v",
     "rtl/cse_ingress.v", "rtl/cse_sample_buffer.v", "rtl/cse_corr_lane.v", "rtl/cse_correlator.v", "rtl/cse_peak.v",

@@ -130,7 +130,13 @@ module cse_clkgen (
     end
   end
 
-  assign core_reset    = test_mode ? ~rst_core_n : domain_reset;
+  cse_test_mux u_core_reset_bypass (
+    .select_test      (test_mode),
+    .value_test       (~rst_core_n),
+    .value_functional (domain_reset),
+    .value_out        (core_reset)
+  );
+
   assign half_reset    = core_reset;
   assign quarter_reset = core_reset;
 

@@ -18,6 +18,11 @@ module cse_reset_sync (
     .q   (reset_synchronized)
   );
 
-  assign reset = test_mode ? ~reset_n : reset_synchronized;
+  cse_test_mux u_bypass (
+    .select_test      (test_mode),
+    .value_test       (~reset_n),
+    .value_functional (reset_synchronized),
+    .value_out        (reset)
+  );
 
 endmodule
