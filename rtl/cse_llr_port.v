@@ -1,5 +1,5 @@
 // ============================================================================
-// cse_llr_port.v : LLR output port, two-entry buffer
+// cse_llr_port.v : LLR output buffer and pins
 // ============================================================================
 module cse_llr_port (
   input  wire         clk,
@@ -10,45 +10,62 @@ module cse_llr_port (
   input  wire         llr_beat_valid,
   input  wire [127:0] llr_beat_data,
   output reg          llr_beat_taken,
-  output wire [127:0] llr_data,
-  output wire         llr_valid,
+  output reg  [127:0] llr_data,
+  output reg          llr_valid,
   input  wire         llr_ready
 );
 
-  reg         output_valid;
-  reg [127:0] output_data;
-  reg         spare_valid;
-  reg [127:0] spare_data;
-
+  // ==========================================================================
+  // Take from the broadcast-channel unit
+  // ==========================================================================
   // A beat is taken at a half edge, at most once a half period, and only
-  // into a free entry. llr_beat_taken then stays high for one half period.
-  wire take;
-  wire transfer;
+  // into a free spare entry. llr_beat_taken then stays high for one half
+  // period.
+  reg          spare_valid;
+  reg  [127:0] spare_data;
+  wire         take;
+  wire         move;
 
-  assign take     = half_phase && llr_beat_valid && !llr_beat_taken && !spare_valid && engine_ready;
-  assign transfer = output_valid && llr_ready;
+  assign take = half_phase & llr_beat_valid & ~llr_beat_taken & ~spare_valid & engine_ready;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       llr_beat_taken <= 1'b0;
-    end else if (half_phase) begin
+    else if (half_phase)
       llr_beat_taken <= take;
-    end
   end
+
+  // ==========================================================================
+  // Buffer control
+  // ==========================================================================
+  // The output register is loaded only while it is empty, so llr_ready goes
+  // into llr_valid alone and not into the 128 data registers. A beat then
+  // waits one cycle in the spare register, which is shorter than the half
+  // period between takes.
+  assign move = ~llr_valid & spare_valid;
 
   always @(posedge clk) begin
     if (reset) begin
-      output_valid <= 1'b0;
-      spare_valid  <= 1'b0;
-    end else if (!output_valid || transfer) begin
-      output_valid <= spare_valid || take;
-      spare_valid  <= spare_valid && take;
-    end else if (take) begin
-      spare_valid  <= 1'b1;
+      llr_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (move)
+        llr_valid <= 1'b1;
+      else if (llr_ready)
+        llr_valid <= 1'b0;
+      if (take)
+        spare_valid <= 1'b1;
+      else if (move)
+        spare_valid <= 1'b0;
     end
   end
 
-  // Data registers
+  // ==========================================================================
+  // Data registers on a gated clock
+  // ==========================================================================
+  // The enable register sees the offered beat one cycle before the take and
+  // the full spare one cycle before the move. It is high in reset so that
+  // the data registers see the reset.
   reg  data_enable;
   wire data_clk;
 
@@ -56,7 +73,7 @@ module cse_llr_port (
     if (reset)
       data_enable <= 1'b1;
     else
-      data_enable <= llr_beat_valid | output_valid | spare_valid;
+      data_enable <= llr_beat_valid | spare_valid;
   end
 
   cse_clock_gate u_data_gate (
@@ -66,35 +83,23 @@ module cse_llr_port (
     .gated_clk   (data_clk)
   );
 
-  // llr_ready meets only the last select before output_data. A taken beat is
-  // also copied into spare_data when it goes straight to the output, because
-  // spare_data is read only while spare_valid is high.
-  wire [127:0] output_fill;
-
-  assign output_fill = spare_valid ? spare_data : (take ? llr_beat_data : output_data);
-
   always @(posedge data_clk) begin
     if (reset) begin
-      output_data <= 128'd0;
-      spare_data  <= 128'd0;
+      llr_data   <= 128'd0;
+      spare_data <= 128'd0;
     end else begin
-      if (!output_valid || llr_ready)
-        output_data <= output_fill;
+      if (move)
+        llr_data <= spare_data;
       if (take)
         spare_data <= llr_beat_data;
     end
   end
 
-  assign llr_valid = output_valid;
-  assign llr_data  = output_data;
-
   // ==========================================================================
   // Checks
   // ==========================================================================
   always @(posedge clk) begin
-    if (!reset && take)
-      assert (data_enable);
-    if (!reset && transfer && spare_valid)
+    if (!reset && (take || move))
       assert (data_enable);
   end
 

@@ -220,16 +220,16 @@ The LLR port (``cse_llr_port``, clk_core, core_reset) has these ports besides cl
    Port             Dir  Width  Function
    ===============  ===  =====  =============================================================
    half_phase       in   1      high in the core cycle that ends on a half edge
-   engine_ready     in   1      quarter-domain level, beats are taken only while it is high
+   engine_ready     in   1      readiness level, beats are taken only while it is high
    llr_beat_valid   in   1      beat offered by the broadcast-channel unit
    llr_beat_data    in   128    the beat
    llr_beat_taken   out  1      high for one half period after a beat has been taken
    llr_data         out  128    pin, from the output entry register
    llr_valid        out  1      pin, from the output entry register
-   llr_ready        in   1      pin, selects only the next state of the two entries
+   llr_ready        in   1      pin, into the llr_valid register alone
    ===============  ===  =====  =============================================================
 
-The port is a two-entry buffer. A beat moves from the spare entry to the output entry in the cycle in which the output entry is empty or is taken at the pins, so a beat leaves in the order in which it was taken, and llr_ready goes only into the entry registers. llr_valid is low after a core reset and while engine_ready is low. The data registers are clocked through a clock gate that is enabled while a beat is offered or held.
+The port is a two-entry buffer. A beat moves from the spare entry to the output entry only in a cycle in which the output entry is empty, so llr_ready goes into the llr_valid register alone and not into the 128 data registers, and a beat leaves in the order in which it was taken. Each transfer at the pins is followed by one cycle without valid, which is shorter than the half period between takes. llr_valid is low after a core reset and stays low while engine_ready is low, since no beat is taken then. The data registers are clocked through a clock gate that is enabled while a beat is offered or held.
 
 6 LLR Memory
 ============
