@@ -1,0 +1,186 @@
+# ============================================================================
+# Makefile : cse build, layout and checks
+# ============================================================================
+BUILD     ?= build
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+FLOW_DIR      = $(BUILD)/flow
+SYNTH_NETLIST = $(BUILD)/synth/cse.v
+SDC_FUNC      = constraints/cse_func.sdc
+SDC_SHIFT     = constraints/cse_shift.sdc
+SIGNOFF_CONFIG = signoff/cse.toml
+
+# Equivalence is proven on the netlist of the last layout stage.
+PLACED_NETLIST = $(FLOW_DIR)/3_2_detail_place.v
+NETLIST       ?= $(PLACED_NETLIST)
+
+export FLOW_DIR FLOW_HOME SYNTH_NETLIST SDC_FUNC SDC_SHIFT
+
+include tools/synth.mk
+include tools/pnr.mk
+
+.PHONY: all floorplan place congestion ci-flow early check-floorplan test-floorplan-check picture clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(FLOW_DIR)/reports/place_%.inputs
+
+all: place
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# Each stage reads the database of the one before and writes its own. A
+# stage is redone when the content of its inputs changes: its .inputs file
+# holds their checksums and is rewritten only when they differ.
+COMMON = flow/common.tcl flow/settings.tcl
+
+STAGES = 2_1_floorplan 2_2_scan 2_3_macros 2_4_pins 2_5_pdn 3_1_global_place 3_2_detail_place
+
+SCRIPT_2_1_floorplan     = flow/floorplan.tcl
+SCRIPT_2_2_scan          = flow/scan_replace.tcl
+SCRIPT_2_3_macros        = flow/macros.tcl
+SCRIPT_2_4_pins          = flow/pins.tcl
+SCRIPT_2_5_pdn           = flow/pdn.tcl
+SCRIPT_3_1_global_place  = flow/global_place.tcl
+SCRIPT_3_2_detail_place  = flow/detail_place.tcl
+
+INPUTS_2_1_floorplan     = $(SYNTH_NETLIST)
+INPUTS_2_2_scan          = $(FLOW_DIR)/2_1_floorplan.inputs
+INPUTS_2_3_macros        = $(FLOW_DIR)/2_2_scan.inputs
+INPUTS_2_4_pins          = $(FLOW_DIR)/2_3_macros.inputs
+INPUTS_2_5_pdn           = $(FLOW_DIR)/2_4_pins.inputs
+INPUTS_3_1_global_place  = $(FLOW_DIR)/2_5_pdn.inputs $(SDC_FUNC)
+INPUTS_3_2_detail_place  = $(FLOW_DIR)/3_1_global_place.inputs $(SDC_FUNC)
+
+SUMMARY_2_1_floorplan      = /^Core size/,/^  planned utilization/p
+SUMMARY_2_2_scan           = /^Scan replacement/,/synchronizer flops kept/p
+SUMMARY_2_3_macros         = /^Regions/,/^  logic density/p
+SUMMARY_3_1_global_place   = /^Setup slack after/,/^  all/p
+SUMMARY_3_2_detail_place   = /^Setup slack after/,/^  all/p
+
+PREVIOUS_2_2_scan          = 2_1_floorplan
+PREVIOUS_2_3_macros        = 2_2_scan
+PREVIOUS_2_4_pins          = 2_3_macros
+PREVIOUS_2_5_pdn           = 2_4_pins
+PREVIOUS_3_1_global_place  = 2_5_pdn
+PREVIOUS_3_2_detail_place  = 3_1_global_place
+
+define stage_rules
+$(FLOW_DIR)/$(1).inputs: $(SCRIPT_$(1)) $(COMMON) $(INPUTS_$(1)) FORCE
+	@mkdir -p $$(@D)/logs
+	@{ sha256sum $(SCRIPT_$(1)) $(COMMON) $(INPUTS_$(1)); echo '$(PNR_STAMP)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs $(if $(PREVIOUS_$(1)),| $(FLOW_DIR)/$(PREVIOUS_$(1)).odb)
+	@echo "== $(1)"
+	@start=$$$$(date +%s); \
+	$$(call pnr_run,$(SCRIPT_$(1)),$(FLOW_DIR)/logs/$(1).log); \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_DIR)/logs/$(1).time
+	@$(if $(SUMMARY_$(1)),sed -n '$(SUMMARY_$(1))' $(FLOW_DIR)/logs/$(1).log;) cat $(FLOW_DIR)/logs/$(1).time
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+$(PLACED_NETLIST): $(FLOW_DIR)/3_2_detail_place.odb
+
+floorplan: $(FLOW_DIR)/2_5_pdn.odb
+
+place: $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/reports/place_func.txt $(FLOW_DIR)/reports/place_shift.txt
+
+# ============================================================================
+# Reports after placement
+# ============================================================================
+$(FLOW_DIR)/reports/place_%.inputs: flow/report.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/3_2_detail_place.inputs FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR_STAMP)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/reports/place_%.txt: $(FLOW_DIR)/reports/place_%.inputs | $(FLOW_DIR)/3_2_detail_place.odb
+	@MODE=$* $(call pnr_run,flow/report.tcl,$@)
+	@sed -n '/^Setup slack after/,/^  all/p;/^Cells /p' $@
+
+# Global route of the placed design, for its congestion; not part of place
+congestion: $(FLOW_DIR)/reports/congestion.txt
+
+$(FLOW_DIR)/reports/congestion.txt: flow/route_estimate.tcl $(FLOW_DIR)/3_2_detail_place.odb
+	@mkdir -p $(@D)
+	@$(call pnr_run,flow/route_estimate.tcl,$@)
+	@grep -A12 'Final congestion report' $@ || true
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Through placement: constraints, SRAMs and supplies after global placement,
+# then the floorplan check on the legal placement, whose legalization takes
+# the cells out of the SRAM channels.
+ci-flow: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_2_detail_place.odb
+	@MODE=func $(call pnr_run,flow/ci_check.tcl,$(FLOW_DIR)/logs/ci_check_func.log)
+	@MODE=shift $(call pnr_run,flow/ci_check.tcl,$(FLOW_DIR)/logs/ci_check_shift.log)
+	@grep -h '^ci_check' $(FLOW_DIR)/logs/ci_check_*.log
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_5_pdn.def \
+	  --placed $(FLOW_DIR)/3_2_detail_place.def --settings flow/settings.tcl --regions $(FLOW_DIR)/regions.txt
+
+early: $(FLOW_DIR)/3_2_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def
+
+check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_5_pdn.def \
+	  --placed $(FLOW_DIR)/3_2_detail_place.def --settings flow/settings.tcl --regions $(FLOW_DIR)/regions.txt
+
+# Small floorplans from tests/cases/floorplan/make_cases.py break one rule
+# each and must be rejected as misses (exit 1), as must the committed
+# settings there (bad_*.tcl). An unreadable line or a missing file must stop
+# the check (exit 2), and the good floorplan must pass.
+FLOORPLAN_CASES = tests/cases/floorplan
+FLOORPLAN_TEST  = $(BUILD)/test-floorplan
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --regions $(FLOORPLAN_TEST)/cases/regions.txt
+
+test-floorplan-check:
+	@rm -rf $(FLOORPLAN_TEST) && mkdir -p $(FLOORPLAN_TEST)/cases
+	@$(PYTHON) $(FLOORPLAN_CASES)/make_cases.py --out $(FLOORPLAN_TEST)/cases
+	@good=$(FLOORPLAN_TEST)/cases/good.def; \
+	for case in $(FLOORPLAN_TEST)/cases/bad_*.def $(FLOORPLAN_CASES)/bad_*.tcl; do \
+	  name=$$(basename $$case); \
+	  case $$case in \
+	    *.def) args="--floorplan $$case --placed $$case --settings flow/settings.tcl";; \
+	    *.tcl) args="--floorplan $$good --placed $$good --settings $$case";; \
+	  esac; \
+	  $(FLOORPLAN_CHECK) $$args > $(FLOORPLAN_TEST)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL $$name: exit $$status, where a miss (1) was due"; cat $(FLOORPLAN_TEST)/$$name.log; exit 1; \
+	  fi; \
+	  echo "ok   $$name rejected: $$(grep -m 1 '^MISS' $(FLOORPLAN_TEST)/$$name.log)"; \
+	done
+	@for case in $(FLOORPLAN_TEST)/cases/broken_line.def $(FLOORPLAN_TEST)/cases/missing.def; do \
+	  $(FLOORPLAN_CHECK) --floorplan $$case --placed $$case --settings flow/settings.tcl \
+	    > $(FLOORPLAN_TEST)/error.log 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "FAIL $$case: exit $$status, where an error (2) was due"; exit 1; fi; \
+	  echo "ok   $$(basename $$case) stopped the check: $$(grep -m 1 '^ERROR' $(FLOORPLAN_TEST)/error.log)"; \
+	done
+	@$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_TEST)/cases/good.def --placed $(FLOORPLAN_TEST)/cases/good.def \
+	  --settings flow/settings.tcl > $(FLOORPLAN_TEST)/good.log 2>&1 \
+	  || { echo "FAIL good.def: the check rejected it"; cat $(FLOORPLAN_TEST)/good.log; exit 1; }
+	@echo "ok   good.def passed"
+
+# ============================================================================
+# Picture
+# ============================================================================
+picture: $(FLOW_DIR)/cse_placed.png
+
+PICTURE_WIDTH = 1600
+
+$(FLOW_DIR)/cse_placed.png: flow/picture.tcl $(FLOW_DIR)/3_2_detail_place.odb
+	$(call picture_run,flow/picture.tcl,$(FLOW_DIR)/logs/picture.log)
+	convert $(FLOW_DIR)/cse_placed_full.png -resize $(PICTURE_WIDTH)x -font DejaVu-Sans-Bold -fill white -pointsize 20 \
+	  $$(awk '{printf "-annotate +%d+%d %s ", $$1 * $(PICTURE_WIDTH) - 4 * length($$2), 34, $$2}' \
+	     $(FLOW_DIR)/picture_labels.txt) $@
+	@echo "wrote $@"
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+FORCE:
+
+clean:
+	rm -rf $(FLOW_DIR) $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/test-floorplan
