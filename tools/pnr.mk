@@ -1,0 +1,42 @@
+# ============================================================================
+# pnr.mk : place-and-route and picture commands
+# ============================================================================
+# laypnr draws no pictures (its save_image does nothing), so the picture of
+# the layout is drawn by openroad from the DEF.
+PNR         ?= laypnr
+PICTURE_EXE ?= openroad
+
+# The thread count stays fixed so that runs repeat exactly.
+PNR_THREADS  = 4
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+
+# --no-guess stops a stage at anything dropped or defaulted, such as an SDC
+# name that matches nothing.
+PNR_ALLOW    =
+
+pnr_allow = $(if $(strip $(PNR_ALLOW) $(PNR_ALLOW_$(basename $(notdir $(1))))),\
+  --allow $(subst $(space),$(comma),$(strip $(PNR_ALLOW) $(PNR_ALLOW_$(basename $(notdir $(1)))))))
+comma := ,
+space := $(subst ,, )
+
+# Checks made at the end of a session, by the stage's script name
+PNR_CHECKS_detail_place = placement power_grid
+PNR_CHECKS_report       = placement power_grid
+PNR_CHECKS_ci_check     = clocked
+
+# ci_check lists the timer's unconstrained endpoints itself (STA-9764) and
+# fails only on those that no path of any group reaches.
+PNR_ALLOW_ci_check      = STA-9764
+
+# $(call pnr_run,SCRIPT,LOG)
+pnr_run = PNR_SCRIPT=$(1) PNR_CHECKS='$(PNR_CHECKS_$(basename $(notdir $(1))))' \
+  $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit \
+  --no-guess $(call pnr_allow,$(1)) -log $(2) tools/pnr_stage.tcl > /dev/null 2>&1 \
+  || { tail -n 15 $(2); exit 1; }
+
+# $(call picture_run,SCRIPT,LOG)
+picture_run = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -no_splash -exit \
+  -log $(2) $(1) > /dev/null 2>&1 || { tail -n 15 $(2); exit 1; }
+
+# Stamped with each stage, so that a new version redoes the layout
+PNR_STAMP := $(PNR_VERSION) threads=$(PNR_THREADS) allow=$(PNR_ALLOW) $(shell sha256sum tools/pnr_stage.tcl)
