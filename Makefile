@@ -20,8 +20,9 @@ export FLOW_DIR FLOW_HOME SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 
 include tools/synth.mk
 include tools/pnr.mk
+include scripts/checks.mk
 
-.PHONY: all floorplan place congestion ci-flow early check-floorplan test-floorplan-check picture clean FORCE
+.PHONY: all floorplan place congestion ci ci-function ci-early test-model test-units ci-flow early check-floorplan test-floorplan-check picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/reports/place_%.inputs
 
@@ -35,7 +36,7 @@ all: place
 # holds their checksums and is rewritten only when they differ.
 COMMON = flow/common.tcl flow/settings.tcl
 
-STAGES = 2_1_floorplan 2_2_scan 2_3_macros 2_4_pins 2_5_pdn 3_1_global_place 3_2_detail_place
+STAGES = 2_1_floorplan 2_2_scan 2_3_macros 2_4_pins 2_5_pdn 3_1_global_place 3_1b_scan_stitch 3_2_detail_place
 
 SCRIPT_2_1_floorplan     = flow/floorplan.tcl
 SCRIPT_2_2_scan          = flow/scan_replace.tcl
@@ -43,6 +44,7 @@ SCRIPT_2_3_macros        = flow/macros.tcl
 SCRIPT_2_4_pins          = flow/pins.tcl
 SCRIPT_2_5_pdn           = flow/pdn.tcl
 SCRIPT_3_1_global_place  = flow/global_place.tcl
+SCRIPT_3_1b_scan_stitch  = flow/scan_stitch.tcl
 SCRIPT_3_2_detail_place  = flow/detail_place.tcl
 
 INPUTS_2_1_floorplan     = $(SYNTH_NETLIST)
@@ -51,7 +53,8 @@ INPUTS_2_3_macros        = $(FLOW_DIR)/2_2_scan.inputs
 INPUTS_2_4_pins          = $(FLOW_DIR)/2_3_macros.inputs
 INPUTS_2_5_pdn           = $(FLOW_DIR)/2_4_pins.inputs
 INPUTS_3_1_global_place  = $(FLOW_DIR)/2_5_pdn.inputs $(SDC_FUNC)
-INPUTS_3_2_detail_place  = $(FLOW_DIR)/3_1_global_place.inputs $(SDC_FUNC)
+INPUTS_3_1b_scan_stitch  = $(FLOW_DIR)/3_1_global_place.inputs
+INPUTS_3_2_detail_place  = $(FLOW_DIR)/3_1b_scan_stitch.inputs $(SDC_FUNC)
 
 SUMMARY_2_1_floorplan      = /^Core size/,/^  planned utilization/p
 SUMMARY_2_2_scan           = /^Scan replacement/,/synchronizer flops kept/p
@@ -64,7 +67,8 @@ PREVIOUS_2_3_macros        = 2_2_scan
 PREVIOUS_2_4_pins          = 2_3_macros
 PREVIOUS_2_5_pdn           = 2_4_pins
 PREVIOUS_3_1_global_place  = 2_5_pdn
-PREVIOUS_3_2_detail_place  = 3_1_global_place
+PREVIOUS_3_1b_scan_stitch  = 3_1_global_place
+PREVIOUS_3_2_detail_place  = 3_1b_scan_stitch
 
 define stage_rules
 $(FLOW_DIR)/$(1).inputs: $(SCRIPT_$(1)) $(COMMON) $(INPUTS_$(1)) FORCE
@@ -111,6 +115,38 @@ $(FLOW_DIR)/reports/congestion.txt: flow/route_estimate.tcl $(FLOW_DIR)/3_2_deta
 # ============================================================================
 # Continuous integration
 # ============================================================================
+# The README's test command. Sign-off of the function (the lock, design.json
+# and every bench run on the RTL), the model's and the units' own tests, the
+# flow through placement with its checks, equivalence of the placed netlist
+# with the RTL, the early sign-off of the placed layout, the scan chains, and
+# the own checks against their bad inputs.
+CI_JOBS ?= 12
+CI_DIR   = $(BUILD)/ci
+
+ci: ci-function test-model test-units ci-flow check-scan-stitch eqcheck ci-early \
+    test-floorplan-check test-own-checks
+	@echo "PASS ci"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/function
+
+ci-early: $(FLOW_DIR)/3_2_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def --out $(CI_DIR)/early
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+UNIT_TESTS = array chain pbch control
+
+test-units:
+	@mkdir -p $(CI_DIR)
+	@for unit in $(UNIT_TESTS); do \
+	  echo "== unit $$unit"; \
+	  sh tests/unit/$$unit/run.sh > $(CI_DIR)/unit_$$unit.log 2>&1 \
+	    || { tail -30 $(CI_DIR)/unit_$$unit.log; echo "FAIL unit $$unit"; exit 1; }; \
+	  tail -1 $(CI_DIR)/unit_$$unit.log; \
+	done
+
 # Through placement: constraints, SRAMs and supplies after global placement,
 # then the floorplan check on the legal placement, whose legalization takes
 # the cells out of the SRAM channels.

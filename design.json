@@ -3,7 +3,7 @@
   "files": [
     "rtl/cse_clock_gate.v", "rtl/cse_clock_mux.v", "rtl/cse_test_mux.v", "rtl/cse_sync.v", "rtl/cse_reset_sync.v",
     "rtl/cse_sram_256x64.v", "rtl/cse_sram_256x32.v", "rtl/cse_sram_256x34.v", "rtl/cse_sram_128x64.v",
-    "rtl/cse_clkgen.v",
+    "rtl/cse_clkgen.v", "rtl/cse_scan_ports.v",
     "rtl/cse_ingress.v", "rtl/cse_sample_buffer.v", "rtl/cse_corr_lane.v", "rtl/cse_correlator.v", "rtl/cse_peak.v",
     "rtl/cse_cordic.v", "rtl/cse_twiddle.v", "rtl/cse_pbch_gold.v", "rtl/cse_pbch_divider.v", "rtl/cse_pbch_diff.v",
     "rtl/cse_estimator.v", "rtl/cse_transform.v", "rtl/cse_sss.v", "rtl/cse_pbch.v", "rtl/cse_llr_port.v",

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(MODE)
-load_stage 3_1_global_place
+load_stage 3_1b_scan_stitch
 
 # An SDC name that matches nothing stops the session before this point.
 read_constraints $mode

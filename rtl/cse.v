@@ -37,7 +37,10 @@ module cse (
 );
 
   // Chains are stitched after placement.
-  assign scan_out = 16'd0;
+  cse_scan_ports u_scan_ports (
+    .test_mode (test_mode),
+    .scan_out  (scan_out)
+  );
 
   // ==========================================================================
   // Clocks and resets

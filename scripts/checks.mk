@@ -30,7 +30,7 @@ CHECK_TIMER   ?= $(PNR)
 CHECK_THREADS ?= 4
 CHECK_CASES    = tests/cases/checks
 
-.PHONY: own-checks check-crossings check-slvt check-utilization check-clocks check-reset check-scan \
+.PHONY: own-checks check-crossings check-slvt check-utilization check-clocks check-reset check-scan check-scan-stitch \
         test-own-checks
 
 # ============================================================================
@@ -90,7 +90,7 @@ scan_sim = \
 # ============================================================================
 own-checks:
 	@failed=""; \
-	for check in crossings slvt utilization clocks reset scan; do \
+	for check in crossings slvt utilization clocks reset scan-stitch scan; do \
 	  echo "== check-$$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
@@ -115,6 +115,10 @@ check-reset:
 
 check-scan:
 	@$(call scan_sim,$(SCAN_NETLIST),scan,$(CHECK_DIR))
+
+check-scan-stitch:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_scan_stitch.py $(SCAN_NETLIST) --output $(CHECK_DIR)/scan_stitch_chains.txt
 
 # ============================================================================
 # Bad inputs
@@ -165,4 +169,8 @@ test-own-checks:
 	@$(call expect_error,utilization_broken,$(PYTHON) scripts/check_utilization.py $(CHECK_CASES)/broken_line.def)
 	@$(call expect_error,reset_missing,$(call reset_sim,$(MISSING).v,reset_missing,$(CHECK_DIR)/test))
 	@$(call expect_error,scan_missing,$(call scan_sim,$(MISSING).v,scan_missing,$(CHECK_DIR)/test))
+	@$(call expect_miss,scan_stitch_unstitched,MISS +chain 0: not traced,\
+	  $(PYTHON) scripts/check_scan_stitch.py $(CHECK_CASES)/scan_unstitched.v --output $(CHECK_DIR)/test/scan_stitch_unstitched.txt)
+	@$(call expect_error,scan_stitch_missing,\
+	  $(PYTHON) scripts/check_scan_stitch.py $(MISSING).v --output $(CHECK_DIR)/test/scan_stitch_missing.txt)
 	@echo "PASS test-own-checks"

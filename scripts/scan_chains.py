@@ -17,6 +17,7 @@ CHAINS = 16
 SCAN_FLOP = ("SDFH", "SDFL")
 BUFFER = ("BUF", "HB")
 INVERTER = ("INV",)
+OUTPUT_GATE = ("AND2",)
 
 
 def sinks_by_net(netlist, masters):
@@ -42,8 +43,9 @@ def output_net(netlist, instance, pin_name):
 
 
 def next_stage(net, parity, netlist, sinks):
-    """Scan inputs and chain outputs reached from a net through buffers and
-    inverters, with the parity of the inverters passed."""
+    """Scan inputs and chain outputs reached from a net through buffers,
+    inverters and the scan output gates, with the parity of the inverters
+    passed."""
     found = []
     frontier = [(net, parity)]
     seen = set()
@@ -63,6 +65,9 @@ def next_stage(net, parity, netlist, sinks):
                 frontier.append((output_net(netlist, name, "Y"), current_parity))
             elif master.startswith(INVERTER) and pin == "A":
                 frontier.append((output_net(netlist, name, "Y"), current_parity ^ 1))
+            elif master.startswith(OUTPUT_GATE) and pin == "B" and "u_scan_ports." in name:
+                # The scan output gates pass the chain while test_mode is high.
+                frontier.append((output_net(netlist, name, "Y"), current_parity))
     return found
 
 
