@@ -79,6 +79,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Root gates, phase counter and reset release stay as written
 set_dont_touch [get_cells u_clkgen]
 
+# Scan output gates wait for the chains with one input tied low
+set_dont_touch [get_cells u_scan_ports]
+
 # ============================================================================
 # Synthesis
 # ============================================================================
