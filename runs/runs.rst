@@ -1,0 +1,16 @@
+=========
+Run Table
+=========
+
+Each run that decided something has a record beside this table. Timing is at the slow corner (SS) for setup and the fast corner (FF) for hold, with the specification's derates and uncertainty. Cell area excludes SRAMs, taps and fill.
+
+.. table:: Runs
+
+   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ========================
+   Run      Commit          Stage reached   WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC  Cells, area (um2)  Record
+   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ========================
+   synth 1  before 7e3349b  synthesis       -191.6 est.  -25,854   n/a        n/a       n/a  87,070, 13,373     synth_1_first_count.rst
+   place 1  before 62c5e1a  detailed place  -116.9       -7,029    n/a        0         n/a  102,334, 16,442    place_1_ready_input.rst
+   route 1  before 6d09e43  detailed route  +14.2        0         +9.6       41 adj.   0    103,733, 16,607    route_1_first_layout.rst
+   place 2  a488ee5         detailed place  -41.6        -938      n/a        n/a       n/a  102,588, 16,475    place_1_ready_input.rst
+   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ========================
