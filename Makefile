@@ -22,7 +22,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include scripts/checks.mk
 
-.PHONY: all floorplan place congestion ci ci-function ci-early test-model test-units ci-flow early check-floorplan test-floorplan-check picture clean FORCE
+.PHONY: all floorplan place congestion ci ci-function ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/reports/place_%.inputs
 
@@ -135,6 +135,10 @@ ci-early: $(FLOW_DIR)/3_2_detail_place.odb
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
+
+# Test cases of the bench, written by the reference model
+cases:
+	$(PYTHON) model/generate_cases.py
 
 UNIT_TESTS = array chain pbch control
 
