@@ -1,15 +1,15 @@
 // ============================================================================
-// cse_corr_lane.v : correlator lane, sign select and accumulate
+// cse_corr_lane.v : correlator lane, term accumulate
 // ============================================================================
 module cse_corr_lane (
   input  wire        clk,
   input  wire        result_clk,
   input  wire        reset,
   input  wire        clear,
-  input  wire [14:0] sample_i,
-  input  wire [14:0] sample_q,
-  input  wire        sign_i,
-  input  wire        sign_q,
+  input  wire [15:0] term_i,
+  input  wire [15:0] term_q,
+  input  wire        carry_i,
+  input  wire        carry_q,
   output reg  [23:0] accumulator_i,
   output reg  [23:0] accumulator_q,
   output reg  [23:0] result_i,
@@ -17,53 +17,24 @@ module cse_corr_lane (
 );
 
   // ==========================================================================
-  // Operand select
+  // Operands
   // ==========================================================================
-  // A negated operand is its inversion plus a carry-in. The first carry-in
-  // of each sum goes into the free low bit of the carry word, the second
-  // into the adder.
-  wire [14:0] invert_ii;
-  wire [14:0] invert_qi;
-  wire [14:0] invert_iq;
-  wire [14:0] invert_qq;
-  wire [23:0] operand_ii;
-  wire [23:0] operand_qi;
-  wire [23:0] operand_iq;
-  wire [23:0] operand_qq;
+  // A term arrives selected and, when negated, inverted, with the carry-in
+  // of the negation beside it.
+  wire [23:0] operand_i;
+  wire [23:0] operand_q;
 
-  assign invert_ii  = sample_i ^ {15{sign_i}};
-  assign invert_qi  = sample_q ^ {15{sign_q}};
-  assign invert_iq  = sample_q ^ {15{sign_i}};
-  assign invert_qq  = sample_i ^ {15{~sign_q}};
-
-  assign operand_ii = {{9{invert_ii[14]}}, invert_ii};
-  assign operand_qi = {{9{invert_qi[14]}}, invert_qi};
-  assign operand_iq = {{9{invert_iq[14]}}, invert_iq};
-  assign operand_qq = {{9{invert_qq[14]}}, invert_qq};
-
-  // ==========================================================================
-  // Carry-save stage
-  // ==========================================================================
-  wire [23:0] save_i;
-  wire [23:0] carry_i;
-  wire [23:0] save_q;
-  wire [23:0] carry_q;
-
-  assign save_i  = accumulator_i ^ operand_ii ^ operand_qi;
-  assign carry_i = (accumulator_i & operand_ii) | (accumulator_i & operand_qi) | (operand_ii & operand_qi);
-  assign save_q  = accumulator_q ^ operand_iq ^ operand_qq;
-  assign carry_q = (accumulator_q & operand_iq) | (accumulator_q & operand_qq) | (operand_iq & operand_qq);
+  assign operand_i = {{8{term_i[15]}}, term_i};
+  assign operand_q = {{8{term_q[15]}}, term_q};
 
   // ==========================================================================
   // Carry-propagate adders
   // ==========================================================================
   // Sklansky prefix adders, written out so that the one-cycle loop keeps a
   // logarithmic carry path whatever the synthesis would pick for area. The
-  // second carry-in enters as the generate of bit 0.
+  // carry-in enters as the generate of bit 0.
   wire [23:0] sum_i;
   wire [23:0] sum_q;
-  wire [23:0] carry_word_i;
-  wire [23:0] carry_word_q;
   wire [23:0] propagate_i;
   wire [23:0] propagate_q;
   wire [23:0] generate_i [0:5];
@@ -71,13 +42,11 @@ module cse_corr_lane (
   wire [23:0] group_propagate_i [0:5];
   wire [23:0] group_propagate_q [0:5];
 
-  assign carry_word_i = {carry_i[22:0], sign_i};
-  assign carry_word_q = {carry_q[22:0], sign_i};
-  assign propagate_i  = save_i ^ carry_word_i;
-  assign propagate_q  = save_q ^ carry_word_q;
+  assign propagate_i = accumulator_i ^ operand_i;
+  assign propagate_q = accumulator_q ^ operand_q;
 
-  assign generate_i[0]        = (save_i & carry_word_i) | {23'd0, propagate_i[0] & sign_q};
-  assign generate_q[0]        = (save_q & carry_word_q) | {23'd0, propagate_q[0] & ~sign_q};
+  assign generate_i[0]        = (accumulator_i & operand_i) | {23'd0, propagate_i[0] & carry_i};
+  assign generate_q[0]        = (accumulator_q & operand_q) | {23'd0, propagate_q[0] & carry_q};
   assign group_propagate_i[0] = propagate_i;
   assign group_propagate_q[0] = propagate_q;
 
@@ -103,8 +72,8 @@ module cse_corr_lane (
     end
   endgenerate
 
-  assign sum_i = propagate_i ^ {generate_i[5][22:0], sign_q};
-  assign sum_q = propagate_q ^ {generate_q[5][22:0], ~sign_q};
+  assign sum_i = propagate_i ^ {generate_i[5][22:0], carry_i};
+  assign sum_q = propagate_q ^ {generate_q[5][22:0], carry_q};
 
   // ==========================================================================
   // Accumulators

@@ -55,6 +55,23 @@ module cse_correlator (
   localparam DELAY_ROWS   = 127;
 
   // ==========================================================================
+  // Local resets
+  // ==========================================================================
+  // The core reset reaches the array late, through a net of some 20,000
+  // loads. The array registers it once for its control and once for each
+  // lane and lane block below, and so enters and leaves reset one cycle
+  // after the other core units. Its inputs are idle in the extra cycle,
+  // because no sample is taken and no quarter edge falls in it.
+  reg control_reset;
+
+  always @(posedge clk) begin
+    if (reset)
+      control_reset <= 1'b1;
+    else
+      control_reset <= 1'b0;
+  end
+
+  // ==========================================================================
   // Announced samples
   // ==========================================================================
   // announced is the newest sample whose write has been announced in an
@@ -67,7 +84,7 @@ module cse_correlator (
   assign newest_next = announced + 12'd1;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       announced <= 12'hFFF;
       primed    <= 1'b0;
     end else if (write_next_valid) begin
@@ -95,12 +112,18 @@ module cse_correlator (
   reg  [11:0] lag_a;
   reg  [11:0] lag_b;
 
+  // last_a, last_b, first_a and first_b are tap == 255, 127, 0 and 128,
+  // kept as registers because they select the read index updates.
+  reg         last_a;
+  reg         last_b;
+  reg         first_a;
+  reg         first_b;
+
   // Estimator job
   reg         job_pending;
   reg         job_active;
   reg         job_group;
   reg  [11:0] job_end;
-  reg  [3:0]  job_hypothesis;
   reg  [11:0] read_e;
   wire        admission;
 
@@ -119,14 +142,13 @@ module cse_correlator (
   wire [11:0] job_gap_b;
   wire        job_start;
   wire        job_step;
-  wire [7:0]  job_tap;
+  wire        job_half;
+  wire        job_last;
   wire [11:0] job_first;
   wire [11:0] read_e_step;
   wire        clash;
   wire        step;
   wire        searching_now;
-  wire        last_a;
-  wire        last_b;
 
   assign behind_a  = (lag_a == 12'hFFF);
   assign behind_b  = (lag_b == 12'hFFF);
@@ -135,18 +157,16 @@ module cse_correlator (
   assign ready_a   = ~real_a | ~lag_a[11] | forward_a;
   assign ready_b   = ~real_b | ~lag_b[11] | forward_b;
 
-  assign last_a    = (tap == 8'd255);
-  assign last_b    = (tap == 8'd127);
-
   // The job starts at tap 0 of a window of its group whose end differs
   // from the candidate's by 2 modulo 4, which puts it two banks away.
   assign job_gap_a   = end_a - job_end;
   assign job_gap_b   = end_b - job_end;
   assign job_start   = job_pending & ~admission
-                     & ((~job_group & (tap == 8'd0) & (job_gap_a[1:0] == 2'd2))
-                      | (job_group & (tap == 8'd128) & (job_gap_b[1:0] == 2'd2)));
+                     & ((~job_group & first_a & (job_gap_a[1:0] == 2'd2))
+                      | (job_group & first_b & (job_gap_b[1:0] == 2'd2)));
   assign job_step    = (job_active & ~admission) | job_start;
-  assign job_tap     = job_group ? (tap ^ 8'h80) : tap;
+  assign job_half    = job_group ? last_a : last_b;
+  assign job_last    = job_group ? last_b : last_a;
   assign job_first   = job_end - 12'd255;
   assign read_e_step = job_start ? job_first : read_e;
 
@@ -183,6 +203,8 @@ module cse_correlator (
   wire        pipeline_busy;
   wire [11:0] first_end;
   wire [11:0] first_even;
+  wire [11:0] first_lag_a;
+  wire [11:0] first_lag_b;
 
   // A new sweep waits until the last one has left the pipeline, so that
   // its window ends cannot meet the new sweep's state.
@@ -191,11 +213,21 @@ module cse_correlator (
   assign first_end  = primed ? newest_next : 12'd255;
   assign first_even = {first_end[11:1], 1'b0};
 
+  // First lags, announced_next - (first_even - 255) and announced_next -
+  // (first_even - 128), reduced so that no adders are chained. Once primed,
+  // first_even is announced or announced + 1.
+  assign first_lag_a = primed ? 12'd255 + {11'd0, write_next_valid} - {11'd0, announced[0]} : announced_next + 12'd1;
+  assign first_lag_b = primed ? 12'd128 + {11'd0, write_next_valid} - {11'd0, announced[0]} : announced_next - 12'd126;
+
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       sweep_active <= 1'b0;
       searching    <= 1'b0;
       tap          <= 8'd0;
+      last_a       <= 1'b0;
+      last_b       <= 1'b0;
+      first_a      <= 1'b1;
+      first_b      <= 1'b0;
       end_a        <= 12'd0;
       end_b        <= 12'd0;
       read_a       <= 12'd0;
@@ -208,14 +240,18 @@ module cse_correlator (
       sweep_active <= 1'b1;
       searching    <= search_enable;
       tap          <= 8'd0;
+      last_a       <= 1'b0;
+      last_b       <= 1'b0;
+      first_a      <= 1'b1;
+      first_b      <= 1'b0;
       end_a        <= first_even;
       end_b        <= first_even - 12'd1;
       read_a       <= first_even - 12'd255;
       read_b       <= first_even - 12'd128;
       real_a       <= search_enable & ~first_end[0];
       real_b       <= 1'b0;
-      lag_a        <= announced_next - (first_even - 12'd255);
-      lag_b        <= announced_next - (first_even - 12'd128);
+      lag_a        <= first_lag_a;
+      lag_b        <= first_lag_b;
     end else begin
       searching <= searching_now;
       if (stop)
@@ -223,7 +259,11 @@ module cse_correlator (
       lag_a <= step ? lag_step_a : lag_hold_a;
       lag_b <= step ? lag_step_b : lag_hold_b;
       if (step) begin
-        tap <= tap + 8'd1;
+        tap    <= tap + 8'd1;
+        last_a  <= (tap == 8'd254);
+        last_b  <= (tap == 8'd126);
+        first_a <= last_a;
+        first_b <= last_b;
         if (last_a) begin
           end_a  <= end_a + 12'd2;
           read_a <= read_a - 12'd253;
@@ -245,23 +285,39 @@ module cse_correlator (
   // ==========================================================================
   // Estimator job control
   // ==========================================================================
-  always @(posedge clk) begin
-    if (reset) begin
-      job_pending    <= 1'b0;
-      job_active     <= 1'b0;
+  // The admitted candidate is held behind its own clock gate, so that the
+  // reset meets only the gate's enable and an AND at each input, instead of
+  // the selects of a multiplexer at each.
+  wire job_load_clk;
+
+  cse_clock_gate u_job_load_gate (
+    .clk         (clk),
+    .enable      (admission | control_reset),
+    .test_enable (scan_en),
+    .gated_clk   (job_load_clk)
+  );
+
+  always @(posedge job_load_clk) begin
+    if (control_reset) begin
       job_group      <= 1'b0;
       job_end        <= 12'd0;
-      job_hypothesis <= 4'd0;
+    end else begin
+      job_group      <= admit_end_index[0];
+      job_end        <= admit_end_index;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (control_reset) begin
+      job_pending    <= 1'b0;
+      job_active     <= 1'b0;
       read_e         <= 12'd0;
     end else if (admission) begin
       job_pending    <= 1'b1;
       job_active     <= 1'b0;
-      job_group      <= admit_end_index[0];
-      job_end        <= admit_end_index;
-      job_hypothesis <= admit_hypothesis;
     end else if (step && job_step) begin
       job_pending <= 1'b0;
-      job_active  <= (job_tap != 8'd255);
+      job_active  <= ~job_last;
       read_e      <= read_e_step + 12'd1;
     end
   end
@@ -279,7 +335,7 @@ module cse_correlator (
   reg  [11:0] ending_b;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       issue_valid    <= 1'b0;
       issue_tap      <= 8'd0;
       issue_last_a   <= 1'b0;
@@ -299,8 +355,8 @@ module cse_correlator (
       issue_tap      <= tap;
       issue_last_a   <= last_a;
       issue_last_b   <= last_b;
-      issue_job_half <= (job_tap == 8'd127);
-      issue_job_last <= (job_tap == 8'd255);
+      issue_job_half <= job_half;
+      issue_job_last <= job_last;
       a_read         <= step & real_a;
       a_index        <= read_a;
       b_read         <= step & real_b;
@@ -343,7 +399,7 @@ module cse_correlator (
   );
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       ring_state      <= RING_IDLE;
       ring_refuse     <= 1'b0;
       replica_done    <= 1'b0;
@@ -382,7 +438,7 @@ module cse_correlator (
 
   // The read data changes only while replica_done is low.
   always @(posedge clk) begin
-    if (reset)
+    if (control_reset)
       replica_read_data <= 30'd0;
     else if (ring_state == RING_CAPTURE)
       replica_read_data <= replica_word[29:0];
@@ -401,7 +457,7 @@ module cse_correlator (
   reg         fetch_job_last;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       fetch_valid    <= 1'b0;
       fetch_a        <= 1'b0;
       fetch_b        <= 1'b0;
@@ -431,7 +487,6 @@ module cse_correlator (
   reg  [59:0] sample_e;
   reg  [29:0] replica_a;
   reg  [29:0] replica_b;
-  reg  [6:0]  delay_pointer;
   wire [29:0] delay_out;
 
   cse_clock_gate u_fetch_gate (
@@ -453,23 +508,23 @@ module cse_correlator (
   // ==========================================================================
   // Replica delay
   // ==========================================================================
-  // 127 rows and replica_a make 128 steps. The row at the pointer is read
-  // into replica_b and overwritten with replica_a at the same edge.
-  // The pointer never reaches 127. The padding row gives that code a
-  // defined value in the multiplexer.
-  wire [30*DELAY_ROWS+29:0] delay_rows;
-
-  assign delay_rows[30*DELAY_ROWS +: 30] = 30'd0;
-  assign delay_out                       = delay_rows[delay_pointer*30 +: 30];
+  // 127 rows and replica_a make 128 steps. The row marked in delay_row is
+  // read into replica_b and overwritten with replica_a at the same edge.
+  // The row select is one-hot, so that the read multiplexer is an AND-OR
+  // tree whose selects come straight from registers.
+  reg  [DELAY_ROWS-1:0]    delay_row;
+  wire [30*DELAY_ROWS-1:0] delay_masked;
+  wire [30*DELAY_ROWS-1:0] delay_columns;
 
   always @(posedge clk) begin
-    if (reset)
-      delay_pointer <= 7'd0;
+    if (control_reset)
+      delay_row <= {{(DELAY_ROWS-1){1'b0}}, 1'b1};
     else if (fetch_valid)
-      delay_pointer <= (delay_pointer == DELAY_ROWS - 1) ? 7'd0 : delay_pointer + 7'd1;
+      delay_row <= {delay_row[DELAY_ROWS-2:0], delay_row[DELAY_ROWS-1]};
   end
 
   genvar row;
+  genvar column;
   generate
     for (row = 0; row < DELAY_ROWS; row = row + 1) begin : g_delay
       wire       row_clk;
@@ -477,7 +532,7 @@ module cse_correlator (
 
       cse_clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (fetch_valid & (delay_pointer == row)),
+        .enable      (fetch_valid & delay_row[row]),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
       );
@@ -486,7 +541,15 @@ module cse_correlator (
         row_word <= replica_a;
       end
 
-      assign delay_rows[row*30 +: 30] = row_word;
+      assign delay_masked[row*30 +: 30] = row_word & {30{delay_row[row]}};
+
+      for (column = 0; column < 30; column = column + 1) begin : g_column
+        assign delay_columns[column*DELAY_ROWS+row] = delay_masked[row*30+column];
+      end
+    end
+
+    for (column = 0; column < 30; column = column + 1) begin : g_read
+      assign delay_out[column] = |delay_columns[column*DELAY_ROWS +: DELAY_ROWS];
     end
   endgenerate
 
@@ -500,26 +563,97 @@ module cse_correlator (
   reg         lane_last_b;
   reg         lane_job_half;
   reg         lane_job_last;
+  reg         accumulate_a;
+  reg         accumulate_b;
+  reg         accumulate_last_a;
+  reg         accumulate_last_b;
 
   always @(posedge clk) begin
-    if (reset) begin
-      lane_a        <= 1'b0;
-      lane_b        <= 1'b0;
-      lane_job      <= 1'b0;
-      lane_last_a   <= 1'b0;
-      lane_last_b   <= 1'b0;
-      lane_job_half <= 1'b0;
-      lane_job_last <= 1'b0;
+    if (control_reset) begin
+      lane_a            <= 1'b0;
+      lane_b            <= 1'b0;
+      lane_job          <= 1'b0;
+      lane_last_a       <= 1'b0;
+      lane_last_b       <= 1'b0;
+      lane_job_half     <= 1'b0;
+      lane_job_last     <= 1'b0;
+      accumulate_a      <= 1'b0;
+      accumulate_b      <= 1'b0;
+      accumulate_last_a <= 1'b0;
+      accumulate_last_b <= 1'b0;
     end else begin
-      lane_a        <= fetch_a;
-      lane_b        <= fetch_b;
-      lane_job      <= fetch_job & ~admission;
-      lane_last_a   <= fetch_last_a;
-      lane_last_b   <= fetch_last_b;
-      lane_job_half <= fetch_job_half;
-      lane_job_last <= fetch_job_last;
+      lane_a            <= fetch_a;
+      lane_b            <= fetch_b;
+      lane_job          <= fetch_job & ~admission;
+      lane_last_a       <= fetch_last_a;
+      lane_last_b       <= fetch_last_b;
+      lane_job_half     <= fetch_job_half;
+      lane_job_last     <= fetch_job_last;
+      accumulate_a      <= lane_a;
+      accumulate_b      <= lane_b;
+      accumulate_last_a <= lane_last_a;
+      accumulate_last_b <= lane_last_b;
     end
   end
+
+  // ==========================================================================
+  // Sample sums and differences
+  // ==========================================================================
+  // Every tap term is plus or minus y_I + y_Q or y_I - y_Q. Each lane
+  // registers its two terms, selected and inverted, with their carry-ins,
+  // so that its loop holds one operand and the adder.
+
+  // Sum and difference of both antennas of a 60-bit sample, as sum 0,
+  // difference 0, sum 1 and difference 1 from bit 0 up
+  function [63:0] sample_terms;
+    input [59:0] sample;
+    reg   [15:0] in_phase_0;
+    reg   [15:0] quadrature_0;
+    reg   [15:0] in_phase_1;
+    reg   [15:0] quadrature_1;
+    begin
+      in_phase_0   = {sample[14], sample[14:0]};
+      quadrature_0 = {sample[29], sample[29:15]};
+      in_phase_1   = {sample[44], sample[44:30]};
+      quadrature_1 = {sample[59], sample[59:45]};
+      sample_terms = {in_phase_1 - quadrature_1, in_phase_1 + quadrature_1, in_phase_0 - quadrature_0, in_phase_0 + quadrature_0};
+    end
+  endfunction
+
+  // Operands of one lane from its sum and difference (difference in the
+  // upper half) and its sign bits (Q sign in bit 1), as the I term, the Q
+  // term, the I carry-in and the Q carry-in from bit 0 up
+  function [33:0] lane_operands;
+    input [31:0] sum_difference;
+    input [1:0]  signs;
+    reg   [15:0] chosen_i;
+    reg   [15:0] chosen_q;
+    begin
+      chosen_i      = (signs[0] ^ signs[1]) ? sum_difference[31:16] : sum_difference[15:0];
+      chosen_q      = (signs[0] ^ signs[1]) ? sum_difference[15:0] : sum_difference[31:16];
+      lane_operands = {~signs[1], signs[0], chosen_q ^ {16{~signs[1]}}, chosen_i ^ {16{signs[0]}}};
+    end
+  endfunction
+
+  // Operands of an estimator lane from one antenna of a sample (Q in the
+  // upper half) and the sign bits. Here the signs invert the components
+  // ahead of one adder, whose carry-in takes one negation, and the lane's
+  // carry-in the other. The sums equal those of lane_operands.
+  function [33:0] estimator_operands;
+    input [29:0] sample;
+    input [1:0]  signs;
+    reg   [15:0] in_phase;
+    reg   [15:0] quadrature;
+    reg   [15:0] term_i;
+    reg   [15:0] term_q;
+    begin
+      in_phase           = {sample[14], sample[14:0]};
+      quadrature         = {sample[29], sample[29:15]};
+      term_i             = (in_phase ^ {16{signs[0]}}) + (quadrature ^ {16{signs[1]}}) + {15'd0, signs[0]};
+      term_q             = (quadrature ^ {16{signs[0]}}) + (in_phase ^ {16{~signs[1]}}) + {15'd0, signs[0]};
+      estimator_operands = {~signs[1], signs[1], term_q, term_i};
+    end
+  endfunction
 
   // ==========================================================================
   // Search lanes
@@ -531,67 +665,128 @@ module cse_correlator (
 
   cse_clock_gate u_result_gate_a (
     .clk         (clk),
-    .enable      ((lane_a & lane_last_a) | reset),
+    .enable      ((accumulate_a & accumulate_last_a) | control_reset),
     .test_enable (scan_en),
     .gated_clk   (result_clk_a)
   );
 
   cse_clock_gate u_result_gate_b (
     .clk         (clk),
-    .enable      ((lane_b & lane_last_b) | reset),
+    .enable      ((accumulate_b & accumulate_last_b) | control_reset),
     .test_enable (scan_en),
     .gated_clk   (result_clk_b)
   );
 
   // The group samples are registered once for each block of eight lanes,
-  // and every lane registers its own two sign bits, so that no register
-  // in front of the one-cycle accumulate drives more than one lane block.
+  // and every lane registers its own operands and clear, so that no
+  // register drives more than one block, and none in front of the
+  // one-cycle accumulate more than one lane.
   genvar block;
   genvar lane;
   generate
     for (block = 0; block < 4; block = block + 1) begin : g_block
-      wire       block_clk_a;
-      wire       block_clk_b;
-      reg [59:0] block_sample_a;
-      reg [59:0] block_sample_b;
+      wire        block_clk_a;
+      wire        block_clk_b;
+      wire        stage_clk_a;
+      wire        stage_clk_b;
+      reg  [59:0] block_sample_a;
+      reg  [59:0] block_sample_b;
+      wire [63:0] block_terms_a;
+      wire [63:0] block_terms_b;
+      reg         block_reset;
+
+      always @(posedge clk) begin
+        if (reset)
+          block_reset <= 1'b1;
+        else
+          block_reset <= 1'b0;
+      end
 
       always @(posedge fetch_clk) begin
         block_sample_a <= sample_a;
         block_sample_b <= sample_b;
       end
 
+      assign block_terms_a = sample_terms(block_sample_a);
+      assign block_terms_b = sample_terms(block_sample_b);
+
+      cse_clock_gate u_stage_gate_a (
+        .clk         (clk),
+        .enable      (lane_a),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk_a)
+      );
+
+      cse_clock_gate u_stage_gate_b (
+        .clk         (clk),
+        .enable      (lane_b),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk_b)
+      );
+
       cse_clock_gate u_block_gate_a (
         .clk         (clk),
-        .enable      (lane_a | reset),
+        .enable      (accumulate_a | block_reset),
         .test_enable (scan_en),
         .gated_clk   (block_clk_a)
       );
 
       cse_clock_gate u_block_gate_b (
         .clk         (clk),
-        .enable      (lane_b | reset),
+        .enable      (accumulate_b | block_reset),
         .test_enable (scan_en),
         .gated_clk   (block_clk_b)
       );
 
       for (lane = 8 * block; lane < 8 * block + 8 && lane < SEARCH_LANES; lane = lane + 1) begin : g_lane
-        reg [1:0] signs_a;
-        reg [1:0] signs_b;
+        reg [33:0] operands_a;
+        reg [33:0] operands_b;
+        reg        clear_a;
+        reg        clear_b;
+        reg        reset_a;
+        reg        reset_b;
 
-        always @(posedge fetch_clk) begin
-          signs_a <= replica_word[2*(lane/2) +: 2];
-          signs_b <= delay_out[2*(lane/2) +: 2];
+        always @(posedge stage_clk_a) begin
+          operands_a <= lane_operands(block_terms_a[32*(lane%2) +: 32], replica_a[2*(lane/2) +: 2]);
+        end
+
+        always @(posedge stage_clk_b) begin
+          operands_b <= lane_operands(block_terms_b[32*(lane%2) +: 32], replica_b[2*(lane/2) +: 2]);
+        end
+
+        always @(posedge clk) begin
+          if (reset) begin
+            reset_a <= 1'b1;
+            reset_b <= 1'b1;
+          end else begin
+            reset_a <= 1'b0;
+            reset_b <= 1'b0;
+          end
+        end
+
+        always @(posedge clk) begin
+          if (reset_a)
+            clear_a <= 1'b0;
+          else
+            clear_a <= lane_last_a;
+        end
+
+        always @(posedge clk) begin
+          if (reset_b)
+            clear_b <= 1'b0;
+          else
+            clear_b <= lane_last_b;
         end
 
         cse_corr_lane u_lane_a (
           .clk           (block_clk_a),
           .result_clk    (result_clk_a),
-          .reset         (reset),
-          .clear         (lane_last_a),
-          .sample_i      (block_sample_a[30*(lane%2) +: 15]),
-          .sample_q      (block_sample_a[30*(lane%2)+15 +: 15]),
-          .sign_i        (signs_a[0]),
-          .sign_q        (signs_a[1]),
+          .reset         (reset_a),
+          .clear         (clear_a),
+          .term_i        (operands_a[15:0]),
+          .term_q        (operands_a[31:16]),
+          .carry_i       (operands_a[32]),
+          .carry_q       (operands_a[33]),
           .accumulator_i (),
           .accumulator_q (),
           .result_i      (results_a[48*lane +: 24]),
@@ -601,12 +796,12 @@ module cse_correlator (
         cse_corr_lane u_lane_b (
           .clk           (block_clk_b),
           .result_clk    (result_clk_b),
-          .reset         (reset),
-          .clear         (lane_last_b),
-          .sample_i      (block_sample_b[30*(lane%2) +: 15]),
-          .sample_q      (block_sample_b[30*(lane%2)+15 +: 15]),
-          .sign_i        (signs_b[0]),
-          .sign_q        (signs_b[1]),
+          .reset         (reset_b),
+          .clear         (clear_b),
+          .term_i        (operands_b[15:0]),
+          .term_q        (operands_b[31:16]),
+          .carry_i       (operands_b[32]),
+          .carry_q       (operands_b[33]),
           .accumulator_i (),
           .accumulator_q (),
           .result_i      (results_b[48*lane +: 24]),
@@ -621,12 +816,16 @@ module cse_correlator (
   // ==========================================================================
   wire window_end_a;
   wire window_end_b;
+  wire closing_a;
+  wire closing_b;
 
-  assign window_end_a  = lane_a & lane_last_a;
-  assign window_end_b  = lane_b & lane_last_b;
+  assign window_end_a = accumulate_a & accumulate_last_a;
+  assign window_end_b = accumulate_b & accumulate_last_b;
+  assign closing_a    = lane_a & lane_last_a;
+  assign closing_b    = lane_b & lane_last_b;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       result_valid     <= 1'b0;
       result_group     <= 1'b0;
       result_end_index <= 12'd0;
@@ -654,19 +853,21 @@ module cse_correlator (
   // ==========================================================================
   // Next window end and running flag
   // ==========================================================================
+  // The next end moves on one cycle before the window ends, when its last
+  // tap enters the lane stage, which keeps the drop rule's timing.
   reg next_pending;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       next_pending   <= 1'b0;
       array_next_end <= 12'd0;
     end else if (start) begin
       next_pending   <= search_enable;
       array_next_end <= first_end;
-    end else if (window_end_a) begin
+    end else if (closing_a) begin
       next_pending   <= real_b;
       array_next_end <= real_b ? ending_a + 12'd1 : newest_next;
-    end else if (window_end_b) begin
+    end else if (closing_b) begin
       next_pending   <= real_a;
       array_next_end <= real_a ? ending_b + 12'd1 : newest_next;
     end else if (!next_pending) begin
@@ -675,7 +876,7 @@ module cse_correlator (
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (control_reset)
       search_running <= 1'b0;
     else if (quarter_phase)
       search_running <= sweep_active | next_pending;
@@ -684,23 +885,52 @@ module cse_correlator (
   // ==========================================================================
   // Estimator lanes
   // ==========================================================================
-  // The estimator stage is one cycle behind the group lanes, because the
-  // hypothesis selection follows replica_a or replica_b.
+  // The estimator stage takes its hypothesis from replica_a or replica_b,
+  // in the same cycle as the group lanes' term stage.
   reg         job_clear;
   reg         job_lane;
   reg         job_lane_half;
   reg         job_lane_last;
   reg         job_done;
-  reg  [59:0] job_sample;
-  reg  [1:0]  job_signs;
+  reg  [67:0] job_operands;
+  reg  [14:0] job_pick_a;
+  reg  [14:0] job_pick_b;
+  wire [14:0] admit_pick;
+  wire [14:0] signs_i_a;
+  wire [14:0] signs_q_a;
+  wire [14:0] signs_i_b;
+  wire [14:0] signs_q_b;
   wire        job_stage_clk;
-  wire [31:0] job_replica;
+  wire        job_sign_i;
+  wire        job_sign_q;
 
-  // Hypothesis 15 does not exist and selects the two zero bits.
-  assign job_replica = {2'b00, job_group ? replica_b : replica_a};
+  // The job's group and hypothesis are held as one-hot picks, so that its
+  // sign bits come from RA or RB through one AND-OR level. Hypothesis 15
+  // does not exist, picks nothing and reads as two zero sign bits.
+  assign admit_pick = 15'd1 << admit_hypothesis;
+
+  always @(posedge job_load_clk) begin
+    if (control_reset) begin
+      job_pick_a <= 15'd0;
+      job_pick_b <= 15'd0;
+    end else begin
+      job_pick_a <= admit_end_index[0] ? 15'd0 : admit_pick;
+      job_pick_b <= admit_end_index[0] ? admit_pick : 15'd0;
+    end
+  end
+
+  genvar hypothesis;
+  generate
+    for (hypothesis = 0; hypothesis < 15; hypothesis = hypothesis + 1) begin : g_signs
+      assign signs_i_a[hypothesis] = replica_a[2*hypothesis];
+      assign signs_q_a[hypothesis] = replica_a[2*hypothesis+1];
+      assign signs_i_b[hypothesis] = replica_b[2*hypothesis];
+      assign signs_q_b[hypothesis] = replica_b[2*hypothesis+1];
+    end
+  endgenerate
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       job_clear     <= 1'b0;
       job_lane      <= 1'b0;
       job_lane_half <= 1'b0;
@@ -727,9 +957,11 @@ module cse_correlator (
     .gated_clk   (job_stage_clk)
   );
 
+  assign job_sign_i = |((job_pick_a & signs_i_a) | (job_pick_b & signs_i_b));
+  assign job_sign_q = |((job_pick_a & signs_q_a) | (job_pick_b & signs_q_b));
+
   always @(posedge job_stage_clk) begin
-    job_sample <= sample_e;
-    job_signs  <= {job_replica[2*job_hypothesis+1], job_replica[2*job_hypothesis]};
+    job_operands <= {estimator_operands(sample_e[59:30], {job_sign_q, job_sign_i}), estimator_operands(sample_e[29:0], {job_sign_q, job_sign_i})};
   end
 
   wire [191:0] partial_a;
@@ -744,14 +976,14 @@ module cse_correlator (
 
       cse_clock_gate u_job_gate (
         .clk         (clk),
-        .enable      ((job_lane & (job_group == group)) | job_clear | reset),
+        .enable      ((job_lane & (job_group == group)) | job_clear | control_reset),
         .test_enable (scan_en),
         .gated_clk   (job_clk)
       );
 
       cse_clock_gate u_job_result_gate (
         .clk         (clk),
-        .enable      ((job_lane & job_lane_half & (job_group == group)) | reset),
+        .enable      ((job_lane & job_lane_half & (job_group == group)) | control_reset),
         .test_enable (scan_en),
         .gated_clk   (job_result_clk)
       );
@@ -765,12 +997,12 @@ module cse_correlator (
         cse_corr_lane u_lane (
           .clk           (job_clk),
           .result_clk    (job_result_clk),
-          .reset         (reset),
+          .reset         (control_reset),
           .clear         (job_clear | job_lane_half),
-          .sample_i      (job_sample[30*antenna +: 15]),
-          .sample_q      (job_sample[30*antenna+15 +: 15]),
-          .sign_i        (job_signs[0]),
-          .sign_q        (job_signs[1]),
+          .term_i        (job_operands[34*antenna +: 16]),
+          .term_q        (job_operands[34*antenna+16 +: 16]),
+          .carry_i       (job_operands[34*antenna+32]),
+          .carry_q       (job_operands[34*antenna+33]),
           .accumulator_i (second_i),
           .accumulator_q (second_q),
           .result_i      (first_i),
@@ -789,7 +1021,7 @@ module cse_correlator (
   assign partial_data = job_group ? partial_b : partial_a;
 
   always @(posedge clk) begin
-    if (reset)
+    if (control_reset)
       partial_valid <= 1'b0;
     else if (admission)
       partial_valid <= 1'b0;
@@ -812,7 +1044,7 @@ module cse_correlator (
   assign gap_b = gap_of_index[8*read_b[1:0] +: 8];
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       announce_gap     <= 8'd0;
       gap_of_index     <= 32'd0;
       previous_on_time <= 1'b0;
@@ -833,7 +1065,7 @@ module cse_correlator (
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!control_reset) begin
       if (a_read && b_read)
         assert (a_index[1:0] != b_index[1:0]);
       if (a_read && e_read)

@@ -446,9 +446,9 @@ module cse_peak (
   // Latency check
   // ==========================================================================
   // Write times of the last four samples, by index bits 1:0. A window that
-  // ended two cycles after its last sample's write ended on time, and its
+  // ended three cycles after its last sample's write ended on time, and its
   // peak must be captured within 24 cycles of that write. Its drain starts
-  // in the third cycle after the write cycle.
+  // in the fourth cycle after the write cycle.
   reg  [9:0]  cycle;
   reg  [39:0] write_time;
   reg  [47:0] write_number;
@@ -490,7 +490,7 @@ module cse_peak (
       if (drain_start) begin
         window_time    <= end_time;
         window_on_time <= (write_number[12*result_end_index[1:0] +: 12] == result_end_index)
-                        & (window_age == 10'd3);
+                        & (window_age == 10'd4);
       end
       if (metric_valid && metric_batch == 3'd7) begin
         record_time    <= window_time;

@@ -20,12 +20,12 @@ Every register of the four units is clocked by clk_core. Inputs from the quarter
    cse_sample_buffer   four sample banks, bank arbitration, write forwarding, symbol loads
    cse_correlator      sweep control, replica memory and delay, two groups of 32 lanes,
                        estimator lane control, result registers and drain port
-   cse_corr_lane       one lane: sign select, 24-bit I and Q accumulators, result register
+   cse_corr_lane       one lane: term select, 24-bit I and Q accumulators, result register
    cse_peak            magnitudes, antenna combining, hypothesis maximum, threshold,
                        candidate memory, peak events, latency assertion
    ==================  ==================================================================
 
-Every register has a synchronous active-high reset (core_reset), except the registers on SRAM data paths: the sample port data and the ingress data stages, the sample, sign and replica registers in front of the lanes (with the estimator's second stage), the replica delay rows, the symbol load buffer and load_data.
+Every register has a synchronous active-high reset (core_reset), except the registers on SRAM data paths: the sample port data and the ingress data stages, the sample, replica and operand registers in front of the lanes, the replica delay rows, the symbol load buffer and load_data.
 
 2 Ingress
 =========
@@ -136,7 +136,26 @@ The buffer depth was chosen with a cycle model in which groups A, B and the esti
 
 A lane takes the 15 most significant bits of the I and Q components of one antenna of the sample word as signed values y_I and y_Q [``lane_input``], and the two replica sign bits of its hypothesis. With s_I and s_Q equal to +1 for a sign bit 0 and -1 for 1, one tap adds s_I y_I + s_Q y_Q to the I accumulator and s_I y_Q - s_Q y_I to the Q accumulator [``tap_terms``]. Both accumulators are 24-bit two's complement and wrap [``accumulate``]. A term is at most 2^15 in magnitude, so 256 taps stay within 2^23 and the wrap never takes effect on real data.
 
-Each negation is an inversion with a carry-in. The lane adds the accumulator and the two selected operands in a carry-save stage and one 24-bit Sklansky prefix adder, and feeds one carry-in into the free low bit of the carry word and the other into the adder. The sign select and the accumulation complete in one cycle. The lane's operands come from registers that serve one lane (the two sign bits) or one block of eight lanes (the sample), so that the loop starts at a register with a small load.
+Because s_I and s_Q are signs, each sum has one term of four values. With the 16-bit sum S = y_I + y_Q and difference D = y_I - y_Q of the sample (formed at full precision, so neither wraps), the terms are these.
+
+.. table:: Tap terms
+
+   ===  ===  ==========  ==========
+   s_I  s_Q  I term      Q term
+   ===  ===  ==========  ==========
+   +1   +1   S           -D
+   +1   -1   D           S
+   -1   +1   -D          -S
+   -1   -1   -S          D
+   ===  ===  ==========  ==========
+
+The I term takes D when the two sign bits differ and is negated when the I sign bit is set. The Q term takes the other value and is negated when the Q sign bit is clear. A negation is an inversion of the 16-bit value, sign-extended to 24 bits, with a carry-in of one. The lane adds the accumulator and the selected term in one 24-bit Sklansky prefix adder with that carry-in. The sum is the same as the sum of the two separate terms modulo 2^24, so the results are unchanged from the two-operand form [``tap_terms``]. The accumulation completes in one cycle, and the term select is made in the register stage before it.
+
+The group's sample is registered once for each block of eight lanes, and S and D are formed from that block sample register. Every lane registers its own two terms, selected and inverted, with their two carry-ins (34 bits) in a stage of its own, and keeps its own copy of the clear at the last tap. The loop therefore starts at registers that serve one lane and holds only the adder.
+
+The earlier form of the lane added both sample components in a carry-save stage in front of the adder, with the sign select ahead of it, and missed the core clock by 42 ps in a placement of the whole block (``make place``), with the path running from a sample register through a full adder cell. A form with S and D registered once for each block of eight lanes and the term select in the loop gave a worst lane slack between +54 ps and -79 ps in three placements, depending on the cells that synthesis chose for the adder.
+
+The estimator lanes form their operands in another way, because their sign bits pass through the hypothesis selection first and arrive late. For the I term, y_I is inverted when s_I is -1 and y_Q when s_Q is -1. For the Q term, y_Q is inverted when s_I is -1 and y_I when s_Q is +1. One adder sums the two components with the I sign bit as carry-in, and the lane's carry-in is the Q sign bit for the I term and its inverse for the Q term. The sums equal those above, and the sign select lies ahead of the adder instead of behind it.
 
 In each group, lane l (0 to 29) is a search lane for hypothesis l / 2 on antenna l mod 2, and lanes 30 and 31 are the estimator lanes for antenna 0 and antenna 1.
 
@@ -147,7 +166,7 @@ The window of end sample n has taps k = 0 to 255, and tap k takes sample n - 255
 
 A step is a cycle in which the array issues reads. Group A reads replica word k at step s with k = s mod 256. Group B takes the same word D steps later from a register delay, so at step s it works on tap (s - D) mod 256. The window that B ends between A's windows e and e + 2 is e + 1. The spacing of the window ends is therefore D steps from an A end to the next B end, and 256 - D steps from a B end to the next A end [``window_end_spacing``].
 
-When the array waits for its samples, a window ends two cycles after its newest sample is written (section 4.5) as long as the next window can reach its last tap before the next sample arrives. That needs D <= P and 256 - D <= P for a sample spacing of P cycles. At 7.68 Msps P is 146.48 cycles, and the front end sends 146 or 147. D = 128 gives both spacings 128, so the windows end on time for every spacing of 128 cycles or more, up to 8.79 Msps. A delay of 148 steps gives 108 steps from B to A but makes every B window wait 148 steps after an A end, so the B windows end late by up to two cycles at 146-cycle spacing (the model's ``SweepModel`` shows 272 of 545 windows late with 148). The delay is 128 steps.
+When the array waits for its samples, a window ends three cycles after its newest sample is written (section 4.5) as long as the next window can reach its last tap before the next sample arrives. That needs D <= P and 256 - D <= P for a sample spacing of P cycles. At 7.68 Msps P is 146.48 cycles, and the front end sends 146 or 147. D = 128 gives both spacings 128, so the windows end on time for every spacing of 128 cycles or more, up to 8.79 Msps. A delay of 148 steps gives 108 steps from B to A but makes every B window wait 148 steps after an A end, so the B windows end late by up to two cycles at 146-cycle spacing (the model's ``SweepModel`` shows 272 of 545 windows late with 148). The delay is 128 steps.
 
 4.3 Bank Separation
 -------------------
@@ -174,13 +193,12 @@ An issued step passes through this pipeline.
    =====  ===================================================================
    0      sample reads on a_index, b_index, e_index; replica read of word k
    1      sample and replica data returned; registered into the block
-          sample registers, the lane sign registers, the replica registers
-          RA and RB and the delay
-   2      group A and B lanes accumulate; at the last tap the result
-          registers load and the window ends
-   3      estimator lanes accumulate (their sample and sign bits are
-          registered once more, because the hypothesis selection follows RA
-          or RB)
+          sample registers, the replica registers RA and RB and the delay
+   2      every lane registers its terms and carry-ins, formed from S and D
+          of its block sample and selected by the sign bits in RA or RB (for
+          the estimator lanes through the hypothesis selection)
+   3      group A and B lanes and estimator lanes accumulate; at the last
+          tap the result registers load and the window ends
    =====  ===================================================================
 
 A step that waits issues nothing, and the pipeline stages carry a valid flag, so a stall leaves a bubble and never holds data in the SRAM outputs.
@@ -188,7 +206,7 @@ A step that waits issues nothing, and the pipeline stages carry a valid flag, so
 4.5 Window Timing
 -----------------
 
-When the array waits for sample n, the last tap of its window is issued in the cycle in which n is written and takes the forwarded sample, and the window ends at the end of the second cycle after the write. This is the case whenever the previous window ended on time and n came at least 128 cycles after n - 1, because the next last tap is 128 steps later and the only write in between is that of n. In the cycle model every window ended on time at the spacings tried from 128 to 147 cycles, and all but the first ended late at 127. An assertion checks the rule in every run (section 7).
+When the array waits for sample n, the last tap of its window is issued in the cycle in which n is written and takes the forwarded sample, and the window ends at the end of the third cycle after the write. This is the case whenever the previous window ended on time and n came at least 128 cycles after n - 1, because the next last tap is 128 steps later and the only write in between is that of n. In the cycle model every window ended on time at the spacings tried from 128 to 147 cycles, and all but the first ended late at 127. An assertion checks the rule in every run (section 7).
 
 After a start the array sweeps the first window over samples that are already written, so the first windows end late until the array has caught up. At a spacing above 146 cycles it gains 18 cycles for each sample. At spacings below 128 cycles the windows end late, and when four samples wait the next one is dropped.
 
@@ -208,9 +226,9 @@ array_next_end is the end of the next real window, and when no real window is op
 
 The replica memory is one fakeram7_256x32 behind cse_sram_256x32. Word k holds the interface's bit layout in bits 29:0 and zero in bits 31:30. Group A reads it in every step. Its output is registered in RA, and RB is loaded from the delay at the same edge.
 
-The delay holds D = 128 words: RA and a register file of 127 rows of 30 bits with a rotating row pointer. At each step the row at the pointer is read into RB and overwritten with RA, and the pointer advances modulo 127. RB then holds the word that RA held 128 steps earlier. Each search lane also loads its own two sign bits at the same edge, from the memory output for group A and from the delay output for group B, because one sign bit selects the sign of 31 operand bits in each of two lanes.
+The delay holds D = 128 words: RA and a register file of 127 rows of 30 bits with a one-hot row select that rotates, so that the read multiplexer is an AND-OR tree whose selects come from registers. At each step the selected row is read into RB and overwritten with RA, and the select moves to the next row, from row 126 back to row 0. RB then holds the word that RA held 128 steps earlier. Each search lane takes its sign bits one edge later, from RA for group A and from RB for group B, into its operand registers (section 4.1).
 
-A shift register of 127 words would clock 3,810 flip-flops in every step, about half of which toggle. The register file clocks one row of 30 flip-flops through its own clock gate and moves the 127-to-1 read multiplexer by one position. It costs about 3,800 multiplexer cells more than the shift register, but it clocks 30 flip-flops and one gate in a step where the shift register clocks 3,810, so the register file is chosen for power.
+A shift register of 127 words would clock 3,810 flip-flops in every step, about half of which toggle. The register file clocks one row of 30 flip-flops through its own clock gate and moves the select of the 127-to-1 read multiplexer by one row. It costs about 3,800 multiplexer cells and 127 select registers more than the shift register, but it clocks 30 flip-flops, one gate and the select in a step where the shift register clocks 3,810, so the register file is chosen for power.
 
 4.8 Estimator Lanes
 -------------------
@@ -232,7 +250,7 @@ A replica access holds replica_request until replica_done, which is high for one
 4.11 Clock Gating
 -----------------
 
-Each group's lanes 0 to 7, 8 to 15, 16 to 23 and 24 to 29 have one clock gate, enabled in the cycles in which the group accumulates a real window. The result registers of a group, the estimator lanes of a group, the fetch registers, the estimator's second register stage and each delay row have their own gates. The ingress data stages, the peak unit's datapath and the load buffer have their own gates, enabled by a valid sample, a window in drain and a load in progress. Every gate whose registers take a reset is also enabled during reset.
+Each group's lanes 0 to 7, 8 to 15, 16 to 23 and 24 to 29 have one clock gate, enabled in the cycles in which the group accumulates a real window. The result registers of a group, the operand registers of each block of a group, the estimator lanes of a group, the fetch registers, the estimator lanes' operand registers, the admitted candidate's end index, group and hypothesis picks, and each delay row have their own gates. The gate of the admitted candidate also keeps the reset away from the selects of its registers. The ingress data stages, the peak unit's datapath and the load buffer have their own gates, enabled by a valid sample, a window in drain and a load in progress. Every gate whose registers take a reset is also enabled during reset.
 
 5 Peak Unit
 ===========
@@ -289,20 +307,23 @@ The bound counts from the edge at which the window's last sample is written (edg
    Edge         Event
    ===========  ==================================================================
    0            last sample written, forwarded to the group read of the same cycle
-   1            group sample register loaded
-   2            accumulate, result registers loaded, result_valid (window end)
-   3 to 10      batches 0 to 7 registered by the peak unit
-   11 to 14     stages 2 to 5 of batch 7, record and candidate flag complete
-   15 to 18     first quarter edge: candidate written (edge 15), peak_valid rises
-   19 to 22     next quarter edge: peak_valid captured by the scheduler
+   1            block sample registers loaded
+   2            lane operand registers loaded
+   3            accumulate, result registers loaded, result_valid (window end)
+   4 to 11      batches 0 to 7 registered by the peak unit
+   12 to 15     stages 2 to 5 of batch 7, record and candidate flag complete
+   16 to 19     first quarter edge: candidate written (edge 16), peak_valid rises
+   20 to 23     next quarter edge: peak_valid captured by the scheduler
    ===========  ==================================================================
 
-The worst case is 22 edges against the bound of 24. The budget of the plan has 2 cycles of read and accumulation, 12 of drain, combining and comparison, 2 of candidate register and crossing, up to 4 of waiting for the quarter edge and 4 spare. Here the first three parts take 2, 12 and 1, and the wait plus one quarter period take up to 7, so 2 cycles are spare.
+The worst case is 23 edges against the bound of 24. The budget of the plan has 2 cycles of read and accumulation, 12 of drain, combining and comparison, 2 of candidate register and crossing, up to 4 of waiting for the quarter edge and 4 spare. Here the first three parts take 3, 12 and 1, and the wait plus one quarter period take up to 7, so 1 cycle is spare. The operand stage of section 4.1 takes one of the spare cycles of the plan's budget.
 
 6 Resets
 ========
 
 A core reset clears the ingress index, counters and flags, the sweep state, the lanes' accumulators and result registers, the estimator job, the peak pipeline, the candidate write pointers and every handshake state. The sample buffer, replica memory, candidate memory and the replica delay keep their contents. After the reset the sweep is idle and array_next_end equals the next index, so no sample waits and none is dropped before a search starts. The first window of a search started within 255 samples of the reset ends on sample 255. The half and quarter domains leave reset in the same cycle as the core, so the load engine and the handshakes start together with their partners.
+
+The array registers core_reset before use, once for its control and once for each lane and each block of eight lanes, because the reset net reaches the lanes too late for the logic behind it. The array therefore enters and leaves reset one cycle after the other core units. Nothing reaches it in the extra cycle after the release, since engine_ready is low, the quarter-domain inputs change only at quarter edges (the next one is three cycles later) and the peak unit takes nothing while result_valid is low. In the extra cycle at the start of a reset, the requests that the array issues meet units that are already in reset and are ignored.
 
 No port accepts a transfer while the core is in reset. sample_valid is taken only while engine_ready is high, which the register block holds low during and after a reset.
 
@@ -327,7 +348,7 @@ The RTL contains immediate assertions in always blocks, active in every simulati
                        came at least 128 cycles after the sample before it
    cse_peak            the quarter edge that captures peak_valid comes at most 24 cycles
                        after the write of the window's last sample, for every window that
-                       ended on time (two cycles after that write)
+                       ended on time (three cycles after that write)
    ==================  ===================================================================
 
 The last two together give the bound of the requirements at the specified input rate. A window that ends late because the input ran faster than 128 cycles a sample, or just after a start, is not held to the 24-cycle bound. The peak unit's check uses registers that drive no output, which synthesis removes.
@@ -335,22 +356,22 @@ The last two together give the bound of the requirements at the specified input 
 8 Sizes
 =======
 
-The figures below come from a synthesis of the four units alone, outside the block's flow, at the slow corner with the block's libraries and settings and the core clock of 888.9 ps, before placement, clock tree and hold buffers. Synthesis met the clock by its layout estimate with 3 ps to spare, and estimated that a build for speed would have about 239 ps to spare. The latest path is a lane's accumulate loop, from a lane sign register through the operand select, the carry-save stage and the prefix adder.
+The figures below come from the block's own synthesis script (``make synth``) at the slow corner with the core clock of 888.9 ps, before placement, clock tree and hold buffers. They are the four units' shares of a synthesis of the whole block.
 
 .. table:: Size after synthesis
 
    =====================  ============  ============  ============  =========
    Unit                   Flip-flops    Cells         SLVT cells    Plan
    =====================  ============  ============  ============  =========
-   cse_ingress            302           1,026         32            1,000
-   cse_sample_buffer      383           2,124         8             1,000
-   cse_correlator         11,017        44,759        3,818         31,000
+   cse_ingress            302           1,073         67            1,000
+   cse_sample_buffer      383           2,232         54            1,000
+   cse_correlator         13,220        44,717        1,361         31,000
                                                                     and 4,400
                                                                     flip-flops
-   cse_peak               748           3,356         143           2,500
+   cse_peak               789           3,987         276           2,500
    =====================  ============  ============  ============  =========
 
-The array is above its plan for three reasons. The one-cycle loop needs a carry-save stage and a prefix adder in each lane, which finding R11 foresaw, the register-file delay adds its read multiplexer for the power saving of section 4.7, and the lanes' own sign and sample registers add about 500 flip-flops for the loop's timing. Without the written-out prefix adder, synthesis chose ripple sections with 4,700 fewer cells but used 8,300 SLVT cells in the array and left no margin in its speed estimate, so the prefix adder is kept. The sample buffer is above its plan because of the four-entry load buffer and the four read multiplexers.
+The array is above its plan for three reasons. The one-cycle loop needs a prefix adder in each lane, which finding R11 foresaw. The register-file delay adds its read multiplexer and row select for the power saving of section 4.7. The loop's timing takes the lanes' operand registers (2,108 flip-flops), the block sample registers (480) and the local reset and clear registers (125). Of the array's flip-flops, 6,144 are the lanes' accumulators and result registers, 3,937 the delay and its row select, 2,833 the registers in front of the lanes (with RA, RB and the estimator's sample) and about 310 the sweep, estimator and drain control. The sample buffer is above its plan because of the four-entry load buffer and the four read multiplexers.
 
 9 Design Review Findings
 ========================
@@ -362,7 +383,7 @@ The findings that concern these units are answered as follows.
    =====  ===================================================================
    ID     Answer
    =====  ===================================================================
-   R1     two groups with a 128-step replica delay; windows end two cycles
+   R1     two groups with a 128-step replica delay; windows end three cycles
           after their last sample when on time; the delay of 147 in the plan
           made groups A and B read one bank in 147 of 256 steps and was
           changed (sections 4.2, 4.3); latency assertion (section 7)
@@ -407,4 +428,4 @@ The unit test ``tests/unit/array`` runs the four units and the clock generator t
 
 The checks are the 30 lane results of every drained window, the group and end of each window and the first window after each reset (255), the peak records and addresses in order, the partial correlations of each admission, the load samples or the overwritten outcome, the replica and candidate window data, the drop decision of every taken sample against array_next_end, that the written samples are the inputs in order less the dropped ones, drop_count, overrun, sample_count and newest_index, and in the workload and limit cases that every peak came from a window that ended on time. The RTL assertions of section 7 are active in every run.
 
-All six cases pass, in two-state and in four-state simulation. The workload case drained 1,245 windows and 642 peaks, all on time, with a largest latency of 22 cycles from the last sample's write to the capture of peak_valid. Each check was also seen to fail on a mutated copy of the RTL: a wrong operand sign in the lane, a delay of 127 steps, a lost saturation flag, no write forwarding, the estimator split at tap 128, a drop limit of 5 and a group B offset of 127 taps (which the bank assertions stopped).
+All six cases pass, in two-state and in four-state simulation. The workload case drained 1,245 windows and 642 peaks, all on time, with a largest latency of 23 cycles from the last sample's write to the capture of peak_valid. Each check was also seen to fail on a mutated copy of the RTL: a wrong operand sign in the lane, a delay of 127 steps, a lost saturation flag, no write forwarding, the estimator split at tap 128, a drop limit of 5 and a group B offset of 127 taps (which the bank assertions stopped).

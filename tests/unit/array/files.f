@@ -1,6 +1,7 @@
 tests/unit/array/tb_array.sv
 rtl/cse_clkgen.v
 rtl/cse_clock_mux.v
+rtl/cse_test_mux.v
 rtl/cse_reset_sync.v
 rtl/cse_sync.v
 rtl/cse_clock_gate.v
@@ -16,3 +17,5 @@ tb/macros/fakeram_256x64.v
 tb/macros/fakeram7_256x32.v
 tb/macros/fakeram7_256x34.v
 tb/cells/ICGx1_ASAP7_75t_L.v
+tb/cells/INVx1_ASAP7_75t_L.v
+tb/cells/AO22x1_ASAP7_75t_L.v
