@@ -47,7 +47,12 @@ set_dont_use {
   DFFHQx4_* DFFLQ* DFFASRHQN*
   DHL* DLL*
   SDF* ICG*
+  FAx1_*
 }
+
+# The full adder cell's weak, slow outputs stood on nearly every failing
+# core path after placement (4,216 of them), so adders are built from
+# simple gates: clk_core went from -39.6 to -1.5 ps for 6.7% more cells.
 
 # ============================================================================
 # Settings
