@@ -115,11 +115,11 @@ $(FLOW_DIR)/reports/congestion.txt: flow/route_estimate.tcl $(FLOW_DIR)/3_2_deta
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The README's test command. Sign-off of the function (the lock, design.json
-# and every bench run on the RTL), the model's and the units' own tests, the
-# flow through placement with its checks, equivalence of the placed netlist
-# with the RTL, the early sign-off of the placed layout, the scan chains, and
-# the own checks against their bad inputs.
+# The README's test command. Sign-off of the function (the lock, design.json,
+# every bench run on the RTL, coverage and mutants), the model's and the
+# units' own tests, the flow through placement with its checks, equivalence
+# of the placed netlist with the RTL, the early sign-off of the placed
+# layout, the scan chains, and the own checks against their bad inputs.
 CI_JOBS ?= 12
 CI_DIR   = $(BUILD)/ci
 
@@ -128,7 +128,7 @@ ci: ci-function test-model test-units ci-flow check-scan-stitch eqcheck ci-early
 	@echo "PASS ci"
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
 ci-early: $(FLOW_DIR)/3_2_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def --out $(CI_DIR)/early

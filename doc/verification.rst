@@ -198,33 +198,37 @@ The five cases of the second review of the plan are covered as follows.
 4 Results
 =========
 
-These results came from ``signoff run signoff/cse.toml --only design,bench`` over the RTL of the working tree, which builds the testbench in Verilator and runs the list of design.json. For work on one run, ``tests/bench/run_bench.sh test=overrun`` builds the testbench with the same simulator options and runs the runs that it is given (all of design.json without arguments), with a log of each in build/bench/logs. The design check passed with 12 runs, no reach inside the design, no DPI and no file write. The times are the simulator's processor time.
+These results came from ``signoff run signoff/cse.toml --only lock,design,bench,coverage`` on commit da13f4f (run r3 of the run table), which builds the testbench in Verilator and runs the list of design.json. For work on one run, ``tests/bench/run_bench.sh test=overrun`` builds the testbench with the same simulator options and runs the runs that it is given (all of design.json without arguments), with a log of each in build/bench/logs. The design check passed with 12 runs, no reach inside the design, no DPI and no file write.
 
-.. table:: Run results
+.. table:: Run results, commit da13f4f
 
-   ===============================  ======  ========  ==============================================
-   Run                              Result  Time (s)  Note
-   ===============================  ======  ========  ==============================================
-   test=workload                    pass    63        FIGURE sustained_msps 8.80
-   test=reset_core                  pass    22        first sample taken 1,038 core cycles after
-                                                      rst_core_n rises
-   test=reset_ring                  pass    30        first frame answered when it starts 2 ring
-                                                      cycles after rst_ring_n rises
-   test=overrun                     pass    13
-   test=redirect                    pass    19        18 windows give 4 candidates
-   test=admission                   pass    44
-   test=combine +phase=1            pass    38
-   test=combine +phase=0            pass    39
-   test=replica                     pass    13
-   test=fairness +weak=599          fail    45        the weaker cell 599 is never reported
-   test=fairness +case=\            pass    42
+   ===============================  ======  ==============================================
+   Run                              Result  Note
+   ===============================  ======  ==============================================
+   test=workload                    pass    FIGURE sustained_msps 8.80
+   test=reset_core                  pass    first sample taken 1,038 core cycles after
+                                            rst_core_n rises
+   test=reset_ring                  pass    first frame answered when it starts 2 ring
+                                            cycles after rst_ring_n rises
+   test=overrun                     pass
+   test=redirect                    pass    18 windows give 4 candidates
+   test=admission                   pass
+   test=combine +phase=1            pass
+   test=combine +phase=0            pass
+   test=replica                     pass
+   test=fairness +weak=599          pass    cell 599 is reported, 5 samples behind 400
+   test=fairness +case=\            pass
    fairness_apart
-   test=ring_forward                pass    0.5
-   ===============================  ======  ========  ==============================================
+   test=ring_forward                pass
+   ===============================  ======  ==============================================
 
-Run fairness +weak=599 fails as the interface stands. Its case records that cell 599, whose block starts 5 samples after cell 400's, lies within cell 400's peak hold (PEAK_HOLD = 8) and within the same 8-sample timing (interface, sections 7.2 and 7.3), so the scheduler never serves it. The run stays in the list as a miss until the interface and the case change. Sign-off judges coverage and mutants only when every run passes, and ``signoff run signoff/cse.toml --only coverage`` stopped on this run, so neither has been judged.
+Coverage over all runs is 98.6% of the RTL's lines (3,872 of 3,927) and 96.7% of its branches (1,889 of 1,954), against 90% each. The lines not reached are listed by the coverage run in its uncovered.txt.
 
-The runs take 368 s of processor time together, far above the 40 s that sign-off aims at. Most of it is the simulation of the array at 7.68 Msps over cases of 3,000 to 11,440 samples.
+The fairness run with blocks 5 samples apart failed on the first design, in which a peak raised one shared threshold for every hypothesis and the two timings counted as one. It has passed since the peak hold and the timing match became per primary sequence.
+
+The mutant check has not been judged. It first runs every bench run on the RTL as its own frontend reads it, with no mutant on, and there run workload reports wrong cell identities and LLR signs from the half-domain chain, while the same runs pass on the RTL. The cause is not found yet, and the item stands in the pending list.
+
+The runs take about 480 s of processor time together, far above the 40 s that sign-off aims at. Most of it is the simulation of the array at 7.68 Msps over cases of 3,000 to 11,440 samples.
 
 The runs reset_core, reset_ring, redirect, overrun and ring_forward also passed from random and from all-ones register states of the RTL, as gate simulation starts. Each scoreboard was seen to fail once on a changed copy of a case, outside the repository. A cell line with its end index one sample late failed run workload, a window metric raised by one failed run redirect, a combined line with five blocks in place of six failed run combine +phase=1, a drop report with reason 1 in place of 0 failed run admission, and a codeword with its first 160 bits inverted failed run reset_core at an agreement of 0.815. The ring and report port checks failed on a behavioural stand-in of the design that changed one byte of a forwarded frame, and on one that changed a report word before report_ready.
 
