@@ -13,4 +13,6 @@ Each run that decided something has a record beside this table. Timing is at the
    place 1  before 62c5e1a  detailed place  -116.9       -7,029    n/a        0         n/a  102,334, 16,442    place_1_ready_input.rst
    route 1  before 6d09e43  detailed route  +14.2        0         +9.6       41 adj.   0    103,733, 16,607    route_1_first_layout.rst
    place 2  a488ee5         detailed place  -41.6        -938      n/a        n/a       n/a  102,588, 16,475    place_1_ready_input.rst
+   place 3  31045bf         detailed place  -39.6        -204      n/a        n/a       n/a  100,794, 16,722    place_2_full_adder.rst
+   place 4  da13f4f         detailed place  -1.5         -1.5      n/a        n/a       n/a  107,508, 17,370    place_2_full_adder.rst
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ========================
