@@ -22,7 +22,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include scripts/checks.mk
 
-.PHONY: all floorplan place congestion ci ci-function ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture clean FORCE
+.PHONY: all floorplan place route congestion ci ci-function ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/reports/place_%.inputs
 
@@ -36,7 +36,8 @@ all: place
 # holds their checksums and is rewritten only when they differ.
 COMMON = flow/common.tcl flow/settings.tcl
 
-STAGES = 2_1_floorplan 2_2_scan 2_3_macros 2_4_pins 2_5_pdn 3_1_global_place 3_1b_scan_stitch 3_2_detail_place
+STAGES = 2_1_floorplan 2_2_scan 2_3_macros 2_4_pins 2_5_pdn 3_1_global_place 3_1b_scan_stitch 3_2_detail_place \
+         4_1_cts 5_2_route 6_final
 
 SCRIPT_2_1_floorplan     = flow/floorplan.tcl
 SCRIPT_2_2_scan          = flow/scan_replace.tcl
@@ -46,6 +47,9 @@ SCRIPT_2_5_pdn           = flow/pdn.tcl
 SCRIPT_3_1_global_place  = flow/global_place.tcl
 SCRIPT_3_1b_scan_stitch  = flow/scan_stitch.tcl
 SCRIPT_3_2_detail_place  = flow/detail_place.tcl
+SCRIPT_4_1_cts           = flow/cts.tcl
+SCRIPT_5_2_route         = flow/route.tcl
+SCRIPT_6_final           = flow/final.tcl
 
 INPUTS_2_1_floorplan     = $(SYNTH_NETLIST)
 INPUTS_2_2_scan          = $(FLOW_DIR)/2_1_floorplan.inputs
@@ -55,12 +59,17 @@ INPUTS_2_5_pdn           = $(FLOW_DIR)/2_4_pins.inputs
 INPUTS_3_1_global_place  = $(FLOW_DIR)/2_5_pdn.inputs $(SDC_FUNC)
 INPUTS_3_1b_scan_stitch  = $(FLOW_DIR)/3_1_global_place.inputs
 INPUTS_3_2_detail_place  = $(FLOW_DIR)/3_1b_scan_stitch.inputs $(SDC_FUNC)
+INPUTS_4_1_cts           = $(FLOW_DIR)/3_2_detail_place.inputs $(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl
+INPUTS_5_2_route         = $(FLOW_DIR)/4_1_cts.inputs $(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl
+INPUTS_6_final           = $(FLOW_DIR)/5_2_route.inputs $(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl
 
 SUMMARY_2_1_floorplan      = /^Core size/,/^  planned utilization/p
 SUMMARY_2_2_scan           = /^Scan replacement/,/synchronizer flops kept/p
 SUMMARY_2_3_macros         = /^Regions/,/^  logic density/p
 SUMMARY_3_1_global_place   = /^Setup slack after/,/^  all/p
 SUMMARY_3_2_detail_place   = /^Setup slack after/,/^  all/p
+SUMMARY_5_2_route          = /^Gate:/p
+SUMMARY_6_final            = /^Slack after extraction/,/^  shift_fast/p;/^Cells /p
 
 PREVIOUS_2_2_scan          = 2_1_floorplan
 PREVIOUS_2_3_macros        = 2_2_scan
@@ -69,6 +78,9 @@ PREVIOUS_2_5_pdn           = 2_4_pins
 PREVIOUS_3_1_global_place  = 2_5_pdn
 PREVIOUS_3_1b_scan_stitch  = 3_1_global_place
 PREVIOUS_3_2_detail_place  = 3_1b_scan_stitch
+PREVIOUS_4_1_cts           = 3_2_detail_place
+PREVIOUS_5_2_route         = 4_1_cts
+PREVIOUS_6_final           = 5_2_route
 
 define stage_rules
 $(FLOW_DIR)/$(1).inputs: $(SCRIPT_$(1)) $(COMMON) $(INPUTS_$(1)) FORCE
@@ -89,6 +101,15 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 $(PLACED_NETLIST): $(FLOW_DIR)/3_2_detail_place.odb
 
 floorplan: $(FLOW_DIR)/2_5_pdn.odb
+
+# Clock tree, routing, the final database and the GDS
+route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/cse_routed.png
+
+$(FLOW_DIR)/6_final.gds: flow/merge_gds.py $(FLOW_DIR)/6_final.odb
+	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/6_final.def --platform $(FLOW_HOME)/platforms/asap7 --output $@
+
+$(FLOW_DIR)/cse_routed.png: flow/picture_routed.tcl $(FLOW_DIR)/6_final.odb
+	$(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/logs/picture_routed.log)
 
 place: $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/reports/place_func.txt $(FLOW_DIR)/reports/place_shift.txt
 
@@ -123,7 +144,7 @@ $(FLOW_DIR)/reports/congestion.txt: flow/route_estimate.tcl $(FLOW_DIR)/3_2_deta
 CI_JOBS ?= 12
 CI_DIR   = $(BUILD)/ci
 
-ci: ci-function test-model test-units ci-flow check-scan-stitch eqcheck ci-early \
+ci: ci-function test-model test-units ci-flow check-scan-stitch equivalence ci-early \
     test-floorplan-check test-own-checks
 	@echo "PASS ci"
 
@@ -223,4 +244,4 @@ $(FLOW_DIR)/cse_placed.png: flow/picture.tcl $(FLOW_DIR)/3_2_detail_place.odb
 FORCE:
 
 clean:
-	rm -rf $(FLOW_DIR) $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/test-floorplan
+	rm -rf $(FLOW_DIR) $(BUILD)/synth $(TOOL_FOLDERS) $(BUILD)/test-floorplan $(BUILD)/checks $(BUILD)/ci

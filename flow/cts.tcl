@@ -1,0 +1,312 @@
+# ============================================================================
+# cts.tcl : clock trees, then setup and hold repair
+# ============================================================================
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corner_stage 3_2_detail_place
+read_mode_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+# Trunks route on M5 and M6, whose resistance is less than half of the
+# platform's clock wire estimate.
+set trunk_layers M5-M6
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
+set_wire_rc -clock -layers {M6 M5}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro branch of their own, clocked
+# well ahead of the registers. Their clock pins are taken off the root nets
+# here and put back on the register tree of their own domain after it.
+set sram_roots {}
+foreach inst [$block getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  dict set sram_roots $inst [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+}
+puts "SRAM clock pins taken off the root nets: [dict size $sram_roots]"
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching input meets a buffer of its own at the pin, unless a lone
+# buffer already stands there. The clock ports get a clock buffer, which also
+# keeps the weak outside driver off the multiplexer inputs. The buffers and
+# port nets are kept from later repairs, which would otherwise rebuild logic
+# onto the port. The test mode input is constant in every mode.
+set port_buffer_cell   BUFx2_ASAP7_75t_L
+set clock_port_cell    BUFx4f_ASAP7_75t_SL
+set constant_ports     {test_mode}
+set port_buffers       {}
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $constant_ports
+      || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {$loads eq {}} {
+    continue
+  }
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+    $first setDoNotTouch 1
+    $net setDoNotTouch 1
+    continue
+  }
+  set name [$bterm getName]
+  set cell [expr {[string match clk_* $name] ? $clock_port_cell : $port_buffer_cell}]
+  set label [string map {[ _ ] _} $name]
+  set buffer [insert_buffer -buffer_cell $cell -net [$net getName] \
+                -buffer_name port_buffer_$label -net_name port_net_$label]
+  set buffer [$block findInst [get_full_name $buffer]]
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  dict set port_buffers $name [[$buffer findITerm Y] getNet]
+  puts "Port buffer on $name ($cell)"
+}
+
+# ----------------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------------
+# Ahead of the tree, the insertion delay is the port, the core root
+# multiplexer and the root gate. The multiplexer takes its SLVT twin, and the
+# three root gates a stronger cell of one type, so that every divided edge
+# stays a core edge delayed by the same cell.
+set root_gates      {u_clkgen.u_core_gate.u_cell u_clkgen.u_half_gate.u_cell u_clkgen.u_quarter_gate.u_cell}
+set root_gate_cell  ICGx4_ASAP7_75t_SL
+set db [ord::get_db]
+
+set root_mux [[[[$block findInst [lindex $root_gates 0]] findITerm CLK] getNet] getFirstOutput]
+set root_mux [$root_mux getInst]
+set mux_master [[$root_mux getMaster] getName]
+regsub {_(L|R|SL)$} $mux_master _SL mux_fast
+$root_mux swapMaster [$db findMaster $mux_fast]
+puts "Core root multiplexer [$root_mux getName]: $mux_master to $mux_fast"
+
+foreach gate $root_gates {
+  [$block findInst $gate] swapMaster [$db findMaster $root_gate_cell]
+}
+
+# The core clock port and its buffer reach the multiplexer alone, so a tree
+# there would only add buffer delays.
+set_cts_config -skip_nets [list clk_core [[dict get $port_buffers clk_core] getName]]
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# One tree from the core root multiplexer balances the core, half and quarter
+# sinks together, because crossings among them are timed at the core period.
+# The skew limit leaves 20 ps of the specification's 80 ps for routing and
+# the fast corner. The slew aim keeps clock pins under 60 ps at typical.
+set clock_buffers   {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_skew_ps    60
+set tree_slew_ps    70
+set leaf_sinks      32
+
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -sink_clustering_size $leaf_sinks \
+  -max_skew $tree_skew_ps \
+  -max_slew $tree_slew_ps \
+  -no_inverters
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets a clock buffer of its own beside its pin. The buffer is
+# driven from the net of the domain's ungated tree whose arrival, plus the
+# buffer and the wire to it, comes nearest that of the registers on the
+# closest leaf. Branches behind a functional clock gate are not followed,
+# because they would stop the SRAM with its unit.
+proc ungated_tree {root_net} {
+  set nets {}
+  set leaves {}
+  set pending [list $root_net]
+  while {$pending ne {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    set register_pin ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        set register_pin $iterm
+      }
+    }
+    if {$register_pin ne ""} {
+      lappend leaves $net $register_pin
+    }
+  }
+  return [list $nets $leaves]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc late_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Delay of the SRAM buffer and of its input wire, for the choice of its net.
+# The wire is priced as a leaf wire on the lower layers, and nets farther
+# than the reach are not taken, so that no long unbuffered branch is made.
+set sram_buffer_cell   BUFx12f_ASAP7_75t_SL
+set sram_buffer_ps     25.0
+set wire_ps_per_um     0.5
+set sram_reach_um      60.0
+
+# A late SRAM pin sets the insertion delay of its domain, while an early one
+# only adds to skew, which has room. Lateness therefore costs three times as
+# much in the choice.
+set late_weight        3.0
+
+estimate_parasitics -placement
+puts "SRAM clock buffers"
+puts [format "  %-44s %-42s %8s %8s %8s" SRAM "driving net" um target predicted]
+dict for {inst root_name} $sram_roots {
+  set clock_pin [$inst findITerm clk]
+  set pin_xy [pin_location $clock_pin]
+  lassign [ungated_tree [$block findNet $root_name]] tree_nets leaves
+  if {$leaves eq {}} {
+    error "no register leaf under $root_name for [$inst getName]"
+  }
+
+  set target ""
+  foreach {leaf register_pin} $leaves {
+    set gap [distance [pin_location [$leaf getFirstOutput]] $pin_xy]
+    if {$target eq "" || $gap < $nearest} {
+      set nearest $gap
+      set target [late_arrival $register_pin]
+    }
+  }
+
+  set best ""
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    set reach_um [expr {double([distance [pin_location $driver] $pin_xy]) / $dbu}]
+    if {$reach_um > $sram_reach_um} {
+      continue
+    }
+    set predicted [expr {[late_arrival $driver] + $sram_buffer_ps + $wire_ps_per_um * $reach_um}]
+    set cost [expr {$predicted > $target ? $late_weight * ($predicted - $target) : $target - $predicted}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_reach $reach_um
+      set best_predicted $predicted
+    }
+  }
+
+  if {$best eq ""} {
+    error "no net of the $root_name tree within $sram_reach_um um of [$inst getName]"
+  }
+  $clock_pin connect $best
+  set name [string map {. _ \\ "" \[ _ \] _} [$inst getName]]
+  insert_buffer -buffer_cell $sram_buffer_cell -load_pins [list [$inst getName]/clk] \
+    -location [list [expr {double([lindex $pin_xy 0]) / $dbu}] [expr {double([lindex $pin_xy 1]) / $dbu}]] \
+    -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+  puts [format "  %-44s %-42s %8.1f %8.1f %8.1f" [$inst getName] [$best getName] $best_reach \
+          $target $best_predicted]
+}
+
+# The SRAM branches are evened out with the rest of the tree.
+estimate_parasitics -placement
+repair_clock_tree -max_skew $tree_skew_ps
+
+# ----------------------------------------------------------------------------
+# Core root gate on the multiplexer
+# ----------------------------------------------------------------------------
+# The tree builder may hang the core root gate behind a buffer of the
+# multiplexer net, to balance it with the divided roots. The core domain has
+# 70 ps less insertion delay allowed than the divided ones, so such buffers
+# are removed. The registers on the multiplexer net stand behind the same
+# buffers and move with the core domain. Crossing paths then see that much
+# more skew, which the timing repair below takes up.
+set core_gate_clock [[$block findInst [lindex $root_gates 0]] findITerm CLK]
+set mux_net [[$root_mux findITerm Y] getNet]
+set removed {}
+while {[$core_gate_clock getNet] ne $mux_net} {
+  set driver [[[$core_gate_clock getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    error "core root gate clock is driven by [$driver getName], not by a buffer of the multiplexer net"
+  }
+  if {[$driver getName] in $removed} {
+    error "buffer [$driver getName] ahead of the core root gate could not be removed"
+  }
+  lappend removed [$driver getName]
+  remove_buffers [get_cells [$driver getName]]
+  set mux_net [[$root_mux findITerm Y] getNet]
+}
+puts "Buffers removed ahead of the core root gate: [expr {$removed eq {} ? "none" : $removed}]"
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# Port budgets move to the mean register arrival once the tree exists.
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+
+# Scan enable and test mode are constant in functional mode, so the repairs
+# of placement left their nets as they were. Their loads are buffered here.
+repair_design -case_ports
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_corner_summary "clock tree"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup and hold are repaired in both modes at both corners, hold with a
+# small margin. The SRAM inputs need about 50 ps of hold from their own
+# views, which the repair meets without a margin of its own.
+set hold_margin_ps 5
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_corner_summary "timing repair"
+
+save_stage 4_1_cts

@@ -36,7 +36,7 @@ Each figure names the commit and the run that produced it. The runs are listed i
 
 The test command is `make ci`. It runs the sign-off command on the lock, design.json and every bench run, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs.
 
-Other targets: `make synth`, `make place`, `make picture`, `make own-checks`, `make eqcheck`. Everything is rebuilt from the committed files into `build/`.
+Other targets: `make synth`, `make place`, `make picture`, `make own-checks`, `make equivalence`. Everything is rebuilt from the committed files into `build/`.
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest. `tools/` holds everything that names those four tools.
 
