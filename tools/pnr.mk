@@ -28,6 +28,17 @@ PNR_CHECKS_ci_check     = clocked
 # fails only on those that no path of any group reaches.
 PNR_ALLOW_ci_check      = STA-9764
 
+# Clock tree, routing and the final stage. STA-1140: the SRAM views are read
+# once per corner. CTS-9354: the clk_core port net gets no tree of its own.
+# DRT-9890: the router does not take the LEF's M5 density rules. STA-1556:
+# with several scenes an SDC command that names none takes the first.
+PNR_CHECKS_cts   = placement power_grid
+PNR_CHECKS_route = placement power_grid routed route_violations
+PNR_CHECKS_final = placement power_grid routed route_violations setup hold limits
+PNR_ALLOW_cts    = STA-1140 CTS-9354 STA-1556
+PNR_ALLOW_route  = STA-1140 DRT-9890 STA-1556
+PNR_ALLOW_final  = STA-1140 DRT-9890 STA-1556
+
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = PNR_SCRIPT=$(1) PNR_CHECKS='$(PNR_CHECKS_$(basename $(notdir $(1))))' \
   $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit \

@@ -6,11 +6,12 @@ THREADS ?= 4
 DESIGN  ?= design.json
 
 SYNTH_DIR     = $(BUILD)/synth
+TOOL_FOLDERS  = $(BUILD)/eqcheck
 SYNTH_SDC    ?= constraints/cse_func.sdc
 SYNTH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 NETLIST      ?= $(SYNTH_DIR)/cse.v
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # ============================================================================
 # Synthesis
@@ -27,7 +28,7 @@ $(SYNTH_DIR)/cse.v: tools/synth.tcl $(DESIGN) $(SYNTH_SOURCES) $(SYNTH_SDC)
 # ============================================================================
 # Equivalence
 # ============================================================================
-# make eqcheck NETLIST=path proves any netlist of the block, scan-stitched or
+# make equivalence NETLIST=path proves any netlist of the block, scan-stitched or
 # not, equal to the RTL.
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	tools/eqcheck/run.sh $(NETLIST) $(BUILD) $(THREADS) $(DESIGN)
