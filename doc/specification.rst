@@ -77,7 +77,7 @@ Scan uses 16 chains. Chain 15 holds the clk_ring registers alone, so no chain pa
 3 Units
 =======
 
-The units, their clocks and their sizes are these. The plan's estimate came to about 64,000 cells before clock-tree and repair buffers. The synthesized count of commit a488ee5 (the record of synthesis run 1) is the corrected planned size, about 96,000 cells, or about 103,000 placed with taps, scan flip-flops and repair buffers. Registers are a fifth of the cells, and the kit has no flip-flop with an enable or a synchronous reset, so each register bit costs about three cells.
+The units, their clocks and their sizes are these. The plan's estimate came to about 64,000 cells before clock-tree and repair buffers. The synthesized count of commit da13f4f is the corrected planned size, about 101,000 cells, or about 108,000 placed with scan flip-flops and repair buffers and 6,700 taps (runs synth 1 and place 4). Registers are a fifth of the cells, and the kit has no flip-flop with an enable or a synchronous reset, so each register bit costs about three cells.
 
 .. table:: Units
 
@@ -86,28 +86,28 @@ The units, their clocks and their sizes are these. The plan's estimate came to a
    ======================  =================  ========  ============================================  ======  ===========
    Clock generator         cse_clkgen         core      root multiplexers and gates, phase counter,   100     22
                                                         reset release, readiness
-   Ingress                 cse_ingress        core      sample port register, index, drop rule        1,000   1,080
-   Sample buffer           cse_sample_buffer  core      four banks, bank use, symbol-load engine      1,000   2,203
-   Correlator array        cse_correlator,    core      two groups of 32 lanes, replica delay,        31,000  46,503
+   Ingress                 cse_ingress        core      sample port register, index, drop rule        1,000   1,098
+   Sample buffer           cse_sample_buffer  core      four banks, bank use, symbol-load engine      1,000   2,181
+   Correlator array        cse_correlator,    core      two groups of 32 lanes, replica delay,        31,000  45,726
                            cse_corr_lane                window control, estimator lanes
-   Peak unit               cse_peak           core      magnitude, antenna combining, per-sequence    2,500   3,902
+   Peak unit               cse_peak           core      magnitude, antenna combining, per-sequence    2,500   4,091
                                                         threshold, maximum, candidate write
-   Estimator               cse_estimator,     half      offset angle by CORDIC, derotation, chain     3,500   7,976
+   Estimator               cse_estimator,     half      offset angle by CORDIC, derotation, chain     3,500   10,161
                            cse_cordic                   sequencing
-   Transform               cse_transform,     half      256-point radix-2 in-place transform of both  6,000   5,421
+   Transform               cse_transform,     half      256-point radix-2 in-place transform of both  6,000   6,356
                            cse_twiddle                  antennas
-   Secondary detector      cse_sss            half      channel from the primary symbol, coherent     4,000   5,268
+   Secondary detector      cse_sss            half      channel from the primary symbol, coherent     4,000   5,745
                                                         search of 336 sequences, eight at a time
-   Broadcast-channel unit  cse_pbch and its   half      DMRS search, channel estimate, equalizer,     8,000   10,556
+   Broadcast-channel unit  cse_pbch and its   half      DMRS search, channel estimate, equalizer,     8,000   11,851
                            sub-modules                  descrambling, difference encoder, combining
-   Measurement engine      cse_measure        quarter   power and quality of 32 cells by 8 beams      1,500   1,169
-   Scheduler               cse_scheduler      quarter   peak hold, admission, cell list, slots,       2,500   8,315
+   Measurement engine      cse_measure        quarter   power and quality of 32 cells by 8 beams      1,500   1,268
+   Scheduler               cse_scheduler      quarter   peak hold, admission, cell list, slots,       2,500   8,939
                                                         reports
-   Register block          cse_regs,          quarter,  ring protocol, crossing, registers, memory    1,500   2,163
+   Register block          cse_regs,          quarter,  ring protocol, crossing, registers, memory    1,500   2,157
                            cse_ring_node      ring      windows
-   Output ports            cse_report_port,   core      output buffers and valid/ready registers      1,500   1,201
+   Output ports            cse_report_port,   core      output buffers and valid/ready registers      1,500   1,199
                            cse_llr_port
-   Total                                                                                              64,100  95,837
+   Total                                                                                              64,100  100,854
    ======================  =================  ========  ============================================  ======  ===========
 
 4 Data Flow and Timing
@@ -179,24 +179,24 @@ The SRAMs have typical-corner views only, so their timing is derated by 10% and 
 6 Floorplan
 ===========
 
-The core is a strip with a 5:1 aspect ratio, long edges north and south, between the front end and the demodulator. Standard cells and macros fill 52% of it at the floorplan, with the SRAM hold buffers and the clock tree allowed for. The floorplan stage derives the core from the synthesized netlist, and for commit a488ee5 the derivation is this.
+The core is a strip with a 5:1 aspect ratio, long edges north and south, between the front end and the demodulator. Standard cells and macros fill 52% of it at the floorplan, with the SRAM hold buffers and the clock tree allowed for. The floorplan stage derives the core from the synthesized netlist, and for commit da13f4f the derivation is this.
 
 .. table:: Core size
 
    ===================================================  ==========
    Item                                                 Area (um2)
    ===================================================  ==========
-   cells from synthesis                                 14,362.5
-   growth of 21,113 flip-flops into scan flip-flops     1,538.3
+   cells from synthesis                                 15,102.9
+   growth of 23,318 flip-flops into scan flip-flops     1,699.0
    hold buffers, five for each of 867 SRAM inputs       316.0
-   clock tree allowance, 1,056 buffers                  246.3
-   tap cells                                            123.2
+   clock tree allowance, 1,166 buffers                  272.0
+   tap cells                                            126.0
    SRAMs                                                7,100.4
-   total                                                23,686.7
-   core at 52%                                          45,551
+   total                                                24,616.3
+   core at 52%                                          47,339
    ===================================================  ==========
 
-The core is therefore 479.3 um by 95.0 um (5.04:1). The die adds a margin of 2.16 um on every side for the pins. Data enters on the south edge and leaves on the north edge, and the units are placed along the strip in the order of the candidate flow. The regions from west to east are these.
+The core is therefore 487.08 um by 97.20 um (5.01:1, 360 rows). The die adds a margin of 2.16 um on every side for the pins. Data enters on the south edge and leaves on the north edge, and the units are placed along the strip in the order of the candidate flow. The regions from west to east are these.
 
 .. table:: Regions
 
