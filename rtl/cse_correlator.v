@@ -1036,6 +1036,7 @@ module cse_correlator (
   // sample came at least 128 cycles after the sample before it.
   reg  [7:0]  announce_gap;
   reg  [31:0] gap_of_index;
+  integer     gap_entry;
   reg         previous_on_time;
   wire [7:0]  gap_a;
   wire [7:0]  gap_b;
@@ -1051,7 +1052,10 @@ module cse_correlator (
     end else begin
       if (write_next_valid) begin
         announce_gap <= 8'd1;
-        gap_of_index[8*newest_next[1:0] +: 8] <= announce_gap;
+        for (gap_entry = 0; gap_entry < 4; gap_entry = gap_entry + 1) begin
+          if (newest_next[1:0] == gap_entry)
+            gap_of_index[8*gap_entry +: 8] <= announce_gap;
+        end
       end else if (announce_gap != 8'hFF) begin
         announce_gap <= announce_gap + 8'd1;
       end

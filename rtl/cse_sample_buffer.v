@@ -208,7 +208,9 @@ module cse_sample_buffer (
   reg  [1:0]   fifo_write;
   reg  [1:0]   fifo_read;
   reg  [255:0] fifo_data;
+  wire [63:0]  fifo_in;
   wire         load_clk;
+  integer      entry;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -235,9 +237,17 @@ module cse_sample_buffer (
     .gated_clk   (load_clk)
   );
 
+  assign fifo_in = bank_data[64*load_bank +: 64];
+
+  // Each entry is written under a decoded enable, not through a variable
+  // part-select on the left-hand side. A generic netlist writes such a
+  // select as a part-select with a negative base, which the simulator takes
+  // without its offset, and three entries of four then read zero.
   always @(posedge load_clk) begin
-    if (fifo_push)
-      fifo_data[64*fifo_write +: 64] <= bank_data[64*load_bank +: 64];
+    for (entry = 0; entry < 4; entry = entry + 1) begin
+      if (fifo_push && fifo_write == entry)
+        fifo_data[64*entry +: 64] <= fifo_in;
+    end
     if (present)
       load_data <= fifo_data[64*fifo_read +: 64];
   end
