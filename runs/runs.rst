@@ -6,13 +6,16 @@ Each run that decided something has a record beside this table. Timing is at the
 
 .. table:: Runs
 
-   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ========================
+   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
    Run      Commit          Stage reached   WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC  Cells, area (um2)  Record
-   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ========================
+   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
    synth 1  before 7e3349b  synthesis       -191.6 est.  -25,854   n/a        n/a       n/a  87,070, 13,373     synth_1_first_count.rst
    place 1  before 62c5e1a  detailed place  -116.9       -7,029    n/a        0         n/a  102,334, 16,442    place_1_ready_input.rst
    route 1  before 6d09e43  detailed route  +14.2        0         +9.6       41 adj.   0    103,733, 16,607    route_1_first_layout.rst
    place 2  a488ee5         detailed place  -41.6        -938      n/a        n/a       n/a  102,588, 16,475    place_1_ready_input.rst
    place 3  31045bf         detailed place  -39.6        -204      n/a        n/a       n/a  100,794, 16,722    place_2_full_adder.rst
    place 4  da13f4f         detailed place  -1.5         -1.5      n/a        n/a       n/a  107,508, 17,370    place_2_full_adder.rst
-   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ========================
+   route 3  6a4b45a         GDS             +69.3        0         +1.6       20 adj.   0    115,790, 18,173    route_3_committed_flow.rst
+   =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
+
+Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst; they ran on databases before scan stitching.
