@@ -8,7 +8,7 @@ The picture shows the placed block (487 x 97 um core): the quarter-clock control
 
 ## Status
 
-The block is not signed off. The RTL, its specification, the reference model, the testbench and the flow through detailed placement with stitched scan chains are complete, and placed timing is within 5% of every period. Clock trees, routing, the GDS and the full sign-off run are not part of the committed flow yet. Open items stand in `signoff/pending` with their figures.
+The block is not signed off. The RTL, its specification, the reference model, the testbench and the flow to a routed GDS (`make route`) are complete, and placed timing is within 5% of every period. A sign-off run of the routed layout without the function group has been made in part (route 3); gate simulation, the hand-off views and a complete sign-off run are still to come, and the RTL is not frozen. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
@@ -29,8 +29,12 @@ Each figure names the commit and the run that produced it. The runs are listed i
 | SLVT cells | at most 25% | 4.4% of placed cells | da13f4f, place 4 |
 | Scan chains | 16, chains 0 to 14 within 5% | 16, within 0.1%, a pattern shifts through every chain | da13f4f, place 4 |
 | Cells | about 50,000 estimated | 100,854 synthesized, 107,508 placed | da13f4f, place 4 |
-| Insertion delay, skew | 350 ps (core), 420 ps (divided), 80 ps | not measured on a committed layout | |
-| Hold, IR drop, DRC, LVS, mutants | specification | not judged yet | |
+| Setup and hold after routing, extracted, SS and FF, both modes | no negative slack | setup +69.3 ps (clk_core, SS), hold +1.6 ps (clk_scan, FF) | 6a4b45a, route 3 |
+| Insertion delay at SS | 350 ps (clk_core), 420 ps (divided) | 412.2 ps (clk_core, a miss), 389.0 and 391.0 ps | 6a4b45a, route 3 |
+| Skew within each domain | at most 80 ps | 57.7 ps (clk_core, SS) | 6a4b45a, route 3 |
+| Router violations | none | 0 | 6a4b45a, route 3 |
+| Sign-off crossings, equivalence, LVS, structure, placement | pass | pass (8 of 8, 6 of 6, 7 of 7, 6 of 6, 4 of 4) | 6a4b45a, route 3 |
+| IR drop, DRC, gate simulation, mutants | specification | not judged yet | |
 
 ## Building and testing
 
