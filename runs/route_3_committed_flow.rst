@@ -61,7 +61,34 @@ The crossing report, with propagated clocks and extracted parasitics, has no neg
 
 The ring crossing is bounded by a maximum delay and has no hold check, as the constraints give. SLVT cells are 4.2% of 115,790 placed cells, utilization is 53.8% with the repair and tree buffers, and the 16 scan chains hold their balance of 0.1%. The stages took 295 s (tree), 163 s (route) and 64 s (final).
 
-3. What follows
+3. Sign-off lines
+=================
+
+The sign-off run on this layout (all groups but the function group) gave these lines before this record was written. Routing, power, drop, DRC, clocks, the constraint checks and the goals had not ended.
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 14 ports meet logic with no buffer or pad between: scan_out[10], ...
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        34 of 36 items passed
+           fail hold/shift/FF: -0.010106 ns, scan_in[2] to ...g_lane[6].u_lane_a.accumulator_q[19]/SI
+           fail hold/shift/TT: -0.000328 ns, the same path
+   PASS  corners      11 of 11 items passed
+   PASS  rtl          7 of 7 items passed
+
+The scan output gates drive their ports directly, and the first flip-flop of chain 2 lies close to its scan input, so the shift-mode hold repair left one path 10 ps short at FF. Both stand in the pending list.
+
+4. What follows
 ===============
 
 The clk_core insertion delay stands in the pending list with its figure. A root multiplexer of one kit cell with a kept name, placed with the root gates, would remove part of the delay ahead of the tree.
