@@ -226,7 +226,7 @@ Coverage over all runs is 98.6% of the RTL's lines (3,872 of 3,927) and 96.7% of
 
 The fairness run with blocks 5 samples apart failed on the first design, in which a peak raised one shared threshold for every hypothesis and the two timings counted as one. It has passed since the peak hold and the timing match became per primary sequence.
 
-The mutant check first runs every bench run on the RTL as its own frontend reads it, with no mutant on. There, at first, run workload reported wrong cell identities and LLR signs, while the same runs passed on the RTL. The cause was one line of the sample buffer that wrote a load-buffer entry through a variable part-select. The frontend writes it back as a part-select with a negative base, which the simulator takes without its offset, so three samples of every four of a symbol load read zero. Commit d8af3cb writes each entry under a decoded enable, and the runs then pass on both readings. In the first mutant run after that fix, 24 of the first 40 mutants drawn failed a run and 16 passed every run and went to the check's proofs. That run had not ended when this was written, so the mutant score is not known yet, and the item stands in the pending list.
+The mutant check first runs every bench run on the RTL as its own frontend reads it, with no mutant on. There, at first, run workload reported wrong cell identities and LLR signs, while the same runs passed on the RTL. The cause was one line of the sample buffer that wrote a load-buffer entry through a variable part-select. The frontend writes it back as a part-select with a negative base, which the simulator takes without its offset, so three samples of every four of a symbol load read zero. Commit d8af3cb writes each entry under a decoded enable, and the runs then pass on both readings. The first complete mutant run after that fix (commit d8af3cb, 53 minutes on 8 cores) caught 21 of the 30 mutants drawn over all modules (70%, against 85%), with one more proved equivalent and one set aside, and passed the draw of 20 in control logic. The nine survivors include the test-mode bypasses and the scan output gates, which no run drives with test_mode high, a bit of a lane's prefix adder, an address bit of a candidate bank and a write of the scheduler's slot table. They need better tests, and the item stands in the pending list.
 
 The runs take about 480 s of processor time together, far above the 40 s that sign-off aims at. Most of it is the simulation of the array at 7.68 Msps over cases of 3,000 to 11,440 samples.
 

@@ -34,7 +34,8 @@ Each figure names the commit and the run that produced it. The runs are listed i
 | Skew within each domain | at most 80 ps | 57.7 ps (clk_core, SS) | 6a4b45a, route 3 |
 | Router violations | none | 0 | 6a4b45a, route 3 |
 | Sign-off crossings, equivalence, LVS, structure, placement | pass | pass (8 of 8, 6 of 6, 7 of 7, 6 of 6, 4 of 4) | 6a4b45a, route 3 |
-| IR drop, DRC, gate simulation, mutants | specification | not judged yet | |
+| Mutants caught, all modules and control logic | at least 85% of 30 and 70% of 20 | 70% of 30 (a miss); the control draw passes | d8af3cb, mutant run m1 |
+| IR drop, DRC, gate simulation | specification | not judged yet | |
 
 ## Building and testing
 
