@@ -51,3 +51,13 @@ picture_run = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -no_splash -exit
 
 # Stamped with each stage, so that a new version redoes the layout
 PNR_STAMP := $(PNR_VERSION) threads=$(PNR_THREADS) allow=$(PNR_ALLOW) $(shell sha256sum tools/pnr_stage.tcl)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# LPN-0006: the timing view leaves out exceptions that have -to. In the
+# functional constraints those name clock pairs inside the block (clk_ring
+# and clk_quarter, clk_core to clk_ring), while every clocked port path
+# starts and ends on one clock (clk_core or clk_ring), so no arc of the
+# view loses an exception.
+PNR_ALLOW_handoff_timing = LPN-0006
