@@ -22,7 +22,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include scripts/checks.mk
 
-.PHONY: all floorplan place route congestion ci ci-function ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture clean FORCE
+.PHONY: all floorplan place route congestion ci ci-function ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture handoff signoff signoff-command clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/reports/place_%.inputs
 
@@ -244,4 +244,129 @@ $(FLOW_DIR)/cse_placed.png: flow/picture.tcl $(FLOW_DIR)/3_2_detail_place.odb
 FORCE:
 
 clean:
-	rm -rf $(FLOW_DIR) $(BUILD)/synth $(TOOL_FOLDERS) $(BUILD)/test-floorplan $(BUILD)/checks $(BUILD)/ci
+	rm -rf $(FLOW_DIR) $(BUILD)/synth $(TOOL_FOLDERS) $(BUILD)/test-floorplan $(BUILD)/checks $(BUILD)/ci $(BUILD)/handoff
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The views come from the final database and the constraints. The netlist
+# and parasitics are written by the final stage itself, the LEF and the
+# Liberty by sessions of their own, one a corner for the Liberty.
+HANDOFF_DIR       = $(BUILD)/handoff
+HANDOFF_CORNERS   = slow fast
+FINAL_STAGE       = $(FLOW_DIR)/6_final
+MODEL_SDC         = $(FLOW_DIR)/cse_func_model.sdc
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cse.gds cse.lef cse.v cse_func.sdc cse_shift.sdc cse_crossings.rst) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cse_$(corner).lib $(HANDOFF_DIR)/cse_$(corner).spef)
+
+handoff: $(HANDOFF_DIR)/MANIFEST
+	@cat $<
+
+$(FINAL_STAGE).v $(FINAL_STAGE).spef: $(FINAL_STAGE).odb
+
+# Layout, netlist and constraints
+$(HANDOFF_DIR)/cse.gds: $(FINAL_STAGE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/cse.v: $(FINAL_STAGE).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/cse_%.sdc: constraints/cse_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract
+$(HANDOFF_DIR)/cse.lef: flow/handoff_abstract.tcl $(COMMON) $(FINAL_STAGE).odb
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@HANDOFF_LEF=$@ $(call pnr_run,flow/handoff_abstract.tcl,$(FLOW_DIR)/logs/handoff_abstract.log)
+
+# Parasitics
+# The kit's extraction rules hold one process model, so both corners get
+# the final stage's one extraction under their own names.
+$(HANDOFF_DIR)/cse_%.spef: $(FINAL_STAGE).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Timing views
+# The driving cell is taken out of the constraints for the views, because
+# the view would count it into its arcs and the top level drives the ports
+# itself.
+$(MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+
+$(HANDOFF_DIR)/cse_%.lib: flow/handoff_timing.tcl flow/corners.tcl $(COMMON) $(MODEL_SDC) $(FINAL_STAGE).odb $(FINAL_STAGE).spef
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@HANDOFF_CORNER=$* HANDOFF_LIBERTY=$@ SDC_FUNC=$(MODEL_SDC) \
+	  $(call pnr_run,flow/handoff_timing.tcl,$(FLOW_DIR)/logs/handoff_timing_$*.log)
+
+# Crossing report
+# The report of the crossing check on the final layout. A miss still gives
+# the report, which states it, so only a check that could not run stops
+# the hand-off.
+$(CHECK_DIR)/crossings.rst: scripts/check_crossings.tcl scripts/load_layout.tcl scripts/crossing_report.py \
+                            $(SDC_FUNC) $(FINAL_STAGE).odb $(FINAL_STAGE).spef
+	@( $(call crossings,$(FINAL_STAGE).def,$(FINAL_STAGE).spef,$(CHECK_DIR)) ); status=$$?; \
+	if [ $$status -gt 1 ] || [ ! -s $@ ]; then exit 2; fi
+
+$(HANDOFF_DIR)/cse_crossings.rst: $(CHECK_DIR)/crossings.rst
+	@mkdir -p $(@D)
+	@grep -q -F '$(FINAL_STAGE).def' $< \
+	  || { echo "FAIL handoff: $< was not made on $(FINAL_STAGE).def"; exit 1; }
+	cp $< $@
+
+# List of the views
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS)
+	@commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; \
+	if [ "$$commit" != unknown ] && ! git diff --quiet HEAD --; then commit="$$commit, with local changes"; fi; \
+	{ echo "cse hand-off views"; \
+	   echo "commit      $$commit"; \
+	   echo "layout tool $(PNR_VERSION)"; \
+	   echo "corners     $(HANDOFF_CORNERS)"; \
+	   echo "parasitics  one extraction, written once for each corner"; \
+	   echo "crossings   $$(sed -n 's/^Verdict: //p' $(HANDOFF_DIR)/cse_crossings.rst)"; \
+	   echo; \
+	   printf '%-20s %12s  %s\n' file bytes sha256; \
+	   for view in $(sort $(notdir $^)); do \
+	     printf '%-20s %12s  %s\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view) \
+	       $$(sha256sum $(HANDOFF_DIR)/$$view | cut -d ' ' -f 1); \
+	   done; } > $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Routing, the sign-off command, the own checks and the hand-off views, in
+# that order. Every step runs even after an earlier one fails, so that one
+# run lists all misses, except the views, which would only repeat a failed
+# layout flow. The configuration names its files under build/, so BUILD
+# must stay at its default here.
+SIGNOFF_JOBS = 4
+SIGNOFF_LOG  = $(BUILD)/signoff_run.log
+DRY_RUN      = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+signoff:
+	@if [ "$(BUILD)" != build ]; then echo "FAIL signoff: $(SIGNOFF_CONFIG) reads build/, not $(BUILD)"; exit 2; fi
+	@$(MAKE) --no-print-directory route; route=$$?; \
+	$(MAKE) --no-print-directory signoff-command; command=$$?; \
+	$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	if [ $$route -eq 0 ]; then $(MAKE) --no-print-directory handoff; handoff=$$?; \
+	else echo "handoff not made: route failed"; handoff=2; fi; \
+	$(if $(DRY_RUN),exit 0;) \
+	echo "Sign-off of cse"; \
+	for step in "route $$route" "command $$command" "own-checks $$checks" "handoff $$handoff"; do \
+	  set -- $$step; \
+	  if [ $$2 -eq 0 ]; then echo "  PASS  $$1"; else echo "  FAIL  $$1 (status $$2)"; fi; \
+	done; \
+	echo "  verdict of the command: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null | tail -n 1)"; \
+	[ $$route -eq 0 ] && [ $$command -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]
+
+# Only SIGNOFF PASS passes here. SIGNOFF OPEN also exits with 0, but an
+# open item still leaves the block unsigned.
+signoff-command:
+	@mkdir -p $(BUILD)
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
+	@status=$$(cat $(SIGNOFF_LOG).status); verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
+	[ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]

@@ -7,22 +7,34 @@ The engine is delivered as one hardened block, ``cse``, for the modem's top leve
 1 Views
 =======
 
-The block is delivered with these views, built by ``make handoff`` from the repository.
+The block is delivered with the views below. ``make handoff`` writes them to build/handoff from the final layout database, together with a MANIFEST that gives the commit, the size and the SHA-256 checksum of each file.
 
 .. table:: Hand-off views
 
-   ==========  ==================================================================
-   View        Content
-   ==========  ==================================================================
-   GDS         the block's layout, with the SRAM macros as the kit's abstracts
-   LEF         the block's abstract, pins on their edges and layers, supply pins
-               on M9
-   Liberty     timing views at the slow, typical and fast corners, each written in
-               a session with that corner alone
-   Netlist     the final Verilog netlist with scan chains stitched
-   SPEF        parasitics of the final layout, one file per corner
-   SDC         constraints of the modes func and shift
-   ==========  ==================================================================
+   =================  ===========================================================
+   File               Content
+   =================  ===========================================================
+   cse.gds            the block's layout, with the SRAM macros as the kit's
+                      abstracts
+   cse.lef            the block's abstract, signal pins on M4, M5 and M6, supply
+                      pins on M9
+   cse_slow.lib       timing view at SS, 0.63 V, 100 C
+   cse_fast.lib       timing view at FF, 0.77 V, 0 C
+   cse.v              the final Verilog netlist with the scan chains stitched,
+                      without fill and tap cells
+   cse_slow.spef      parasitics of the final layout, for the slow corner
+   cse_fast.spef      parasitics of the final layout, for the fast corner
+   cse_func.sdc       constraints of the functional mode
+   cse_shift.sdc      constraints of the scan shift mode
+   cse_crossings.rst  worst setup and hold slack of each crossing group at both
+                      corners
+   =================  ===========================================================
+
+Each timing view is written in a session that has only its own corner loaded, because with both corners loaded the fast view can take the slow corner's clock-to-output and hide hold misses at the top level. The views time the functional mode with propagated clocks and the extracted parasitics. They are written from the functional constraints without the set_driving_cell line, so that the top level's own driver of each input is not counted twice. No typical view is delivered, because the block is closed at the slow and fast corners only.
+
+The delay arcs of the timing views carry no OCV derate, while their setup and hold arcs include the derate of the paths inside the block. The top level must therefore apply its own 5% derate on cell delays to the block as to any other cell. With that derate, the clock-to-output of report_valid and the setup and hold of sample_valid agreed with flat timing of the routed layout of commit 735848e within 3 ps at both corners.
+
+The abstract blocks every layer from M1 to M9 over the whole block, so the top level cannot route across it. The kit's extraction rules hold one process model, so cse_slow.spef and cse_fast.spef contain the same extraction. Both constraint files source the sign-off command's helper (sdc.tcl), which sets the port delays from the mean clock arrival at the port registers.
 
 2 Clocks
 ========
