@@ -76,23 +76,45 @@ foreach bterm [$block getBTerms] {
   puts "Port buffer on $name ($cell)"
 }
 
+# Outputs driven by a gate rather than a register or a buffer (the scan
+# output gates) get a buffer beside their pin as well.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isSequential] || [string match BUF* [$master getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set name [$bterm getName]
+  set label [string map {[ _ ] _} $name]
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location [list $x $y] \
+                -buffer_name port_buffer_$label -net_name port_net_$label]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  puts "Port buffer on $name ($port_buffer_cell)"
+}
+
 # ----------------------------------------------------------------------------
 # Clock roots
 # ----------------------------------------------------------------------------
-# Ahead of the tree, the insertion delay is the port, the core root
-# multiplexer and the root gate. The multiplexer takes its SLVT twin, and the
-# three root gates a stronger cell of one type, so that every divided edge
-# stays a core edge delayed by the same cell.
+# Ahead of the tree, the insertion delay is the port buffer, the core root
+# multiplexer (two levels of SLVT gates from the RTL) and the root gate. The
+# three root gates take a stronger cell of one type, so that every divided
+# edge stays a core edge delayed by the same cell.
 set root_gates      {u_clkgen.u_core_gate.u_cell u_clkgen.u_half_gate.u_cell u_clkgen.u_quarter_gate.u_cell}
 set root_gate_cell  ICGx4_ASAP7_75t_SL
 set db [ord::get_db]
-
 set root_mux [[[[$block findInst [lindex $root_gates 0]] findITerm CLK] getNet] getFirstOutput]
 set root_mux [$root_mux getInst]
-set mux_master [[$root_mux getMaster] getName]
-regsub {_(L|R|SL)$} $mux_master _SL mux_fast
-$root_mux swapMaster [$db findMaster $mux_fast]
-puts "Core root multiplexer [$root_mux getName]: $mux_master to $mux_fast"
+puts "Core root multiplexer output [$root_mux getName] ([[$root_mux getMaster] getName])"
 
 foreach gate $root_gates {
   [$block findInst $gate] swapMaster [$db findMaster $root_gate_cell]
@@ -109,7 +131,7 @@ set_cts_config -skip_nets [list clk_core [[dict get $port_buffers clk_core] getN
 # sinks together, because crossings among them are timed at the core period.
 # The skew limit leaves 20 ps of the specification's 80 ps for routing and
 # the fast corner. The slew aim keeps clock pins under 60 ps at typical.
-set clock_buffers   {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffers   {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set tree_skew_ps    60
 set tree_slew_ps    70
 set leaf_sinks      32

@@ -253,31 +253,43 @@ tapcell \
 # ----------------------------------------------------------------------------
 # Clock roots
 # ----------------------------------------------------------------------------
-# The cells that the clock ports drive (the root multiplexers) and the clock
-# gates behind them (the three root gates) are fixed together at the clock
-# entry, in the middle of the west edge, so that the tree starts there.
+# The root multiplexers (two levels of gates behind the clock ports) and the
+# clock gates behind them (the three root gates) are fixed together at the
+# clock entry, in the middle of the west edge, so that the tree starts there.
+set mux_levels 2
 set roots {}
+set nets {}
 foreach port $clock_ports {
-  set net [[$block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential] && $inst ni $roots} {
-      lappend roots $inst
-    }
-  }
+  lappend nets [[$block findBTerm $port] getNet]
 }
-foreach mux $roots {
-  foreach iterm [$mux getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $roots} {
+for {set level 0} {$level <= $mux_levels && $nets ne {}} {incr level} {
+  set next_nets {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$inst in $roots} {
+        continue
+      }
+      if {[string match ICG* [$master getName]]} {
         lappend roots $inst
+        continue
+      }
+      if {[$master isSequential]} {
+        continue
+      }
+      if {$level == $mux_levels} {
+        continue
+      }
+      lappend roots $inst
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend next_nets [$output getNet]
+        }
       }
     }
   }
+  set nets $next_nets
 }
 if {[llength $roots] == 0} {
   error "macros: no clock root cell behind $clock_ports"

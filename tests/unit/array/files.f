@@ -19,3 +19,4 @@ tb/macros/fakeram7_256x34.v
 tb/cells/ICGx1_ASAP7_75t_L.v
 tb/cells/INVx1_ASAP7_75t_L.v
 tb/cells/AO22x1_ASAP7_75t_L.v
+tb/cells/NAND2x2_ASAP7_75t_SL.v

@@ -18,6 +18,7 @@ verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-LATCH \
   "$here/chain_tb.sv" \
   "$root/rtl/cse_clkgen.v" "$root/rtl/cse_clock_mux.v" "$root/rtl/cse_reset_sync.v" \
   "$root/rtl/cse_test_mux.v" "$root/tb/cells/INVx1_ASAP7_75t_L.v" "$root/tb/cells/AO22x1_ASAP7_75t_L.v" \
+  "$root/tb/cells/NAND2x2_ASAP7_75t_SL.v" \
   "$root/rtl/cse_sync.v" "$root/rtl/cse_clock_gate.v" "$root/rtl/cse_sram_128x64.v" \
   "$root/rtl/cse_estimator.v" "$root/rtl/cse_cordic.v" "$root/rtl/cse_transform.v" \
   "$root/rtl/cse_twiddle.v" "$root/rtl/cse_sss.v" \
