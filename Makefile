@@ -108,8 +108,12 @@ route: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/cse_routed.png
 $(FLOW_DIR)/6_final.gds: flow/merge_gds.py $(FLOW_DIR)/6_final.odb
 	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/6_final.def --platform $(FLOW_HOME)/platforms/asap7 --output $@
 
+# The picture in the README is this one, 1,000 pixels wide.
+ROUTED_PICTURE_WIDTH = 1000
+
 $(FLOW_DIR)/cse_routed.png: flow/picture_routed.tcl $(FLOW_DIR)/6_final.odb
 	$(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/logs/picture_routed.log)
+	convert $(FLOW_DIR)/cse_routed_full.png -resize $(ROUTED_PICTURE_WIDTH)x $@
 
 place: $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/reports/place_func.txt $(FLOW_DIR)/reports/place_shift.txt
 

@@ -22,4 +22,4 @@ foreach option {
 } {
   lappend options -display_option $option
 }
-save_image -width 3200 {*}$options $flow_dir/cse_routed.png
+save_image -width 3200 {*}$options $flow_dir/cse_routed_full.png
