@@ -355,7 +355,7 @@ signoff:
 	@if [ "$(BUILD)" != build ]; then echo "FAIL signoff: $(SIGNOFF_CONFIG) reads build/, not $(BUILD)"; exit 2; fi
 	@$(MAKE) --no-print-directory route; route=$$?; \
 	$(MAKE) --no-print-directory signoff-command; command=$$?; \
-	$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	$(MAKE) --no-print-directory own-checks RESET_NETLIST=$(FLOW_DIR)/6_final.v; checks=$$?; \
 	if [ $$route -eq 0 ]; then $(MAKE) --no-print-directory handoff; handoff=$$?; \
 	else echo "handoff not made: route failed"; handoff=2; fi; \
 	$(if $(DRY_RUN),exit 0;) \
