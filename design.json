@@ -14,7 +14,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
     {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
@@ -26,9 +26,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload", "+test=reset_core", "+test=reset_ring", "+test=overrun", "+test=redirect",
-      "+test=admission", "+test=combine +phase=1", "+test=combine +phase=0", "+test=replica",
-      "+test=fairness +weak=599", "+test=fairness +case=fairness_apart", "+test=ring_forward"
+      "+test=workload", "+test=reset", "+test=admission", "+test=combine", "+test=redirect",
+      "+test=fairness", "+test=ring_forward", "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

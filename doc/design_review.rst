@@ -37,17 +37,17 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - high
      - The overrun flag could not fire and the sustained-rate figure could not fail.
      - A sample that arrives while four samples wait for the array is dropped and counted, with a sticky flag. sustained_msps is the highest rate with no drop.
-     - Bench run overrun (drops above the sustainable rate), and the rate steps of the workload run.
+     - Bench run workload (a segment above the sustainable rate must drop, and one at the figure must not).
    * - R6
      - high
      - LLR slots and measurement entries are accumulated in SRAM, which no reset clears, so a new cell after a core reset adds onto stale data.
      - The hardware clears the 432 slot words and 256 measurement entries after every core reset, and the ports and windows are not ready until the clear ends.
-     - Bench run reset_core (new cell in the same slot after a reset in mid-traffic); sign-off gate simulation from random and all-ones starts.
+     - Bench run reset (a new cell in the same slot after a core reset in mid-traffic); sign-off gate simulation from random and all-ones starts.
    * - R7
      - medium
      - A request raised before a core reset was performed after it, and a ring reset during a request could write zero to address zero or a mix of old and new data.
      - Holding registers take no reset. The quarter side ignores a request that is already high when it leaves reset, and the ring node raises no request while the engine is not ready.
-     - Bench runs reset_core and reset_ring (a reset in mid-write, then an access in the first cycle after it ends).
+     - Bench run reset (a ring and a core reset in mid-write, then an access in the first cycle after each ends).
    * - R8
      - medium
      - A window's 30 results became final in one cycle with no register to hold them, and the peak bound had no drain time.
@@ -57,12 +57,12 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - medium
      - The estimator and the ring had no replica-memory cycles, and ring reads could not be answered in the same frame.
      - Estimator lanes follow the array's sweep. Ring reads of the replica memory use group A's stall cycles. Ring reads are collected by a poll frame.
-     - Bench run replica (ring read during a search returns the written word).
+     - Bench run redirect (ring read during a search returns the written word).
    * - R10
      - medium
      - The replica memory could be reloaded while the array runs, so windows mixed two replica sets.
      - Replica writes are refused while the search runs.
-     - Bench run replica (refused write, unchanged results).
+     - Bench run redirect (refused write, unchanged results).
    * - R11
      - medium
      - The unit table summed to 56,500 cells before buffers, and a rule that tuned LANES to 50,000 cells always picked the slowest array.

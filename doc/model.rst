@@ -118,35 +118,34 @@ The cases are these.
 
 .. table:: Cases
 
-   ==============  =======  =====================================================================
-   Case            Samples  Scenario and purpose
-   ==============  =======  =====================================================================
-   workload        10,460   three cells, two bursts, two beams each, 14 dB, for the sustained
-                            workload and activity run
-   combine         11,440   one cell, frames 0, 2 and 4, two block indices a burst, 8 dB, with
-                            slots of one burst, and with the frame phase in the cell list one
-                            slot of three bursts (finding R4)
-   admission       10,040   two cells 548 samples apart, PEAK_HOLD 251, so candidates reach
-                            admission at the latest allowed sample (finding R3)
-   fairness        10,840   two cells whose blocks are 5 samples apart behind a third cell's
-                            block, served in turn (starvation case)
-   fairness_apart  10,840   as fairness with the blocks 24 samples apart
-   redirect        3,840    one strong cell, window metrics around both peaks (finding R2)
-   overrun         3,000    noise sent at 11.25 Msps, at least 588 drops (finding R5)
-   reset           8,232    a cell before the reset, another after the restart line
-                            (findings R6 and R7)
-   ==============  =======  =====================================================================
+   ==========  =======  =====================================================================
+   Case        Samples  Scenario and purpose
+   ==========  =======  =====================================================================
+   workload    1,260    three cells in one burst, 14 dB, for the sustained workload and
+                        activity run, and the rate and overrun segments
+   combine     2,180    one cell in two bursts with frame numbers 2 and 4, 8 dB, with slots
+                        of one burst, and with the frame phase in the cell list one slot of
+                        two bursts (finding R4)
+   admission   1,260    one cell, PEAK_HOLD 251, so the candidate reaches admission at the
+                        latest allowed sample (finding R3)
+   fairness    2,010    two cells whose blocks are 5 samples apart in two bursts, served in
+                        turn (starvation case)
+   redirect    2,180    one strong cell in two bursts, window metrics around both peaks and
+                        the records of 160 windows (finding R2)
+   reset       2,570    a cell before the core reset, another after the restart line
+                        (findings R6 and R7)
+   ==========  =======  =====================================================================
 
 THRESHOLD is chosen per case from its samples, 25% above the largest metric more than 4 samples away from any true block, and the generator stops when the weakest true peak is less than 15% above it. Every cell report of the model is checked against the generator's truth (identity, block index and end sample). The admissions of every case are run again with the chain ending 50 samples earlier and 50 samples later, and the generator stops when any report changes, so the expected reports do not rest on the exact broadcast-channel time.
 
 In the fairness case the two cells have different primary sequences, so each keeps its own peak hold and timing (interface document, sections 7.2 and 7.3), and they are served in alternate bursts. They have about the same gain, and the weaker metric comes from an offset between two hypotheses, because a cell 3 dB weaker under a fully overlapping block was not decoded with a safe margin in the model. The generator stops when the best secondary correlation or DMRS metric of an expected cell is less than 1.5 times the next, so that a small change of a unit model cannot turn an expected report into another identity.
 
-The required LLR agreement is 0.98 where the model's own slots reach 0.99. Where blocks of other cells overlap, expected.txt lowers it to the model's weakest slot less 0.01 and says so. The workload's slots reach 0.82 to 0.93.
+The required LLR agreement is 0.98 where the model's own slots reach 0.99. Where blocks of other cells overlap, expected.txt lowers it to the model's weakest slot less 0.01 and says so. The workload's one slot reaches 0.855 and is held to 0.84.
 
 6 Tests
 =======
 
-tests/model holds the pytest tests of the model: ``python3 -m pytest tests/model``. They need pytest and py3gpp (PyPI), which is imported only there as an independent check. The last run gave 54 passed in about 40 seconds, most of it in the check that the committed cases equal a fresh generation.
+tests/model holds the pytest tests of the model: ``python3 -m pytest tests/model``. They need pytest and py3gpp (PyPI), which is imported only there as an independent check. The last run gave 53 passed in about 18 seconds, most of it in the check that the committed cases equal a fresh generation.
 
 .. table:: Model tests
 
@@ -177,5 +176,5 @@ The model leaves these out.
 
 - Every symbol has an 18-sample cyclic prefix. The longer cyclic prefix of the first symbol of each half subframe is not modelled.
 - The channel is flat, one complex gain per block and antenna, with no delay spread and no time variation within a block.
-- The engine model takes every sample, so it predicts nothing at a rate above the array's, and the overrun case gives only a lower bound of the drops.
+- The engine model takes every sample, so it predicts nothing at a rate above the array's. The drops of the workload run's fast segment are therefore bounded by the testbench, not predicted.
 - The broadcast-channel time from symbol 3 to the end of the chain is taken as its specified bound of 45 samples, without the scheduler's answer to block_valid. The check of 50 samples either way keeps the cases valid while the real figure lies within it.

@@ -18,8 +18,10 @@ The testbench has these parts.
    Part                File               Function
    ==================  =================  ==================================================================
    clocks, watchdog    cse_tb.sv          clk_core from +period_ns (0.8889 ns nominal) on the 1 ps grid and
-                                          clk_ring at 10 ns, starting 2.3 ns late. clk_scan, test_mode,
-                                          scan_en and scan_in are held low. Each run has a limit on its
+                                          clk_ring at 10 ns, starting 2.3 ns late. While a run loads its
+                                          settings or reads candidate records, clk_ring runs at 2.5 ns.
+                                          scan_en and scan_in are held low, and test_mode and clk_scan
+                                          too but in run test_mode. Each run has a limit on its
                                           simulated time.
    resets              cse_tb_ports.svh   rst_core_n and rst_ring_n, each asserted and released alone. A
                                           core reset is released in a core cycle that is a multiple of four.
@@ -35,10 +37,12 @@ The testbench has these parts.
                                           returned frame is checked.
    case reader         cse_tb_case.svh    samples.hex, setup.txt or setup_phase.txt, and expected.txt
    scoreboards         cse_tb_case.svh    reports, LLR slots and counters against expected.txt
-   runs                cse_tb_runs.svh    the twelve runs of section 2
+   runs                cse_tb_runs.svh    the eight runs of section 2
    ==================  =================  ==================================================================
 
 Bench actions happen at falling clock edges, so that inputs are stable at the design's rising edges and outputs are read after they have settled. Before a case's setup the bench writes zero to the 32 tracked cell list entries, because they keep their contents over a core reset and are unknown at power-on.
+
+The ring crossing is a request and acknowledge handshake whose outcome does not depend on the ratio of clk_ring to clk_quarter, so the settings (263 writes a case) are loaded at 2.5 ns to keep the runs short. Every ring reset, the ring forwarding checks and the traffic during the streams use 10 ns.
 
 1.2 Port Checks
 ---------------
@@ -65,8 +69,11 @@ These checks are made in every run. They start in the 16th core cycle of the pow
                       byte 0 less one. A frame for another node is otherwise unchanged. A frame for
                       this node keeps its command, its tag (write and read) and its address, and
                       carries a status that its command allows. The node starts no frame, and
-                      ring_out_frame is low from the third ring cycle of a ring reset.
+                      ring_out_frame is low from the third ring cycle of a ring reset, or from the
+                      first in test mode.
    read data          A poll returns the tag of the read whose data it carries.
+   scan outputs       scan_out is zero while test_mode is low. In test mode the netlist's scan_out
+                      carries the chain ends, so it is not judged there.
    =================  ==============================================================================
 
 1.3 Expected Results
@@ -81,6 +88,9 @@ Every line of a case's expected.txt is judged as this table gives. All reports a
    =========================  ========================================================================
    cell                       a cell report with that identity, block index, end index and
                               hypothesis, and its offset field within the range
+   report_word, slot_data     every report word and every LLR slot (header and 864 LLRs) of the
+                              reference model, bit for bit, each met once, and no other report
+                              (phase_report_word and phase_slot_data with setup_phase.txt)
    nocell                     no cell report of that identity
    cells, dropreports         the number of cell reports and of drop reports
    dropreport                 a drop report with that end index, hypothesis and reason
@@ -90,11 +100,11 @@ Every line of a case's expected.txt is judged as this table gives. All reports a
                               and without a frame phase every codeword is met by a slot of one burst
    combined                   with setup_phase.txt, a slot with that header, whose signs agree with
                               the codeword of its frame
-   slots, slots_core_reset    the number of LLR slots (slots_core_reset in run reset_core)
-   window                     candidate records in run redirect (section 2.4)
-   drops, drops_min           DROP_COUNT after the stream
+   slots                      the number of LLR slots
+   window, record             candidate records in run redirect (section 2.4)
+   drops                      DROP_COUNT after the stream
    rate_msps                  the rate of the stream
-   reset_at, restart          the reset point and the line sent as sample 0 after a core reset
+   reset_at, restart          the core reset point and the line sent as sample 0 after it
    =========================  ========================================================================
 
 After every stream SAMPLE_COUNT must equal the samples sent less DROP_COUNT, and STATUS.overrun must be set exactly when DROP_COUNT is not zero.
@@ -105,7 +115,7 @@ After every stream SAMPLE_COUNT must equal the samples sent less DROP_COUNT, and
 2.1 Run List
 ------------
 
-The runs are these. Each starts with both resets low from time zero, waits for the engine by reading STATUS (every access is answered not ready until the engine is ready) and checks IDENTITY.
+The runs are these. Each starts with both resets low from time zero, waits for the engine by reading STATUS (every access is answered not ready until the engine is ready) and checks IDENTITY. The cases place the first block's window end on sample 283, soon after the first window (255), and bring bursts as close together as the chain allows, because each sample costs about 146 core cycles of simulation.
 
 .. table:: Runs
 
@@ -113,64 +123,70 @@ The runs are these. Each starts with both resets low from time zero, waits for t
    Run                              Case            Drives and checks                           Covers
    ===============================  ==============  ==========================================  ===============
    test=workload                    workload        the case at 7.68 Msps, all its facts, a     real-time input,
-                                                    measurement report after every cell         R1, R8, R13, S1
-                                                    report, then the sustained rate (2.2)
-   test=reset_core                  reset           core reset in mid-traffic during a write,   R6, R7
-                                                    then sample 0 in the first ready cycle
-                                                    (2.3)
-   test=reset_ring                  reset           ring resets during and after writes, each   R7
-                                                    followed by a frame in the first cycle
-                                                    (2.3), and all facts of the case
-   test=overrun                     overrun         3,000 samples at 11.25 Msps with at least   R5
-                                                    drops_min drops, STATUS.overrun and its
-                                                    clear by CONTROL, no drop at 3.84 Msps
-   test=redirect                    redirect        all facts, and candidate records against    R2
-                                                    the window metrics (2.4)
+                                                    measurement report after every cell         R1, R5, R8,
+                                                    report, then the sustained rate and the     R13, S1
+                                                    drop rule (2.2)
+   test=reset                       reset           ring resets while the chain runs, a core    R6, R7
+                                                    reset in mid-traffic during a write, then
+                                                    sample 0 in the first ready cycle (2.3)
    test=admission                   admission       admission at exactly 256 samples, and a     R3
                                                     drop at 257 (2.5)
-   test=combine +phase=1            combine         with setup_phase.txt, one slot of three     R4, S5
-                                                    bursts that agrees with frame 0's codeword
-   test=combine +phase=0            combine         with setup.txt, one slot a burst, each      R4
-                                                    agreeing with its own frame's codeword
-   test=replica                     redirect        replica reads and refused writes during     R9, R10
-                                                    the search, unchanged results, a taken
-                                                    write once the search has stopped
-   test=fairness +weak=599          fairness        the weaker cell 599 must be reported        S2
-                                                    within the case's three bursts
-   test=fairness +case=\            fairness_apart  all facts, with cells 24 samples apart      S2
-   fairness_apart                                   served in turn
+   test=combine                     combine         with setup_phase.txt, one slot of two       R4, S5
+                                                    bursts that agrees with frame 2's codeword
+   test=redirect                    redirect        all facts, one slot for each burst without  R2, R4, R9,
+                                                    a frame phase, replica reads and refused    R10
+                                                    writes during the search, candidate
+                                                    records against the window metrics, and
+                                                    the metric of 160 windows (2.4)
+   test=fairness                    fairness        the weaker cell 599, 5 samples behind 400,  S2
+                                                    must be served in the second burst
    test=ring_forward                none            register reset values and fields, every     S3, R9
                                                     status of the command table, FRAME_PHASE,
                                                     memory windows, a read with frames for
                                                     other nodes right behind it (2.6)
+   test=test_mode                   none            register access on clk_scan alone, and      modes
+                                                    both resets straight from their ports (2.7)
    ===============================  ==============  ==========================================  ===============
 
-2.2 Sustained Rate
-------------------
+The model is bit-accurate, so every run with a case also compares each report word and each LLR slot with the model's, as section 1.3 gives. The agreement and offset checks stay in, because they say what a failure means.
 
-After the workload case the run measures the highest rate at which the array loses no sample, using the workload's own samples. A segment of 500 samples at 1.3 times 7.68 Msps gives the array's rate as the samples taken, less the two that wait on average, over the segment's time. Segments of 1,500 samples then start one hundredth of a Msps below that rate and step by 0.02 Msps, down while samples are dropped and up until they are. The highest rate without a drop is printed as FIGURE sustained_msps, and the run fails below 7.68 Msps. At 8.8 Msps a segment of 1,500 samples fills the four waiting places only once the array is slower than the stream by 0.3%, so the figure can lie up to 0.03 Msps above the rate that an endless stream keeps.
+2.2 Sustained Rate and Overrun
+------------------------------
+
+After the workload case the run measures the array's rate with the workload's own samples. A segment of 600 samples at 1.3 times 7.68 Msps keeps the four waiting places full, and the array's rate is the samples taken, less the two that wait on average, over the segment's time. Its error is about two samples in 530, or 0.04 Msps. The figure is that rate less 0.01 Msps, and a segment of 400 samples at the figure must drop none. It is printed as FIGURE sustained_msps, and the run fails below 7.68 Msps.
+
+The fast segment is also the overrun test. The array ends at most one window per 128 core cycles, so at least the samples sent less the segment's time over 128 cycles, less six, must be dropped. SAMPLE_COUNT and DROP_COUNT must together grow by the samples sent, STATUS.overrun must be set, and a write of CONTROL with overrun_clear must clear it and leave DROP_COUNT as it was. The flag must stay clear through the segment at the figure.
 
 2.3 Resets
 ----------
 
-The first core cycle in which a sample is taken after the release of rst_core_n is found by a bisection of trials, each a core reset followed by one sample, with SAMPLE_COUNT read once the engine is ready. In run reset_core the case is then sent from line 0 with the setup written before it. Once line reset_at has been sent, a write of THRESHOLD is sent and rst_core_n falls with its status byte, so that the write is accepted and still crossing. During the reset the samples go on and must be ignored, and a read must be answered not ready. After the release, line restart is sent as sample 0 in the first cycle in which the engine is ready, and THRESHOLD must read its reset value, so the write was not performed after the reset. The settings (without the replica words, which a core reset keeps) are written while the stream runs, and the search is enabled within 200 samples, long before the first window ends on sample 255. Cell 611 then takes the LLR slot that cell 88 filled before the reset, so stale data would lower its agreement with the codeword.
+The first core cycle in which a sample is taken after the release of rst_core_n is found in three trials. Each is a core reset followed by samples four core cycles apart, with the search stopped so that none waits, and SAMPLE_COUNT gives the first one taken. The first trial finds it to within four cycles and the other two halve the interval. DROP_COUNT must stay zero.
 
-In run reset_ring the case is sent without a pause. Once line reset_at has been sent, the first ring cycle after the release of rst_ring_n in which a frame is answered is found by trials, and it must be at most the second (interface, section 8). A write that starts one cycle earlier must not be performed and must not leave as a whole frame. A write to measurement word 0xFF is then cut by a ring reset at its bytes 2, 7 and 12 and at ring cycles 14, 16 and 19 from its start. After each reset a read of the word starts in the first cycle and must be answered, and the word must hold its old or its new value. THRESHOLD, PEAK_HOLD, CONTROL and measurement word 0xFE must be unchanged. A read whose data is lost at a ring reset must leave the first poll after it answered no read. Every fact of the case must still hold, because the core domains run on.
+The case is then sent from line 0 with the setup written before it. From line 320 on, while cell 88's block is in the chain, the first ring cycle after the release of rst_ring_n in which a frame is answered is found by trials, and it must be at most the second (interface, section 8). A write that starts one cycle earlier must not be performed and must not leave as a whole frame. A write to measurement word 0xFF is then cut by a ring reset at its bytes 2, 7 and 12 and at ring cycles 14, 16 and 19 from its start. After each reset a read of the word starts in the first cycle and must be answered, and the word must hold its old or its new value. THRESHOLD, PEAK_HOLD, CONTROL and measurement word 0xFE must be unchanged. A read whose data is lost at a ring reset must leave the first poll after it answered no read. The ring resets must end before line reset_at, and cell 88 must have been reported by then, because the core domains run on.
 
-2.4 Redirection
----------------
+Once line reset_at has been sent, a write of THRESHOLD is sent and rst_core_n falls with its status byte, so that the write is accepted and still crossing. During the reset the samples go on and must be ignored, and a read must be answered not ready. After the release, line restart is sent as sample 0 in the first cycle in which the engine is ready, and THRESHOLD must read its reset value, so the write was not performed after the reset. The settings (without the replica words, which a core reset keeps) are written while the stream runs, and the search is enabled within 200 samples, long before the first window ends on sample 255. Cell 611 then takes the LLR slot that cell 88 filled before the reset, so stale data would change its bit-exact slot.
 
-For every listed window the run takes the largest metric among the hypotheses enabled in HYPOTHESIS_MASK (the lowest hypothesis on a tie). In window order, a window is a candidate when that metric exceeds the threshold in force, which is the metric of the last candidate for the PEAK_HOLD windows after it and THRESHOLD otherwise. After the stream the search is stopped, eight zero samples end the window in progress, and all 512 candidate words are read over the ring. Every expected candidate must have a record with its end index, hypothesis and metric, a group bit equal to the end index's parity, and a saturation bit only at metric 65535. A record that carries a listed window's metric and is not an expected candidate fails the run, because the raised threshold did not apply from the next window.
+2.4 Redirection and Window Metrics
+----------------------------------
+
+For every listed window the run takes the largest metric among the hypotheses enabled in HYPOTHESIS_MASK (the lowest hypothesis on a tie). In window order, a window is a candidate when that metric exceeds the threshold in force, which is the metric of the last candidate for the PEAK_HOLD windows after it and THRESHOLD otherwise. After the stream the search is stopped and eight zero samples end the window in progress. The write pointer of each candidate bank starts at zero after a reset (Array Unit Specification, section 5.3), so the first 16 words of each bank are read. Every expected candidate must have a record there with its end index, hypothesis and metric, in the bank of its end index's parity, with a group bit equal to that parity and a saturation bit only at metric 65535. A record that carries a listed window's metric and is not an expected candidate fails the run, because the raised threshold did not apply from the next window.
+
+The run then resets the core and sends the first 415 lines again with THRESHOLD and PEAK_HOLD at 0 and SEARCH_WINDOW at 1, so that every window writes a record and none is admitted. HYPOTHESIS_MASK enables each hypothesis alone for eight windows and then all of them for 40, and the stream waits while the mask changes. The 160 records, 80 in each bank, must match the record lines of the case bit for bit at their addresses, and ADMIT_COUNT must stay zero. This checks every search lane of both groups, the peak unit and address bits 0 to 6 of both banks.
 
 2.5 Admission
 -------------
 
-The first cell of the case (end sample 573) is released to admission when 256 samples follow it, with the chain free. The stream stops after that sample until ADMIT_COUNT shows the admission, so that the count is exact whatever the choice takes, and the cell must then decode. After a core reset the case is sent again, and the next sample follows the 256th at the shortest spacing of four core cycles, before the scheduler can have made a choice (Control Unit Specification, section 2.5). The candidate then has 257 samples after it and must be dropped with reason 0 and never reported as a cell.
+The cell of the case (end sample 283) is released to admission when 256 samples follow it, with the chain free. The stream stops after that sample until ADMIT_COUNT shows the admission, so that the count is exact whatever the choice takes, and the cell must then decode. After a core reset the case is sent again, and the next sample follows the 256th at the shortest spacing of four core cycles, before the scheduler can have made a choice (Control Unit Specification, section 2.5). The candidate then has 257 samples after it and must be dropped with reason 0, never reported as a cell, and counted in ADMIT_COUNT as dropped.
 
 2.6 Ring Forwarding
 -------------------
 
 A read of THRESHOLD is followed, one ring cycle apart, by frames for nodes 1, 255 and 2 (the last a read command) and by a poll. The three frames must leave unchanged but for byte 0, and the poll, or a later one, must return the read's tag and data.
+
+2.7 Test Mode
+-------------
+
+The run starts in functional mode and sends six samples. Then clk_core and clk_ring stop, test_mode rises, and clk_scan toggles at 10 ns with scan_en low, as in the specification's modes section but with capture. IDENTITY must read correctly over the ring on clk_scan, and THRESHOLD must read back a written value. A ring reset cut into a frame must take ring_out_frame low in the next cycle, and a poll that starts in the first cycle after the release must be answered whole, because in test mode the reset acts straight from its port. A read during a core reset must be answered not ready, and after the release SAMPLE_COUNT must read zero. The run checks no scan output, because the netlist carries the chain ends there in test mode.
 
 3 Second Review Cases
 =====================
@@ -184,60 +200,71 @@ The five cases of the second review of the plan are covered as follows.
    =====  ======================================================  ==================================================
    S1     groups A and B on one bank for 147 of 256 steps         FIGURE sustained_msps of run workload, and the
           limit the array to about 5.6 Msps                       bank assertions of the RTL in every run
-   S2     metric order starves a weaker cell 5 samples after a    runs fairness +weak=599 and fairness with case
-          stronger one                                            fairness_apart
+   S2     metric order starves a weaker cell 5 samples after a    run fairness
+          stronger one
    S3     a read response meets a frame being forwarded           run ring_forward
    S4     an asynchronous reset near a clk_quarter edge           the structure of the reset synchronizers, which
                                                                   sign-off's crossing check holds. It is not
                                                                   simulated, because every register of the RTL
                                                                   sees a reset on one edge.
-   S5     the difference encoder must add the payload             run combine +phase=1, against codewords of the
-          scrambling segments                                     full transport chain
+   S5     the difference encoder must add the payload             run combine, whose frames 2 and 4 differ in both
+          scrambling segments                                     bits of the scrambling segment, against
+                                                                  codewords and slots of the full transport chain
    =====  ======================================================  ==================================================
 
 4 Results
 =========
 
-These results came from ``signoff run signoff/cse.toml --only lock,design,bench,coverage`` on commit da13f4f (run r3 of the run table), which builds the testbench in Verilator and runs the list of design.json. For work on one run, ``tests/bench/run_bench.sh test=overrun`` builds the testbench with the same simulator options and runs the runs that it is given (all of design.json without arguments), with a log of each in build/bench/logs. The design check passed with 12 runs, no reach inside the design, no DPI and no file write.
+These results came from ``signoff run signoff/cse.toml --only design,bench,coverage,mutants`` on the working tree after commit 735848e, which builds the testbench in Verilator and runs the list of design.json. For work on one run, ``tests/bench/run_bench.sh test=reset`` builds the testbench with the same simulator options and runs the runs that it is given (all of design.json without arguments), with a log of each in build/bench/logs. The design check passed with 8 runs, no reach inside the design, no DPI and no file write, and every clock of design.json, clk_scan included, is applied by some run.
 
-.. table:: Run results, commit da13f4f
+The table gives each run's result and its time alone on one thread, with the machine shared by other work (load about 10 on 15 cores). The twelve runs before took 348 s together in the sign-off bench check, in which the workload and rate measurement alone took 63 s.
 
-   ===============================  ======  ==============================================
-   Run                              Result  Note
-   ===============================  ======  ==============================================
-   test=workload                    pass    FIGURE sustained_msps 8.80
-   test=reset_core                  pass    first sample taken 1,038 core cycles after
-                                            rst_core_n rises
-   test=reset_ring                  pass    first frame answered when it starts 2 ring
-                                            cycles after rst_ring_n rises
-   test=overrun                     pass
-   test=redirect                    pass    18 windows give 4 candidates
-   test=admission                   pass
-   test=combine +phase=1            pass
-   test=combine +phase=0            pass
-   test=replica                     pass
-   test=fairness +weak=599          pass    cell 599 is reported, 5 samples behind 400
-   test=fairness +case=\            pass
-   fairness_apart
-   test=ring_forward                pass
-   ===============================  ======  ==============================================
+.. table:: Run results
 
-Coverage over all runs is 98.6% of the RTL's lines (3,872 of 3,927) and 96.7% of its branches (1,889 of 1,954), against 90% each. The lines not reached are listed by the coverage run in its uncovered.txt.
+   ===============================  ======  ======  ========================================
+   Run                              Result  Time    Note
+   ===============================  ======  ======  ========================================
+   test=workload                    pass    8.3 s   FIGURE sustained_msps 8.75, 71 of 600
+                                                    samples dropped at 9.98 Msps
+   test=reset                       pass    9.6 s   first sample taken 1,038 core cycles
+                                                    after rst_core_n rises, first frame
+                                                    answered 2 ring cycles after rst_ring_n
+   test=admission                   pass    5.7 s
+   test=combine                     pass    6.7 s
+   test=redirect                    pass    8.3 s   18 windows give 4 candidates, 160
+                                                    window records
+   test=fairness                    pass    6.4 s   cell 599 is served in the second burst
+   test=ring_forward                pass    0.4 s
+   test=test_mode                   pass    0.1 s
+   total                                    45.5 s
+   ===============================  ======  ======  ========================================
+
+The sign-off bench check gave 58 s in all, with five runs side by side on the loaded machine, and the same runs took 37.6 s together six side by side at a lower load. The runs are therefore about 40 s together, not clearly under it. The figure is 0.05 Msps below the former 8.80, because the rate now comes from one segment above the array's rate and not from a search with segments of 1,500 samples, whose buffer let the figure stand up to 0.03 Msps above the rate of an endless stream.
+
+Coverage over all runs is 98.3% of the RTL's lines and 96.2% of its branches, against 90% each (98.6% and 96.7% with the twelve runs before). The lines not reached are listed by the coverage run in its uncovered.txt.
 
 The fairness run with blocks 5 samples apart failed on the first design, in which a peak raised one shared threshold for every hypothesis and the two timings counted as one. It has passed since the peak hold and the timing match became per primary sequence.
 
-The mutant check first runs every bench run on the RTL as its own frontend reads it, with no mutant on. There, at first, run workload reported wrong cell identities and LLR signs, while the same runs passed on the RTL. The cause was one line of the sample buffer that wrote a load-buffer entry through a variable part-select. The frontend writes it back as a part-select with a negative base, which the simulator takes without its offset, so three samples of every four of a symbol load read zero. Commit d8af3cb writes each entry under a decoded enable, and the runs then pass on both readings. The first complete mutant run after that fix (commit d8af3cb, 53 minutes on 8 cores) caught 21 of the 30 mutants drawn over all modules (70%, against 85%), with one more proved equivalent and one set aside, and passed the draw of 20 in control logic. The nine survivors include the test-mode bypasses and the scan output gates, which no run drives with test_mode high, a bit of a lane's prefix adder, an address bit of a candidate bank and a write of the scheduler's slot table. They need better tests, and the item stands in the pending list.
+The mutant check first runs every bench run on the RTL as its own frontend reads it, with no mutant on. There, at first, run workload reported wrong cell identities and LLR signs, while the same runs passed on the RTL. The cause was one line of the sample buffer that wrote a load-buffer entry through a variable part-select. The frontend writes it back as a part-select with a negative base, which the simulator takes without its offset, so three samples of every four of a symbol load read zero. Commit d8af3cb writes each entry under a decoded enable, and the runs then pass on both readings.
 
-The runs take about 480 s of processor time together, far above the 40 s that sign-off aims at. Most of it is the simulation of the array at 7.68 Msps over cases of 3,000 to 11,440 samples.
+The same run caught 27 of the 30 mutants drawn over all modules (90%, against 85%), with one more proved equivalent and one set aside, and 14 of the 20 in control logic (70%, against 70%). The eight runs before the exact checks caught 19 of 30. Comparing every report and LLR slot with the model bit for bit caught the mutants in the broadcast-channel combining, its word reads, the difference encoder and the divider. The window records caught a sum and difference select bit of one lane, a prefix adder bit of another and an address bit of candidate bank B, and run test_mode caught the core reset bypass and the ring reset bypass. Three survivors are left. The reasons below come from reading the RTL, not from a proof.
 
-The runs reset_core, reset_ring, redirect, overrun and ring_forward also passed from random and from all-ones register states of the RTL, as gate simulation starts. Each scoreboard was seen to fail once on a changed copy of a case, outside the repository. A cell line with its end index one sample late failed run workload, a window metric raised by one failed run redirect, a combined line with five blocks in place of six failed run combine +phase=1, a drop report with reason 1 in place of 0 failed run admission, and a codeword with its first 160 bits inverted failed run reset_core at an agreement of 0.815. The ring and report port checks failed on a behavioural stand-in of the design that changed one byte of a forwarded frame, and on one that changed a report word before report_ready.
+* the clock enable of the transform datapath held high outside reset and taken from the state during it. It changes only the cycles in which the datapath registers are clocked, and their values appear to be used only within the transform stages.
+* test_mode stuck high at one scan output gate. Its other input is tied low in the RTL, so scan_out stays zero. The chain end that drives it exists only in the netlist.
+* an address bit of one of the reset writes of the scheduler's slot reference table. Every slot's reference is written when the slot starts, before it is read, so its reset value is never used.
+
+The six survivors of the control draw are the broadcast-channel datapath enable in one state and a product select, a drop check enable in the scheduler, the write enable of candidate bank B, an array stall flag and the broadcast-channel input shift at the end of a pass.
+
+Each scoreboard was seen to fail once on a changed copy of a case, outside the repository, before the runs were shortened. A cell line with its end index one sample late failed run workload, a window metric raised by one failed run redirect, a combined line with five blocks in place of six failed run combine, a drop report with reason 1 in place of 0 failed run admission, and a codeword with its first 160 bits inverted failed the core reset run at an agreement of 0.815. The ring and report port checks failed on a behavioural stand-in of the design that changed one byte of a forwarded frame, and on one that changed a report word before report_ready.
 
 5 Limits
 ========
 
 The testbench leaves these points unchecked.
 
-* The interface gives the time from the release of rst_core_n to the engine being ready only as about 1,100 core cycles. Run reset_core measures it and judges the sample in the first ready cycle, not the number.
+* The interface gives the time from the release of rst_core_n to the engine being ready only as about 1,100 core cycles. Run reset measures it and judges the sample in the first ready cycle, not the number.
 * The ring forwarding latency is checked to be the same for every frame, not against a number.
 * A core reset that falls close to a clk_quarter edge is not simulated (case S4).
 * The 24-cycle peak latency and the bank separation are checked by RTL assertions, not by the testbench.
+* In test mode a core reset stops the divided clocks for as long as it lasts, because the phase counter is held, and it ends at once, so the registers of clk_half and clk_quarter never see it. Run test_mode therefore checks only what the core domain holds (SAMPLE_COUNT) after such a reset.
+* A run that only loads settings or reads candidate records runs clk_ring at 2.5 ns. The crossing is not simulated at other ratios of clk_ring to clk_quarter than these two.

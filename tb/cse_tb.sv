@@ -93,11 +93,25 @@ module cse_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  // clk_ring runs at 10 ns, or at ring_fast_ns while a run loads settings.
+  // The run in test mode stops clk_core and clk_ring and toggles clk_scan.
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_FAST_NS   = 2.5;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
   real    core_period_ns;
   real    core_high_ns;
   real    core_low_ns;
+  real    ring_half_ns;
+  bit     core_clock_on;
+  bit     ring_clock_on;
+  bit     scan_clock_on;
+  bit     ring_on_scan;
   longint core_cycle;
   longint ring_cycle;
+  wire    ring_host_clock;
+
+  assign ring_host_clock = ring_on_scan ? clk_scan : clk_ring;
 
   initial begin
     clk_core       = 1'b0;
@@ -108,6 +122,11 @@ module cse_tb;
     scan_in        = 16'd0;
     core_cycle     = 0;
     ring_cycle     = 0;
+    core_clock_on  = 1'b1;
+    ring_clock_on  = 1'b1;
+    scan_clock_on  = 1'b0;
+    ring_on_scan   = 1'b0;
+    ring_half_ns   = RING_PERIOD_NS / 2.0;
     core_period_ns = 0.8889;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.8889;
@@ -118,6 +137,8 @@ module cse_tb;
 
   always begin
     #(core_low_ns);
+    if (!core_clock_on)
+      wait (core_clock_on);
     clk_core = 1'b1;
     #(core_high_ns);
     clk_core = 1'b0;
@@ -127,18 +148,36 @@ module cse_tb;
   initial begin
     #2.3;
     forever begin
+      if (!ring_clock_on)
+        wait (ring_clock_on);
       clk_ring = 1'b1;
-      #5.0;
+      #(ring_half_ns);
       clk_ring = 1'b0;
-      #5.0;
+      #(ring_half_ns);
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      if (!scan_clock_on)
+        wait (scan_clock_on);
+      clk_scan = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      clk_scan = 1'b0;
+      #(SCAN_PERIOD_NS / 2.0);
     end
   end
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
-  always @(posedge clk_ring)
+  always @(posedge ring_host_clock)
     ring_cycle <= ring_cycle + 1;
+
+  task automatic ring_speed(input bit fast);
+    ring_half_ns = (fast ? RING_FAST_NS : RING_PERIOD_NS) / 2.0;
+  endtask
 
   // ==========================================================================
   // Bench parts
@@ -178,15 +217,13 @@ module cse_tb;
     end
 
   `CSE_RUN("workload",     run_workload)
-  `CSE_RUN("reset_core",   run_reset_core)
-  `CSE_RUN("reset_ring",   run_reset_ring)
-  `CSE_RUN("overrun",      run_overrun)
+  `CSE_RUN("reset",        run_reset)
   `CSE_RUN("redirect",     run_redirect)
   `CSE_RUN("admission",    run_admission)
   `CSE_RUN("combine",      run_combine)
-  `CSE_RUN("replica",      run_replica)
   `CSE_RUN("fairness",     run_fairness)
   `CSE_RUN("ring_forward", run_ring_forward)
+  `CSE_RUN("test_mode",    run_test_mode)
 
   initial begin
     run_ended   = 1'b0;
@@ -200,8 +237,8 @@ module cse_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("cse_tb: run %s, case %s, seed %0d, clk_core period %0.4f ns", test_name, case_name, seed, core_period_ns);
-    if (!(test_name inside {"workload", "reset_core", "reset_ring", "overrun", "redirect", "admission", "combine",
-                            "replica", "fairness", "ring_forward"}))
+    if (!(test_name inside {"workload", "reset", "redirect", "admission", "combine", "fairness", "ring_forward",
+                            "test_mode"}))
       abort_run($sformatf("unknown run %s", test_name));
 
     #0.1;

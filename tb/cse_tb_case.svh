@@ -22,6 +22,14 @@
   int           window_end[$];
   int           window_hypothesis[$];
   int           window_metric[$];
+  int           record_end[$];
+  int           record_hypothesis[$];
+  int           record_metric[$];
+  int           record_saturated[$];
+  logic [14:0]  record_mask[$];
+  logic [63:0]  exact_reports[$];
+  logic [127:0] exact_headers[$];
+  logic [6911:0] exact_slots[$];
   int           drop_end[$];
   int           drop_hypothesis[$];
   int           drop_reason[$];
@@ -43,6 +51,7 @@
   logic [63:0]  case_replica[256];
 
   string case_folder;
+  string exact_prefix;
 
   initial begin
     case_folder = "tests/cases";
@@ -88,6 +97,24 @@
     while (split < text.len() && (text[split] == "-" || text[split] == ":" || text[split] == "."))
       split = split + 1;
     high = text.substr(split, text.len() - 1).atoi();
+  endfunction
+
+  function automatic logic [127:0] hex_bits_128(input string text);
+    logic [127:0] bits;
+    int index;
+    bits = '0;
+    for (index = 0; index < 32; index++)
+      bits[127 - 4 * index -: 4] = 4'(hex_digit(text[index]));
+    return bits;
+  endfunction
+
+  function automatic logic [6911:0] hex_bits_6912(input string text);
+    logic [6911:0] bits;
+    int index;
+    bits = '0;
+    for (index = 0; index < 1728; index++)
+      bits[6911 - 4 * index -: 4] = 4'(hex_digit(text[index]));
+    return bits;
   endfunction
 
   function automatic void split_words(input string line, output string words[$]);
@@ -207,6 +234,14 @@
     window_end.delete();
     window_hypothesis.delete();
     window_metric.delete();
+    record_end.delete();
+    record_hypothesis.delete();
+    record_metric.delete();
+    record_saturated.delete();
+    record_mask.delete();
+    exact_reports.delete();
+    exact_headers.delete();
+    exact_slots.delete();
     drop_end.delete();
     drop_hypothesis.delete();
     drop_reason.delete();
@@ -262,6 +297,24 @@
         codeword_id.push_back(field[0].atoi());
         codeword_frame.push_back(field[1].atoi());
         codeword_bits.push_back(bits);
+      end else if (keyword == "record") begin
+        if (count < 6)
+          abort_run($sformatf("unreadable record line in expected.txt: %s", line));
+        record_end.push_back(field[0].atoi());
+        record_hypothesis.push_back(field[1].atoi());
+        record_metric.push_back(field[2].atoi());
+        record_saturated.push_back(field[3].atoi());
+        record_mask.push_back(15'(field[4].atohex()));
+      end else if (keyword == {exact_prefix, "report_word"}) begin
+        exact_reports.push_back(64'(hex_bits_128({"0000000000000000", field[0]})));
+      end else if (keyword == {exact_prefix, "slot_data"}) begin
+        if (count < 3 || field[0].len() != 32 || field[1].len() != 1728)
+          abort_run($sformatf("unreadable slot_data line in expected.txt: %s", line.substr(0, 60)));
+        exact_headers.push_back(hex_bits_128(field[0]));
+        exact_slots.push_back(hex_bits_6912(field[1]));
+      end else if (keyword == "report_word" || keyword == "slot_data" || keyword == "phase_report_word" ||
+                   keyword == "phase_slot_data") begin
+        // facts of the other setup
       end else if (keyword == "window") begin
         if (count < 4)
           abort_run($sformatf("unreadable window line in expected.txt: %s", line));
@@ -301,6 +354,7 @@
   task automatic load_case(input string default_case, input string setup_file);
     if (case_name == "")
       case_name = default_case;
+    exact_prefix = (setup_file == "setup_phase.txt") ? "phase_" : "";
     read_samples();
     read_setup(setup_file);
     read_expected();
@@ -473,6 +527,8 @@
     logic [63:0] word;
     logic [127:0] header;
     score_cells(first_report, weak_cell);
+    if (exact_reports.size() > 0)
+      score_exact(first_report, first_slot);
     if (weak_cell >= 0) begin
       found = 1'b0;
       for (report = first_report; report < reports.size(); report++)
@@ -537,6 +593,42 @@
         check(found, $sformatf("no LLR slot of cell %0d from frame %0d with %0d bursts and %0d blocks combined",
                                combined_id[index], combined_frame[index], combined_bursts[index], combined_blocks[index]));
       end
+    end
+  endfunction
+
+  // Reports and slots against the model's words, bit for bit and in any
+  // order, each expected one met once
+  function automatic void score_exact(input int first_report, input int first_slot);
+    int  index;
+    int  other;
+    bit  used[$];
+    bit  found;
+    used.delete();
+    for (other = first_report; other < reports.size(); other++)
+      used.push_back(1'b0);
+    for (index = 0; index < exact_reports.size(); index++) begin
+      found = 1'b0;
+      for (other = first_report; other < reports.size() && !found; other++)
+        if (!used[other - first_report] && reports[other] === exact_reports[index]) begin
+          used[other - first_report] = 1'b1;
+          found = 1'b1;
+        end
+      check(found, $sformatf("no report word %h (%s)", exact_reports[index], report_text(exact_reports[index])));
+    end
+    check(reports.size() - first_report == exact_reports.size(),
+          $sformatf("%0d reports, the model makes %0d", reports.size() - first_report, exact_reports.size()));
+    used.delete();
+    for (other = first_slot; other < llr_headers.size(); other++)
+      used.push_back(1'b0);
+    for (index = 0; index < exact_headers.size(); index++) begin
+      found = 1'b0;
+      for (other = first_slot; other < llr_headers.size() && !found; other++)
+        if (!used[other - first_slot] && llr_headers[other] === exact_headers[index] && llr_slots[other] === exact_slots[index]) begin
+          used[other - first_slot] = 1'b1;
+          found = 1'b1;
+        end
+      check(found, $sformatf("no LLR slot equal to the model's slot %0d of cell %0d, header %h", index,
+                             exact_headers[index][9:0], exact_headers[index]));
     end
   endfunction
 

@@ -57,13 +57,13 @@
   endtask
 
   task automatic ring_reset_assert();
-    @(negedge clk_ring);
+    @(negedge ring_host_clock);
     rst_ring_n            = 1'b0;
     ring_reset_fall_cycle = ring_cycle;
   endtask
 
   task automatic ring_reset_release();
-    @(negedge clk_ring);
+    @(negedge ring_host_clock);
     rst_ring_n = 1'b1;
   endtask
 
@@ -71,7 +71,7 @@
   task automatic power_on_reset();
     repeat (16) @(negedge clk_core);
     core_checks_on = 1'b1;
-    repeat (4) @(negedge clk_ring);
+    repeat (4) @(negedge ring_host_clock);
     ring_checks_on = 1'b1;
     ring_reset_release();
     core_reset_release();
@@ -204,6 +204,16 @@
     end else begin
       sample_valid <= 1'b0;
     end
+  end
+
+  // ==========================================================================
+  // Scan outputs
+  // ==========================================================================
+  // Low in functional mode. In test mode they carry the chain ends of the
+  // netlist, so they are not judged there.
+  always @(negedge clk_core) begin
+    if (core_checks_on && test_mode === 1'b0)
+      check(scan_out === 16'd0, $sformatf("scan_out 0x%h with test_mode low", scan_out));
   end
 
   // ==========================================================================

@@ -103,8 +103,9 @@
     ring_reset_at_byte   = -1;
   end
 
-  always @(negedge clk_ring) begin
-    if (ring_checks_on && !rst_ring_n && ring_cycle > ring_reset_fall_cycle + 2)
+  always @(negedge ring_host_clock) begin
+    // In test mode the reset acts in the next cycle, with no synchronizer.
+    if (ring_checks_on && !rst_ring_n && ring_cycle > ring_reset_fall_cycle + (test_mode ? 0 : 2))
       check(ring_out_frame !== 1'b1, "ring_out_frame high during ring reset");
     if (ring_checks_on && rst_ring_n && ring_out_frame === 1'b1) begin
       if (!ring_receiving) begin
@@ -212,7 +213,7 @@
     int index;
     for (index = 0; index < 13; index++) begin
       if (index > 0 || !now)
-        @(negedge clk_ring);
+        @(negedge ring_host_clock);
       if (index == 0) begin
         ring_sent_start.push_back(ring_cycle);
         ring_frames_sent = ring_frames_sent + 1;
@@ -230,7 +231,7 @@
       ring_in_data  = frame[103 - 8 * index -: 8];
     end
     repeat (ring_gap) begin
-      @(negedge clk_ring);
+      @(negedge ring_host_clock);
       ring_in_frame = 1'b0;
       ring_in_data  = 8'd0;
     end
@@ -241,7 +242,7 @@
     int waited;
     waited = 0;
     while (ring_received.size() == 0 && waited < 40) begin
-      @(negedge clk_ring);
+      @(negedge ring_host_clock);
       waited = waited + 1;
     end
     if (ring_received.size() == 0) begin

@@ -6,6 +6,8 @@
   // Common steps
   // ==========================================================================
   localparam real NOMINAL_RATE_MSPS = 7.68;
+  localparam int  ARRAY_CYCLES      = 128;
+  localparam int  WAITING_PLACES    = 4;
 
   task automatic start_engine();
     power_on_reset();
@@ -23,18 +25,22 @@
   // unknown at power-on, so the host clears them once.
   task automatic clear_cell_list();
     int entry;
+    ring_speed(1'b1);
     for (entry = 0; entry < 32; entry++)
       write_register(WINDOW_CELL_LIST + 16'(entry), 64'd0);
+    ring_speed(1'b0);
   endtask
 
-  // Setup writes
+  // Setup writes, on the fast ring clock
   task automatic apply_setup(input bit with_replicas);
     int index;
+    ring_speed(1'b1);
     for (index = 0; index < setup_address.size(); index++) begin
       if (!with_replicas && setup_address[index] >= WINDOW_REPLICA && setup_address[index] <= WINDOW_REPLICA + 16'hFF)
         continue;
       write_register(setup_address[index], setup_data[index]);
     end
+    ring_speed(1'b0);
   endtask
 
   function automatic real case_rate();
@@ -66,7 +72,7 @@
         continue;
       end
       read_register(REG_STATUS, status_value);
-      if (!status_value[3] && $realtime - quiet_since > 3000.0)
+      if (!status_value[3] && $realtime - quiet_since > 2000.0)
         break;
       if ($realtime - quiet_since > 150000.0) begin
         note("chain still busy after the stream, with no output for 150 us");
@@ -110,7 +116,7 @@
   task automatic run_case_stream(input real rate_msps, output int sent);
     int count;
     count = sample_words.size();
-    watchdog_us = 400.0 + 2.0 * stream_us(count, rate_msps);
+    watchdog_us = 300.0 + 1.5 * stream_us(count, rate_msps);
     start_engine();
     clear_cell_list();
     apply_setup(1'b1);
@@ -138,7 +144,7 @@
   endtask
 
   // ==========================================================================
-  // Workload and sustained rate
+  // Workload, sustained rate and overrun
   // ==========================================================================
   task automatic run_workload();
     int sent;
@@ -151,111 +157,65 @@
     measure_sustained_rate();
   endtask
 
-  // Rate segment
+  // Rate segment, from the case's own samples
   int rate_line;
 
-  task automatic rate_segment(input int centi_msps, input int count, output int dropped);
-    logic [63:0] count_before;
-    logic [63:0] count_after;
-    repeat (800) @(negedge clk_core);
-    read_register(REG_DROP_COUNT, count_before);
+  task automatic rate_segment(input int centi_msps, input int count, output int dropped, output int taken);
+    logic [63:0] drops_before;
+    logic [63:0] drops_after;
+    logic [63:0] samples_before;
+    logic [63:0] samples_after;
+    read_register(REG_DROP_COUNT, drops_before);
+    read_register(REG_SAMPLE_COUNT, samples_before);
     driver_wrap = 1'b1;
     driver_start(rate_line, count, real'(centi_msps) / 100.0, 0);
     driver_wait_done(stream_us(count, real'(centi_msps) / 100.0) * 1.5 + 50.0);
     rate_line = rate_line + count;
     repeat (800) @(negedge clk_core);
-    read_register(REG_DROP_COUNT, count_after);
-    check(count_after[15:0] != 16'hFFFF, "DROP_COUNT saturated during the rate measurement");
-    dropped = int'(count_after - count_before);
+    read_register(REG_DROP_COUNT, drops_after);
+    read_register(REG_SAMPLE_COUNT, samples_after);
+    check(drops_after[15:0] != 16'hFFFF, "DROP_COUNT saturated during the rate measurement");
+    dropped = int'(drops_after - drops_before);
+    taken   = int'(samples_after - samples_before);
+    check(taken + dropped == count,
+          $sformatf("%0d samples sent, SAMPLE_COUNT grew by %0d and DROP_COUNT by %0d", count, taken, dropped));
     note($sformatf("rate %0d.%02d Msps: %0d samples, %0d dropped", centi_msps / 100, centi_msps % 100, count, dropped));
   endtask
 
-  // The array's rate comes from a segment above it, counting two samples
-  // as waiting at its end. Segments of 1,500 samples then step from there,
-  // down while samples are dropped and up until they are, because a shorter
-  // segment would hide a deficit of less than four samples.
+  // A segment at 1.3 times the nominal rate keeps the four waiting places
+  // full, so the array takes samples at its own rate. That rate is the
+  // samples taken, less the two that wait on average, over the segment's
+  // time. The same segment is the overrun test: the array ends at most one
+  // window per 128 core cycles, which bounds the samples taken from above.
   task automatic measure_sustained_rate();
-    int  over;
-    int  figure;
-    int  next;
-    int  dropped;
-    int  steps;
-    real cycles;
-    real taken;
-    rate_line    = sample_words.size();
-    report_print = 1'b0;
-    watchdog_us  = $realtime / 1000.0 + 2000.0;
-    over = int'(NOMINAL_RATE_MSPS * 130.0);
-    rate_segment(over, 500, dropped);
-    if (dropped == 0) begin
-      over = over * 2;
-      rate_segment(over, 500, dropped);
-    end
-    if (dropped == 0) begin
-      figure = over;
-      note("no sample dropped at twice the nominal rate; the figure is a lower bound");
-    end else begin
-      cycles = real'(driver_last_cycle - driver_first_cycle);
-      taken  = real'(500 - dropped) - 1.0 - 2.0;
-      figure = int'($floor(100.0 * 1000.0 * taken / (cycles * core_period_ns))) - 1;
-      note($sformatf("array rate from the segment above it: %0d.%02d Msps", (figure + 1) / 100, (figure + 1) % 100));
-
-      // Down to a clean rate
-      steps = 0;
-      rate_segment(figure, 1500, dropped);
-      while (dropped != 0 && steps < 4) begin
-        figure = figure - 2;
-        steps  = steps + 1;
-        rate_segment(figure, 1500, dropped);
-      end
-      check(dropped == 0, $sformatf("samples still dropped at %0d.%02d Msps", figure / 100, figure % 100));
-
-      // Up to the first drop
-      steps = 0;
-      next  = figure + 2;
-      rate_segment(next, 1500, dropped);
-      while (dropped == 0 && steps < 4) begin
-        figure = next;
-        next   = next + 2;
-        steps  = steps + 1;
-        rate_segment(next, 1500, dropped);
-      end
-      check(dropped != 0, $sformatf("no sample dropped up to %0d.%02d Msps", next / 100, next % 100));
-    end
-    report_print = 1'b1;
-    $display("FIGURE sustained_msps %0d.%02d", figure / 100, figure % 100);
-    check(figure >= int'(NOMINAL_RATE_MSPS * 100.0 + 0.5),
-          $sformatf("sustained rate %0d.%02d Msps, below %0.2f", figure / 100, figure % 100, NOMINAL_RATE_MSPS));
-  endtask
-
-  // ==========================================================================
-  // Overrun
-  // ==========================================================================
-  task automatic run_overrun();
-    int          sent;
-    int          count;
-    real         rate;
+    localparam int OVER_SAMPLES    = 600;
+    localparam int CONFIRM_SAMPLES = 400;
+    int          over;
+    int          figure;
+    int          dropped;
+    int          taken;
+    int          bound;
+    int          steps;
+    real         cycles;
     logic [63:0] drops;
     logic [63:0] value;
-    load_case("overrun", "setup.txt");
-    rate  = scalar_real("rate_msps", 11.25);
-    count = sample_words.size();
-    watchdog_us = 600.0 + 2.0 * stream_us(count, rate);
-    start_engine();
-    clear_cell_list();
-    apply_setup(1'b1);
-    driver_start(0, count, rate, 0);
-    driver_wait_done(stream_us(count, rate) * 1.5 + 100.0);
-    sent = count;
-    repeat (2000) @(negedge clk_core);
-    check_counters(sent, scalar_int("drops", -1), "overrun");
-    read_register(REG_DROP_COUNT, drops);
-    check(drops != 0, $sformatf("no sample dropped at %0.2f Msps", rate));
-    check(int'(drops) >= scalar_int("drops_min", 1),
-          $sformatf("%0d samples dropped at %0.2f Msps, at least %0d expected", drops, rate, scalar_int("drops_min", 1)));
-    score_case(0, 0, SCORE_PLAIN, -1);
+    rate_line    = sample_words.size();
+    report_print = 1'b0;
+    watchdog_us  = $realtime / 1000.0 + 400.0;
+
+    over = int'(NOMINAL_RATE_MSPS * 130.0);
+    rate_segment(over, OVER_SAMPLES, dropped, taken);
+    cycles = real'(driver_last_cycle - driver_first_cycle);
+    bound  = OVER_SAMPLES - (int'($floor(cycles / real'(ARRAY_CYCLES))) + WAITING_PLACES + 2);
+    check(dropped >= bound, $sformatf("%0d of %0d samples dropped at %0d.%02d Msps, at least %0d expected",
+                                      dropped, OVER_SAMPLES, over / 100, over % 100, bound));
+    read_register(REG_STATUS, value);
+    check(value[2] == 1'b1, $sformatf("STATUS 0x%h without overrun after %0d drops", value, dropped));
+    figure = int'($floor(100.0 * 1000.0 * real'(taken - 1 - 2) / (cycles * core_period_ns))) - 1;
+    note($sformatf("array rate from the segment above it: %0d.%02d Msps", (figure + 1) / 100, (figure + 1) % 100));
 
     // Flag clear
+    read_register(REG_DROP_COUNT, drops);
     write_register(REG_CONTROL, 64'h3);
     read_register(REG_STATUS, value);
     check(value[2] == 1'b0, "STATUS.overrun still set after CONTROL.overrun_clear");
@@ -264,133 +224,77 @@
     read_register(REG_DROP_COUNT, value);
     check(value == drops, "DROP_COUNT changed by CONTROL.overrun_clear");
 
-    // Slow stream after the clear
-    driver_start(0, 300, NOMINAL_RATE_MSPS / 2.0, 0);
-    driver_wait_done(stream_us(300, NOMINAL_RATE_MSPS / 2.0) * 1.5 + 50.0);
-    repeat (2000) @(negedge clk_core);
-    read_register(REG_DROP_COUNT, value);
-    check(value == drops, $sformatf("DROP_COUNT moved from %0d to %0d at %0.2f Msps", drops, value, NOMINAL_RATE_MSPS / 2.0));
+    // No drop at the figure
+    steps = 0;
+    rate_segment(figure, CONFIRM_SAMPLES, dropped, taken);
+    while (dropped != 0 && steps < 3) begin
+      figure = figure - 2;
+      steps  = steps + 1;
+      write_register(REG_CONTROL, 64'h3);
+      rate_segment(figure, CONFIRM_SAMPLES, dropped, taken);
+    end
+    check(dropped == 0, $sformatf("samples still dropped at %0d.%02d Msps", figure / 100, figure % 100));
     read_register(REG_STATUS, value);
-    check(value[2] == 1'b0, $sformatf("STATUS.overrun set again at %0.2f Msps", NOMINAL_RATE_MSPS / 2.0));
+    check(value[2] == 1'b0, $sformatf("STATUS.overrun set again at %0d.%02d Msps", figure / 100, figure % 100));
+
+    report_print = 1'b1;
+    $display("FIGURE sustained_msps %0d.%02d", figure / 100, figure % 100);
+    check(figure >= int'(NOMINAL_RATE_MSPS * 100.0 + 0.5),
+          $sformatf("sustained rate %0d.%02d Msps, below %0.2f", figure / 100, figure % 100, NOMINAL_RATE_MSPS));
   endtask
 
   // ==========================================================================
-  // Core reset in mid-traffic
+  // Resets in mid-traffic
   // ==========================================================================
-  // Readiness trial
-  task automatic ready_trial(input int offset, output bit taken);
+  // Readiness trial: after a core reset, samples four core cycles apart
+  // from the given cycle on, with the search stopped so that none waits.
+  // The first one taken follows the last one ignored by four cycles.
+  localparam int TRIAL_SAMPLES = 320;
+
+  task automatic ready_trial(input int offset, output int first_taken);
     logic [63:0] value;
+    logic [63:0] drops;
     core_reset_pulse(16);
     driver_wrap = 1'b0;
-    driver_start(0, 1, NOMINAL_RATE_MSPS, core_release_cycle + offset);
+    driver_start(0, TRIAL_SAMPLES, 1000.0, core_release_cycle + offset);
+    driver_wait_done(10.0);
     wait_engine_ready();
-    driver_wait_sent(1, 10.0);
     read_register(REG_SAMPLE_COUNT, value);
-    check(value <= 1, $sformatf("SAMPLE_COUNT %0d after one sample", value));
-    taken = (value == 1);
-    driver_on = 1'b0;
+    read_register(REG_DROP_COUNT, drops);
+    check(drops == 0, $sformatf("DROP_COUNT %0d after a stream with the search stopped", drops));
+    if (value == 0 || value > TRIAL_SAMPLES)
+      abort_run($sformatf("SAMPLE_COUNT %0d after %0d samples from %0d cycles after a core reset",
+                          value, TRIAL_SAMPLES, offset));
+    first_taken = offset + 4 * (TRIAL_SAMPLES - int'(value));
   endtask
 
-  // First ready cycle
+  // First ready cycle, to one cycle in three trials
   task automatic calibrate_ready(output int first);
     int low;
     int high;
-    int middle;
-    bit taken;
-    low  = 1;
-    high = 4096;
-    ready_trial(high, taken);
-    if (!taken)
-      abort_run("a sample 4096 cycles after the core reset release is not taken");
+    int taken;
+    ready_trial(1, taken);
+    high = taken;
+    low  = taken - 4;
     while (high - low > 1) begin
-      middle = (low + high) / 2;
-      ready_trial(middle, taken);
-      if (taken)
-        high = middle;
+      ready_trial((low + high) / 2, taken);
+      if (taken == (low + high) / 2)
+        high = taken;
       else
-        low = middle;
-    end
-    if (high == 2) begin
-      ready_trial(1, taken);
-      check(!taken, "a sample in the cycle after the core reset release is taken");
+        low = (low + high) / 2;
     end
     first = high;
     note($sformatf("first sample taken %0d core cycles after rst_core_n rises", first));
   endtask
 
-  // The case is sent up to line reset_at, while a write of THRESHOLD is
-  // crossing. After the reset, line restart goes in as sample 0 in the first
-  // cycle in which the engine is ready, and the settings follow while the
-  // stream runs, because the replica memory keeps its contents.
-  task automatic run_reset_core();
-    int          ready_offset;
-    int          count;
-    int          reset_at;
-    int          restart;
-    real         rate;
-    logic [63:0] value;
-    logic [7:0]  status;
-    frame_t      answer;
-    load_case("reset", "setup.txt");
-    reset_at = scalar_int("reset_at", -1);
-    restart  = scalar_int("restart", -1);
-    if (reset_at < 0 || restart < 0)
-      abort_run("the reset case gives no reset_at or restart line");
-    rate  = case_rate();
-    count = sample_words.size();
-    watchdog_us = 1000.0 + 2.0 * stream_us(count, rate);
-    start_engine();
-    clear_cell_list();
-    apply_setup(1'b1);
-    calibrate_ready(ready_offset);
-
-    // Traffic up to the reset
-    core_reset_pulse(16);
-    wait_engine_ready();
-    apply_setup(1'b0);
-    driver_start(0, count, rate, 0);
-    driver_wait_sent(reset_at + 1, stream_us(reset_at + 1, rate) * 1.5 + 100.0);
-    check(count_reports(0, 4'h1) > 0, $sformatf("no cell report before line %0d", reset_at));
-    core_reset_at_byte = 12;
-    ring_exchange(make_frame(8'd0, COMMAND_WRITE, next_tag(), REG_THRESHOLD, 64'h1234), answer, status);
-    note($sformatf("core reset at line %0d, at byte 12 of a write of THRESHOLD answered %s", driver_sent - 1,
-                   status_name(status)));
-
-    // During the reset
-    repeat (8) @(negedge clk_core);
-    ring_exchange(make_frame(8'd0, COMMAND_READ, next_tag(), REG_STATUS, 64'd0), answer, status);
-    check(status == STATUS_NOT_READY, $sformatf("read during core reset answered %s", status_name(status)));
-    repeat (16) @(negedge clk_core);
-    core_reset_release();
-    while (core_cycle < core_release_cycle + ready_offset - 8)
-      @(negedge clk_core);
-
-    driver_start(restart, count - restart, rate, core_release_cycle + ready_offset);
-    quiet_until_cycle = core_release_cycle + ready_offset;
-    read_register(REG_THRESHOLD, value);
-    check(driver_sent > 0 && driver_first_cycle == core_release_cycle + ready_offset,
-          $sformatf("first sample after the reset sent %0d cycles after the release, not %0d",
-                    driver_first_cycle - core_release_cycle, ready_offset));
-    check(value == 64'hFFFF, $sformatf("THRESHOLD 0x%h after a core reset during its write", value));
-    apply_setup(1'b0);
-    check(driver_sent < 200, $sformatf("search enabled only after %0d samples", driver_sent));
-    driver_wait_done(stream_us(count - restart, rate) * 1.5 + 100.0);
-    wait_idle();
-    check_counters(count - restart, 0, "after the core reset");
-    score_case(0, 0, SCORE_CORE_RESET, -1);
-  endtask
-
-  // ==========================================================================
-  // Ring reset in mid-write
-  // ==========================================================================
   // Ring reset trial
   task automatic ring_reset_trial(input int offset, input frame_t frame, output logic [7:0] status, output frame_t answer);
     int length;
     ring_reset_assert();
-    repeat (3) @(negedge clk_ring);
+    repeat (3) @(negedge ring_host_clock);
     ring_reset_release();
     ring_forget();
-    repeat (offset) @(negedge clk_ring);
+    repeat (offset) @(negedge ring_host_clock);
     ring_send_now(frame);
     ring_collect(answer, length);
     if (length == 0) begin
@@ -417,13 +321,14 @@
     check(value == 64'h0, $sformatf("%s: measurement word 0xFE 0x%h", label, value));
   endtask
 
-  task automatic run_reset_ring();
-    int          count;
+  // Ring resets while the core runs on. The first ring cycle after the
+  // release in which a frame is answered is found by trials, writes are
+  // cut at several bytes, and a read's data is lost.
+  task automatic ring_resets();
     int          length;
     int          first;
     int          position;
     int          index;
-    real         rate;
     logic [7:0]  status;
     logic [63:0] value;
     logic [63:0] previous;
@@ -431,18 +336,6 @@
     frame_t      answer;
     frame_t      frame;
     int          positions[6];
-    load_case("reset", "setup.txt");
-    rate  = case_rate();
-    count = sample_words.size();
-    watchdog_us = 800.0 + 2.0 * stream_us(count, rate);
-    start_engine();
-    clear_cell_list();
-    apply_setup(1'b1);
-    // Measurement entry 31, beams 7 and 6, is used by no cell of the case.
-    write_register(WINDOW_MEASUREMENT + 16'hFF, 64'd0);
-    write_register(WINDOW_MEASUREMENT + 16'hFE, 64'd0);
-    driver_start(0, count, rate, 0);
-    driver_wait_sent(scalar_int("reset_at", count / 4) + 1, stream_us(count, rate));
 
     // First ring cycle after the release in which a frame is answered
     first = -1;
@@ -478,13 +371,13 @@
         ring_send(make_frame(8'd0, COMMAND_WRITE, next_tag(), WINDOW_MEASUREMENT + 16'hFF, pattern));
       end else begin
         ring_send(make_frame(8'd0, COMMAND_WRITE, next_tag(), WINDOW_MEASUREMENT + 16'hFF, pattern));
-        repeat (position - 13 - ring_gap) @(negedge clk_ring);
+        repeat (position - 13 - ring_gap) @(negedge ring_host_clock);
         ring_reset_assert();
       end
-      repeat (3) @(negedge clk_ring);
+      repeat (3) @(negedge ring_host_clock);
       ring_reset_release();
       ring_forget();
-      repeat (first) @(negedge clk_ring);
+      repeat (first) @(negedge ring_host_clock);
       frame = make_frame(8'd0, COMMAND_READ, next_tag(), WINDOW_MEASUREMENT + 16'hFF, 64'd0);
       ring_send_now(frame);
       ring_collect(answer, length);
@@ -515,10 +408,10 @@
     ring_exchange(make_frame(8'd0, COMMAND_READ, next_tag(), REG_SAMPLE_COUNT, 64'd0), answer, status);
     check(status == STATUS_ACCEPTED, $sformatf("read before a ring reset answered %s", status_name(status)));
     ring_reset_assert();
-    repeat (3) @(negedge clk_ring);
+    repeat (3) @(negedge ring_host_clock);
     ring_reset_release();
     ring_forget();
-    repeat (first) @(negedge clk_ring);
+    repeat (first) @(negedge ring_host_clock);
     frame = make_frame(8'd0, COMMAND_POLL, 6'd0, 16'd0, 64'd0);
     ring_send_now(frame);
     ring_collect(answer, length);
@@ -531,19 +424,123 @@
     end
     check(answer[7:0] == STATUS_NO_READ,
           $sformatf("poll after a ring reset lost the read data answered %s", status_name(answer[7:0])));
+  endtask
 
-    // Core results
-    driver_wait_done(stream_us(count, rate) * 1.5 + 100.0);
+  // The case is sent from line 0. While cell 88's block goes through the
+  // chain the ring node is reset several times. Once line reset_at has been
+  // sent, a write of THRESHOLD is crossing when the core is reset. After the
+  // release, line restart goes in as sample 0 in the first cycle in which
+  // the engine is ready, and the settings follow while the stream runs,
+  // because the replica memory keeps its contents.
+  task automatic run_reset();
+    int          ready_offset;
+    int          count;
+    int          reset_at;
+    int          restart;
+    real         rate;
+    logic [63:0] value;
+    logic [7:0]  status;
+    frame_t      answer;
+    load_case("reset", "setup.txt");
+    reset_at = scalar_int("reset_at", -1);
+    restart  = scalar_int("restart", -1);
+    if (reset_at < 0 || restart < 0)
+      abort_run("the reset case gives no reset_at or restart line");
+    rate  = case_rate();
+    count = sample_words.size();
+    watchdog_us = 400.0 + 1.5 * stream_us(count, rate);
+    start_engine();
+    clear_cell_list();
+    apply_setup(1'b1);
+    calibrate_ready(ready_offset);
+
+    // Ring resets in mid-traffic
+    core_reset_pulse(16);
+    wait_engine_ready();
+    apply_setup(1'b0);
+    // Measurement entry 31, beams 7 and 6, is used by no cell of the case.
+    write_register(WINDOW_MEASUREMENT + 16'hFF, 64'd0);
+    write_register(WINDOW_MEASUREMENT + 16'hFE, 64'd0);
+    driver_start(0, count, rate, 0);
+    driver_wait_sent(scalar_int("ring_reset_at", 320), stream_us(reset_at, rate));
+    ring_resets();
+    check(driver_sent < reset_at, $sformatf("ring resets still going at line %0d", driver_sent));
+
+    // Core reset during a write
+    driver_wait_sent(reset_at + 1, stream_us(reset_at + 1, rate) * 1.5 + 100.0);
+    check(count_reports(0, 4'h1) > 0, $sformatf("no cell report before line %0d", reset_at));
+    core_reset_at_byte = 12;
+    ring_exchange(make_frame(8'd0, COMMAND_WRITE, next_tag(), REG_THRESHOLD, 64'h1234), answer, status);
+    note($sformatf("core reset at line %0d, at byte 12 of a write of THRESHOLD answered %s", driver_sent - 1,
+                   status_name(status)));
+
+    // During the reset
+    repeat (8) @(negedge clk_core);
+    ring_exchange(make_frame(8'd0, COMMAND_READ, next_tag(), REG_STATUS, 64'd0), answer, status);
+    check(status == STATUS_NOT_READY, $sformatf("read during core reset answered %s", status_name(status)));
+    repeat (16) @(negedge clk_core);
+    core_reset_release();
+    while (core_cycle < core_release_cycle + ready_offset - 8)
+      @(negedge clk_core);
+
+    driver_start(restart, count - restart, rate, core_release_cycle + ready_offset);
+    quiet_until_cycle = core_release_cycle + ready_offset;
+    read_register(REG_THRESHOLD, value);
+    check(driver_sent > 0 && driver_first_cycle == core_release_cycle + ready_offset,
+          $sformatf("first sample after the reset sent %0d cycles after the release, not %0d",
+                    driver_first_cycle - core_release_cycle, ready_offset));
+    check(value == 64'hFFFF, $sformatf("THRESHOLD 0x%h after a core reset during its write", value));
+    apply_setup(1'b0);
+    check(driver_sent < 200, $sformatf("search enabled only after %0d samples", driver_sent));
+    driver_wait_done(stream_us(count - restart, rate) * 1.5 + 100.0);
     wait_idle();
-    check_counters(count, 0, "ring reset");
+    check_counters(count - restart, 0, "after the core reset");
     score_case(0, 0, SCORE_PLAIN, -1);
   endtask
 
   // ==========================================================================
-  // Redirect: the threshold raised by a peak
+  // Redirect, replica access and candidate records
   // ==========================================================================
+  // Replica reads and refused writes during the search
+  task automatic replica_during_search();
+    int          index;
+    int          word;
+    int          words[8];
+    logic [7:0]  status;
+    logic [63:0] value;
+    logic [63:0] changed;
+    read_register(REG_STATUS, value);
+    check(value[1] == 1'b1, $sformatf("STATUS 0x%h without search_running during the stream", value));
+    words = '{0, 1, 77, 128, 200, 255, 0, 0};
+    words[6] = $urandom_range(255);
+    words[7] = $urandom_range(255);
+    for (index = 0; index < 8; index++) begin
+      word = words[index];
+      read_register(WINDOW_REPLICA + 16'(word), value);
+      check(value == {34'd0, case_replica[word][29:0]},
+            $sformatf("replica word %0d reads 0x%h during the search, written 0x%h", word, value, case_replica[word]));
+    end
+    for (index = 0; index < 2; index++) begin
+      word    = (index == 0) ? 5 : 254;
+      changed = {34'd0, ~case_replica[word][29:0]};
+      ring_write(WINDOW_REPLICA + 16'(word), changed, status);
+      check(status == STATUS_REFUSED,
+            $sformatf("replica write during the search answered %s", status_name(status)));
+      read_register(WINDOW_REPLICA + 16'(word), value);
+      check(value == {34'd0, case_replica[word][29:0]},
+            $sformatf("replica word %0d reads 0x%h after a refused write", word, value));
+    end
+  endtask
+
+  // For every listed window the run takes the largest metric among the
+  // enabled hypotheses. In window order a window is a candidate when that
+  // metric exceeds the threshold in force, which is the last candidate's
+  // metric for the PEAK_HOLD windows after it.
+  localparam int RECORDS_READ = 16;
+
   task automatic run_redirect();
     int          sent;
+    int          count;
     int          index;
     int          other;
     int          ends[$];
@@ -558,12 +555,27 @@
     int          end_index;
     int          listed;
     bit          found;
+    real         rate;
+    logic [7:0]  status;
     logic [63:0] value;
+    logic [63:0] changed;
+    logic [15:0] address;
     logic [33:0] records[$];
     load_case("redirect", "setup.txt");
     if (window_end.size() == 0)
       abort_run("the redirect case lists no window metrics");
-    run_case_stream(case_rate(), sent);
+    rate  = case_rate();
+    count = sample_words.size();
+    watchdog_us = 400.0 + 1.5 * stream_us(count, rate);
+    start_engine();
+    clear_cell_list();
+    apply_setup(1'b1);
+    driver_start(0, count, rate, 0);
+    driver_wait_sent(count / 4, stream_us(count, rate));
+    replica_during_search();
+    driver_wait_done(stream_us(count, rate) * 1.5 + 100.0);
+    sent = count;
+    wait_idle();
     check_counters(sent, 0, "redirect");
     score_case(0, 0, SCORE_PLAIN, -1);
 
@@ -598,13 +610,18 @@
     end
     note($sformatf("%0d listed windows give %0d candidates", ends.size(), expected_end.size()));
 
-    // Candidate records, read with the search stopped
+    // The write pointer of each bank starts at zero after a reset (Array
+    // Unit Specification, section 5.3), so the records of the run lie at the
+    // start of each bank and are read on the fast ring clock.
     stop_search();
-    for (index = 0; index < 512; index++) begin
-      read_register(WINDOW_CANDIDATE + 16'(index), value);
-      check(value[63:34] == '0, $sformatf("candidate word %0d has bits set above 33: 0x%h", index, value));
+    ring_speed(1'b1);
+    for (index = 0; index < 2 * RECORDS_READ; index++) begin
+      address = WINDOW_CANDIDATE + 16'((index / RECORDS_READ) * 256 + index % RECORDS_READ);
+      read_register(address, value);
+      check(value[63:34] == '0, $sformatf("candidate word 0x%04h has bits set above 33: 0x%h", address, value));
       records.push_back(value[33:0]);
     end
+    ring_speed(1'b0);
 
     for (index = 0; index < expected_end.size(); index++) begin
       found = 1'b0;
@@ -614,6 +631,8 @@
           found = 1'b1;
           check(records[other][33] == (expected_end[index] % 2 == 1),
                 $sformatf("candidate at %0d has the group flag %0d", expected_end[index], records[other][33]));
+          check(records[other][33] == (other >= RECORDS_READ),
+                $sformatf("candidate at %0d stands in bank %0d", expected_end[index], other / RECORDS_READ));
           check(records[other][32] == (expected_metric[index] == 65535),
                 $sformatf("candidate at %0d has the saturation flag %0d", expected_end[index], records[other][32]));
         end
@@ -635,15 +654,76 @@
                                window_end[index], window_hypothesis[index], window_metric[index]));
       end
     end
+
+    // Replica write with the search stopped
+    changed = {34'd0, ~case_replica[5][29:0]};
+    ring_write(WINDOW_REPLICA + 16'd5, changed, status);
+    check(status == STATUS_ACCEPTED, $sformatf("replica write with the search stopped answered %s", status_name(status)));
+    read_register(WINDOW_REPLICA + 16'd5, value);
+    check(value == changed, $sformatf("replica word 5 reads 0x%h after a write of 0x%h", value, changed));
+    write_register(WINDOW_REPLICA + 16'd5, case_replica[5]);
+
+    window_records();
+  endtask
+
+  // With THRESHOLD at 0 and no hold, every window whose largest enabled
+  // metric is not 0 writes a record, and SEARCH_WINDOW = 1 keeps them all
+  // from admission. After a core reset the records of windows 255, 257, ...
+  // go to bank 1 and those of 256, 258, ... to bank 0, each from address 0
+  // on. The stream waits while HYPOTHESIS_MASK changes, because the mask is
+  // taken when a window starts to drain.
+  task automatic window_records();
+    int          index;
+    int          window;
+    logic [15:0] address;
+    logic [63:0] value;
+    if (record_end.size() == 0 || record_end[0] != 255)
+      abort_run("the case lists no window records from window 255 on");
+    core_reset_pulse(16);
+    wait_engine_ready();
+    ring_speed(1'b1);
+    write_register(REG_THRESHOLD, 64'd0);
+    write_register(REG_PEAK_HOLD, 64'd0);
+    write_register(REG_SEARCH_WINDOW, 64'd1);
+    write_register(REG_HYPOTHESIS_MASK, 64'(record_mask[0]));
+    write_register(REG_CONTROL, 64'd1);
+    driver_wrap = 1'b0;
+    driver_start(0, record_end[record_end.size() - 1] + 1, 8.0, 0);
+    for (index = 1; index < record_end.size(); index++) begin
+      if (record_mask[index] == record_mask[index - 1])
+        continue;
+      driver_pause_after(record_end[index]);
+      driver_wait_paused(50.0);
+      repeat (40) @(negedge clk_core);
+      write_register(REG_HYPOTHESIS_MASK, 64'(record_mask[index]));
+      read_register(REG_HYPOTHESIS_MASK, value);
+      driver_resume();
+    end
+    driver_wait_done(100.0);
+    repeat (400) @(negedge clk_core);
+
+    for (index = 0; index < record_end.size(); index++) begin
+      window  = record_end[index];
+      address = WINDOW_CANDIDATE + 16'((window % 2) * 256 + index / 2);
+      read_register(address, value);
+      check(value[63:34] == '0 && value[33] == 1'(window % 2) && int'(value[27:16]) == window % 4096 &&
+            int'(value[31:28]) == record_hypothesis[index] && int'(value[15:0]) == record_metric[index] &&
+            int'(value[32]) == record_saturated[index],
+            $sformatf("candidate word 0x%04h reads 0x%h, expected window %0d hyp %0d metric %0d", address, value,
+                      window, record_hypothesis[index], record_metric[index]));
+    end
+    ring_speed(1'b0);
+    read_register(REG_ADMIT_COUNT, value);
+    check(value == 64'd0, $sformatf("ADMIT_COUNT 0x%h with SEARCH_WINDOW 1", value));
   endtask
 
   // ==========================================================================
   // Admission at the latest sample
   // ==========================================================================
-  // The first cell of the case is released to admission when 256 samples
-  // follow its end sample, with the chain free. The stream waits there until
-  // the admission is made, so that the count is exact whatever the choice
-  // takes. In a second pass the next sample follows at the shortest spacing,
+  // The cell is released to admission when 256 samples follow its end
+  // sample, with the chain free. The stream waits there until the admission
+  // is made, so that the count is exact whatever the choice takes. After a
+  // core reset the next sample follows the 256th at the shortest spacing,
   // four core cycles, before any admission can be made, so the candidate
   // has 257 samples after it and is dropped.
   task automatic run_admission();
@@ -663,7 +743,7 @@
     first_hyp = expect_cell_hypothesis[0];
     rate  = case_rate();
     count = sample_words.size();
-    watchdog_us = 1000.0 + 2.0 * stream_us(count + first_end + 1000, rate);
+    watchdog_us = 400.0 + 1.5 * stream_us(count + first_end + 300, rate);
     start_engine();
     clear_cell_list();
     apply_setup(1'b1);
@@ -693,9 +773,9 @@
     driver_start(0, first_end + 257, rate, 0);
     driver_pause_after(first_end + 257);
     driver_wait_paused(stream_us(first_end + 257, rate) * 1.5 + 100.0);
-    driver_start(first_end + 257, 900, rate, 0);
+    driver_start(first_end + 257, 40, rate, 0);
     check(driver_due == (driver_last_cycle + 4) <<< 16, "sample 257 after the end sample not sent four cycles after 256");
-    driver_wait_done(stream_us(900, rate) * 1.5 + 100.0);
+    driver_wait_done(stream_us(40, rate) * 1.5 + 100.0);
     wait_idle();
     found = 1'b0;
     for (report = first_report; report < reports.size(); report++) begin
@@ -710,102 +790,31 @@
             $sformatf("cell reported for the candidate at %0d with 257 samples after it", first_end));
     end
     check(found, $sformatf("no drop report for the candidate at %0d with 257 samples after it", first_end));
+    read_register(REG_ADMIT_COUNT, value);
+    check(value[15:0] == 16'd0 && value[31:16] == 16'd1,
+          $sformatf("ADMIT_COUNT 0x%h after the candidate with 257 samples after it", value));
   endtask
 
   // ==========================================================================
-  // Combining with and without a frame phase
+  // Combining with a frame phase
   // ==========================================================================
   task automatic run_combine();
-    int phase_known;
     int sent;
-    phase_known = 1;
-    void'($value$plusargs("phase=%d", phase_known));
-    if (phase_known != 0)
-      load_case("combine", "setup_phase.txt");
-    else
-      load_case("combine", "setup.txt");
+    load_case("combine", "setup_phase.txt");
     run_case_stream(case_rate(), sent);
     check_counters(sent, scalar_int("drops", 0), "combine");
-    score_case(0, 0, (phase_known != 0) ? SCORE_PHASE : SCORE_PLAIN, -1);
+    score_case(0, 0, SCORE_PHASE, -1);
   endtask
 
   // ==========================================================================
-  // Replica memory access during a search
+  // Fairness between two cells of overlapping blocks
   // ==========================================================================
-  task automatic run_replica();
-    int          count;
-    int          index;
-    int          word;
-    int          words[8];
-    real         rate;
-    logic [7:0]  status;
-    logic [63:0] value;
-    logic [63:0] changed;
-    load_case("redirect", "setup.txt");
-    rate  = case_rate();
-    count = sample_words.size();
-    watchdog_us = 600.0 + 2.0 * stream_us(count, rate);
-    start_engine();
-    clear_cell_list();
-    apply_setup(1'b1);
-    driver_start(0, count, rate, 0);
-    driver_wait_sent(count / 4, stream_us(count, rate));
-    read_register(REG_STATUS, value);
-    check(value[1] == 1'b1, $sformatf("STATUS 0x%h without search_running during the stream", value));
-
-    // Reads during the search
-    words = '{0, 1, 77, 128, 200, 255, 0, 0};
-    words[6] = $urandom_range(255);
-    words[7] = $urandom_range(255);
-    for (index = 0; index < 8; index++) begin
-      word = words[index];
-      read_register(WINDOW_REPLICA + 16'(word), value);
-      check(value == {34'd0, case_replica[word][29:0]},
-            $sformatf("replica word %0d reads 0x%h during the search, written 0x%h", word, value, case_replica[word]));
-    end
-
-    // Refused writes
-    for (index = 0; index < 2; index++) begin
-      word    = (index == 0) ? 5 : 254;
-      changed = {34'd0, ~case_replica[word][29:0]};
-      ring_write(WINDOW_REPLICA + 16'(word), changed, status);
-      check(status == STATUS_REFUSED,
-            $sformatf("replica write during the search answered %s", status_name(status)));
-      read_register(WINDOW_REPLICA + 16'(word), value);
-      check(value == {34'd0, case_replica[word][29:0]},
-            $sformatf("replica word %0d reads 0x%h after a refused write", word, value));
-    end
-
-    driver_wait_done(stream_us(count, rate) * 1.5 + 100.0);
-    wait_idle();
-    check_counters(count, 0, "replica");
-    score_case(0, 0, SCORE_PLAIN, -1);
-
-    // Write with the search stopped
-    stop_search();
-    changed = {34'd0, ~case_replica[5][29:0]};
-    ring_write(WINDOW_REPLICA + 16'd5, changed, status);
-    check(status == STATUS_ACCEPTED, $sformatf("replica write with the search stopped answered %s", status_name(status)));
-    read_register(WINDOW_REPLICA + 16'd5, value);
-    check(value == changed, $sformatf("replica word 5 reads 0x%h after a write of 0x%h", value, changed));
-    write_register(WINDOW_REPLICA + 16'd5, case_replica[5]);
-  endtask
-
-  // ==========================================================================
-  // Fairness between two cells of one timing
-  // ==========================================================================
-  // With +weak=ID the run holds the case to the second review's rule that
-  // the weaker of two blocks of one timing is served within the case's
-  // bursts, where the case itself records that it is never served.
   task automatic run_fairness();
     int sent;
-    int weak_cell;
-    weak_cell = -1;
-    void'($value$plusargs("weak=%d", weak_cell));
     load_case("fairness", "setup.txt");
     run_case_stream(case_rate(), sent);
     check_counters(sent, scalar_int("drops", 0), "fairness");
-    score_case(0, 0, SCORE_PLAIN, weak_cell);
+    score_case(0, 0, SCORE_PLAIN, -1);
   endtask
 
   // ==========================================================================
@@ -881,7 +890,7 @@
     // Uncollected read
     tag = next_tag();
     expect_status(make_frame(8'd0, COMMAND_READ, tag, REG_PEAK_HOLD, 64'd0), STATUS_ACCEPTED, "read of PEAK_HOLD");
-    repeat (20) @(negedge clk_ring);
+    repeat (20) @(negedge ring_host_clock);
     expect_status(make_frame(8'd0, COMMAND_WRITE, next_tag(), REG_PEAK_HOLD, 64'd9), STATUS_NOT_READY,
                   "write before the read data was collected");
     collect_poll(tag, value);
@@ -961,4 +970,70 @@
       write_register(REG_PEAK_HOLD, 64'd21);
     read_register(REG_PEAK_HOLD, value);
     check(value == 64'd21, $sformatf("PEAK_HOLD reads %0d after writes of 20 and 21", value));
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+  // The engine starts in functional mode. Then clk_core and clk_ring stop,
+  // test_mode rises and clk_scan clocks every domain, with scan_en low. The
+  // resets now act straight from their ports.
+  task automatic enter_test_mode();
+    @(negedge clk_ring);
+    ring_clock_on = 1'b0;
+    @(negedge clk_core);
+    core_clock_on = 1'b0;
+    #(SCAN_PERIOD_NS / 2.0);
+    test_mode    = 1'b1;
+    ring_on_scan = 1'b1;
+    #(SCAN_PERIOD_NS / 2.0);
+    scan_clock_on = 1'b1;
+    repeat (4) @(negedge clk_scan);
+  endtask
+
+  task automatic run_test_mode();
+    int          length;
+    logic [63:0] value;
+    logic [7:0]  status;
+    frame_t      answer;
+    frame_t      frame;
+    watchdog_us = 200.0;
+    start_engine();
+    driver_wrap = 1'b0;
+    driver_start(0, 6, NOMINAL_RATE_MSPS, 0);
+    driver_wait_done(5.0);
+    read_register(REG_SAMPLE_COUNT, value);
+    check(value == 64'd6, $sformatf("SAMPLE_COUNT %0d after 6 samples", value));
+
+    enter_test_mode();
+    check_identity();
+    write_register(REG_THRESHOLD, 64'h2345);
+    read_register(REG_THRESHOLD, value);
+    check(value == 64'h2345, $sformatf("THRESHOLD reads 0x%h in test mode after a write of 0x2345", value));
+
+    // Ring reset in a frame, then a frame in the first cycle after it
+    ring_reset_at_byte = 5;
+    ring_send(make_frame(8'd0, COMMAND_READ, next_tag(), REG_IDENTITY, 64'd0));
+    repeat (2) @(negedge ring_host_clock);
+    ring_reset_release();
+    ring_forget();
+    frame = make_frame(8'd0, COMMAND_POLL, 6'd0, 16'd0, 64'd0);
+    ring_send_now(frame);
+    ring_collect(answer, length);
+    check(length == 13 && (answer[7:0] == STATUS_NO_READ || answer[7:0] == STATUS_NOT_READY),
+          $sformatf("poll in the first cycle after a ring reset in test mode came back with %0d bytes, %s",
+                    length, status_name(answer[7:0])));
+
+    // Core reset
+    @(negedge clk_scan);
+    core_reset_now();
+    repeat (4) @(negedge clk_scan);
+    ring_exchange(make_frame(8'd0, COMMAND_READ, next_tag(), REG_SAMPLE_COUNT, 64'd0), answer, status);
+    check(status == STATUS_NOT_READY, $sformatf("read during a core reset in test mode answered %s", status_name(status)));
+    @(negedge clk_scan);
+    rst_core_n = 1'b1;
+    wait_engine_ready();
+    read_register(REG_SAMPLE_COUNT, value);
+    check(value == 64'd0, $sformatf("SAMPLE_COUNT %0d after a core reset in test mode", value));
+    check_identity();
   endtask

@@ -3,7 +3,6 @@
 # Top-level model and the case generator
 # =====================================================================
 
-import numpy as np
 import pytest
 
 from cse_model import channel, engine, replicas, scheduler
@@ -84,7 +83,7 @@ def test_case_files(tmp_path):
     generate_cases.write_case(generate_cases.redirect(), tmp_path)
     folder = tmp_path / "redirect"
     samples = (folder / "samples.hex").read_text().splitlines()
-    assert len(samples) == 2 * 1900 + 40
+    assert len(samples) == 3 * 720 + 20
     assert all(len(line) == 16 for line in samples)
     setup = (folder / "setup.txt").read_text().splitlines()
     assert setup[0] == generate_cases.HEADER
@@ -99,19 +98,11 @@ def test_case_files(tmp_path):
 
 
 def test_cases_are_repeatable(tmp_path):
-    generate_cases.write_case(generate_cases.overrun(), tmp_path / "first")
-    generate_cases.write_case(generate_cases.overrun(), tmp_path / "second")
+    generate_cases.write_case(generate_cases.admission(), tmp_path / "first")
+    generate_cases.write_case(generate_cases.admission(), tmp_path / "second")
     for name in ("samples.hex", "setup.txt", "expected.txt"):
-        first = (tmp_path / "first" / "overrun" / name).read_bytes()
-        assert first == (tmp_path / "second" / "overrun" / name).read_bytes()
-
-
-def test_overrun_bound():
-    case = generate_cases.overrun()
-    bound = int(dict(case.scalars)["drops_min"])
-    # 3,000 samples at 100 cycles against one window per 128 cycles after sample 255
-    assert bound == int(3000 - (256 + 2744 * 100 / 128 + 4)) - 8
-    assert np.isclose(float(dict(case.scalars)["rate_msps"]), 11.25)
+        first = (tmp_path / "first" / "admission" / name).read_bytes()
+        assert first == (tmp_path / "second" / "admission" / name).read_bytes()
 
 
 def test_timing_margin_check_fails_near_the_limit():
@@ -119,10 +110,9 @@ def test_timing_margin_check_fails_near_the_limit():
     # chain ends (c + 900) exactly when the second candidate's limit passes
     case = generate_cases.admission()
     case.settings.peak_hold = 8
-    first, second = case.scenario.cells
-    first.blocks = first.blocks[:1]
-    second.blocks = [Block(0, 5, 0, (0.7, 0.6))]
-    second.timing = first.timing + 644
+    first = case.scenario.cells[0]
+    second = Cell(201, first.timing + 644, -5.0e3, [Block(0, 5, 0, (0.7, 0.6))], first_frame=40)
+    case.scenario.cells.append(second)
     case.scenario.length = 3000
     _, words = channel.generate(case.scenario)
     replica_words = replicas.replica_words()
