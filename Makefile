@@ -347,7 +347,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS)
 # run lists all misses, except the views, which would only repeat a failed
 # layout flow. The configuration names its files under build/, so BUILD
 # must stay at its default here.
-SIGNOFF_JOBS = 4
+SIGNOFF_JOBS = 8
 SIGNOFF_LOG  = $(BUILD)/signoff_run.log
 DRY_RUN      = $(findstring n,$(firstword -$(MAKEFLAGS)))
 

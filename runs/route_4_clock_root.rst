@@ -24,6 +24,7 @@ The new netlist first placed worse than before. Synthesis of the changed RTL gav
    FF, func     clk_half     +440.8     +7.2
    FF, func     clk_quarter  +512.7     +7.9
    SS, shift    clk_scan     +6,487.5   +20.5
+   FF, shift    clk_scan     +7,201.6   +6.1
    ===========  ===========  =========  ========
 
 .. table:: Clock arrival at the sinks (ps)

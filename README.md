@@ -2,46 +2,50 @@
 
 `cse` is the cell search and beam measurement engine of a 5G NR handset modem, one hardened block between the digital front end and the demodulator. It correlates two-antenna samples at 7.68 Msps against the three primary synchronization sequences at five frequency offsets with 64 correlator lanes, estimates the fractional offset, transforms the block's symbols, detects the secondary sequence among 336, equalizes the broadcast channel and combines its LLRs across blocks and bursts for an external polar decoder, and measures 32 cells by 8 beams. It is built in ASAP7 at a 1.125 GHz core clock with 13 SRAM macros, from RTL to GDS, in one flat level.
 
-![Placed layout](doc/images/cse_placed.png)
+![Routed layout](doc/images/cse_routed.png)
 
-The picture shows the placed block (487 x 97 um core): the quarter-clock control at the west end, the correlator array with the sample-buffer and replica SRAMs on the south edge, and the half-clock chain with the transform and LLR SRAMs at the east end. It is made by `make picture` from commit da13f4f (place 4) and scaled to 1,000 pixels.
+The picture shows the routed block (485.35 x 97.20 um core) without its supply mesh and fill: the clock generator and ring node at the west end, the quarter-clock control with its SRAMs on the north edge, the correlator array with the sample-buffer, replica and candidate SRAMs on the south edge, and the half-clock chain with the transform and LLR SRAMs at the east end. It is made by `make route` from commit e806c2a (route 4) and scaled to 1,000 pixels.
 
 ## Status
 
-The block is not signed off. The RTL, its specification, the reference model, the testbench and the flow to a routed GDS (`make route`) are complete, and placed timing is within 5% of every period. A sign-off run of the routed layout without the function group has been made in part (route 3); gate simulation, the hand-off views and a complete sign-off run are still to come, and the RTL is not frozen. Open items stand in `signoff/pending` with their figures.
+The RTL is frozen at commit e806c2a. Later RTL changes need a reason from a report, a review or a failing test. The block's die is 489.67 x 101.52 um (49,711 um2) and its core 485.35 x 97.20 um (47,176 um2), which the 52% starting utilization gave.
+
+The complete sign-off run s1 (`signoff run signoff/cse.toml`, every check in both modes at every corner) gave SIGNOFF PASS on the routed layout of e806c2a, run from a clean checkout of commit 148ad84, and the project's own checks passed on the same layout. The pending list is empty. The layout itself was built by `make route` from the working tree of e806c2a, and `make signoff`, which rebuilds it from a clean checkout and runs the command, the own checks and the hand-off as one step, has so far been run only step by step. The SRAMs have typical timing views and power figures only, so paths through them, power and IR drop are estimates. The bench runs take about 60 s together on a loaded machine, over the 40 s that the sign-off command asks for.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. The runs are listed in `runs/runs.rst`.
+Each figure names the commit and the run that produced it. The runs are listed in `runs/runs.rst`, and sign-off run s1 is recorded in `runs/signoff_1_complete.rst`. Route run 4 and sign-off run s1 are of the same layout and RTL, built from commit e806c2a; s1 ran from commit 148ad84, which changed only the testbench and its cases.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| clk_core setup after placement, SS | at least -44 ps (5% of 888.9 ps) | -1.5 ps, 1 endpoint | da13f4f, place 4 |
-| clk_half setup after placement, SS | at least -89 ps | +162.1 ps | da13f4f, place 4 |
-| clk_quarter setup after placement, SS | at least -178 ps | +254.3 ps | da13f4f, place 4 |
-| clk_scan setup after placement, SS (shift) | at least 0 ps | +6,400.3 ps | da13f4f, place 4 |
-| Crossings among the synchronous clocks, SS and FF | no negative slack | worst setup +140.1 ps, worst hold +12.1 ps (placed, ideal clocks) | da13f4f, place 4 |
-| Sustained input rate (bench figure sustained_msps) | at least 7.68 Msps | 8.80 Msps | da13f4f, function sign-off r3 |
-| Bench runs | all pass | 12 of 12 | da13f4f, function sign-off r3 |
-| Coverage of lines and branches | at least 90% each | 98.6% and 96.7% | da13f4f, function sign-off r3 |
+| Setup after routing, extracted, SS, func | no negative slack | +78.1 ps (clk_core), +122.6 ps (clk_half), +215.3 ps (clk_quarter) | e806c2a, route 4 |
+| Hold after routing, extracted, FF, func and shift | no negative slack | +6.1 ps (clk_core, func), +6.1 ps (clk_scan, shift) | e806c2a, route 4 |
+| Setup, hold and other slack in every mode and corner, sign-off | no negative slack | 36 of 36 items pass | 148ad84, sign-off s1 |
+| Crossings among the synchronous clocks, SS and FF | no negative slack | worst setup +122.6 ps, worst hold +10.6 ps (clk_core to clk_quarter, FF) | e806c2a, route 4 |
+| Insertion delay at SS | 350 ps (clk_core), 420 ps (divided) | 348.0 ps (clk_core), 366.5 and 340.8 ps | e806c2a, route 4 |
+| Skew within each domain, SS and FF | at most 80 ps | 47.5 ps (clk_core, SS) | e806c2a, route 4 |
+| Utilization after routing | 52% at the start | 53.6% (110,898 cells, 13 SRAMs) | e806c2a, route 4 |
+| SLVT cells | at most 25% | 4.4% | e806c2a, route 4 |
+| Scan chains | 16, chains 0 to 14 within 5% | 16, within 0.1%, a pattern shifts through every chain of the final netlist | e806c2a, route 4 |
+| Four-state reset check | no control output unknown after reset | pass on the RTL and the final netlist | e806c2a, route 4 |
+| Router violations | none | 0 | e806c2a, route 4 |
+| Signals on M1 to M7 | M7 at most | the router is held to M2 to M7 | e806c2a, route 4 |
+| Sustained input rate (bench figure sustained_msps) | at least 7.68 Msps | 8.75 Msps | 148ad84, sign-off s1 |
+| Bench runs | all pass | 8 of 8 | 148ad84, sign-off s1 |
+| Coverage of lines and branches | at least 90% each | 98.3% and 96.2% | 148ad84, sign-off s1 |
+| Mutants caught, all modules and control logic | at least 85% of 30 and 70% of 20 | 27 of 30 (90%) and 14 of 20 (70%) | 148ad84, sign-off s1 |
 | Peak latency from the last sample's write | at most 24 core cycles | 23 cycles (largest in the array unit test) | 31045bf, array unit test |
-| Utilization after placement | 52% | 52.1% (core 487.08 x 97.20 um) | da13f4f, place 4 |
-| SLVT cells | at most 25% | 4.4% of placed cells | da13f4f, place 4 |
-| Scan chains | 16, chains 0 to 14 within 5% | 16, within 0.1%, a pattern shifts through every chain | da13f4f, place 4 |
-| Cells | about 50,000 estimated | 100,854 synthesized, 107,508 placed | da13f4f, place 4 |
-| Setup and hold after routing, extracted, SS and FF, both modes | no negative slack | setup +69.3 ps (clk_core, SS), hold +1.6 ps (clk_scan, FF) | 6a4b45a, route 3 |
-| Insertion delay at SS | 350 ps (clk_core), 420 ps (divided) | 412.2 ps (clk_core, a miss), 389.0 and 391.0 ps | 6a4b45a, route 3 |
-| Skew within each domain | at most 80 ps | 57.7 ps (clk_core, SS) | 6a4b45a, route 3 |
-| Router violations | none | 0 | 6a4b45a, route 3 |
-| Sign-off crossings, equivalence, LVS, structure, placement | pass | pass (8 of 8, 6 of 6, 7 of 7, 6 of 6, 4 of 4) | 6a4b45a, route 3 |
-| Mutants caught, all modules and control logic | at least 85% of 30 and 70% of 20 | 70% of 30 (a miss); the control draw passes | d8af3cb, mutant run m1 |
-| IR drop, DRC, gate simulation | specification | not judged yet | |
+| Cells | about 50,000 estimated | 99,203 synthesized, 110,898 placed and routed | e806c2a, route 4 |
+| IR drop, static, per rail | at most 2.5% | 1.48% (VDD), 1.43% (VSS), estimate | 148ad84, sign-off s1 |
+| Power, run test=workload, TT | reported | 84.3 mW, estimate | 148ad84, sign-off s1 |
+| DRC, LVS, gate simulation, equivalence | pass | pass (0 violations in the judged rules, 7 of 7, 16 of 16, 6 of 6) | 148ad84, sign-off s1 |
+| Complete sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 148ad84, sign-off s1 |
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design.json and every bench run, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs.
+The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs.
 
-Other targets: `make synth`, `make place`, `make picture`, `make own-checks`, `make equivalence`. Everything is rebuilt from the committed files into `build/`.
+Other targets: `make synth`, `make place`, `make route` (to the GDS), `make picture`, `make own-checks`, `make equivalence`, `make handoff` (the views for chip integration, listed in the integration notes) and `make signoff`, which rebuilds the layout from a clean checkout, runs the complete sign-off, the project's own checks and the hand-off, and passes only on SIGNOFF PASS. Everything is rebuilt from the committed files into `build/`.
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest. `tools/` holds everything that names those four tools.
 
