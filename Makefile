@@ -373,4 +373,4 @@ signoff-command:
 	@mkdir -p $(BUILD)
 	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
 	@status=$$(cat $(SIGNOFF_LOG).status); verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
-	[ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]
+	[ $$status -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF PASS "*) true ;; *) false ;; esac

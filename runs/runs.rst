@@ -18,8 +18,9 @@ Each run that decided something has a record beside this table. Timing is at the
    route 3  6a4b45a         GDS             +69.3        0         +1.6       20 adj.   0    115,790, 18,173    route_3_committed_flow.rst
    route 4  e806c2a         GDS             +78.1        0         +6.1       40 adj.   0    110,898, 17,987    route_4_clock_root.rst
    s1       148ad84         sign-off        +83.5        0         +6.1       n/a       0    110,898, 17,987    signoff_1_complete.rst
+   s2       d8468f1         make signoff    +83.5        0         +6.1       n/a       0    110,898, 17,987    signoff_1_complete.rst
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
 
-Run s1 is the complete sign-off run of the route 4 layout. Its figures are in signoff.csv, which the sign-off command writes with ``--record`` and later runs compare with.
+Run s1 is the complete sign-off run of the route 4 layout, and run s2 is make signoff from a clean checkout, which rebuilt the same layout. The figures of s1 are in signoff.csv, which the sign-off command writes with ``--record`` and later runs compare with.

@@ -77,5 +77,20 @@ The project's own checks passed on the same layout (``make own-checks`` with the
 * The run does not judge the SRAMs beyond their pins. Their timing views are typical only, so paths through them are estimates, and their power is what the limits file states, so power and IR drop are estimates too.
 * DRC ran on a fifth of the die's windows, as the sign-off command draws them, and 55,248 markers of 14 rules that stock blocks also break were not judged.
 * The logic proof left 242 of 71,041 compare points (the replica delay registers of group B) to 20,000 random cycles.
-* ``make signoff`` was not run as one command. Its steps ran one by one on the same commit and layout: ``make route`` (route run 4), this run, the own checks and the hand-off views.
 * The bench runs take 60 s together in this run, over the 40 s that the sign-off command asks for.
+
+4. Run s2: make signoff
+=======================
+
+``make signoff`` then ran on a clean checkout of d8468f1 with an empty build folder, in 2 hours 9 minutes. Synthesis and the layout flow rebuilt a netlist and a final DEF equal byte for byte to those of route run 4. The sign-off command gave SIGNOFF PASS with 29 checks passed, the record check among them (its 16 figures within 2% of runs/signoff.csv), and the own checks and the hand-off views passed.
+
+::
+
+   Sign-off of cse
+     PASS  route
+     FAIL  command (status 2)
+     PASS  own-checks
+     PASS  handoff
+     verdict of the command: SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The target reported the command as failed although it had exited with 0 and SIGNOFF PASS, because it compared the whole verdict line with the two words "SIGNOFF PASS". It now matches the verdict's first words. The corrected test passed on this run's log and failed on a copy whose verdict was changed to SIGNOFF OPEN. The whole target was not run again after the correction.

@@ -10,7 +10,7 @@ The picture shows the routed block (485.35 x 97.20 um core) without its supply m
 
 The RTL is frozen at commit e806c2a. Later RTL changes need a reason from a report, a review or a failing test. The block's die is 489.67 x 101.52 um (49,711 um2) and its core 485.35 x 97.20 um (47,176 um2), which the 52% starting utilization gave.
 
-The complete sign-off run s1 (`signoff run signoff/cse.toml`, every check in both modes at every corner) gave SIGNOFF PASS on the routed layout of e806c2a, run from a clean checkout of commit 148ad84, and the project's own checks passed on the same layout. The pending list is empty. The layout itself was built by `make route` from the working tree of e806c2a, and `make signoff`, which rebuilds it from a clean checkout and runs the command, the own checks and the hand-off as one step, has so far been run only step by step. The SRAMs have typical timing views and power figures only, so paths through them, power and IR drop are estimates. The bench runs take about 60 s together on a loaded machine, over the 40 s that the sign-off command asks for.
+The complete sign-off run s1 (`signoff run signoff/cse.toml`, every check in both modes at every corner) gave SIGNOFF PASS on the routed layout of e806c2a, run from a clean checkout of commit 148ad84, and the project's own checks passed on the same layout. The pending list is empty. `make signoff`, which rebuilds the layout from a clean checkout and runs the command, the own checks and the hand-off as one step, then ran on a clean checkout of d8468f1 (sign-off run s2, 2 hours 9 minutes). It rebuilt the netlist and the final DEF of route 4 byte for byte, the command gave SIGNOFF PASS with 29 checks passed (the record check among them), and the own checks and the hand-off views passed. The target itself then reported the command as failed, because it compared the whole verdict line with "SIGNOFF PASS". It now matches the verdict's first words, and was seen to pass on that run's log and to fail on the same log with an OPEN verdict. The SRAMs have typical timing views and power figures only, so paths through them, power and IR drop are estimates. The bench runs take about 60 s together on a loaded machine, over the 40 s that the sign-off command asks for.
 
 ## Targets and measured results
 
@@ -40,6 +40,7 @@ Each figure names the commit and the run that produced it. The runs are listed i
 | Power, run test=workload, TT | reported | 84.3 mW, estimate | 148ad84, sign-off s1 |
 | DRC, LVS, gate simulation, equivalence | pass | pass (0 violations in the judged rules, 7 of 7, 16 of 16, 6 of 6) | 148ad84, sign-off s1 |
 | Complete sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 148ad84, sign-off s1 |
+| make signoff from a clean checkout | SIGNOFF PASS and the own checks pass | SIGNOFF PASS (29 passed, record within 2%), own checks and hand-off pass | d8468f1, sign-off s2 |
 
 ## Building and testing
 
