@@ -118,28 +118,35 @@ place: $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/reports/place_func.txt $(FLO
 # ============================================================================
 # ECO
 # ============================================================================
-# make eco ECO=FILE runs a change file on the final database into
-# $(FLOW_DIR)/eco/NAME, where NAME is the file's name without .eco. The
-# released layout is the final database after eco/release.eco, which holds
-# the timing repairs alone.
+# make eco ECO=FILE runs a change file into $(FLOW_DIR)/eco/NAME, where NAME
+# is the file's name without .eco. A change starts from the final database,
+# or from the layout of an earlier change where ECO_START_NAME names it.
+# Release 1.0 is the final database after eco/release.eco, which holds the
+# timing repairs alone. Release 1.0.1 is release 1.0 after eco/cse_1_0_1.eco.
 RELEASE_ECO = eco/release.eco
+PATCH_ECO   = eco/cse_1_0_1.eco
 ECO        ?= $(RELEASE_ECO)
 ECO_SCRIPT  = flow/eco.tcl
 SUMMARY_eco = /^ECO /,/^  worst hold slack/p;/^  no change/p
 
-eco_dir = $(FLOW_DIR)/eco/$(basename $(notdir $(1)))
+ECO_START_cse_1_0_1 = eco/release/7_eco
+
+eco_dir   = $(FLOW_DIR)/eco/$(basename $(notdir $(1)))
+eco_start = $(or $(ECO_START_$(basename $(notdir $(1)))),6_final)
 
 define eco_rules
 $(call eco_dir,$(1))/7_eco.inputs: $(1) $(ECO_SCRIPT) $(COMMON) flow/corners.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-                                   $(FLOW_DIR)/6_final.inputs $(FLOW_DIR)/6_final_rcx.spef FORCE
+                                   $(FLOW_DIR)/$(call eco_start,$(1)).inputs $(FLOW_DIR)/$(call eco_start,$(1))_rcx.spef FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(PNR_STAMP)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(call eco_dir,$(1))/7_eco.odb: $(call eco_dir,$(1))/7_eco.inputs | $(FLOW_DIR)/6_final.odb
+$(call eco_dir,$(1))/7_eco.odb: $(call eco_dir,$(1))/7_eco.inputs | $(FLOW_DIR)/$(call eco_start,$(1)).odb
 	@echo "== eco $(basename $(notdir $(1)))"
 	@start=$$$$(date +%s); \
-	ECO_FILE=$(1) ECO_DIR=$(call eco_dir,$(1)) ECO_SPEF=$(FLOW_DIR)/6_final_rcx.spef $$(call pnr_run,$(ECO_SCRIPT),$(call eco_dir,$(1))/logs/7_eco.log); \
+	ECO_FILE=$(1) ECO_DIR=$(call eco_dir,$(1)) ECO_START=$(call eco_start,$(1)) \
+	ECO_SPEF=$(FLOW_DIR)/$(call eco_start,$(1))_rcx.spef \
+	$$(call pnr_run,$(ECO_SCRIPT),$(call eco_dir,$(1))/logs/7_eco.log); \
 	echo "eco $(basename $(notdir $(1))) $$$$(( $$$$(date +%s) - start )) s" > $(call eco_dir,$(1))/logs/7_eco.time
 	@sed -n '$(SUMMARY_eco)' $(call eco_dir,$(1))/logs/7_eco.log; cat $(call eco_dir,$(1))/logs/7_eco.time
 
@@ -149,12 +156,14 @@ $(call eco_dir,$(1))/7_eco.gds: flow/merge_gds.py $(call eco_dir,$(1))/7_eco.odb
 	$(PYTHON) flow/merge_gds.py --def $(call eco_dir,$(1))/7_eco.def --platform $(FLOW_HOME)/platforms/asap7 --output $$@
 endef
 
-$(foreach file,$(sort $(RELEASE_ECO) $(ECO)),$(eval $(call eco_rules,$(file))))
+$(foreach file,$(sort $(RELEASE_ECO) $(PATCH_ECO) $(ECO)),$(eval $(call eco_rules,$(file))))
 
-# The released layout
-FINAL_STAGE = $(call eco_dir,$(RELEASE_ECO))/7_eco
+# The 1.0 database, which the block's configuration signs off, and the
+# delivered layout of release 1.0.1, from which the hand-off is made
+BASE_STAGE  = $(call eco_dir,$(RELEASE_ECO))/7_eco
+FINAL_STAGE = $(call eco_dir,$(PATCH_ECO))/7_eco
 
-route: $(FINAL_STAGE).gds $(FLOW_DIR)/cse_routed.png
+route: $(BASE_STAGE).gds $(BASE_STAGE)_rcx.spef $(FINAL_STAGE).gds $(FLOW_DIR)/cse_routed.png
 
 # The picture in the README is this one, 1,000 pixels wide.
 ROUTED_PICTURE_WIDTH = 1000
@@ -178,9 +187,9 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco ECO=$(ECO_SIGNOFF_CHANGE)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only frozen,goals,equiv,structure,placement,bench --out $(BUILD)/signoff/cse_eco
 
-# Spare cells of the released layout, by name, cell and place
-spares: $(call eco_dir,$(RELEASE_ECO))/7_eco.def
-	$(PYTHON) scripts/list_spares.py $< --output $(call eco_dir,$(RELEASE_ECO))/reports/spares.txt
+# Spare cells of the delivered layout, by name, cell and place
+spares: $(FINAL_STAGE).def
+	$(PYTHON) scripts/list_spares.py $< --output $(dir $(FINAL_STAGE))reports/spares.txt
 
 # ============================================================================
 # Reports after placement
@@ -510,25 +519,27 @@ handoff-commit: handoff
 # Sign-off
 # ============================================================================
 # Routing and the hand-off views come first, because the command compares
-# the committed views with the ones just built. The command then runs
-# beside the test of the stand-alone constraints and the own checks, which
-# all read the final layout. Every step runs even after an earlier one
-# fails, so that one run lists all misses, except those after a failed
-# layout flow. The configuration names its files under build/, so BUILD
-# must stay at its default here.
-SIGNOFF_JOBS  = 10
-SIGNOFF_FLAGS ?=
-SIGNOFF_LOG   = $(BUILD)/signoff_run.log
-DRY_RUN       = $(findstring n,$(firstword -$(MAKEFLAGS)))
-FINAL_CHECKS  = CHECK_LAYOUT=$(FINAL_STAGE).def CHECK_SPEF=$(FINAL_SPEF) SCAN_NETLIST=$(FINAL_STAGE).v \
-                RESET_NETLIST=$(FINAL_STAGE).v
+# the committed views with the ones just built. The command then signs off
+# every configuration, the 1.0 database and the 1.0.1 change side by side,
+# beside the test of the stand-alone constraints and the own checks of the
+# delivered layout. Every step runs even after an earlier one fails, so
+# that one run lists all misses, except those after a failed layout flow.
+# The configurations name their files under build/, so BUILD must stay at
+# its default here.
+SIGNOFF_CONFIGS = signoff/cse.toml signoff/cse_1_0_1.toml
+SIGNOFF_JOBS    = 6
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LOG     = $(BUILD)/signoff_run.log
+DRY_RUN         = $(findstring n,$(firstword -$(MAKEFLAGS)))
+FINAL_CHECKS    = CHECK_LAYOUT=$(FINAL_STAGE).def CHECK_SPEF=$(FINAL_SPEF) SCAN_NETLIST=$(FINAL_STAGE).v \
+                  RESET_NETLIST=$(FINAL_STAGE).v
 
 .PHONY: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
 signoff:
-	@if [ "$(BUILD)" != build ]; then echo "FAIL signoff: $(SIGNOFF_CONFIG) reads build/, not $(BUILD)"; exit 2; fi
+	@if [ "$(BUILD)" != build ]; then echo "FAIL signoff: the configurations read build/, not $(BUILD)"; exit 2; fi
 	@$(MAKE) --no-print-directory route; route=$$?; \
 	if [ $$route -eq 0 ]; then $(MAKE) --no-print-directory handoff-views; views=$$?; \
 	else echo "hand-off views not made: route failed"; views=2; fi; \
@@ -543,13 +554,30 @@ signoff:
 	  set -- $$step; \
 	  if [ $$2 -eq 0 ]; then echo "  PASS  $$1"; else echo "  FAIL  $$1 (status $$2)"; fi; \
 	done; \
-	echo "  verdict of the command: $$(grep '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null | tail -n 1)"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  echo "  verdict of the command on $$name: $$(grep '^SIGNOFF ' $(BUILD)/signoff_$$name.log 2>/dev/null | tail -n 1)"; \
+	done; \
 	[ $$route -eq 0 ] && [ $$handoff -eq 0 ] && [ $$command -eq 0 ] && [ $$checks -eq 0 ]
 
-# Only SIGNOFF PASS passes here. SIGNOFF OPEN also exits with 0, but an
-# open item still leaves the block unsigned.
+# Each configuration runs in its own command with its own log. Only SIGNOFF
+# PASS passes here. SIGNOFF OPEN also exits with 0, but an open item still
+# leaves the block unsigned.
 signoff-command:
 	@mkdir -p $(BUILD)
-	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
-	@status=$$(cat $(SIGNOFF_LOG).status); verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
-	[ $$status -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF PASS "*) true ;; *) false ;; esac
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  rm -f $(BUILD)/signoff_$$name.status; \
+	  { signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff_$$name.status; } \
+	    > $(BUILD)/signoff_$$name.log 2>&1 & \
+	done; wait
+	@failed=""; : > $(SIGNOFF_LOG); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  cat $(BUILD)/signoff_$$name.log | tee -a $(SIGNOFF_LOG); \
+	  status=$$(cat $(BUILD)/signoff_$$name.status 2>/dev/null || echo 2); \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff_$$name.log | tail -n 1); \
+	  case "$$status $$verdict" in "0 SIGNOFF PASS"|"0 SIGNOFF PASS "*) ;; *) failed="$$failed $$name" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff-command:$$failed"; exit 1; fi; \
+	echo "PASS signoff-command: SIGNOFF PASS for $(SIGNOFF_CONFIGS)"

@@ -11,10 +11,14 @@ stay as they are and ``make`` still rebuilds that database. The change is a
 file of commands. ``make eco ECO=FILE`` runs it with ``flow/eco.tcl`` on
 ``6_final.odb`` and its extracted parasitics, and writes the result into
 ``build/flow/eco/NAME/``, where NAME is the file's name without ``.eco``.
+A change can start from the layout of an earlier change instead, which the
+Makefile names in ``ECO_START_NAME`` (a stage path below ``build/flow``).
 
-The released layout is the final database after ``release.eco``. That file
-holds only the timing repairs, which change nothing when the extracted
-timing meets every check. ``make route`` ends with its GDS.
+Release 1.0 is the final database after ``release.eco``. That file holds
+only the timing repairs, which change nothing when the extracted timing
+meets every check. Release 1.0.1 is release 1.0 after ``cse_1_0_1.eco``,
+which adds the select drivers of the two root multiplexers, and is the
+delivered layout. ``make route`` ends with the GDS of both.
 
 2 Format
 ========
@@ -42,8 +46,9 @@ Command                         Change
 The commands run in the order of the file. A pin must be disconnected before
 it is connected again. Spare cells and their tie nets are dont_touch in the
 layout, and the stage lifts that mark only for the connection that the file
-names. A new buffer takes the name ``NAME_buffer_N`` and its net
-``NAME_net_N``.
+names. A new buffer takes the name ``NAME_buffer_N`` and its output net
+``NAME_net_N`` exactly, where N counts the buffer commands of the file, so
+that a later line can name either.
 
 3 Stage
 =======
@@ -78,7 +83,10 @@ File                            Content
 4 Files
 =======
 
-``release.eco`` is the change of the released layout. The change files of
+``release.eco`` is the change of release 1.0, and ``cse_1_0_1.eco`` that of
+release 1.0.1, which ``signoff/cse_1_0_1.toml`` signs off with a frozen
+table against the 1.0 DEF and targets of four added cells, six rerouted
+nets and no resized, removed or moved cell. The change files of
 the demonstrations stand in ``tests/cases/eco/``, and their runs are
 recorded under ``runs/``. ``make eco-signoff`` runs the metal-only change
 with spare cells (``spare_inverter.eco``) and judges it with

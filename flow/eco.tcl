@@ -9,7 +9,10 @@ set eco_name [file rootname [file tail $eco_file]]
 file mkdir $eco_dir/reports
 file delete -force $eco_dir/reports/7_eco_drc.rpt
 
-load_corner_stage 6_final
+# The final database, or the layout of an earlier change
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
+load_corner_stage $eco_start
+puts "Start database $eco_start"
 set ::clock_tree_built 1
 read_mode_constraints
 
@@ -159,6 +162,34 @@ proc like_pins {master first second} {
   return 1
 }
 
+# The buffer command may add a number to the names that it is given. The
+# new buffer and its output net take the given names exactly, so that a
+# later line of the change file can name them.
+proc name_new_buffer {buffer_name net_name} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match ${buffer_name}* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] new instances are named like $buffer_name"
+  }
+  set inst [lindex $found 0]
+  if {[$inst getName] ne $buffer_name && ![$inst rename $buffer_name]} {
+    error "eco: [$inst getName] cannot be named $buffer_name"
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+  }] 0]
+  set net [$output getNet]
+  if {[$net getName] ne $net_name && ![$net rename $net_name]} {
+    error "eco: [$net getName] cannot be named $net_name"
+  }
+  puts "  new buffer $buffer_name ([[$inst getMaster] getName]) drives $net_name"
+}
+
 # Placed cells are locked while a repair runs and while the legalizer
 # places new and resized cells, so that no other cell moves.
 proc lock_placed {{except {}}} {
@@ -290,6 +321,7 @@ foreach command $commands {
         }
         insert_buffer -buffer_cell $cell -load_pins $arguments {*}$names
       }
+      name_new_buffer ${eco_name}_buffer_$buffer_index ${eco_name}_net_$buffer_index
       lappend touched_nets $net
     }
     swap {

@@ -50,8 +50,9 @@ if {[catch {
     set skew [expr {$latest - $earliest}]
     puts [format "  %-12s %7d %10.1f %10.1f %10.1f" $clock_name [llength $pins] \
             $earliest $latest $skew]
-    puts $out [format "domain %s pins %d earliest %.1f latest %.1f skew %.1f first %s last %s" \
+    puts $out [format "domain %s pins %d earliest %.2f latest %.2f skew %.2f first %s last %s" \
                  $clock_name [llength $pins] $earliest $latest $skew $first_pin $last_pin]
+    puts $out "limits $clock_name insertion $limit skew $skew_limit"
     if {!$clock_tree_present} {
       continue
     }

@@ -25,8 +25,11 @@ RESET_NETLIST ?=
 # The last netlist of the layout, which carries the scan chains
 SCAN_NETLIST  ?= $(or $(lastword $(sort $(wildcard $(FLOW_DIR)/3_2_*.v $(FLOW_DIR)/[4-6]_*.v))),$(BUILD)/synth/cse.v)
 
-# Timing sessions run in the place-and-route tool of tools/pnr.mk.
+# Timing sessions run in the place-and-route tool of tools/pnr.mk. The clock
+# check runs in the open timer too, which sign-off uses, and takes the later
+# figure of the two.
 CHECK_TIMER   ?= $(PNR)
+OPEN_TIMER    ?= openroad
 CHECK_THREADS ?= 4
 CHECK_CASES    = tests/cases/checks
 
@@ -36,12 +39,12 @@ CHECK_CASES    = tests/cases/checks
 # ============================================================================
 # Commands
 # ============================================================================
-# $(call timing_session,SCRIPT,LAYOUT,SPEF,CORNER,RESULT)
+# $(call timing_session,SCRIPT,LAYOUT,SPEF,CORNER,RESULT[,TIMER])
 timing_session = \
-  if [ -z "$(CHECK_TIMER)" ]; then echo "FAIL $(notdir $(1)): no timer (CHECK_TIMER) is set"; exit 2; fi; \
+  if [ -z "$(or $(6),$(CHECK_TIMER))" ]; then echo "FAIL $(notdir $(1)): no timer is set"; exit 2; fi; \
   rm -f $(5) $(basename $(5)).log; \
   CHECK_LAYOUT=$(2) CHECK_SPEF=$(3) CHECK_CORNER=$(4) CHECK_SDC=$(CHECK_SDC) CHECK_RESULT=$(5) \
-  $(CHECK_TIMER) -threads $(CHECK_THREADS) -no_init -no_splash -exit -log $(basename $(5)).log $(1) \
+  $(or $(6),$(CHECK_TIMER)) -threads $(CHECK_THREADS) -no_init -no_splash -exit -log $(basename $(5)).log $(1) \
     > /dev/null 2>&1; \
   status=$$?; \
   grep -E '^(  |MISS|PASS|FAIL|corner)' $(basename $(5)).log; \
@@ -71,9 +74,17 @@ clocks = \
   mkdir -p $(3); \
   ( $(call timing_session,scripts/check_clocks.tcl,$(1),$(2),SS,$(3)/clocks_SS.txt) ); ss=$$?; \
   ( $(call timing_session,scripts/check_clocks.tcl,$(1),$(2),FF,$(3)/clocks_FF.txt) ); ff=$$?; \
-  if [ $$ss -ne 0 ] || [ $$ff -ne 0 ]; then \
-    echo "FAIL clocks: SS status $$ss, FF status $$ff"; exit $$(( ss > ff ? ss : ff )); fi; \
-  echo "PASS clocks: both corners"
+  ( $(call timing_session,scripts/check_clocks.tcl,$(1),$(2),SS,$(3)/clocks_open_SS.txt,$(OPEN_TIMER)) ); open_ss=$$?; \
+  ( $(call timing_session,scripts/check_clocks.tcl,$(1),$(2),FF,$(3)/clocks_open_FF.txt,$(OPEN_TIMER)) ); open_ff=$$?; \
+  worst=0; for status in $$ss $$ff $$open_ss $$open_ff; do [ $$status -gt $$worst ] && worst=$$status; done; \
+  if [ $$worst -gt 1 ]; then \
+    echo "FAIL clocks: a session could not run (SS $$ss, FF $$ff, open SS $$open_ss, open FF $$open_ff)"; exit 2; fi; \
+  $(PYTHON) scripts/clock_timers.py --corner SS $(3)/clocks_SS.txt $(3)/clocks_open_SS.txt \
+    --corner FF $(3)/clocks_FF.txt $(3)/clocks_open_FF.txt; later=$$?; \
+  if [ $$later -ne 0 ] || [ $$worst -ne 0 ]; then \
+    echo "FAIL clocks: SS status $$ss, FF status $$ff, open SS $$open_ss, open FF $$open_ff, later $$later"; \
+    exit $$(( later > worst ? later : worst )); fi; \
+  echo "PASS clocks: both corners in both timers"
 
 # $(call reset_sim,NETLIST or empty,NAME,DIR)
 reset_sim = \
@@ -163,6 +174,14 @@ test-own-checks:
 	  $(PYTHON) scripts/check_utilization.py $(CHECK_CASES)/overfull.def)
 	@$(call expect_miss,clocks,MISS +clk_core skew,\
 	  $(call clocks,$(CHECK_CASES)/timing_stub.v,,$(CHECK_DIR)/test/clocks))
+	@# The two timers' result files are those that check_clocks.tcl wrote for
+	@# the 1.0 layout (route run 5) at SS; the broken copy has one unparsed line.
+	@$(call expect_miss,clocks_later_timer,MISS +SS clk_core insertion delay 357.75 ps .open timer.,\
+	  $(PYTHON) scripts/clock_timers.py --corner SS $(CHECK_CASES)/clocks_timers/layout_SS.txt \
+	    $(CHECK_CASES)/clocks_timers/open_SS.txt)
+	@$(call expect_error,clocks_timers_unparsed,\
+	  $(PYTHON) scripts/clock_timers.py --corner SS $(CHECK_CASES)/clocks_timers/layout_SS.txt \
+	    $(CHECK_CASES)/clocks_timers/open_SS_broken.txt)
 	@$(call expect_miss,reset,MISS .*report_valid is x,\
 	  $(call reset_sim,$(CHECK_CASES)/reset_unknown.v,reset_unknown,$(CHECK_DIR)/test))
 	@$(call expect_miss,scan_unstitched,MISS +chain 0: not traced,\

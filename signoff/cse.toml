@@ -7,7 +7,7 @@ design  = "design.json"
 # ============================================================================
 # Files
 # ============================================================================
-# The released layout is the final database after the release change.
+# Release 1.0: the final database after the release change
 [files]
 synth = "build/synth/cse.v"
 def   = "build/flow/eco/release/7_eco.def"
@@ -112,27 +112,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
-
-# ============================================================================
-# Committed hand-off views
-# ============================================================================
-# make signoff builds the hand-off before the command runs, so each
-# committed view must equal the one just built. The MANIFEST names the
-# commit of the checkout and is left out.
-[[rebuilt]]
-committed = "handoff/cse.lef"
-built     = "build/handoff/cse.lef"
-
-[[rebuilt]]
-committed = "handoff/cse_*.lib"
-built     = "build/handoff/cse_*.lib"
-
-# The constraints name the layout by LAYOUT_RUN and LAYOUT_COMMIT of the
-# Makefile, not by the checkout, so they are rebuilt exactly.
-[[rebuilt]]
-committed = "handoff/cse_*.sdc"
-built     = "build/handoff/cse_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/cse_crossings.rst"
-built     = "build/handoff/cse_crossings.rst"
