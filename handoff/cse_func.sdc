@@ -71,8 +71,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # lies nearest the mean of its clock's registers. A timer counts a -max
 # delay from the late arrival at a reference pin and a -min delay from the
 # early one, both with the 5% OCV derate, so the table holds both. They were
-# measured on the layout of route 5 (commit 0760956) in one timing session
-# per corner, with propagated clocks and the extracted parasitics of the
+# measured on the layout of eco 2 (commit f7a2e3d) in one timing session per
+# corner, with propagated clocks and the extracted parasitics of the
 # delivery.
 #
 # Left unset, cse_port_corner takes -max delays from the slow corner and
@@ -82,18 +82,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # inputs and optimistic for outputs.
 #
 # Reference registers and mean arrival (ps)
-#   slow  clk_core       311.125  u_peak.peak_record[23]$_SDFFE_PP0P_/CLK
-#   slow  clk_ring       107.697  u_ring_node.read_data[34]$_DFFE_PP_/CLK
-#   fast  clk_core       206.879  u_correlator.g_delay[123].row_word[14]$_DFF_P_/CLK
-#   fast  clk_ring        67.105  u_ring_node.access_write_data[37]$_DFFE_PP_/CLK
+#   slow  clk_core       306.538  u_peak.batch_data[138]$_SDFF_PP0_/CLK
+#   slow  clk_ring       102.738  u_ring_node.read_data[34]$_DFFE_PP_/CLK
+#   fast  clk_core       205.082  u_correlator.g_delay[123].row_word[14]$_DFF_P_/CLK
+#   fast  clk_ring        65.217  u_ring_node.access_write_data[37]$_DFFE_PP_/CLK
 #   parasitics: cse_slow.spef (slow), cse_fast.spef (fast)
 
 # Early and late arrival (ps)
 set port_arrival {
-  slow,clk_core  {  279.593   342.659}
-  slow,clk_ring  {   92.789   122.606}
-  fast,clk_core  {  188.169   225.590}
-  fast,clk_ring  {   59.502    74.724}
+  slow,clk_core  {  280.593   332.481}
+  slow,clk_ring  {   92.789   112.687}
+  fast,clk_core  {  188.177   221.987}
+  fast,clk_ring  {   59.502    70.946}
 }
 
 if {[info exists ::cse_port_corner]} {

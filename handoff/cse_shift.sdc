@@ -53,8 +53,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # lies nearest the mean of its clock's registers. A timer counts a -max
 # delay from the late arrival at a reference pin and a -min delay from the
 # early one, both with the 5% OCV derate, so the table holds both. They were
-# measured on the layout of route 5 (commit 0760956) in one timing session
-# per corner, with propagated clocks and the extracted parasitics of the
+# measured on the layout of eco 2 (commit f7a2e3d) in one timing session per
+# corner, with propagated clocks and the extracted parasitics of the
 # delivery.
 #
 # Left unset, cse_port_corner takes -max delays from the slow corner and
@@ -64,14 +64,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # inputs and optimistic for outputs.
 #
 # Reference registers and mean arrival (ps)
-#   slow  clk_scan       342.904  u_correlator.g_block[3].g_lane[24].u_lane_a.result_i[20]$_DFF_P_/CLK
-#   fast  clk_scan       226.777  u_peak.absolute[116]$_SDFF_PP0_/CLK
+#   slow  clk_scan       339.004  u_peak.batch_data[121]$_SDFF_PP0_/CLK
+#   fast  clk_scan       225.254  u_correlator.g_block[3].g_lane[24].u_lane_b.result_q[15]$_DFF_P_/CLK
 #   parasitics: cse_slow.spef (slow), cse_fast.spef (fast)
 
 # Early and late arrival (ps)
 set port_arrival {
-  slow,clk_scan  {  309.955   375.854}
-  fast,clk_scan  {  207.495   246.058}
+  slow,clk_scan  {  310.809   367.201}
+  fast,clk_scan  {  207.591   242.916}
 }
 
 if {[info exists ::cse_port_corner]} {
