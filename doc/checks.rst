@@ -63,6 +63,8 @@ RESET_NETLIST      empty, so that only the RTL is simulated
 SCAN_NETLIST       the latest netlist under build/flow from 3_2 on, else
                    build/synth/cse.v
 CHECK_TIMER        the timer of the layout flow (tools/pnr.mk)
+OPEN_TIMER         openroad, whose timer the sign-off command runs; the
+                   clock check runs in it as well
 CHECK_DIR          build/checks (logs, results and the crossing table)
 =================  ===========================================================
 
@@ -113,6 +115,14 @@ ports. The arrival of the rising edge in the late analysis, with the
 constraints' derates, is taken at each pin. Insertion delay is the largest
 arrival in a domain, and skew is the largest minus the smallest arrival in
 that domain. Both corners must pass.
+
+The check runs in the layout tool's timer and in the open timer, each with
+one corner a session, and scripts/clock_timers.py judges each domain by the
+later insertion delay and the larger skew of the two. The two timers
+treated the constant select input of the root multiplexers differently,
+and the open timer read the 1.0 layout's clk_core 9.4 ps later, so a check
+in one timer alone could pass a layout that sign-off's timer puts over the
+limit. The table of the check gives both figures and their difference.
 
 A clock tree is taken to exist when no net drives more than 64 register or
 SRAM clock pins, which no leaf of a built tree does. Before the tree, the
@@ -180,6 +190,12 @@ Utilization        overfull.def            120% of the core, one component
                                            not placed
 Clock tree         timing_stub.v           clk_core skew of about 90 ps at
                                            SS (a leaf behind three buffers)
+Later timer        clocks_timers/          clk_core insertion delay of
+                   layout_SS.txt and       357.75 ps in the open timer
+                   open_SS.txt             against 348.31 ps in the layout
+                                           tool's (the 1.0 layout's result
+                                           files at SS)
+Later timer        open_SS_broken.txt      stops: an unparsed line
 Reset state        reset_unknown.v         report_valid unknown (a register
                                            without reset)
 Scan shift         scan_unstitched.v       chains not stitched, scan_out low

@@ -2,7 +2,7 @@
 Cell Search Engine Design Review
 =====================================
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, and that reported only faults shown with a failing case. A second review of the plan added five cases (S1 to S5). A review of the signed-off layout as a hand-off added the cases C1 to C4 on closure and H1 to H3 on the hand-off views. The table gives each case, its severity, the fix taken into the specification, and the test or run that covers it. The last column names the run as listed in the verification plan. Its result on the current design is given in the verification plan and in runs/.
+The plan was reviewed before design work by reviews that had only the requirements and the plan, and that reported only faults shown with a failing case. A second review of the plan added five cases (S1 to S5). A review of the signed-off layout as a hand-off added the cases C1 to C4 on closure and H1 to H3 on the hand-off views, and a reading of release 1.0 as chip integration reads a hand-off added P1 to P3. The table gives each case, its severity, the fix taken into the specification, and the test or run that covers it. The last column names the run as listed in the verification plan. Its result on the current design is given in the verification plan and in runs/.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -112,7 +112,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - medium
      - The clk_core insertion delay of route run 4 met its 350 ps limit by 2.0 ps on the layout tool's extraction, so a spare-cell change, an ECO or a re-route could break it. On sign-off's parasitics the layout of the new tree came to 353.0 ps.
      - Functional clock gates split into 60 um columns and leaf clusters of 40 um at most (nine trees judged at global route, three routed), the final layouts extracted as sign-off extracts them, and the core root buffer resized by the release change file. The 20 ps margin that was sought was not reached, and the record states what limits the tree.
-     - Own clock check on the released layout (route run 5, 348.3 ps); clock tree run 4 and route run 5 records. The open timer reads 9.4 ps more on every sink, which the integration notes state.
+     - Own clock check on the released layout (route run 5, 348.3 ps); clock tree run 4 and route run 5 records. The open timer read 9.4 ps more on every sink of release 1.0, which release 1.0.1 removed (P1).
    * - C2
      - medium
      - The flow had no ECO stage and the layout no spare cells, so a metal-only fix after routing was not possible and the last timing repairs could only be made by a new route.
@@ -143,3 +143,13 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - The abstract and timing views were built but not kept with the design, so nothing showed that the views integration took matched the signed-off layout.
      - handoff/ holds the LEF, the Liberty views, the constraints and the crossing report of the release layout, with a manifest of every view.
      - Sign-off's rebuilt check in make signoff compares them with the views just built.
+   * - P1
+     - high
+     - The open timer, which sign-off runs, read clk_core of release 1.0 at 357.7 ps at SS, over the 350 ps limit, while the project's check used the layout tool's 348.3 ps. It carried the 108 to 142 ps slew of the constant select net at the root multiplexers' B pins into every clock sink, so the Liberty views and the stand-alone constraints gave latencies 9.4 ps apart.
+     - Release 1.0.1, a change file on the 1.0 database, adds a BUFx6f and a BUFx12f before the functional and the test select pins of both root multiplexers. The clock check runs in both timers and judges the later figure.
+     - Own clock check (348.6 ps at SS in the later timer, 0.23 ps apart at most), and its failure on the 1.0 layout; ECO run 2 and the frozen table and goals of signoff/cse_1_0_1.toml.
+   * - P2
+     - medium
+     - runs/signoff.csv came from a partial run, and make signoff had not passed as one step, so the record was not that of a complete run.
+     - make signoff signs off the 1.0 database and the 1.0.1 change side by side after the route, the change and the hand-off views, with the own checks, and the record is written by such a run with --record.
+     - Sign-off runs s5 (make signoff with --record from a clean checkout with an empty build folder) and r2 (release run on the commit that holds the record).

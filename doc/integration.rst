@@ -57,19 +57,19 @@ All clock ports enter on the west edge. The block's tree is built from the root 
 
 The port registers are the first and last registers on the paths of the data ports. Their clock latency is measured by ``make handoff`` with the open timer (OpenSTA) on the delivered netlist and parasitics, with propagated clocks and the 5% OCV derates, in one session per corner and mode. The mean takes the midpoint of each register's early and late arrival, and the earliest early and latest late arrival bound the spread. The last column is the mean over all registers of the clock, by which the constraints choose their reference register (section 4.1). In shift mode scan_en reaches every register, so every register counts as a port register of clk_scan.
 
-The figures below are those of the released layout (route 5, commit 0760956), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt.
+The figures below are those of the delivered layout of release 1.0.1 (eco run 2, commit f7a2e3d), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt. The layout tool's timer, which writes the Liberty views, gave the same mean arrival over all registers within 0.21 ps in every corner and mode (306.67 against 306.54 ps for clk_core at SS), so the views and this table carry one latency.
 
-.. table:: Clock latency at the port registers (ps), route 5
+.. table:: Clock latency at the port registers (ps), release 1.0.1
 
    ===========  ======  =========  ======  ========  ======  =============
    Clock        Corner  Registers  Mean    Earliest  Latest  All registers
    ===========  ======  =========  ======  ========  ======  =============
-   clk_core     SS      259        315.0   263.6     354.4   311.1
-   clk_core     FF      259        212.5   178.4     238.9   206.9
-   clk_ring     SS      197        107.6   91.0      124.0   107.7
-   clk_ring     FF      197        67.0    57.5      76.5    67.1
-   clk_scan     SS      23,306     342.9   279.8     417.1   342.9
-   clk_scan     FF      23,306     226.8   183.3     279.3   226.8
+   clk_core     SS      259        310.4   263.6     345.2   306.5
+   clk_core     FF      259        210.7   178.4     235.3   205.1
+   clk_ring     SS      197        102.6   91.0      114.1   102.7
+   clk_ring     FF      197        65.1    57.5      72.7    65.2
+   clk_scan     SS      23,306     339.0   279.6     409.5   339.0
+   clk_scan     FF      23,306     225.3   183.2     276.4   225.3
    ===========  ======  =========  ======  ========  ======  =============
 
 3 Resets
@@ -151,7 +151,7 @@ test_mode selects clk_scan at both root multiplexers and takes the resets from t
 
 The layout holds 31 groups of spare cells in its four regions, each sized from its region's logic: inverters, NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input multiplexer), XOR2, buffers, two flip-flops on the region's root clock net, and tie cells. Every standard cell lay within 35 um of a group after placement. Spare inputs are tied low, their outputs are open, they stay outside the scan chains, and the gates are marked dont_touch. Their names begin with ``spare_``, and ``make spares`` lists each with its cell and place.
 
-A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout (eco/README.rst). A change made only with spare cells and wires is proved metal-only by the frozen table of its own sign-off configuration (signoff/cse_eco.toml), which compares the changed layout with the final one and keeps the base layers. The released layout itself is the final database after the release change file, which holds only the timing repairs that its extracted timing still asks for.
+A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout (eco/README.rst). A change made only with spare cells and wires is proved metal-only by the frozen table of its own sign-off configuration (signoff/cse_eco.toml), which compares the changed layout with the final one and keeps the base layers. Release 1.0 is the final database after the release change file, which holds only the timing repairs that its extracted timing still asks for. The delivered layout of release 1.0.1 is release 1.0 after a second change file, which adds a pair of buffers before the functional select pins of both root multiplexers and another before their test select pins, and is signed off by its own configuration (signoff/cse_1_0_1.toml) with a frozen table against the 1.0 layout.
 
 9 Limits
 ========
@@ -162,4 +162,4 @@ These limits of the delivered views and of the sign-off stand for the top level.
 * The kit's extraction rules hold one process model, so cse_slow.spef and cse_fast.spef contain the same extraction, and the timing views differ only by their cell libraries.
 * The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 * In test mode a core reset holds the phase counter, so clk_half and clk_quarter stop while it lasts and the registers of the divided domains never see it. Capture is not a specified mode. A tester that relies on the core reset in capture must reset the divided domains by a scan load.
-* The clock latencies of section 2.1 and the project's insertion-delay figures come from different timers. On the release layout the open timer, which sign-off uses, puts every clock sink 9.4 ps later than the layout tool's timer (clk_core at 357.7 against 348.3 ps at SS), because it carries the slow slew of the constant test-mode input of the root multiplexer's first gate (40.6 against 11.3 ps) into the next gate's delay. The constraints' port delays and section 2.1 come from the open timer, while the Liberty views are written by the layout tool's timer, so the clock-to-output and setup arcs of a view carry the smaller latency. A top level that times the block by its Liberty view should allow 9.4 ps on the hold of its paths into the block and on the setup of its paths out of it.
+* The layout tool's timer and the open timer, which sign-off uses, agree within 0.23 ps on the latest sink of every clock and within 0.21 ps on the mean port-register arrival. The open timer is the later by 0.1 to 0.2 ps, because the select pins of the root multiplexers are driven at about 10 ps of slew, against the clock's 11 ps, and their arc's table is a little slower. No allowance between the Liberty views and the constraints is needed at the top level.
