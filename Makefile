@@ -21,6 +21,7 @@ export FLOW_DIR FLOW_HOME SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 include tools/synth.mk
 include tools/pnr.mk
 include scripts/checks.mk
+include scripts/mutants.mk
 
 .PHONY: all floorplan place route congestion ci ci-function ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture handoff signoff signoff-command clean FORCE
 .DELETE_ON_ERROR:

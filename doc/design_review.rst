@@ -153,3 +153,8 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - runs/signoff.csv came from a partial run, and make signoff had not passed as one step, so the record was not that of a complete run.
      - make signoff signs off the 1.0 database and the 1.0.1 change side by side after the route, the change and the hand-off views, with the own checks, and the record is written by such a run with --record.
      - Sign-off runs s5 (make signoff with --record from a clean checkout with an empty build folder) and r2 (release run on the commit that holds the record).
+   * - P3
+     - low
+     - Six mutant survivors (8, 30, 31, 90, 97 and 101) were called equivalent by reading the RTL only, because the mutant check's proof did not finish on the whole block.
+     - Each mutation is applied from a patch to a copy of its unit and proved against the unit by a miter (make prove-mutants). The design was not changed.
+     - Mutant 30 proved (16 of 16 output bits). Mutants 8, 31, 90, 97 and 101 undecided, clean for 48, 10, 63, 58 and 59 cycles of bounded model checking, and listed open. The known difference 96 is found in cycle 1.

@@ -299,26 +299,42 @@ Comparing every report and LLR slot with the model bit for bit caught the mutant
 4.3 Mutant Survivors
 --------------------
 
-Each survivor of sign-off run s1 was read in the RTL and answered as the table gives. A mutant marked equivalent changes no output from reset on, by the reasoning in the table. Every run of the bench passes with it on, and the command's proof did not finish within its time, so none of them is proved.
+Each survivor of sign-off run s1 was read in the RTL and answered as the table gives. A mutant marked equivalent changes no output from reset on, by the reasoning in the table. Every run of the bench passes with it on, and the command's own proof did not finish within its time on the whole block.
+
+The equivalence tool was tried first on the unit of mutant 8. It takes no RTL as the design under test, and on the synthesized unit its reset mode reported a difference that the unmutated netlist also shows against its own RTL, while its other mode ended inconclusive after 300 s, so open tools stand in for these proofs. Each survivor is checked on its own unit with ``make prove-mutants``, which applies the mutation from its patch in tests/mutants/ to a copy of the RTL and builds a miter of the unit and that copy in Yosys. The SRAM macros are cut out, so both copies read the same free read data, and their enable, write enable, address while enabled and write data while writing are compared in every cycle. Clock gates become register enables and scan_en is held low. Every register starts from a free value that both copies share, reset is asserted in cycle 0 and free after it, and every output is compared from cycle 1 on. A unit compared with itself from separate start values was proved for the peak detector, the scheduler and the transform, so an output after reset does not depend on the start state there. ABC's bounded model check, ABC's dprove (latch correspondence, induction and property directed reachability) and k-induction in sby decide each miter in turn, each within its time limit. Mutant 96 is run as a known difference and must be found, which it is in cycle 1. A result marked undecided is no proof, and the depth given is only the length of trace that was checked.
 
 .. table:: Survivors of sign-off run s1
 
    ======  =======  ==============================================  =================================================
    Mutant  Draw     Change                                          Outcome
    ======  =======  ==============================================  =================================================
-   8       all      transform datapath enable held high outside     equivalent in the RTL. The datapath registers
-                    reset and taken from the state during it        feed only the bank writes of a stage, which start
-                                                                    at cycle 5, and each is loaded from cycle 2 of
-                                                                    the stage on, so the extra loads and the missed
-                                                                    reset values are never used.
-   30      all      test_mode stuck high at pin A of scan output    equivalent in the RTL, where pin B is tied low
-                    gate 12                                         until the chains are stitched. It can only show
-                                                                    in a netlist, and mutants are drawn in the RTL.
-   31      all      address bit 0 of one reset write of the         equivalent in the RTL. A slot's reference is read
-                    scheduler's slot reference table                only while the slot is filling, and the slot
-                                                                    start that made it filling wrote the reference.
-   90      control  broadcast-channel datapath enable, with state   equivalent in the RTL. Every register on that
-                    WAIT_COMBINE taken as active                    clock loads only in a pass, at a pass start or
+   8       all      transform datapath enable held high outside     undecided. The miter is clean for 48 cycles
+                    reset and taken from the state during it        (bounded model check, 121 s) and for 40 in the
+                                                                    base case of k-induction (13 s). Induction at
+                                                                    length 40 fails from an unreachable state, and
+                                                                    dprove gave no answer in 520 s. By reading, the
+                                                                    datapath registers feed only the bank writes of
+                                                                    a stage, which start at cycle 5, and each is
+                                                                    loaded from cycle 2 of the stage on.
+   30      all      test_mode stuck high at pin A of scan output    proved on the scan output gates, with pin B tied
+                    gate 12                                         low as in the RTL until the chains are stitched
+                                                                    (Yosys equiv_simple, 16 of 16 output bits, under
+                                                                    1 s). It can only show in a netlist.
+   31      all      address bit 0 of one reset write of the         undecided. The patch inverts the write of entry
+                    scheduler's slot reference table                0, since the printed name gives no entry. The
+                                                                    miter is clean for 10 cycles (bounded model
+                                                                    check, 121 s) and 10 in the base case of
+                                                                    k-induction (400 s), and dprove reached frame
+                                                                    37 of its reachability search in 520 s. By
+                                                                    reading, a slot's reference is read only while
+                                                                    the slot is filling, after the slot start that
+                                                                    wrote it.
+   90      control  broadcast-channel datapath enable, with state   undecided. The miter is clean for 63 cycles
+                    WAIT_COMBINE taken as active                    (bounded model check, 121 s) and for 40 in the
+                                                                    base case of k-induction (95 s). Induction at
+                                                                    length 40 and dprove gave no answer in 400 s
+                                                                    and 520 s. By reading, every register on that
+                                                                    clock loads only in a pass, at a pass start or
                                                                     while combining, and none of these happens while
                                                                     the unit waits to combine.
    93      control  scheduler's drop check no longer waits for      caught by run workload since the held report
@@ -332,9 +348,11 @@ Each survivor of sign-off run s1 was read in the RTL and answered as the table g
    96      control  write enable of candidate bank B stuck high,    caught by run redirect since the word after the
                     so every record is also written into bank B     last record of each bank is checked (section
                                                                     2.4)
-   97      control  broadcast-channel products loaded in every      equivalent in the RTL. The products are read
-                    cycle, not only in phases 1 to 4 of a pass      only in phases 2 to 5 of a pass, and each is
-                                                                    loaded in the phase before.
+   97      control  broadcast-channel products loaded in every      undecided. The miter is clean for 58 cycles
+                    cycle, not only in phases 1 to 4 of a pass      (bounded model check, 122 s), and dprove gave no
+                                                                    answer in 400 s. By reading, the products are
+                                                                    read only in phases 2 to 5 of a pass, and each
+                                                                    is loaded in the phase before.
    100     control  correlator group A never takes the newest       no effect at the ports that the bench can judge.
                     sample from the forwarding path                 The sweep then waits one cycle whenever group A
                                                                     waits for its newest sample, so that window ends
@@ -351,11 +369,13 @@ Each survivor of sign-off run s1 was read in the RTL and answered as the table g
                                                                     catches it: the RTL assertion on the window end
                                                                     fails in 6 of its 7 cases. The mutant check runs
                                                                     the bench without assertions.
-   101     control  broadcast-channel input shift loaded in every   equivalent in the RTL. The shift is used after
-                    cycle of the maximum pass but its last          the pass, and its magnitude is stable over the
-                                                                    three drain slots that end the pass. The samples
-                                                                    that the pass quantizes with it are replaced
-                                                                    before the store pass uses them.
+   101     control  broadcast-channel input shift loaded in every   undecided. The miter is clean for 59 cycles
+                    cycle of the maximum pass but its last          (bounded model check, 121 s), and dprove gave no
+                                                                    answer in 420 s. By reading, the shift is used
+                                                                    after the pass, and its magnitude is stable over
+                                                                    the three drain slots that end the pass. The
+                                                                    samples that the pass quantizes with it are
+                                                                    replaced before the store pass uses them.
    ======  =======  ==============================================  =================================================
 
 Mutants 93, 96 and 100 were also applied by hand to scratch copies of the RTL outside the repository on 2026-12-20. With mutant 93 (the term ~drop_valid of the drop check replaced by 1), run workload failed on the held report port: the two candidates dropped at the check each overwrote the waiting drop report, so only the report of end 1,643 came for the three late blocks (section 4.4). With mutant 96, run redirect failed on word 80 of bank 1. With mutant 100, the array unit test (``tests/unit/array/run.sh`` with RTL set to the copy) stopped on the assertion in its cases workload, overload, stopstart, limit, reset and sequences, and passed case fast.
