@@ -521,14 +521,14 @@ handoff-commit: handoff
 # ============================================================================
 # Routing and the hand-off views come first, because the command compares
 # the committed views with the ones just built. The command then signs off
-# every configuration, the 1.0 database and the 1.0.1 change side by side,
-# beside the test of the stand-alone constraints and the own checks of the
+# every configuration, the 1.0 database and then the 1.0.1 change, beside
+# the test of the stand-alone constraints and the own checks of the
 # delivered layout. Every step runs even after an earlier one fails, so
 # that one run lists all misses, except those after a failed layout flow.
 # The configurations name their files under build/, so BUILD must stay at
 # its default here.
 SIGNOFF_CONFIGS = signoff/cse.toml signoff/cse_1_0_1.toml
-SIGNOFF_JOBS    = 6
+SIGNOFF_JOBS    = 12
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LOG     = $(BUILD)/signoff_run.log
 DRY_RUN         = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -561,8 +561,10 @@ signoff:
 	done; \
 	[ $$route -eq 0 ] && [ $$handoff -eq 0 ] && [ $$command -eq 0 ] && [ $$checks -eq 0 ]
 
-# Each configuration runs in its own command with its own log. Only SIGNOFF
-# PASS passes here. SIGNOFF OPEN also exits with 0, but an open item still
+# Each configuration runs in its own command with its own log, one after
+# the other, because two commands side by side ran out of memory (about
+# 10 GB each, with 4 GB for each timing session). Only SIGNOFF PASS passes
+# here. SIGNOFF OPEN also exits with 0, but an open item still
 # leaves the block unsigned.
 signoff-command:
 	@mkdir -p $(BUILD)
@@ -570,8 +572,8 @@ signoff-command:
 	  name=$$(basename $$config .toml); \
 	  rm -f $(BUILD)/signoff_$$name.status; \
 	  { signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff_$$name.status; } \
-	    > $(BUILD)/signoff_$$name.log 2>&1 & \
-	done; wait
+	    > $(BUILD)/signoff_$$name.log 2>&1; \
+	done
 	@failed=""; : > $(SIGNOFF_LOG); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
