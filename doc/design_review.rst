@@ -151,8 +151,8 @@ The plan was reviewed before design work by reviews that had only the requiremen
    * - P2
      - medium
      - runs/signoff.csv came from a partial run, and make signoff had not passed as one step, so the record was not that of a complete run.
-     - make signoff signs off the 1.0 database and the 1.0.1 change side by side after the route, the change and the hand-off views, with the own checks, and the record is written by such a run with --record.
-     - Sign-off runs s5 (make signoff with --record from a clean checkout with an empty build folder) and r2 (release run on the commit that holds the record).
+     - make signoff signs off the 1.0 database and then the 1.0.1 change after the route, the change and the hand-off views, with the own checks, and the record of 1.0.1 is written by a complete run with --record.
+     - Sign-off runs s5 and s6 (make signoff, both lost the 1.0.1 command to the memory limit with the configurations side by side), s7 (complete run of 1.0.1 with --record, SIGNOFF PASS) and r2 (release run, not ended at the hand-over). Open.
    * - P3
      - low
      - Six mutant survivors (8, 30, 31, 90, 97 and 101) were called equivalent by reading the RTL only, because the mutant check's proof did not finish on the whole block.

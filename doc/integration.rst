@@ -116,20 +116,20 @@ One file serves both corners through the Tcl variable cse_port_corner. Left unse
 
 ``make test-handoff-sdc``, which ``make handoff`` runs, checks the delivered files against the working ones. For each mode and corner, fresh sessions of the open timer read the kit's Liberty of that corner, the SRAMs' Liberty and the delivered netlist and parasitics, once with the working constraints and once with each way of reading the delivered ones. The worst slack of every clock and of the input and output paths of each port clock must agree within 2 ps, at setup SS and hold FF for the unset file and at all four checks with cse_port_corner set. A file that sources another file, names an absolute path or calls the helper is rejected before the sessions start.
 
-On the released layout (route 5), all 66 compared figures agreed within 0.01 ps. The parasitics that the hand-off delivers come from the open extractor with the kit's via resistances, as sign-off extracts them, so the delivered constraints also give sign-off's figures. The table compares the worst slack of each mode with the delivered constraints and with sign-off run s3 of the same layout.
+On the delivered layout of release 1.0.1 (eco run 2), all 66 compared figures agreed within 0.01 ps. The parasitics that the hand-off delivers come from the open extractor with the kit's via resistances, as sign-off extracts them, so the delivered constraints also give sign-off's figures. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's partial run on the same layout (eco run 2 record), whose func figures run s7 recorded again.
 
-.. table:: Delivered constraints against sign-off run s3 (ps), route 5
+.. table:: Delivered constraints against sign-off (ps), release 1.0.1
 
-   ======================  ===========  ======
-   Check                   Delivered    s3
-   ======================  ===========  ======
+   ======================  ===========  ========
+   Check                   Delivered    Sign-off
+   ======================  ===========  ========
    Setup, func, SS         92.10        92.10
    Hold, func, FF          6.66         6.66
-   Setup, shift, SS        6518.49      6518.5
-   Hold, shift, FF         6.57         5.60
-   ======================  ===========  ======
+   Setup, shift, SS        6526.93      6524.92
+   Hold, shift, FF         6.66         6.66
+   ======================  ===========  ========
 
-The shift hold figures, both on the path from the scan input into u_clkgen.core_enable, differ by 0.97 ps, within the 2 ps of the test. The cause of that difference was not traced.
+The shift hold figures, which differed by 0.97 ps on release 1.0, now agree. The shift setup figures differ by 2.0 ps, with 6.5 ns of slack, and the delivered one ends at the scan enable pin of u_sss.kept[614]. The cause of that difference was not traced.
 
 5 Power
 =======

@@ -3,8 +3,10 @@ Cell Search Engine Release Notes
 =====================================
 
 .. ============================================================================
-.. release_notes.rst : contents, sign-off and limits of release 1.0
+.. release_notes.rst : contents, sign-off and limits of each release
 .. ============================================================================
+
+Release 1.0.1 is the delivered layout. It is release 1.0 with one timing change on its routed database, and section 4 describes it. Sections 1 to 3 describe release 1.0, and hold for 1.0.1 except where section 4 says otherwise.
 
 Release 1.0 delivers the cell search and beam measurement engine ``cse`` as one flat hardened block in ASAP7, at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. The die is 489.67 x 101.52 um. The release is the routed layout of commit 0760956 (route run 5), with the RTL frozen at e806c2a, and it was signed off from a clean checkout of commit 850124d, which adds only the hand-off views and the sign-off record.
 
@@ -94,3 +96,56 @@ These limits apply to the views and to the verification of release 1.0.
 * Three mutants of the all-module draw survive (the transform datapath enable, the scan output gate 12, a reset write of the scheduler's slot reference table) and four of the control draw, as the Cell Search Engine Verification lists them with their evidence. The logic proof of run r1 left 243 of 71,041 compare points (the replica delay registers of group B) to 20,000 random cycles.
 * The spare cells lie within 35 um of every cell at placement. The port buffers that the clock-tree stage adds at the west edge lie up to about 45 um from a group.
 * LANES is 64, the lowest value that sustains 7.68 Msps with two estimator lanes in each group. One estimator pair shared by both groups would allow 62 lanes at the same rate and about 1% fewer cells. This is open, because it changes the frozen RTL (Cell Search Engine Specification, section 4.4).
+
+4 Release 1.0.1
+===============
+
+4.1 Change
+----------
+
+On the 1.0 layout the open timer, which the sign-off command runs, read clk_core at 357.7 ps at SS, over its 350 ps limit, and every clock sink 9.4 ps later than the layout tool's timer. It carried the 108 to 142 ps slew of the constant select net at the root multiplexers' B pins into the gates' outputs, while the layout tool's timer gives a constant net no slew. The Liberty views and the stand-alone constraints therefore gave latencies 9.4 ps apart.
+
+Release 1.0.1 adds a BUFx6f and a BUFx12f beside the root multiplexers before the functional select pins of both multiplexers, and another such pair before their test select pins. The change file eco/cse_1_0_1.eco runs on the 1.0 database, so the RTL and the layout scripts of 1.0 are unchanged and ``make`` rebuilds both databases (the 1.0 DEF byte for byte). Four cells were added and six nets routed again, with no router violation, and no cell was resized, removed or moved (eco run 2, commit f7a2e3d). The hand-off views in handoff/ are those of 1.0.1.
+
+4.2 Sign-off
+------------
+
+signoff/cse_1_0_1.toml signs off 1.0.1 with the block's limits, a frozen table that keeps the logic, ports, pins, pin order, outline, placement and clock tree of the 1.0 layout, and goals of at most four added cells and six rerouted nets with none resized, removed or moved. ``make signoff`` signs off the 1.0 database (signoff/cse.toml) and then the 1.0.1 change.
+
+Runs s5 and s6 ran ``make signoff`` with ``--record`` from a clean checkout with an empty build folder (s6 on the same build), and both lost the 1.0.1 command to the machine's memory limit while the two configurations ran side by side. Route, both changes (with the 1.0 DEF byte for byte that of release 1.0), the hand-off views, their test and the own checks passed in both. The target now runs the configurations one after the other. Run s7 then signed off the 1.0.1 configuration alone on that build with ``--record``, which wrote its rows of runs/signoff.csv (commit b7b2e68). Its verdict is this.
+
+::
+
+   SIGNOFF PASS cse_1_0_1: 30 passed; not applicable: antenna, levels, faults, record
+
+The release run r2 (``make signoff-command SIGNOFF_CONFIGS=signoff/cse_1_0_1.toml SIGNOFF_FLAGS=--release`` on a clean checkout of b7b2e68) was started and had not ended when this release was handed over, so the release bars of 1.0.1 are not yet confirmed. The main figures are given below.
+
+.. table:: Main figures of release 1.0.1
+
+   ===================================  =====================  ========================================  ============
+   Figure                               Limit                  Measured                                  Run
+   ===================================  =====================  ========================================  ============
+   Setup, SS, func                      none negative          +92.1 ps                                  s7
+   Hold, FF, func and shift             none negative          +6.7 ps                                   s7
+   clk_core insertion delay, SS         350 ps                 348.6 ps (open timer), 348.3 ps           s6
+   Divided clocks' insertion delay, SS  420 ps                 381.4 ps (clk_half), 339.7 ps             s6
+   The two timers, latest sinks         1 ps                   0.23 ps at most                           s6
+   Skew within a domain, SS and FF      80 ps                  55.9 ps (clk_half, SS)                    s6
+   Change against 1.0                   four cells, six nets   4 added, 6 rerouted, frozen 7 of 7        s7
+   Power, run test=workload, TT         reported               88.9 mW, estimate                         s7
+   Static IR drop, per rail             2.5%                   pass, estimate                            s7
+   Gate simulation, equivalence         pass                   16 of 16, 6 of 6                          s7
+   DRC and LVS                          pass                   3 of 3, 7 of 7                            s7
+   Hand-off views rebuilt               equal                  6 of 6                                    s7
+   ===================================  =====================  ========================================  ============
+
+4.3 Known Limits
+----------------
+
+The limits of section 3 hold for 1.0.1, with these changes.
+
+* The clock insertion delay limits are met in both timers, and the two lie within 0.23 ps of each other on the latest sink of every clock. The open timer is the later by 0.1 to 0.2 ps, because the select pins are driven at about 10 ps of slew against the clock's 11 ps and their arc's table is slightly slower. clk_core meets its limit with 1.4 ps to spare in the later timer, not the 20 ps that was sought.
+* make signoff has not passed in one step, and the release run of 1.0.1 had not ended at the hand-over. The rows of the 1.0 configuration in runs/signoff.csv are still those of the partial run s3.
+* Five of the six mutant survivors that were called equivalent by reading (8, 31, 90, 97 and 101) are undecided on their units, with no difference in 10 to 63 cycles of bounded model checking. Mutant 30 is proved equivalent (Cell Search Engine Verification, section 4.3).
+* The power and IR figures of s7 were not kept, since the release run started in the same build folder emptied its report, and only its record and verdict lines remain. Power is taken from the record.
+

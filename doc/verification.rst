@@ -290,7 +290,7 @@ The bench check passed with 8 of 8 runs in 60 s (FIGURE sustained_msps 8.75). Th
                                                           101.
    ==========================  =========================  ==================================================
 
-The release run r1 (commit 850124d, whose testbench is the one described here) gave the same figures: 27 of 30 and 16 of 20 with the same survivors, and 98.3% of lines and 96.3% of branches. Sign-off run s1 caught 27 of 30 and 14 of 20 with the same draw, and the same command on the working tree on commit a9907f3 caught 27 of 30 and 15 of 20. Mutant 96 is caught by run redirect since then, and mutant 93 by run workload since the held report port. The draw is unchanged, because it depends on the RTL alone. The lines not reached are listed by the coverage check in its uncovered.txt.
+The release run r1 (commit 850124d, whose testbench is the one described here) gave the same figures: 27 of 30 and 16 of 20 with the same survivors, and 98.3% of lines and 96.3% of branches. On release 1.0.1, with the same RTL and testbench, the CI run of commit c6aa665 gave the same survivors, and sign-off run s7 passed the coverage and mutant checks, whose figures that run did not keep. Sign-off run s1 caught 27 of 30 and 14 of 20 with the same draw, and the same command on the working tree on commit a9907f3 caught 27 of 30 and 15 of 20. Mutant 96 is caught by run redirect since then, and mutant 93 by run workload since the held report port. The draw is unchanged, because it depends on the RTL alone. The lines not reached are listed by the coverage check in its uncovered.txt.
 
 The mutant check first runs every bench run on the RTL as its own frontend reads it, with no mutant on. There, at first, run workload reported wrong cell identities and LLR signs, while the same runs passed on the RTL. The cause was one line of the sample buffer that wrote a load-buffer entry through a variable part-select. The frontend writes it back as a part-select with a negative base, which the simulator takes without its offset, so three samples of every four of a symbol load read zero. Commit d8af3cb writes each entry under a decoded enable, and the runs then pass on both readings.
 

@@ -23,6 +23,11 @@ Each run that decided something has a record beside this table. Timing is at the
    s4       2308923         make signoff    n/a          n/a       n/a        n/a       n/a  111,905, 18,090    signoff_2_release.rst
    s3       2308923         partial record  +92.1        0         +5.6       n/a       0    111,905, 18,091    signoff_2_release.rst
    r1       850124d         release         +92.1        0         +5.6       n/a       0    111,905, 18,091    signoff_2_release.rst
+   eco 2    f7a2e3d         GDS after ECO   +92.1        0         +6.7       n/a       0    111,909, 18,091    eco_2_select_drivers.rst
+   s5       2793fd5         make signoff    n/a          n/a       n/a        n/a       n/a  111,909, 18,091    signoff_3_release_1_0_1.rst
+   s6       8dc864a         make signoff    n/a          n/a       n/a        n/a       n/a  111,909, 18,091    signoff_3_release_1_0_1.rst
+   s7       994315c         sign-off 1.0.1  +92.1        0         +6.7       n/a       0    111,909, 18,091    signoff_3_release_1_0_1.rst
+   r2       b7b2e68         release 1.0.1   not ended    n/a       n/a        n/a       n/a  111,909, 18,091    signoff_3_release_1_0_1.rst
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -34,3 +39,5 @@ Run s1 is the complete sign-off run of the route 4 layout (``signoff run signoff
 Run s2 is ``make signoff`` on a clean checkout of d8468f1, which took 2 hours 9 minutes. It rebuilt the netlist and the final DEF of route 4 byte for byte, the command gave SIGNOFF PASS with 29 checks passed (the record check among them), and the own checks and the hand-off views passed. The target itself then reported the command as failed, because it compared the whole verdict line with "SIGNOFF PASS". It now matches the verdict's first words, and the corrected test was seen to pass on that run's log and to fail on the same log with an OPEN verdict. The whole target has not been run again since.
 
 Runs s4, s3 and r1 signed off release 1.0 on one build of the route 5 layout: make signoff from a clean checkout of 2308923 with an empty build folder (s4), whose command step stopped because a release run writes no record, a partial run that wrote the record (s3), and the release run of every check from a clean checkout of 850124d, which gave SIGNOFF PASS with nothing pending (r1). Their hold figure is that of the shift mode (+5.6 ps), and that of func mode is +6.7 ps.
+
+Eco run 2 is release 1.0.1, the 1.0 layout after eco/cse_1_0_1.eco, which adds the select drivers of the root multiplexers. Its timing figures come from the sign-off command's partial run on that layout. Runs s5 and s6 were make signoff with the two configurations side by side, and each lost the 1.0.1 command to the machine's memory limit after its route, hand-off and own checks had passed. Run s7 signed off the 1.0.1 configuration alone on their build, and r2 is its release run.
