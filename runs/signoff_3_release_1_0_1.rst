@@ -21,7 +21,8 @@ The runs below signed off release 1.0.1 (eco run 2, commit f7a2e3d) and the 1.0 
                                                                      (out of memory) and the run was stopped
    s7     make signoff-command with the 1.0.1             994315c    SIGNOFF PASS, 30 checks passed, 4 not applicable, 14 figures recorded
           configuration alone and --record
-   r2     make signoff-command with the 1.0.1             b7b2e68    not ended at the hand-over
+   r2     make signoff-command with the 1.0.1             b7b2e68    26 checks passed, none failed, after 73
+                                                                     minutes, when the session ended
           configuration alone and --release
    =====  ==============================================  =========  ==============================================
 
@@ -93,5 +94,8 @@ The run took 87 minutes with 12 jobs and no other work on the machine. The timin
 
 4. Not Run
 ==========
+
+Run r2 started at 04:30 UTC on a clean checkout of b7b2e68 with the build of run s5, and at 05:43 it had passed 26 checks (among them rebuilt 6 of 6, frozen, slack 36 of 36, rtl, drc and routing) with none failed. Gate simulation, mutants, power, IR drop, the goals and the comparison with the record had not ended, and the run ended with the session, so the release bars of 1.0.1 are not confirmed.
+
 
 make signoff has not passed as one step on both configurations. Both attempts lost the 1.0.1 command to the memory limit of the machine, and the sequential target was not run again in full for lack of time. The 1.0 configuration was not run to its end after release run r1, so its rows in runs/signoff.csv are still those of the partial run s3. Its layout is byte for byte that of r1.
