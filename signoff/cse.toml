@@ -4,6 +4,11 @@
 include = "signoff/cse.limits.toml"
 design  = "design.json"
 
+# Time-outs doubled: the workload run on the final netlist for activity took
+# 2,002 s of its 2,400 s with the other checks beside it at 12 jobs (make
+# signoff run s9, 1.0 configuration), and ran out of time on 1.0.1.
+patience = 2
+
 # ============================================================================
 # Files
 # ============================================================================
