@@ -152,9 +152,9 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - medium
      - runs/signoff.csv came from a partial run, and make signoff had not passed as one step, so the record was not that of a complete run.
      - make signoff signs off the 1.0 database and then the 1.0.1 change after the route, the change and the hand-off views, with the own checks, and the record of 1.0.1 is written by a complete run with --record.
-     - Sign-off runs s5 and s6 (make signoff, both lost the 1.0.1 command to the memory limit with the configurations side by side), s7 (complete run of 1.0.1 with --record, SIGNOFF PASS) and r2 (release run, not ended at the hand-over). Open.
+     - Sign-off runs s7 and s8 (complete runs of 1.0.1 and 1.0 with --record, SIGNOFF PASS), then s9: make signoff with the release bars from a clean checkout of the commit that holds the record, with an empty build folder. It gave SIGNOFF PASS for 1.0, and for 1.0.1 power and IR drop failed when their workload run ran out of its time-out. The time-outs are now doubled, and the run has not been repeated. Runs s5 and s6 had lost the 1.0.1 command to the memory limit with the configurations side by side. Open.
    * - P3
      - low
      - Six mutant survivors (8, 30, 31, 90, 97 and 101) were called equivalent by reading the RTL only, because the mutant check's proof did not finish on the whole block.
-     - Each mutation is applied from a patch to a copy of its unit and proved against the unit by a miter (make prove-mutants). The design was not changed.
-     - Mutant 30 proved (16 of 16 output bits). Mutants 8, 31, 90, 97 and 101 undecided, clean for 48, 10, 63, 58 and 59 cycles of bounded model checking, and listed open. The known difference 96 is found in cycle 1.
+     - Each mutation is applied from a patch to a copy of its unit and proved against the unit by a miter (make prove-mutants), with an invariant over both copies where plain induction does not end. The design was not changed.
+     - make prove-mutants: mutant 30 proved (16 of 16 output bits), mutants 8, 31, 97 and 101 proved by k-induction at length 2 with an invariant each, and mutant 90 proved so for resets of two cycles or more. A reset of one cycle, which only the reset ports in test mode can give, is undecided for mutant 90 and listed open. The known difference 96 is found in cycle 1, and a false invariant of mutant 31 fails in its base case.

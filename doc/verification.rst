@@ -290,7 +290,7 @@ The bench check passed with 8 of 8 runs in 60 s (FIGURE sustained_msps 8.75). Th
                                                           101.
    ==========================  =========================  ==================================================
 
-The release run r1 (commit 850124d, whose testbench is the one described here) gave the same figures: 27 of 30 and 16 of 20 with the same survivors, and 98.3% of lines and 96.3% of branches. On release 1.0.1, with the same RTL and testbench, the CI run of commit c6aa665 gave the same survivors, and sign-off run s7 passed the coverage and mutant checks, whose figures that run did not keep. Sign-off run s1 caught 27 of 30 and 14 of 20 with the same draw, and the same command on the working tree on commit a9907f3 caught 27 of 30 and 15 of 20. Mutant 96 is caught by run redirect since then, and mutant 93 by run workload since the held report port. The draw is unchanged, because it depends on the RTL alone. The lines not reached are listed by the coverage check in its uncovered.txt.
+The release run r1 (commit 850124d, whose testbench is the one described here) gave the same figures: 27 of 30 and 16 of 20 with the same survivors, and 98.3% of lines and 96.3% of branches. On release 1.0.1, with the same RTL and testbench, the CI run of commit c6aa665 and sign-off runs s8 and s9 (both on the files of commit a672c79) gave the same figures and survivors. Sign-off run s1 caught 27 of 30 and 14 of 20 with the same draw, and the same command on the working tree on commit a9907f3 caught 27 of 30 and 15 of 20. Mutant 96 is caught by run redirect since then, and mutant 93 by run workload since the held report port. The draw is unchanged, because it depends on the RTL alone. The lines not reached are listed by the coverage check in its uncovered.txt.
 
 The mutant check first runs every bench run on the RTL as its own frontend reads it, with no mutant on. There, at first, run workload reported wrong cell identities and LLR signs, while the same runs passed on the RTL. The cause was one line of the sample buffer that wrote a load-buffer entry through a variable part-select. The frontend writes it back as a part-select with a negative base, which the simulator takes without its offset, so three samples of every four of a symbol load read zero. Commit d8af3cb writes each entry under a decoded enable, and the runs then pass on both readings.
 
@@ -299,44 +299,47 @@ Comparing every report and LLR slot with the model bit for bit caught the mutant
 4.3 Mutant Survivors
 --------------------
 
-Each survivor of sign-off run s1 was read in the RTL and answered as the table gives. A mutant marked equivalent changes no output from reset on, by the reasoning in the table. Every run of the bench passes with it on, and the command's own proof did not finish within its time on the whole block.
+Each survivor of sign-off run s1 was read in the RTL and answered as the table gives. A mutant marked proved changes no output of its unit from reset on, for every input sequence, and the table gives the reason. Every run of the bench passes with it on, and the command's own proof did not finish within its time on the whole block.
 
-The equivalence tool was tried first on the unit of mutant 8. It takes no RTL as the design under test, and on the synthesized unit its reset mode reported a difference that the unmutated netlist also shows against its own RTL, while its other mode ended inconclusive after 300 s, so open tools stand in for these proofs. Each survivor is checked on its own unit with ``make prove-mutants``, which applies the mutation from its patch in tests/mutants/ to a copy of the RTL and builds a miter of the unit and that copy in Yosys. The SRAM macros are cut out, so both copies read the same free read data, and their enable, write enable, address while enabled and write data while writing are compared in every cycle. Clock gates become register enables and scan_en is held low. Every register starts from a free value that both copies share, reset is asserted in cycle 0 and free after it, and every output is compared from cycle 1 on. A unit compared with itself from separate start values was proved for the peak detector, the scheduler and the transform, so an output after reset does not depend on the start state there. ABC's bounded model check, ABC's dprove (latch correspondence, induction and property directed reachability) and k-induction in sby decide each miter in turn, each within its time limit. Mutant 96 is run as a known difference and must be found, which it is in cycle 1. A result marked undecided is no proof, and the depth given is only the length of trace that was checked.
+The equivalence tool was tried first on the unit of mutant 8. It takes no RTL as the design under test, and on the synthesized unit its reset mode reported a difference that the unmutated netlist also shows against its own RTL, while its other mode ended inconclusive after 300 s, so open tools stand in for these proofs. Each survivor is checked on its own unit with ``make prove-mutants``, which applies the mutation from its patch in tests/mutants/ to a copy of the RTL and builds a miter of the unit and that copy in Yosys. The SRAM macros are cut out, so both copies read the same free read data, and their enable, write enable, address while enabled and write data while writing are compared in every cycle. Clock gates become register enables and scan_en is held low. Every register starts from a free value that both copies share, reset is asserted in cycle 0 and free after it, and every output is compared from cycle 1 on. A multiplier of the mutant that reads the same operands as its twin in the unit takes the twin's product whenever both operands are equal. This leaves the miter's function as it is, and the solver need not show bit by bit that two equal products are equal. A unit compared with itself from separate start values was proved for the peak detector, the scheduler and the transform, so an output after reset does not depend on the start state there.
+
+A survivor with an invariant in tests/mutants/ is proved with it by k-induction in sby, with the SMT solver Yices. The invariant is a module of assertions over both copies. It lists the registers that the mutation can change, and every other register of the unit is asserted equal to its twin. Its assertions state when each listed register is equal again, and give the facts of the unit's sequencing that the induction step needs, such as the states in which a pass runs. All of them and the output comparison are proved together at length 2, in the base case from reset and in the induction step, and none is assumed. An invariant that is false fails in its base case, so the target also runs a false claim for mutant 31 (slot reference 0 equal in every cycle) and passes only when that claim fails, which it does in cycle 1. The proof of mutant 90 takes every reset as held for two cycles or more, which the reset generator gives in functional mode (specification, section 2.3). With three jobs (``make -j 3``) the target takes about 17 minutes, most of it in the broadcast-channel proofs. Without an invariant, ABC's bounded model check, ABC's dprove (latch correspondence, induction and property directed reachability) and k-induction in sby decide each miter in turn, each within its time limit. Mutant 96 is run as a known difference and must be found, which it is in cycle 1. A result marked undecided is no proof, and the depth given is only the length of trace that was checked.
 
 .. table:: Survivors of sign-off run s1
 
    ======  =======  ==============================================  =================================================
    Mutant  Draw     Change                                          Outcome
    ======  =======  ==============================================  =================================================
-   8       all      transform datapath enable held high outside     undecided. The miter is clean for 48 cycles
-                    reset and taken from the state during it        (bounded model check, 121 s) and for 40 in the
-                                                                    base case of k-induction (13 s). Induction at
-                                                                    length 40 fails from an unreachable state, and
-                                                                    dprove gave no answer in 520 s. By reading, the
-                                                                    datapath registers feed only the bank writes of
-                                                                    a stage, which start at cycle 5, and each is
-                                                                    loaded from cycle 2 of the stage on.
+   8       all      transform datapath enable held high outside     proved by k-induction at length 2 with its
+                    reset and taken from the state during it        invariant (21 s). Every register but the datapath
+                                                                    and its enable is equal in both copies. In the
+                                                                    first stage the operand and twiddle registers are
+                                                                    equal again from cycle 3, the products from cycle
+                                                                    4 and the butterfly registers from cycle 5, the
+                                                                    first bank write. In the later stages all of them
+                                                                    are equal.
    30      all      test_mode stuck high at pin A of scan output    proved on the scan output gates, with pin B tied
                     gate 12                                         low as in the RTL until the chains are stitched
                                                                     (Yosys equiv_simple, 16 of 16 output bits, under
                                                                     1 s). It can only show in a netlist.
-   31      all      address bit 0 of one reset write of the         undecided. The patch inverts the write of entry
-                    scheduler's slot reference table                0, since the printed name gives no entry. The
-                                                                    miter is clean for 10 cycles (bounded model
-                                                                    check, 121 s) and 10 in the base case of
-                                                                    k-induction (400 s), and dprove reached frame
-                                                                    37 of its reachability search in 520 s. By
-                                                                    reading, a slot's reference is read only while
-                                                                    the slot is filling, after the slot start that
-                                                                    wrote it.
-   90      control  broadcast-channel datapath enable, with state   undecided. The miter is clean for 63 cycles
-                    WAIT_COMBINE taken as active                    (bounded model check, 121 s) and for 40 in the
-                                                                    base case of k-induction (95 s). Induction at
-                                                                    length 40 and dprove gave no answer in 400 s
-                                                                    and 520 s. By reading, every register on that
-                                                                    clock loads only in a pass, at a pass start or
-                                                                    while combining, and none of these happens while
-                                                                    the unit waits to combine.
+   31      all      address bit 0 of one reset write of the         proved by k-induction at length 2 with its
+                    scheduler's slot reference table                invariant (111 s). The patch inverts the write of
+                                                                    entry 0, since the printed name gives no entry.
+                                                                    Slot reference 0 is equal in both copies whenever
+                                                                    slot 0 is not free, because a slot leaves the
+                                                                    free state only by a slot start, which writes its
+                                                                    reference.
+   90      control  broadcast-channel datapath enable, with state   proved with its invariant by k-induction at
+                    WAIT_COMBINE taken as active                    length 2 (585 s), for resets held two cycles or
+                                                                    more. The extra clock after a cycle in
+                                                                    WAIT_COMBINE loads nothing, because no pass or
+                                                                    combining runs, unless a reset starts in that
+                                                                    cycle. The mutant then clears the datapath one
+                                                                    cycle before the unit, so the copies differ only
+                                                                    in the second cycle of the reset. A reset of one
+                                                                    cycle there is not covered, and whether the
+                                                                    unit's outputs depend on the datapath it leaves
+                                                                    is undecided.
    93      control  scheduler's drop check no longer waits for      caught by run workload since the held report
                     the drop report register                        port (section 2.8). The register is still full
                                                                     at the check only while the report pins, the
@@ -348,11 +351,13 @@ The equivalence tool was tried first on the unit of mutant 8. It takes no RTL as
    96      control  write enable of candidate bank B stuck high,    caught by run redirect since the word after the
                     so every record is also written into bank B     last record of each bank is checked (section
                                                                     2.4)
-   97      control  broadcast-channel products loaded in every      undecided. The miter is clean for 58 cycles
-                    cycle, not only in phases 1 to 4 of a pass      (bounded model check, 122 s), and dprove gave no
-                                                                    answer in 400 s. By reading, the products are
-                                                                    read only in phases 2 to 5 of a pass, and each
-                                                                    is loaded in the phase before.
+   97      control  broadcast-channel products loaded in every      proved by k-induction at length 2 with its
+                    cycle, not only in phases 1 to 4 of a pass      invariant (865 s). product_a is read only in
+                                                                    phases 2 to 5 of a pass. phase_step rotates by
+                                                                    one in every pass cycle, so the cycle before such
+                                                                    a read is in phases 1 to 4, where both copies
+                                                                    load it, and the datapath clock runs through
+                                                                    every pass.
    100     control  correlator group A never takes the newest       no effect at the ports that the bench can judge.
                     sample from the forwarding path                 The sweep then waits one cycle whenever group A
                                                                     waits for its newest sample, so that window ends
@@ -369,13 +374,15 @@ The equivalence tool was tried first on the unit of mutant 8. It takes no RTL as
                                                                     catches it: the RTL assertion on the window end
                                                                     fails in 6 of its 7 cases. The mutant check runs
                                                                     the bench without assertions.
-   101     control  broadcast-channel input shift loaded in every   undecided. The miter is clean for 59 cycles
-                    cycle of the maximum pass but its last          (bounded model check, 121 s), and dprove gave no
-                                                                    answer in 420 s. By reading, the shift is used
-                                                                    after the pass, and its magnitude is stable over
-                                                                    the three drain slots that end the pass. The
-                                                                    samples that the pass quantizes with it are
-                                                                    replaced before the store pass uses them.
+   101     control  broadcast-channel input shift loaded in every   proved by k-induction at length 2 with its
+                    cycle of the maximum pass but its last          invariant (194 s). The maximum pass quantizes
+                                                                    with a changing shift in the mutant, so its
+                                                                    sample, channel, work and product registers
+                                                                    differ until the store pass refills them in its
+                                                                    second and third slots. The shift is equal again
+                                                                    from the store pass on, because the magnitudes do
+                                                                    not change in the cycle in which the maximum pass
+                                                                    ends.
    ======  =======  ==============================================  =================================================
 
 Mutants 93, 96 and 100 were also applied by hand to scratch copies of the RTL outside the repository on 2026-12-20. With mutant 93 (the term ~drop_valid of the drop check replaced by 1), run workload failed on the held report port: the two candidates dropped at the check each overwrote the waiting drop report, so only the report of end 1,643 came for the three late blocks (section 4.4). With mutant 96, run redirect failed on word 80 of bank 1. With mutant 100, the array unit test (``tests/unit/array/run.sh`` with RTL set to the copy) stopped on the assertion in its cases workload, overload, stopstart, limit, reset and sequences, and passed case fast.

@@ -15,8 +15,10 @@ output = os.environ["MUTANT_OUTPUT"]
 reset_name = os.environ.get("MUTANT_RESET", "reset")
 shared_start = os.environ.get("MUTANT_START", "shared") == "shared"
 may_differ = os.environ.get("MUTANT_MAY_DIFFER", "")
+invariant = os.environ.get("MUTANT_INVARIANT", "")
 register_stems = set()
 held_low = os.environ.get("MUTANT_LOW", "scan_en").split()
+held_reset = os.environ.get("MUTANT_RESET_HELD", "") == "1"
 
 design = ys.yosys_get_design()
 counter = [0]
@@ -197,12 +199,22 @@ starter = take_input("mutant_started")
 if starter is not None:
     miter.connect(ys.SigSpec(starter), started)
 
+# With a held reset, a reset that starts in a cycle is also asserted in the
+# next one, as the unit's reset generator guarantees in functional mode.
+# The last two reset values are kept for the invariant.
 reset = take_input(reset_name)
 if reset is not None:
     free_reset = miter.addWire(ys.IdString("\\reset_free"), 1)
     free_reset.port_input = True
-    miter.addOr(new_name("reset_or"), ys.SigSpec(free_reset), miter.Not(new_name("not"), started),
-                ys.SigSpec(reset))
+    asserted = miter.Or(new_name("reset_or"), ys.SigSpec(free_reset), miter.Not(new_name("not"), started))
+    if held_reset:
+        last = ys.SigSpec(miter.addWire(ys.IdString("\\mutant_reset_last"), 1))
+        before = ys.SigSpec(miter.addWire(ys.IdString("\\mutant_reset_before"), 1))
+        miter.addDff(new_name("reset_last_reg"), ys.SigSpec(clock), ys.SigSpec(reset), last)
+        miter.addDff(new_name("reset_before_reg"), ys.SigSpec(clock), last, before)
+        starting = miter.And(new_name("and"), last, miter.Not(new_name("not"), before))
+        asserted = miter.Or(new_name("reset_or"), asserted, starting)
+    miter.connect(ys.SigSpec(reset), asserted)
 elif clock is not None:
     sys.exit("mutant_miter: no reset input in_%s" % reset_name)
 
@@ -212,6 +224,116 @@ bad = miter.addWire(ys.IdString("\\bad"), 1)
 bad.port_output = True
 miter.addAnd(new_name("bad_and"), ys.SigSpec(trigger), started, ys.SigSpec(bad))
 miter.fixup_ports()
+
+# ============================================================================
+# Shared multipliers
+# ============================================================================
+# Where a multiplier of the mutant reads the same named operands as its twin
+# in the unit, its output is taken from the twin whenever both operands are
+# equal. The miter's function is unchanged, but a solver no longer has to
+# show that two equal products are equal bit by bit.
+def operand_key(signal, prefix):
+    words = []
+    for bit in signal.bits():
+        if not bit.is_wire():
+            words.append("const")
+            continue
+        name = bit.wire.name.str()
+        if not name.startswith("\\" + prefix + "."):
+            return None
+        words.append("%s[%d]" % (name[len(prefix) + 2:], bit.offset))
+    return " ".join(words)
+
+
+def share_products(module):
+    found = {}
+    for copy in ("gold", "gate"):
+        for cell in module.selected_cells():
+            if cell.type.str() != "$mul":
+                continue
+            left = operand_key(port(cell, "A"), copy)
+            right = operand_key(port(cell, "B"), copy)
+            if left is not None and right is not None:
+                signs = (cell.getParam(ys.IdString("\\A_SIGNED")).as_int(),
+                         cell.getParam(ys.IdString("\\B_SIGNED")).as_int())
+                found.setdefault((left, right, signs, port(cell, "Y").size()), {})[copy] = cell
+    shared = 0
+    for pair in found.values():
+        if len(pair) != 2:
+            continue
+        gold_cell = pair["gold"]
+        gate_cell = pair["gate"]
+        output = port(gate_cell, "Y")
+        own = ys.SigSpec(module.addWire(new_name("own_product"), output.size()))
+        gate_cell.setPort(ys.IdString("\\Y"), own)
+        same = module.And(new_name("and"),
+                          module.Eq(new_name("eq"), port(gold_cell, "A"), port(gate_cell, "A")),
+                          module.Eq(new_name("eq"), port(gold_cell, "B"), port(gate_cell, "B")))
+        module.addMux(new_name("shared_product"), own, port(gold_cell, "Y"), same, output)
+        shared += 1
+    print("mutant_miter: %d multipliers shared with their twins" % shared)
+
+
+share_products(miter)
+
+# ============================================================================
+# Invariant
+# ============================================================================
+# The invariant module watches both copies through its ports. A port named
+# gold_NAME or gate_NAME joins net NAME of that copy, or the nets that its
+# register attribute lists, the first of them in the top bits. Port started
+# is high from cycle 1 on, clk is the common clock, and reset_last and
+# reset_before are the reset one and two cycles back. Its assertions are
+# proved together with the outputs, and its may_differ attribute names the
+# registers left out of the correspondence.
+def add_invariant(path):
+    global may_differ
+    run("read_verilog -sv -formal %s" % path)
+    run("proc mutant_invariant")
+    run("chformal -lower mutant_invariant")
+    checker = design.module(ys.IdString("\\mutant_invariant"))
+    if checker is None:
+        sys.exit("mutant_miter: no module mutant_invariant in %s" % path)
+    pattern = checker.get_string_attribute(ys.IdString("\\may_differ"))
+    if pattern:
+        may_differ = pattern
+    instance = miter.addCell(ys.IdString("\\mutant_invariant"), ys.IdString("\\mutant_invariant"))
+    joined = 0
+    for wire in checker.selected_wires():
+        if not wire.port_input:
+            continue
+        name = wire.name.str()[1:]
+        if name == "started":
+            net = started
+        elif name == "clk":
+            net = ys.SigSpec(clock)
+        elif name in ("reset_last", "reset_before"):
+            target = miter.wire(ys.IdString("\\mutant_" + name))
+            if target is None:
+                sys.exit("mutant_miter: invariant port %s needs a held reset" % name)
+            net = ys.SigSpec(target)
+        else:
+            copy, _, stem = name.partition("_")
+            stems = (wire.get_string_attribute(ys.IdString("\\register")) or stem).split()
+            net = ys.SigSpec()
+            for stem in reversed(stems):
+                target = miter.wire(ys.IdString("\\%s.%s" % (copy, stem)))
+                if copy not in ("gold", "gate") or target is None:
+                    sys.exit("mutant_miter: invariant port %s finds no net %s" % (name, stem))
+                net.append(ys.SigSpec(target))
+            if net.size() != wire.width:
+                sys.exit("mutant_miter: invariant port %s is %d bits, its nets %d"
+                         % (name, wire.width, net.size()))
+        instance.setPort(wire.name, net)
+        joined += 1
+    run("flatten miter")
+    run("delete mutant_invariant")
+    print("mutant_miter: invariant %s joins %d ports" % (os.path.basename(path), joined))
+
+
+if invariant:
+    add_invariant(invariant)
+    miter = design.module(ys.IdString("\\miter"))
 
 # ============================================================================
 # Register correspondence
@@ -231,7 +353,7 @@ if may_differ:
         if gold_wire is None or gate_wire is None:
             continue
         equal_terms.append(stem)
-        miter.addAssert(new_name("assert_equal"), miter.Eq(new_name("eq"), ys.SigSpec(gold_wire), ys.SigSpec(gate_wire)),
+        miter.addAssert(ys.IdString("\\mutant_equal." + stem), miter.Eq(new_name("eq"), ys.SigSpec(gold_wire), ys.SigSpec(gate_wire)),
                         ys.SigSpec(ys.Const(1, 1)))
     print("mutant_miter: %d registers asserted equal to their twins" % len(equal_terms))
 
@@ -241,7 +363,7 @@ run("setundef -init -zero")
 run("opt_clean")
 run("stat")
 miter = design.module(ys.IdString("\\miter"))
-miter.addAssert(new_name("assert"), miter.Not(new_name("not"), ys.SigSpec(miter.wire(ys.IdString("\\bad")))),
+miter.addAssert(ys.IdString("\\mutant_outputs_equal"), miter.Not(new_name("not"), ys.SigSpec(miter.wire(ys.IdString("\\bad")))),
                 ys.SigSpec(ys.Const(1, 1)))
 run("write_rtlil %s.il" % output)
 run("delete t:$assert")

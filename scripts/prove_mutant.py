@@ -22,6 +22,9 @@ parser.add_argument("--induction-depth", type=int, default=40)
 parser.add_argument("--start", choices=("shared", "separate"), default="shared")
 parser.add_argument("--unit", help="with patch none, the unit compared with itself")
 parser.add_argument("--may-differ", default="", help="registers left out of the correspondence")
+parser.add_argument("--invariant", help="invariant module proved with the outputs")
+parser.add_argument("--invariant-engine", default="smtbmc yices")
+parser.add_argument("--held-reset", action="store_true", help="a reset lasts two cycles or more")
 arguments = parser.parse_args()
 
 work = os.path.realpath(arguments.work)
@@ -82,6 +85,8 @@ environment = dict(
     MUTANT_OUTPUT=os.path.join(work, "miter"),
     MUTANT_START=arguments.start,
     MUTANT_MAY_DIFFER=arguments.may_differ,
+    MUTANT_INVARIANT=os.path.realpath(arguments.invariant) if arguments.invariant else "",
+    MUTANT_RESET_HELD="1" if arguments.held_reset else "",
 )
 built = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "miter.log"), "-y",
                         os.path.join(root, "scripts", "mutant_miter.py")],
@@ -109,7 +114,7 @@ def show_trace(depth):
 
 
 # Each engine ends the run with the first decided answer. Exit 0 proved,
-# 1 difference, 2 undecided.
+# 1 difference, 2 undecided, 3 an invariant that fails from reset.
 deepest = 0
 for engine in arguments.engines.split(","):
     log = os.path.join(work, "%s.log" % engine)
@@ -190,6 +195,44 @@ for engine in arguments.engines.split(","):
             say("DIFFERS: k-induction base case (%.0f s)" % seconds)
             sys.exit(1)
         say("k-induction undecided at length %d (%.0f s%s)" % (depth, seconds, "" if finished else ", time-out"))
+        continue
+
+    # The invariant's assertions and the output comparison are proved
+    # together by k-induction. A base case that fails on the outputs is a
+    # real difference, one that fails on an assertion of the invariant alone
+    # shows the invariant false, and a failed step leaves the run undecided.
+    if engine == "invariant":
+        if not arguments.invariant:
+            say("engine invariant needs --invariant")
+            sys.exit(2)
+        depth = arguments.induction_depth
+        with open(os.path.join(work, "invariant.sby"), "w") as stream:
+            stream.write("[options]\nmode prove\ndepth %d\ntimeout %d\n\n[engines]\n%s\n\n"
+                         "[script]\nread_rtlil miter.il\nprep -top miter\n\n"
+                         "[files]\n%s\n" % (depth, limit, arguments.invariant_engine,
+                                               os.path.join(work, "miter.il")))
+        text, seconds, finished = tool(["sby", "-f", "invariant.sby"], log, limit + 120)
+        failed = {}
+        for step, line in re.findall(r"(basecase|induction): .*Assert failed in miter: (\S+)", text):
+            failed.setdefault(step, set()).add(line)
+        for step in sorted(failed):
+            for line in sorted(failed[step]):
+                say("%s fails %s" % ("base case" if step == "basecase" else "induction step", line))
+        if re.search(r"DONE \(PASS", text):
+            say("PROVED: invariant %s with the outputs, k-induction length %d, %s (%.0f s)"
+                % (os.path.basename(arguments.invariant), depth, arguments.invariant_engine, seconds))
+            sys.exit(0)
+        base = "basecase" in failed or re.search(r"returned FAIL for basecase", text)
+        if base and any("mutant_outputs_equal" in line for line in failed.get("basecase", ())):
+            say("DIFFERS: the base case fails on the outputs (%.0f s)" % seconds)
+            vcd = os.path.join(work, "invariant", "engine_0", "trace.vcd")
+            if os.path.exists(vcd):
+                subprocess.run([sys.executable, os.path.join(root, "scripts", "mutant_trace.py"), vcd])
+            sys.exit(1)
+        if base:
+            say("INVARIANT FALSE: the base case fails from reset (%.0f s)" % seconds)
+            sys.exit(3)
+        say("invariant not proved at length %d (%.0f s%s)" % (depth, seconds, "" if finished else ", time-out"))
         continue
 
     say("unknown engine %s" % engine)
