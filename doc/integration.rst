@@ -116,7 +116,7 @@ One file serves both corners through the Tcl variable cse_port_corner. Left unse
 
 ``make test-handoff-sdc``, which ``make handoff`` runs, checks the delivered files against the working ones. For each mode and corner, fresh sessions of the open timer read the kit's Liberty of that corner, the SRAMs' Liberty and the delivered netlist and parasitics, once with the working constraints and once with each way of reading the delivered ones. The worst slack of every clock and of the input and output paths of each port clock must agree within 2 ps, at setup SS and hold FF for the unset file and at all four checks with cse_port_corner set. A file that sources another file, names an absolute path or calls the helper is rejected before the sessions start.
 
-On the delivered layout of release 1.0.1 (eco run 2), all 66 compared figures agreed within 0.01 ps. The parasitics that the hand-off delivers come from the open extractor with the kit's via resistances, as sign-off extracts them, so the delivered constraints also give sign-off's figures. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's partial run on the same layout (eco run 2 record), whose func figures run s7 recorded again.
+On the delivered layout of release 1.0.1 (eco run 2), all 66 compared figures agreed within 0.01 ps. The parasitics that the hand-off delivers come from the open extractor with the kit's via resistances, as sign-off extracts them, so the delivered constraints also give sign-off's figures. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s9 on the same layout.
 
 .. table:: Delivered constraints against sign-off (ps), release 1.0.1
 
@@ -129,7 +129,7 @@ On the delivered layout of release 1.0.1 (eco run 2), all 66 compared figures ag
    Hold, shift, FF         6.66         6.66
    ======================  ===========  ========
 
-The shift hold figures, which differed by 0.97 ps on release 1.0, now agree. The shift setup figures differ by 2.0 ps, with 6.5 ns of slack, and the delivered one ends at the scan enable pin of u_sss.kept[614]. The cause of that difference was not traced.
+The shift hold figures, which differed by 0.97 ps on release 1.0, now agree. The shift setup figures differ by 2.0 ps, with 6.5 ns of slack, and both end at the scan enable pin of u_sss.kept[614] on a path from scan_en. The difference lies in the input delay of scan_en, which counts from the late clock arrival at a reference register. The delivered file takes u_peak.batch_data[121] at 367.2 ps (SS), the register nearest the mean arrival of clk_scan in the hand-off's session, while the sign-off command's session took u_correlator.g_delay[10].row_word[19] at 369.2 ps (setup report of run s9, shift mode, SS). Why the two sessions choose different registers was not traced, since the choice is made inside the sign-off command. The delivered figure is the less pessimistic by those 2.0 ps.
 
 5 Power
 =======

@@ -112,31 +112,36 @@ Release 1.0.1 adds a BUFx6f and a BUFx12f beside the root multiplexers before th
 
 signoff/cse_1_0_1.toml signs off 1.0.1 with the block's limits, a frozen table that keeps the logic, ports, pins, pin order, outline, placement and clock tree of the 1.0 layout, and goals of at most four added cells and six rerouted nets with none resized, removed or moved. ``make signoff`` signs off the 1.0 database (signoff/cse.toml) and then the 1.0.1 change.
 
-Runs s5 and s6 ran ``make signoff`` with ``--record`` from a clean checkout with an empty build folder (s6 on the same build), and both lost the 1.0.1 command to the machine's memory limit while the two configurations ran side by side. Route, both changes (with the 1.0 DEF byte for byte that of release 1.0), the hand-off views, their test and the own checks passed in both. The target now runs the configurations one after the other. Run s7 then signed off the 1.0.1 configuration alone on that build with ``--record``, which wrote its rows of runs/signoff.csv (commit b7b2e68). Its verdict is this.
+Runs s5 and s6 ran ``make signoff`` with ``--record`` from a clean checkout with an empty build folder (s6 on the same build), and both lost the 1.0.1 command to the machine's memory limit while the two configurations ran side by side. The target now runs the configurations one after the other. Run s7 signed off the 1.0.1 configuration alone on that build with ``--record``, which wrote its rows of runs/signoff.csv, and run s8 did the same for the 1.0 configuration, whose rows it rewrote unchanged (recorded in the runs/ folder).
+
+Run s9 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of b02644d (the files of a672c79 with the record of run s8 added to runs/, a commit that is not in the history) with an empty build folder. In one step it rebuilt both databases (the DEFs byte for byte those of route run 5 and eco run 2), built the hand-off views and passed their test and the own checks, and ran the command with the release bars on both configurations, which compared their figures with the committed record. Its verdicts are these.
 
 ::
 
-   SIGNOFF PASS cse_1_0_1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cse_1_0_1 (not signed off): 28 passed; failed: power, ir, record; not applicable: antenna, levels, faults
 
-The release run r2 (``make signoff-command SIGNOFF_CONFIGS=signoff/cse_1_0_1.toml SIGNOFF_FLAGS=--release`` on a clean checkout of b7b2e68) was started and had not ended when this release was handed over, so the release bars of 1.0.1 are not yet confirmed. The main figures are given below.
+On 1.0.1 the workload run on the final netlist, which gives the activity for power and IR drop, had no verdict after its 40 minute time-out, and the record's comparison then missed the power figure. Every other check passed, frozen 7 of 7 and goals 7 of 7 among them, and each compared figure equalled its record. The same workload run took 33 minutes in the 1.0 configuration of s9 with the other checks running beside it. Both configurations now double every time-out (patience = 2, commit 572e2da). A partial run of power and IR drop alone on the build of s9 (run s9p) passed both, with 88.92 mW and 1.49% (VDD) and 1.45% (VSS) of drop, while its workload run took 2,379 s of the former 2,400 s. make signoff has not been run again since, so the release bars of 1.0.1 are not confirmed.
+
+The main figures are given below.
 
 .. table:: Main figures of release 1.0.1
 
    ===================================  =====================  ========================================  ============
    Figure                               Limit                  Measured                                  Run
    ===================================  =====================  ========================================  ============
-   Setup, SS, func                      none negative          +92.1 ps                                  s7
-   Hold, FF, func and shift             none negative          +6.7 ps                                   s7
-   clk_core insertion delay, SS         350 ps                 348.6 ps (open timer), 348.3 ps           s6
-   Divided clocks' insertion delay, SS  420 ps                 381.4 ps (clk_half), 339.7 ps             s6
-   The two timers, latest sinks         1 ps                   0.23 ps at most                           s6
-   Skew within a domain, SS and FF      80 ps                  55.9 ps (clk_half, SS)                    s6
-   Change against 1.0                   four cells, six nets   4 added, 6 rerouted, frozen 7 of 7        s7
-   Power, run test=workload, TT         reported               88.9 mW, estimate                         s7
-   Static IR drop, per rail             2.5%                   pass, estimate                            s7
-   Gate simulation, equivalence         pass                   16 of 16, 6 of 6                          s7
-   DRC and LVS                          pass                   3 of 3, 7 of 7                            s7
-   Hand-off views rebuilt               equal                  6 of 6                                    s7
+   Setup, SS, func                      none negative          +92.1 ps                                  s9
+   Hold, FF, func and shift             none negative          +6.7 ps                                   s9
+   clk_core insertion delay, SS         350 ps                 348.6 ps (open timer), 348.3 ps           s9
+   Divided clocks' insertion delay, SS  420 ps                 381.4 ps (clk_half), 339.7 ps             s9
+   The two timers, latest sinks         1 ps                   0.23 ps at most                           s9
+   Skew within a domain, SS and FF      80 ps                  55.9 ps (clk_half, SS)                    s9
+   Change against 1.0                   four cells, six nets   4 added, 6 rerouted, frozen 7 of 7        s9
+   Power, run test=workload, TT         reported               88.9 mW, estimate                         s9p
+   Static IR drop, per rail             2.5%                   1.49% (VDD), 1.45% (VSS), estimate        s9p
+   Gate simulation, equivalence         pass                   16 of 16, 6 of 6                          s9
+   DRC and LVS                          pass                   3 of 3, 7 of 7                            s9
+   Hand-off views rebuilt               equal                  6 of 6                                    s9
    ===================================  =====================  ========================================  ============
 
 4.3 Known Limits
@@ -145,7 +150,7 @@ The release run r2 (``make signoff-command SIGNOFF_CONFIGS=signoff/cse_1_0_1.tom
 The limits of section 3 hold for 1.0.1, with these changes.
 
 * The clock insertion delay limits are met in both timers, and the two lie within 0.23 ps of each other on the latest sink of every clock. The open timer is the later by 0.1 to 0.2 ps, because the select pins are driven at about 10 ps of slew against the clock's 11 ps and their arc's table is slightly slower. clk_core meets its limit with 1.4 ps to spare in the later timer, not the 20 ps that was sought.
-* make signoff has not passed in one step, and the release run of 1.0.1 had not ended at the hand-over. The rows of the 1.0 configuration in runs/signoff.csv are still those of the partial run s3.
-* Five of the six mutant survivors that were called equivalent by reading (8, 31, 90, 97 and 101) are undecided on their units, with no difference in 10 to 63 cycles of bounded model checking. Mutant 30 is proved equivalent (Cell Search Engine Verification, section 4.3).
-* The power and IR figures of s7 were not kept, since the release run started in the same build folder emptied its report, and only its record and verdict lines remain. Power is taken from the record.
+* make signoff has not given SIGNOFF PASS for 1.0.1 in one step. In run s9 its power and IR checks ran out of time, as section 4.2 says.
+* The six mutant survivors that were called equivalent by reading are proved equivalent on their units (8, 31, 97 and 101 by k-induction with an invariant, 30 by a combinational proof), mutant 90 only for resets of two cycles or more, as the reset generator gives in functional mode. A reset of one cycle, which only the reset ports in test mode can give, is undecided for mutant 90 (Cell Search Engine Verification, section 4.3).
+* The GDS and SPEF that a rebuild writes differ from the hashes in handoff/MANIFEST in their time stamps only. KLayout's layout comparison found the rebuilt GDS of run s9 equal to that of run s5 in every cell and shape.
 

@@ -28,6 +28,12 @@ Each run that decided something has a record beside this table. Timing is at the
    s6       8dc864a         make signoff    n/a          n/a       n/a        n/a       n/a  111,909, 18,091    signoff_3_release_1_0_1.rst
    s7       994315c         sign-off 1.0.1  +92.1        0         +6.7       n/a       0    111,909, 18,091    signoff_3_release_1_0_1.rst
    r2       b7b2e68         release 1.0.1   not ended    n/a       n/a        n/a       n/a  111,909, 18,091    signoff_3_release_1_0_1.rst
+   s8       a672c79         record of 1.0   +92.1        0         +5.6       n/a       0    111,905, 18,091    signoff_4_one_step.rst
+   s9       b02644d         make signoff,   +92.1        0         +6.7       n/a       0    111,909, 18,091    signoff_4_one_step.rst
+                            release, 1.0.1
+                            failed
+   s9p      572e2da         power and IR    n/a          n/a       n/a        n/a       n/a  111,909, 18,091    signoff_4_one_step.rst
+                            of 1.0.1
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -41,3 +47,5 @@ Run s2 is ``make signoff`` on a clean checkout of d8468f1, which took 2 hours 9 
 Runs s4, s3 and r1 signed off release 1.0 on one build of the route 5 layout: make signoff from a clean checkout of 2308923 with an empty build folder (s4), whose command step stopped because a release run writes no record, a partial run that wrote the record (s3), and the release run of every check from a clean checkout of 850124d, which gave SIGNOFF PASS with nothing pending (r1). Their hold figure is that of the shift mode (+5.6 ps), and that of func mode is +6.7 ps.
 
 Eco run 2 is release 1.0.1, the 1.0 layout after eco/cse_1_0_1.eco, which adds the select drivers of the root multiplexers. Its timing figures come from the sign-off command's partial run on that layout. Runs s5 and s6 were make signoff with the two configurations side by side, and each lost the 1.0.1 command to the machine's memory limit after its route, hand-off and own checks had passed. Run s7 signed off the 1.0.1 configuration alone on their build, and r2 is its release run.
+
+Run s8 is the complete run with ``--record`` of the 1.0 configuration, which rewrote its rows of signoff.csv unchanged, so every row of the record now comes from a complete run (s7 for 1.0.1). Run s9 is make signoff with the release bars in one step, from a clean checkout of b02644d with an empty build folder. b02644d is not in the history: its files were those of a672c79, which holds that record, with the record of run s8 added. It rebuilt both layouts, built and tested the hand-off views, ran the own checks and gave SIGNOFF PASS for the 1.0 configuration. On 1.0.1 its power and IR checks ran out of time, and every other check passed. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8.
