@@ -152,7 +152,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - medium
      - runs/signoff.csv came from a partial run, and make signoff had not passed as one step, so the record was not that of a complete run.
      - make signoff signs off the 1.0 database and then the 1.0.1 change after the route, the change and the hand-off views, with the own checks, and the record of 1.0.1 is written by a complete run with --record.
-     - Sign-off runs s7 and s8 (complete runs of 1.0.1 and 1.0 with --record, SIGNOFF PASS), then s9: make signoff with the release bars from a clean checkout of the commit that holds the record, with an empty build folder. It gave SIGNOFF PASS for 1.0, and for 1.0.1 power and IR drop failed when their workload run ran out of its time-out. The time-outs are now doubled, and the run has not been repeated. Runs s5 and s6 had lost the 1.0.1 command to the memory limit with the configurations side by side. Open.
+     - Sign-off runs s7 and s8 (complete runs of 1.0.1 and 1.0 with --record, SIGNOFF PASS), then s10: make signoff with the release bars from a clean checkout of the commit that holds the record, with an empty build folder, SIGNOFF PASS for both configurations with the record compared in full. The earlier run s9 lost power and IR drop of 1.0.1 to a time-out, which is now doubled. Runs s5 and s6 had lost the 1.0.1 command to the memory limit with the configurations side by side.
    * - P3
      - low
      - Six mutant survivors (8, 30, 31, 90, 97 and 101) were called equivalent by reading the RTL only, because the mutant check's proof did not finish on the whole block.

@@ -114,14 +114,14 @@ signoff/cse_1_0_1.toml signs off 1.0.1 with the block's limits, a frozen table t
 
 Runs s5 and s6 ran ``make signoff`` with ``--record`` from a clean checkout with an empty build folder (s6 on the same build), and both lost the 1.0.1 command to the machine's memory limit while the two configurations ran side by side. The target now runs the configurations one after the other. Run s7 signed off the 1.0.1 configuration alone on that build with ``--record``, which wrote its rows of runs/signoff.csv, and run s8 did the same for the 1.0 configuration, whose rows it rewrote unchanged (recorded in the runs/ folder).
 
-Run s9 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of b02644d (the files of a672c79 with the record of run s8 added to runs/, a commit that is not in the history) with an empty build folder. In one step it rebuilt both databases (the DEFs byte for byte those of route run 5 and eco run 2), built the hand-off views and passed their test and the own checks, and ran the command with the release bars on both configurations, which compared their figures with the committed record. Its verdicts are these.
+Run s9, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder, gave SIGNOFF PASS for the 1.0 configuration. On 1.0.1 the workload run on the final netlist, which gives the activity for power and IR drop, had no verdict after its 40 minute time-out, so power, IR drop and the record's power figure failed while every other check passed. Both configurations now double every time-out (patience = 2).
+
+Run s10 is the same command on a clean checkout of 89aceeb, which holds the record, with an empty build folder. In 3 hours 6 minutes it rebuilt both databases, built the hand-off views (equal to the committed ones but for the time stamps of the GDS and SPEF) and passed their test and the own checks, and ran the command with the release bars on both configurations. Each compared every recorded figure with runs/signoff.csv (16 of 16 items), and the workload runs took 2,281 s and 2,359 s of their 4,800 s. Its verdicts are these.
 
 ::
 
    SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL cse_1_0_1 (not signed off): 28 passed; failed: power, ir, record; not applicable: antenna, levels, faults
-
-On 1.0.1 the workload run on the final netlist, which gives the activity for power and IR drop, had no verdict after its 40 minute time-out, and the record's comparison then missed the power figure. Every other check passed, frozen 7 of 7 and goals 7 of 7 among them, and each compared figure equalled its record. The same workload run took 33 minutes in the 1.0 configuration of s9 with the other checks running beside it. Both configurations now double every time-out (patience = 2, commit 572e2da). A partial run of power and IR drop alone on the build of s9 (run s9p) passed both, with 88.92 mW and 1.49% (VDD) and 1.45% (VSS) of drop, while its workload run took 2,379 s of the former 2,400 s. make signoff has not been run again since, so the release bars of 1.0.1 are not confirmed.
+   SIGNOFF PASS cse_1_0_1: 31 passed; not applicable: antenna, levels, faults
 
 The main figures are given below.
 
@@ -130,18 +130,18 @@ The main figures are given below.
    ===================================  =====================  ========================================  ============
    Figure                               Limit                  Measured                                  Run
    ===================================  =====================  ========================================  ============
-   Setup, SS, func                      none negative          +92.1 ps                                  s9
-   Hold, FF, func and shift             none negative          +6.7 ps                                   s9
-   clk_core insertion delay, SS         350 ps                 348.6 ps (open timer), 348.3 ps           s9
-   Divided clocks' insertion delay, SS  420 ps                 381.4 ps (clk_half), 339.7 ps             s9
-   The two timers, latest sinks         1 ps                   0.23 ps at most                           s9
-   Skew within a domain, SS and FF      80 ps                  55.9 ps (clk_half, SS)                    s9
-   Change against 1.0                   four cells, six nets   4 added, 6 rerouted, frozen 7 of 7        s9
-   Power, run test=workload, TT         reported               88.9 mW, estimate                         s9p
-   Static IR drop, per rail             2.5%                   1.49% (VDD), 1.45% (VSS), estimate        s9p
-   Gate simulation, equivalence         pass                   16 of 16, 6 of 6                          s9
-   DRC and LVS                          pass                   3 of 3, 7 of 7                            s9
-   Hand-off views rebuilt               equal                  6 of 6                                    s9
+   Setup, SS, func                      none negative          +92.1 ps                                  s10
+   Hold, FF, func and shift             none negative          +6.7 ps                                   s10
+   clk_core insertion delay, SS         350 ps                 348.6 ps (open timer), 348.3 ps           s10
+   Divided clocks' insertion delay, SS  420 ps                 381.4 ps (clk_half), 339.7 ps             s10
+   The two timers, latest sinks         1 ps                   0.23 ps at most                           s10
+   Skew within a domain, SS and FF      80 ps                  55.9 ps (clk_half, SS)                    s10
+   Change against 1.0                   four cells, six nets   4 added, 6 rerouted, frozen 7 of 7        s10
+   Power, run test=workload, TT         reported               88.9 mW, estimate                         s10
+   Static IR drop, per rail             2.5%                   1.49% (VDD), 1.45% (VSS), estimate        s10
+   Gate simulation, equivalence         pass                   16 of 16, 6 of 6                          s10
+   DRC and LVS                          pass                   3 of 3, 7 of 7                            s10
+   Hand-off views rebuilt               equal                  6 of 6                                    s10
    ===================================  =====================  ========================================  ============
 
 4.3 Known Limits
@@ -150,7 +150,7 @@ The main figures are given below.
 The limits of section 3 hold for 1.0.1, with these changes.
 
 * The clock insertion delay limits are met in both timers, and the two lie within 0.23 ps of each other on the latest sink of every clock. The open timer is the later by 0.1 to 0.2 ps, because the select pins are driven at about 10 ps of slew against the clock's 11 ps and their arc's table is slightly slower. clk_core meets its limit with 1.4 ps to spare in the later timer, not the 20 ps that was sought.
-* make signoff has not given SIGNOFF PASS for 1.0.1 in one step. In run s9 its power and IR checks ran out of time, as section 4.2 says.
 * The six mutant survivors that were called equivalent by reading are proved equivalent on their units (8, 31, 97 and 101 by k-induction with an invariant, 30 by a combinational proof), mutant 90 only for resets of two cycles or more, as the reset generator gives in functional mode. A reset of one cycle, which only the reset ports in test mode can give, is undecided for mutant 90 (Cell Search Engine Verification, section 4.3).
 * The GDS and SPEF that a rebuild writes differ from the hashes in handoff/MANIFEST in their time stamps only. KLayout's layout comparison found the rebuilt GDS of run s9 equal to that of run s5 in every cell and shape.
+* CI takes about 32 minutes against its aim of 20, most of it in the mutant check and the early sign-off of the placed layout.
 

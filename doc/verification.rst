@@ -290,7 +290,7 @@ The bench check passed with 8 of 8 runs in 60 s (FIGURE sustained_msps 8.75). Th
                                                           101.
    ==========================  =========================  ==================================================
 
-The release run r1 (commit 850124d, whose testbench is the one described here) gave the same figures: 27 of 30 and 16 of 20 with the same survivors, and 98.3% of lines and 96.3% of branches. On release 1.0.1, with the same RTL and testbench, the CI run of commit c6aa665 and sign-off runs s8 and s9 (both on the files of commit a672c79) gave the same figures and survivors. Sign-off run s1 caught 27 of 30 and 14 of 20 with the same draw, and the same command on the working tree on commit a9907f3 caught 27 of 30 and 15 of 20. Mutant 96 is caught by run redirect since then, and mutant 93 by run workload since the held report port. The draw is unchanged, because it depends on the RTL alone. The lines not reached are listed by the coverage check in its uncovered.txt.
+The release run r1 (commit 850124d, whose testbench is the one described here) gave the same figures: 27 of 30 and 16 of 20 with the same survivors, and 98.3% of lines and 96.3% of branches. On release 1.0.1, with the same RTL and testbench, the CI run of commit c6aa665, sign-off runs s8 and s9 (both on the files of commit a672c79) and the release run s10 (commit 89aceeb, both configurations) gave the same figures and survivors. Sign-off run s1 caught 27 of 30 and 14 of 20 with the same draw, and the same command on the working tree on commit a9907f3 caught 27 of 30 and 15 of 20. Mutant 96 is caught by run redirect since then, and mutant 93 by run workload since the held report port. The draw is unchanged, because it depends on the RTL alone. The lines not reached are listed by the coverage check in its uncovered.txt.
 
 The mutant check first runs every bench run on the RTL as its own frontend reads it, with no mutant on. There, at first, run workload reported wrong cell identities and LLR signs, while the same runs passed on the RTL. The cause was one line of the sample buffer that wrote a load-buffer entry through a variable part-select. The frontend writes it back as a part-select with a negative base, which the simulator takes without its offset, so three samples of every four of a symbol load read zero. Commit d8af3cb writes each entry under a decoded enable, and the runs then pass on both readings.
 
@@ -303,7 +303,7 @@ Each survivor of sign-off run s1 was read in the RTL and answered as the table g
 
 The equivalence tool was tried first on the unit of mutant 8. It takes no RTL as the design under test, and on the synthesized unit its reset mode reported a difference that the unmutated netlist also shows against its own RTL, while its other mode ended inconclusive after 300 s, so open tools stand in for these proofs. Each survivor is checked on its own unit with ``make prove-mutants``, which applies the mutation from its patch in tests/mutants/ to a copy of the RTL and builds a miter of the unit and that copy in Yosys. The SRAM macros are cut out, so both copies read the same free read data, and their enable, write enable, address while enabled and write data while writing are compared in every cycle. Clock gates become register enables and scan_en is held low. Every register starts from a free value that both copies share, reset is asserted in cycle 0 and free after it, and every output is compared from cycle 1 on. A multiplier of the mutant that reads the same operands as its twin in the unit takes the twin's product whenever both operands are equal. This leaves the miter's function as it is, and the solver need not show bit by bit that two equal products are equal. A unit compared with itself from separate start values was proved for the peak detector, the scheduler and the transform, so an output after reset does not depend on the start state there.
 
-A survivor with an invariant in tests/mutants/ is proved with it by k-induction in sby, with the SMT solver Yices. The invariant is a module of assertions over both copies. It lists the registers that the mutation can change, and every other register of the unit is asserted equal to its twin. Its assertions state when each listed register is equal again, and give the facts of the unit's sequencing that the induction step needs, such as the states in which a pass runs. All of them and the output comparison are proved together at length 2, in the base case from reset and in the induction step, and none is assumed. An invariant that is false fails in its base case, so the target also runs a false claim for mutant 31 (slot reference 0 equal in every cycle) and passes only when that claim fails, which it does in cycle 1. The proof of mutant 90 takes every reset as held for two cycles or more, which the reset generator gives in functional mode (specification, section 2.3). With three jobs (``make -j 3``) the target takes about 17 minutes, most of it in the broadcast-channel proofs. Without an invariant, ABC's bounded model check, ABC's dprove (latch correspondence, induction and property directed reachability) and k-induction in sby decide each miter in turn, each within its time limit. Mutant 96 is run as a known difference and must be found, which it is in cycle 1. A result marked undecided is no proof, and the depth given is only the length of trace that was checked.
+A survivor with an invariant in tests/mutants/ is proved with it by k-induction in sby, with the SMT solver Yices. The invariant is a module of assertions over both copies. It lists the registers that the mutation can change, and every other register of the unit is asserted equal to its twin. Its assertions state when each listed register is equal again, and give the facts of the unit's sequencing that the induction step needs, such as the states in which a pass runs. All of them and the output comparison are proved together at length 2, in the base case from reset and in the induction step, and none is assumed. An invariant that is false fails in its base case, so the target also runs a false claim for mutant 31 (slot reference 0 equal in every cycle) and passes only when that claim fails, which it does in cycle 1. The proof of mutant 90 takes every reset as held for two cycles or more, which the reset generator gives in functional mode (specification, section 2.3). With three jobs (``make -j 3``) the target took 13 minutes in run pm10 (clean checkout of commit 89aceeb), most of it in the broadcast-channel proofs, and the times in the table are those of that run. Without an invariant, ABC's bounded model check, ABC's dprove (latch correspondence, induction and property directed reachability) and k-induction in sby decide each miter in turn, each within its time limit. Mutant 96 is run as a known difference and must be found, which it is in cycle 1. A result marked undecided is no proof, and the depth given is only the length of trace that was checked.
 
 .. table:: Survivors of sign-off run s1
 
@@ -311,7 +311,7 @@ A survivor with an invariant in tests/mutants/ is proved with it by k-induction 
    Mutant  Draw     Change                                          Outcome
    ======  =======  ==============================================  =================================================
    8       all      transform datapath enable held high outside     proved by k-induction at length 2 with its
-                    reset and taken from the state during it        invariant (21 s). Every register but the datapath
+                    reset and taken from the state during it        invariant (15 s). Every register but the datapath
                                                                     and its enable is equal in both copies. In the
                                                                     first stage the operand and twiddle registers are
                                                                     equal again from cycle 3, the products from cycle
@@ -323,14 +323,14 @@ A survivor with an invariant in tests/mutants/ is proved with it by k-induction 
                                                                     (Yosys equiv_simple, 16 of 16 output bits, under
                                                                     1 s). It can only show in a netlist.
    31      all      address bit 0 of one reset write of the         proved by k-induction at length 2 with its
-                    scheduler's slot reference table                invariant (111 s). The patch inverts the write of
+                    scheduler's slot reference table                invariant (72 s). The patch inverts the write of
                                                                     entry 0, since the printed name gives no entry.
                                                                     Slot reference 0 is equal in both copies whenever
                                                                     slot 0 is not free, because a slot leaves the
                                                                     free state only by a slot start, which writes its
                                                                     reference.
    90      control  broadcast-channel datapath enable, with state   proved with its invariant by k-induction at
-                    WAIT_COMBINE taken as active                    length 2 (585 s), for resets held two cycles or
+                    WAIT_COMBINE taken as active                    length 2 (411 s), for resets held two cycles or
                                                                     more. The extra clock after a cycle in
                                                                     WAIT_COMBINE loads nothing, because no pass or
                                                                     combining runs, unless a reset starts in that
@@ -352,7 +352,7 @@ A survivor with an invariant in tests/mutants/ is proved with it by k-induction 
                     so every record is also written into bank B     last record of each bank is checked (section
                                                                     2.4)
    97      control  broadcast-channel products loaded in every      proved by k-induction at length 2 with its
-                    cycle, not only in phases 1 to 4 of a pass      invariant (865 s). product_a is read only in
+                    cycle, not only in phases 1 to 4 of a pass      invariant (645 s). product_a is read only in
                                                                     phases 2 to 5 of a pass. phase_step rotates by
                                                                     one in every pass cycle, so the cycle before such
                                                                     a read is in phases 1 to 4, where both copies
@@ -375,7 +375,7 @@ A survivor with an invariant in tests/mutants/ is proved with it by k-induction 
                                                                     fails in 6 of its 7 cases. The mutant check runs
                                                                     the bench without assertions.
    101     control  broadcast-channel input shift loaded in every   proved by k-induction at length 2 with its
-                    cycle of the maximum pass but its last          invariant (194 s). The maximum pass quantizes
+                    cycle of the maximum pass but its last          invariant (148 s). The maximum pass quantizes
                                                                     with a changing shift in the mutant, so its
                                                                     sample, channel, work and product registers
                                                                     differ until the store pass refills them in its

@@ -34,6 +34,9 @@ Each run that decided something has a record beside this table. Timing is at the
                             failed
    s9p      572e2da         power and IR    n/a          n/a       n/a        n/a       n/a  111,909, 18,091    signoff_4_one_step.rst
                             of 1.0.1
+   s10      89aceeb         make signoff,   +92.1        0         +6.7       n/a       0    111,909, 18,091    signoff_4_one_step.rst
+                            release
+   pm10     89aceeb         mutant proofs   n/a          n/a       n/a        n/a       n/a  n/a                signoff_4_one_step.rst
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -49,3 +52,5 @@ Runs s4, s3 and r1 signed off release 1.0 on one build of the route 5 layout: ma
 Eco run 2 is release 1.0.1, the 1.0 layout after eco/cse_1_0_1.eco, which adds the select drivers of the root multiplexers. Its timing figures come from the sign-off command's partial run on that layout. Runs s5 and s6 were make signoff with the two configurations side by side, and each lost the 1.0.1 command to the machine's memory limit after its route, hand-off and own checks had passed. Run s7 signed off the 1.0.1 configuration alone on their build, and r2 is its release run.
 
 Run s8 is the complete run with ``--record`` of the 1.0 configuration, which rewrote its rows of signoff.csv unchanged, so every row of the record now comes from a complete run (s7 for 1.0.1). Run s9 is make signoff with the release bars in one step, from a clean checkout of b02644d with an empty build folder. b02644d is not in the history: its files were those of a672c79, which holds that record, with the record of run s8 added. It rebuilt both layouts, built and tested the hand-off views, ran the own checks and gave SIGNOFF PASS for the 1.0 configuration. On 1.0.1 its power and IR checks ran out of time, and every other check passed. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8.
+
+Run s10 is make signoff with the release bars in one step from a clean checkout of 89aceeb, which holds the record, with an empty build folder. It gave SIGNOFF PASS for both configurations, with every recorded figure compared. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8. Run pm10 is make prove-mutants on a clean checkout of the same commit.

@@ -8,52 +8,52 @@ The picture shows the delivered layout of release 1.0.1 (485.35 x 97.20 um core)
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it, as the run table in runs/ lists them. Release 1.0.1 is the layout of eco run 2 (commit f7a2e3d): release 1.0 (route run 5, commit 0760956) after the change file eco/cse_1_0_1.eco. make signoff run s9, with the release bars, rebuilt both layouts from a clean checkout of b02644d (the files of a672c79 with the record of run s8 added to runs/) with an empty build folder (their DEFs byte for byte those of route run 5 and eco run 2), built the hand-off views and their test, ran the own checks and ran the command on both configurations against the committed record. The commits after f7a2e3d changed no input of the layout. Timing figures are on sign-off's parasitics. Insertion delay and skew are the later of the layout tool's timer and the open timer, which sign-off runs.
+Each figure names the commit and the run that produced it, as the run table in runs/ lists them. Release 1.0.1 is the layout of eco run 2 (commit f7a2e3d): release 1.0 (route run 5, commit 0760956) after the change file eco/cse_1_0_1.eco. make signoff run s10, with the release bars, rebuilt both layouts from a clean checkout of 89aceeb with an empty build folder, built the hand-off views and their test, ran the own checks and ran the command on both configurations against the committed record, and gave SIGNOFF PASS for each. The commits after f7a2e3d changed no input of the layout. Timing figures are on sign-off's parasitics. Insertion delay and skew are the later of the layout tool's timer and the open timer, which sign-off runs.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS, func | no negative slack | +92.1 ps (worst, clk_core) | f7a2e3d, s9 |
-| Hold, FF, func and shift | no negative slack | +6.7 ps (func and shift) | f7a2e3d, s9 |
-| Slack in every mode and corner, sign-off | no negative slack | 36 of 36 items pass | f7a2e3d, s9 |
-| Crossings among the synchronous clocks, SS and FF | no negative slack | worst setup +137.6 ps, worst hold +10.8 ps (clk_core to clk_quarter, FF) | f7a2e3d, s9 own checks |
-| Insertion delay at SS, later timer | 350 ps (clk_core), 420 ps (divided) | 348.6 ps (clk_core), 381.4 and 339.7 ps | f7a2e3d, s9 own checks |
-| The two timers on the latest sink of each clock | within 1 ps | 0.23 ps at most (clk_core, SS) | f7a2e3d, s9 own checks |
-| Skew within each domain, SS and FF | at most 80 ps | 55.9 ps (clk_half, SS), 40.9 ps (clk_core, FF) | f7a2e3d, s9 own checks |
-| Utilization after routing | 52% at the start | 53.8% (111,909 cells with 870 spare cells, 13 SRAMs) | f7a2e3d, s9 own checks |
-| Die area | at most 49,712 um2 | 49,711.5 um2 | f7a2e3d, s9 |
-| SLVT cells | at most 25% | 3.7% | f7a2e3d, s9 own checks |
-| Scan chains | 16, chains 0 to 14 within 5% | 16, within 0.1%, a pattern shifts through every chain of the final netlist | f7a2e3d, s9 own checks |
-| Four-state reset check | no control output unknown after reset | pass on the RTL and the final netlist | f7a2e3d, s9 own checks |
-| Router violations, signals on M1 to M7 | none, M7 at most | 0, none above M7 | f7a2e3d, eco 2 and s9 |
-| Change of release 1.0.1 against 1.0 | frozen logic, ports, pins, outline, placement and clock tree | 4 cells added, 6 nets rerouted, none resized, removed or moved, frozen 7 of 7 | f7a2e3d, s9 |
-| Sustained input rate (bench figure sustained_msps) | at least 7.68 Msps | 8.75 Msps | a672c79, s9 |
-| Bench runs | all pass | all pass (13 of 13 items), 61 s together in the 1.0.1 command of s9 | a672c79, s9 |
-| Coverage of lines and branches | at least 90% each | 98.3% of lines (3,861 of 3,929) and 96.3% of branches (1,881 of 1,954) | a672c79, s9 |
-| Mutants caught, all modules and control logic | at least 85% of 30 and 70% of 20 | 27 of 30 (90%) and 16 of 20 (80%), survivors 8, 30, 31, 90, 97 and 101, each proved equivalent on its unit (90 for resets of two cycles or more) | a672c79, s9 |
-| Survivors proved on their units | all equivalent or caught | 30 proved, 8, 31, 90, 97 and 101 undecided (open) | 8dc864a, make prove-mutants |
-| IR drop, static, per rail | at most 2.5% | 1.49% (VDD) and 1.45% (VSS), estimate | f7a2e3d, s9p (partial run of power and IR) |
-| DRC, LVS, gate simulation, equivalence, logic against the RTL | pass | pass (DRC 3 of 3 with 0 violations in the judged rules, LVS 7 of 7, 16 of 16, 6 of 6, 7 of 7) | f7a2e3d, s9 |
-| Committed hand-off views equal the built ones | equal | 6 of 6 | f7a2e3d, s9 |
+| Setup, SS, func | no negative slack | +92.1 ps (worst, clk_core) | f7a2e3d, s10 |
+| Hold, FF, func and shift | no negative slack | +6.7 ps (func and shift) | f7a2e3d, s10 |
+| Slack in every mode and corner, sign-off | no negative slack | 36 of 36 items pass | f7a2e3d, s10 |
+| Crossings among the synchronous clocks, SS and FF | no negative slack | worst setup +137.6 ps, worst hold +10.8 ps (clk_core to clk_quarter, FF) | f7a2e3d, s10 own checks |
+| Insertion delay at SS, later timer | 350 ps (clk_core), 420 ps (divided) | 348.6 ps (clk_core), 381.4 and 339.7 ps | f7a2e3d, s10 own checks |
+| The two timers on the latest sink of each clock | within 1 ps | 0.23 ps at most (clk_core, SS) | f7a2e3d, s10 own checks |
+| Skew within each domain, SS and FF | at most 80 ps | 55.9 ps (clk_half, SS), 40.9 ps (clk_core, FF) | f7a2e3d, s10 own checks |
+| Utilization after routing | 52% at the start | 53.8% (111,909 cells with 870 spare cells, 13 SRAMs) | f7a2e3d, s10 own checks |
+| Die area | at most 49,712 um2 | 49,711.5 um2 | f7a2e3d, s10 |
+| SLVT cells | at most 25% | 3.7% | f7a2e3d, s10 own checks |
+| Scan chains | 16, chains 0 to 14 within 5% | 16, within 0.1%, a pattern shifts through every chain of the final netlist | f7a2e3d, s10 own checks |
+| Four-state reset check | no control output unknown after reset | pass on the RTL and the final netlist | f7a2e3d, s10 own checks |
+| Router violations, signals on M1 to M7 | none, M7 at most | 0, none above M7 | f7a2e3d, eco 2 and s10 |
+| Change of release 1.0.1 against 1.0 | frozen logic, ports, pins, outline, placement and clock tree | 4 cells added, 6 nets rerouted, none resized, removed or moved, frozen 7 of 7 | f7a2e3d, s10 |
+| Sustained input rate (bench figure sustained_msps) | at least 7.68 Msps | 8.75 Msps | 89aceeb, s10 |
+| Bench runs | all pass | all pass (13 of 13 items), 65 s together in the 1.0.1 command of s10 | 89aceeb, s10 |
+| Coverage of lines and branches | at least 90% each | 98.3% of lines (3,861 of 3,929) and 96.3% of branches (1,881 of 1,954) | 89aceeb, s10 |
+| Mutants caught, all modules and control logic | at least 85% of 30 and 70% of 20 | 27 of 30 (90%) and 16 of 20 (80%), survivors 8, 30, 31, 90, 97 and 101, each proved equivalent on its unit (90 for resets of two cycles or more) | 89aceeb, s10 |
+| Survivors proved on their units | all equivalent or caught | 8, 30, 31, 97 and 101 proved, 90 proved for resets of two cycles or more, its one-cycle test-mode reset undecided (open) | 89aceeb, make prove-mutants run pm10 |
+| IR drop, static, per rail | at most 2.5% | 1.49% (VDD) and 1.45% (VSS), estimate | f7a2e3d, s10 |
+| DRC, LVS, gate simulation, equivalence, logic against the RTL | pass | pass (DRC 3 of 3 with 0 violations in the judged rules, LVS 7 of 7, 16 of 16, 6 of 6, 7 of 7) | f7a2e3d, s10 |
+| Committed hand-off views equal the built ones | equal | 6 of 6 | f7a2e3d, s10 |
 | Peak latency from the last sample's write | at most 24 core cycles | 23 cycles (largest in the array unit test) | 31045bf, array unit test |
-| Cells | about 50,000 estimated | 99,190 synthesized standard cells (sign-off's synth_cells, while the synthesis report's 99,203 counts the 13 SRAMs too), 111,909 placed and routed (with taps, spares, clock tree and repair buffers, without fill) | a672c79, s9 |
-| Power, run test=workload, TT | reported | 88.92 mW, estimate, equal to the record of s7 | f7a2e3d, s9p (partial run of power and IR) |
-| Stand-alone constraints against the working ones | within 2 ps | 66 of 66 figures within 0.01 ps | f7a2e3d, s9 |
-| Complete sign-off, release | SIGNOFF PASS for each configuration, nothing pending | s9, make signoff with the release bars in one step from an empty build folder: SIGNOFF PASS for signoff/cse.toml (29 passed, record 16 of 16), SIGNOFF FAIL for signoff/cse_1_0_1.toml (28 passed, power and IR drop failed when the workload run for activity ran out of its time-out, and with them the record's power figure). Route, hand-off and own checks passed (open) | a672c79, s9 |
+| Cells | about 50,000 estimated | 99,190 synthesized standard cells (sign-off's synth_cells, while the synthesis report's 99,203 counts the 13 SRAMs too), 111,909 placed and routed (with taps, spares, clock tree and repair buffers, without fill) | 89aceeb, s10 |
+| Power, run test=workload, TT | reported | 88.92 mW, estimate, equal to the record | f7a2e3d, s10 |
+| Stand-alone constraints against the working ones | within 2 ps | 66 of 66 figures within 0.01 ps | f7a2e3d, s10 |
+| Complete sign-off, release | SIGNOFF PASS for each configuration, nothing pending | make signoff with the release bars in one step from an empty build folder, 3 hours 6 minutes: SIGNOFF PASS for signoff/cse.toml (29 passed, record 16 of 16) and for signoff/cse_1_0_1.toml (31 passed, frozen 7 of 7, goals 7 of 7, record 16 of 16). Route, hand-off and own checks passed | 89aceeb, s10 |
 
 ## Status
 
 Release 1.0.1 is the delivered layout: release 1.0 (route run 5, commit 0760956, RTL frozen at e806c2a) after the change file eco/cse_1_0_1.eco (eco run 2, commit f7a2e3d), which adds the select drivers of the root multiplexers. It meets the core insertion delay limit in both timers (348.6 ps in the later one, the two within 0.23 ps), and the hand-off views in handoff/ are made from it. Its configuration signoff/cse_1_0_1.toml keeps the 1.0 layout frozen (7 of 7) and bounds the change by its goals. The die is 489.67 x 101.52 um (49,711.5 um2) and the core 485.35 x 97.20 um (47,176 um2).
 
-make signoff has not passed in one step yet. Run s9 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of b02644d with an empty build folder, 3 hours; b02644d is not in the history, and its files were those of a672c79 with the record of run s8 added to runs/) rebuilt both layouts byte for byte, built and tested the hand-off views, passed the own checks, and gave SIGNOFF PASS with the release bars for the 1.0 configuration. On the 1.0.1 configuration 28 checks passed, and power and IR drop failed: their workload run on the final netlist gave no verdict within its 40 minute time-out, with the other checks running beside it at 12 jobs, and the record then missed its power figure. The same run took 33 minutes in the 1.0 configuration. Both configurations now double every time-out (patience = 2, commit 572e2da). A partial run of power and IR drop alone on the build of s9 (run s9p, 4 jobs) then passed both, with 88.92 mW and 1.49% of drop, but its workload run took 2,379 s even with little beside it. make signoff has not been run again since. The record in runs/signoff.csv was written by complete runs with `--record`: s8 for the 1.0 configuration (which rewrote the rows of the partial run s3 unchanged) and s7 for 1.0.1.
+make signoff passes in one step. Run s10 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 89aceeb with an empty build folder, 12:19 to 15:25 UTC on 2026-12-21) rebuilt both layouts, built and tested the hand-off views, passed the own checks, and gave SIGNOFF PASS with the release bars for both configurations, each of whose figures equalled the committed record (16 of 16 items each). The rebuilt LEF, netlist, Liberty views, constraints and crossing report equal the committed hand-off files byte for byte. The record in runs/signoff.csv was written by complete runs with `--record`: s8 for the 1.0 configuration and s7 for 1.0.1. The earlier one-step run s9 had lost the power and IR checks of 1.0.1 to the time-out of their workload simulation, so both configurations now double every time-out (patience = 2), and that simulation took 2,281 s (1.0) and 2,359 s (1.0.1) of its 4,800 s in s10.
 
 These points remain open or estimated:
 
-* make signoff in one step with SIGNOFF PASS for the 1.0.1 configuration, as above.
 * Mutant survivor 90 is proved equivalent on its unit only for resets of two cycles or more, which the reset generator gives in functional mode. A reset of one cycle, which only the reset ports in test mode can give, is undecided, and signoff/pending lists it under prove-mutants. Survivors 8, 30, 31, 97 and 101 are proved equivalent (Cell Search Engine Verification, section 4.3).
 * The GDS and SPEF that a rebuild writes differ from the hashes in handoff/MANIFEST in their time stamps only (the SPEF's date line and the GDS's structure dates). KLayout's layout comparison found the GDS of run s9 equal to that of run s5 in every cell and shape.
+* CI takes about 32 minutes (run of 89aceeb), over its aim of 20. The mutant check takes 12 of them, because every mutant reruns the bench runs (65 to 75 s together), and the early sign-off of the placed layout takes 9.
 * clk_core meets its insertion delay limit by 1.4 ps in the later timer, not by the 20 ps that was sought.
 * The SRAMs have typical timing views and power figures only, so paths through them, power and IR drop are estimates.
-* The bench runs take 50 to 60 s together, over the 40 s that the sign-off command asks for, because the cases' samples are streamed at 7.68 Msps.
+* The bench runs take 65 to 75 s together (65 s in the 1.0.1 command of s10, 66 s in its 1.0 command), over the 40 s that the sign-off command asks for, because the cases' samples are streamed at 7.68 Msps.
 * The block has 99,190 synthesized standard cells against the requirements' estimate of about 50,000. LANES is 64, the lowest value that sustains 7.68 Msps in the specified array organization. A 62-lane array with one estimator pair shared by both groups would sustain it too and is open (Cell Search Engine Specification, section 4.4).
 
 The Cell Search Engine Release Notes list what each release contains and its known limits.
