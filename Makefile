@@ -23,7 +23,7 @@ include tools/pnr.mk
 include scripts/checks.mk
 include scripts/mutants.mk
 
-.PHONY: all floorplan place route congestion ci ci-function ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture handoff signoff signoff-command clean FORCE
+.PHONY: all floorplan place route congestion ci ci-function ci-layout ci-early test-model test-units cases ci-flow early check-floorplan test-floorplan-check picture handoff signoff signoff-command clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW_DIR)/reports/place_%.inputs
 
@@ -220,12 +220,19 @@ $(FLOW_DIR)/reports/congestion.txt: flow/route_estimate.tcl $(FLOW_DIR)/3_2_deta
 # units' own tests, the flow through placement with its checks, equivalence
 # of the placed netlist with the RTL, the early sign-off of the placed
 # layout, the scan chains, and the own checks against their bad inputs.
-CI_JOBS ?= 12
+CI_JOBS ?= 10
 CI_DIR   = $(BUILD)/ci
 
-ci: ci-function test-model test-units ci-flow check-scan-stitch equivalence ci-early \
-    test-floorplan-check test-own-checks
+# The function's sign-off runs beside the layout steps, which keep their
+# order because the scan and equivalence checks read the placed netlist.
+# Each side's output is printed when that side ends.
+ci:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 	@echo "PASS ci"
+
+ci-layout:
+	@$(MAKE) --no-print-directory -j 1 test-model test-units ci-flow check-scan-stitch equivalence \
+	  ci-early test-floorplan-check test-own-checks
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
