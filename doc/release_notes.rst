@@ -152,5 +152,4 @@ The limits of section 3 hold for 1.0.1, with these changes.
 * The clock insertion delay limits are met in both timers, and the two lie within 0.23 ps of each other on the latest sink of every clock. The open timer is the later by 0.1 to 0.2 ps, because the select pins are driven at about 10 ps of slew against the clock's 11 ps and their arc's table is slightly slower. clk_core meets its limit with 1.4 ps to spare in the later timer, not the 20 ps that was sought.
 * The six mutant survivors that were called equivalent by reading are proved equivalent on their units (8, 31, 97 and 101 by k-induction with an invariant, 30 by a combinational proof), mutant 90 only for resets of two cycles or more, as the reset generator gives in functional mode. A reset of one cycle, which only the reset ports in test mode can give, is undecided for mutant 90 (Cell Search Engine Verification, section 4.3).
 * The GDS and SPEF that a rebuild writes differ from the hashes in handoff/MANIFEST in their time stamps only. KLayout's layout comparison found the rebuilt GDS of run s9 equal to that of run s5 in every cell and shape.
-* CI takes about 32 minutes against its aim of 20, most of it in the mutant check and the early sign-off of the placed layout.
 

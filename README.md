@@ -50,7 +50,6 @@ These points remain open or estimated:
 
 * Mutant survivor 90 is proved equivalent on its unit only for resets of two cycles or more, which the reset generator gives in functional mode. A reset of one cycle, which only the reset ports in test mode can give, is undecided, and signoff/pending lists it under prove-mutants. Survivors 8, 30, 31, 97 and 101 are proved equivalent (Cell Search Engine Verification, section 4.3).
 * The GDS and SPEF that a rebuild writes differ from the hashes in handoff/MANIFEST in their time stamps only (the SPEF's date line and the GDS's structure dates). KLayout's layout comparison found the GDS of run s9 equal to that of run s5 in every cell and shape.
-* CI takes about 32 minutes (run of 89aceeb), over its aim of 20. The mutant check takes 12 of them, because every mutant reruns the bench runs (65 to 75 s together), and the early sign-off of the placed layout takes 9.
 * clk_core meets its insertion delay limit by 1.4 ps in the later timer, not by the 20 ps that was sought.
 * The SRAMs have typical timing views and power figures only, so paths through them, power and IR drop are estimates.
 * The bench runs take 65 to 75 s together (65 s in the 1.0.1 command of s10, 66 s in its 1.0 command), over the 40 s that the sign-off command asks for, because the cases' samples are streamed at 7.68 Msps.
@@ -60,7 +59,7 @@ The Cell Search Engine Release Notes list what each release contains and its kno
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs.
+The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. The sign-off of the function runs beside the layout steps, and `.ci/run` with an empty HOME took 16 minutes on a clean checkout of 659c031, against 23 minutes with the two run one after the other (56752e7).
 
 Other targets: `make synth`, `make place`, `make route` (to the GDS of release 1.0 and of the delivered layout of release 1.0.1, which end with their change files), `make picture`, `make own-checks`, `make prove-mutants` (unit proofs of the mutant survivors), `make path-report` (worst paths of each clock group), `make equivalence`, `make eco ECO=FILE` (a change file on the routed layout), `make spares` (the spare cells), `make handoff` (the views for chip integration, listed in the integration notes, with the test of the stand-alone constraints), `make handoff-commit` (the committed views in handoff/) and `make signoff`, which rebuilds both layouts from a clean checkout, builds the hand-off views, runs the complete sign-off of the 1.0 database (signoff/cse.toml) and then of the 1.0.1 change (signoff/cse_1_0_1.toml) beside the project's own checks and the hand-off test, and passes only on SIGNOFF PASS for each. `make signoff SIGNOFF_FLAGS=--release` is the release run, which compares its figures with runs/signoff.csv, so the record is written first by a run of its own with `--record`. Everything is rebuilt from the committed files into `build/`.
 
