@@ -2,7 +2,7 @@
 Cell Search Engine Design Review
 =====================================
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, and that reported only faults shown with a failing case. A second review of the plan added five cases (S1 to S5). A review of the signed-off layout as a hand-off added the cases C1 to C4 on closure and H1 to H3 on the hand-off views, and a reading of release 1.0 as chip integration reads a hand-off added P1 to P3. The table gives each case, its severity, the fix taken into the specification, and the test or run that covers it. The last column names the run as listed in the verification plan. Its result on the current design is given in the verification plan and in runs/.
+The plan was reviewed before design work by reviews that had only the requirements and the plan, and that reported only faults shown with a failing case. A second review of the plan added five cases (S1 to S5). A review of the signed-off layout as a hand-off added the cases C1 to C4 on closure and H1 to H3 on the hand-off views, a reading of release 1.0 as chip integration reads a hand-off added P1 to P3, and the review of the plan for release 1.1, a functional change in metal only, added E1 to E5. The table gives each case, its severity, the fix taken into the specification, and the test or run that covers it. The last column names the run as listed in the verification plan. Its result on the current design is given in the verification plan and in runs/.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -158,3 +158,28 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - Six mutant survivors (8, 30, 31, 90, 97 and 101) were called equivalent by reading the RTL only, because the mutant check's proof did not finish on the whole block.
      - Each mutation is applied from a patch to a copy of its unit and proved against the unit by a miter (make prove-mutants), with an invariant over both copies where plain induction does not end. The design was not changed.
      - make prove-mutants: mutant 30 proved (16 of 16 output bits), mutants 8, 31, 97 and 101 proved by k-induction at length 2 with an invariant each, and mutant 90 proved so for resets of two cycles or more. A reset of one cycle, which only the reset ports in test mode can give, is undecided for mutant 90 and listed open. The known difference 96 is found in cycle 1, and a false invariant of mutant 31 fails in its base case.
+   * - E1
+     - high
+     - A clear of DROP_COUNT on CONTROL bit 1 alone would change the counts of a driver written for revision 1, which writes bit 1 to clear the overrun flag. Drops between the host's last read and the clear are lost without a trace.
+     - The clear of DROP_COUNT needs bits 1 and 2 together, and bit 2 alone has no effect. The interface states that drops between the last read and the clear are not reported, and that a host that needs every drop reads without clearing.
+     - Top-level run drop_clear, whose write of bit 1 alone leaves the count, on revision 2, and its write of bits 1 and 2 on revision 1, which leaves the count as release 1.0 does.
+   * - E2
+     - medium
+     - The rule that the quarter period of the clear gives the count its own drops cannot be seen at the ports exactly, because a host read spans many quarter periods.
+     - The ingress unit bench sets one drop at every core-cycle offset around the clear's quarter edge and checks the count and flag, and the top-level sweep checks the invariant at the ports.
+     - Unit bench ingress of revision 2, and the sweep of run drop_clear (flag equal to a non-zero count, count at most 1, and exactly one step from (0,0) to (1,1)).
+   * - E3
+     - low
+     - Saturation at 0xFFFF followed by a clear takes over 262,000 core cycles at the ports, about 21 minutes for each gate-level run.
+     - Saturation and its clear are tested on the ingress unit alone, and equivalence carries the rule to the netlist.
+     - Unit bench ingress of revision 2; sign-off's equivalence of the 1.1 netlist with the revision 2 synthesis.
+   * - E4
+     - high
+     - Revision 2 in rtl/ or tb/ would change the sources that releases 1.0 and 1.0.1 were signed off with, so make could no longer rebuild and sign off those databases.
+     - rtl/, tb/, tests/ and model/ stay at revision 1. Every change of revision 2 is one patch, eco/cse_1_1.patch, which make applies to a copy in build/rev2, named by design_1_1.json.
+     - make signoff-1-0 on revision 1 and make signoff on revision 2 from one checkout.
+   * - E5
+     - high
+     - A fallback that adds cells on all layers cannot be signed off under a metal-only configuration, and would hide a change that the frozen base layers do not allow.
+     - Release 1.1 is made only from spare cells and wires, and a miss would stay listed rather than change the configuration.
+     - signoff/cse_1_1.toml: frozen base layers, placement and clock tree against release 1.0.1, and goals of no added, removed, resized or moved cell.

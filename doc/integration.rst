@@ -141,6 +141,23 @@ The block has one supply, VDD, and one ground, VSS. Its supply pins are the M9 s
 
 The node forwards every frame with one register delay, whether or not it is for this node, and never starts a frame of its own. The host addresses it by the frame's hop count. Before the engine is used, the host must wait for STATUS.engine_ready, write the 256 replica words, set the thresholds, periods and mask, and then set CONTROL.search_enable.
 
+6.1 Register Map Revisions
+--------------------------
+
+Release 1.1 changes the register map from revision 1 to revision 2, in the metal layers only, with the layout's spare cells. Revision 2 adds one function, a clear of DROP_COUNT by CONTROL bit 2 together with bit 1, and changes nothing else (Cell Search Engine Interface, section 10). The releases have these revisions.
+
+.. table:: Register map revision of each release
+
+   =======  ========  ==========
+   Release  Revision  IDENTITY
+   =======  ========  ==========
+   1.0      1         0x0C5E0001
+   1.0.1    1         0x0C5E0001
+   1.1      2         0x0C5E0002
+   =======  ========  ==========
+
+The host tells the revisions apart by a read of IDENTITY once STATUS.engine_ready is set. It checks the block code 0x0C5E in bits 31:16 and takes the revision from bits 15:0. A driver written for revision 1 runs unchanged on revision 2, because it never sets CONTROL bit 2. A driver that clears DROP_COUNT must first find revision 2, because revision 1 ignores bit 2 and keeps the count.
+
 7 Test
 ======
 

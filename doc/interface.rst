@@ -2,7 +2,7 @@
 Cell Search Engine Interface
 =====================================
 
-The engine is seen from outside through four interfaces on clk_core and clk_ring, the register ring, and the memory windows behind it. This document gives what is seen at the ports and registers, fully enough to verify from. Unit arithmetic is given in the specification. Widths are in bits, addresses are word addresses, and numbers in hexadecimal carry a 0x prefix.
+The engine is seen from outside through four interfaces on clk_core and clk_ring, the register ring, and the memory windows behind it. This document gives what is seen at the ports and registers, fully enough to verify from, for revision 2 of the register map. Section 10 gives where revision 1 differs. Unit arithmetic is given in the specification. Widths are in bits, addresses are word addresses, and numbers in hexadecimal carry a 0x prefix.
 
 1 Ports
 =======
@@ -62,7 +62,11 @@ The sample word holds both antennas as 16-bit two's complement values.
 
 The n-th sample taken after the engine becomes ready has index n, counted from 0. Records carry the index modulo 4096. The first correlation window ends on sample 255.
 
-A sample is dropped when it arrives while four samples already wait for the array, that is, while four written samples have no ended window yet. A dropped sample is not written and takes no index. Each drop sets the sticky STATUS.overrun flag and adds one to DROP_COUNT, which saturates at 0xFFFF. Both are cleared by a core reset, and the flag also by a write of CONTROL.overrun_clear.
+A sample is dropped when it arrives while four samples already wait for the array, that is, while four written samples have no ended window yet. A dropped sample is not written and takes no index. Each drop sets the sticky STATUS.overrun flag and adds one to DROP_COUNT, which saturates at 0xFFFF. Both are cleared by a core reset. A write of CONTROL with overrun_clear set clears the flag and leaves DROP_COUNT unchanged. A write with overrun_clear and drop_count_clear both set clears the flag and DROP_COUNT together.
+
+The flag and DROP_COUNT change once in each clk_quarter period, at the quarter edge that ends it, by the drops of that period. A clear is taken at the next quarter edge after the write is performed. If the period that ends at that edge holds a drop, the flag is set again, and a DROP_COUNT that is cleared takes that period's drops instead of zero. After a clear of both, the flag is therefore set exactly when DROP_COUNT is not zero, and a clear never hides a drop of its own period.
+
+Drops after the host's last read of DROP_COUNT and before the quarter period in which the clear is taken are not reported. A host that needs every drop must read DROP_COUNT without clearing it and take the difference between reads, which counts every drop until DROP_COUNT saturates. The clear serves a host that measures the drops of an interval, and it lets counting resume after a long overload without a core reset.
 
 4 Report Port
 =============
@@ -201,9 +205,11 @@ Registers are 64 bits wide. Bits not named read as zero and are ignored on write
    =======  ===============  ====  ===========  =============================================
    Address  Name             Type  Reset        Fields
    =======  ===============  ====  ===========  =============================================
-   0x0000   IDENTITY         RO    0x0C5E0001   block code and revision
+   0x0000   IDENTITY         RO    0x0C5E0002   15:0 revision (2); 31:16 block code (0x0C5E)
    0x0001   CONTROL          RW    0            0 search_enable; 1 overrun_clear (reads 0,
-                                                a write of 1 clears STATUS.overrun)
+                                                a write of 1 clears STATUS.overrun);
+                                                2 drop_count_clear (reads 0, a write of 1
+                                                with bit 1 also clears DROP_COUNT, section 3)
    0x0002   STATUS           RO    0            0 engine_ready; 1 search_running; 2 overrun;
                                                 3 chain_busy
    0x0003   THRESHOLD        RW    0xFFFF       15:0 primary metric threshold
@@ -217,13 +223,15 @@ Registers are 64 bits wide. Bits not named read as zero and are ignored on write
                                                 threshold (section 7.2)
    0x0009   FRAME_PHASE      WO    (none)       4:0 cell list entry; 14:5 frame phase;
                                                 15 valid (section 7.4)
-   0x000A   DROP_COUNT       RO    0            15:0 samples dropped
+   0x000A   DROP_COUNT       RO    0            15:0 samples dropped, saturating (section 3)
    0x000B   SAMPLE_COUNT     RO    0            23:0 samples written (dropped ones are not
                                                 counted)
    0x000C   ADMIT_COUNT      RO    0            15:0 candidates admitted; 31:16 dropped
                                                 (both wrap)
    0x000D   BURST_COUNT      RO    0            15:0 burst periods ended (wraps)
    =======  ===============  ====  ===========  =============================================
+
+A driver must check the block code in bits 31:16 of IDENTITY and read the revision from bits 15:0. It must not compare the whole word, which differs between revisions (section 10). drop_count_clear without overrun_clear has no effect.
 
 6.4 Memory Windows
 ------------------
@@ -334,3 +342,21 @@ Requests can meet on these resources. The table gives the outcome.
    report port             cell, measurement and drop reports   in the order made
    ring crossing           ring accesses                        one at a time, in accepted order
    ======================  ===================================  ==========================================================
+
+10 Revision Differences
+=======================
+
+Revision 2 lets the host clear DROP_COUNT without a core reset, which would also clear the measurements, the combining slots and the peak hold. It is the only change from revision 1, and it adds no register. A driver written for revision 1 never sets CONTROL bit 2, so its flag and counts behave the same on revision 2. The revisions differ only as the table gives.
+
+.. table:: Revision differences
+
+   ===========================  ===============================  ===============================
+   Item                         Revision 1                       Revision 2
+   ===========================  ===============================  ===============================
+   IDENTITY                     0x0C5E0001                       0x0C5E0002
+   CONTROL bit 2                not used, reads 0, ignored on    drop_count_clear, reads 0
+                                write
+   write of CONTROL with bits   clears STATUS.overrun, leaves    clears STATUS.overrun and
+   1 and 2 set                  DROP_COUNT unchanged             DROP_COUNT
+   DROP_COUNT cleared by        core reset                       core reset, or the write above
+   ===========================  ===============================  ===============================

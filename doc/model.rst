@@ -28,7 +28,7 @@ The package holds these modules.
    scheduler.py     peak hold, admission, cell list, slots and reports (Control unit specification)
    ===============  ==============================================================================
 
-The unit modules, from array.py on, are bit-accurate models that follow their unit specifications. nr.py, ofdm.py, channel.py and replicas.py are written from the 3GPP specifications and the interface document, and engine.py chains the unit models.
+The model in model/ describes revision 1 of the register map, with which releases 1.0 and 1.0.1 were signed off. The model of release 1.1 is the same package with eco/cse_1_1.patch applied in build/rev2: IDENTITY reads 0x0C5E0002, CONTROL bit 2 is decoded, and array.py gains the ingress's DROP_COUNT and overrun flag with the clear of revision 2 (Cell Search Engine Interface, section 3). Its tests add tests/model/test_registers.py, and ``make test-model-1-1`` runs them (68 passed). The unit modules, from array.py on, are bit-accurate models that follow their unit specifications. nr.py, ofdm.py, channel.py and replicas.py are written from the 3GPP specifications and the interface document, and engine.py chains the unit models.
 
 2 NR Signals and Broadcast Channel
 ==================================

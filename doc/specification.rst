@@ -7,7 +7,7 @@ Cell Search Engine Specification
 
 The cell search engine (``cse``) finds NR cells and measures their beams for a handset modem. It sits between the digital front end on its south edge and the demodulator on its north edge. Samples from two antennas arrive at 7.68 Msps and fill a sample buffer. A correlator array matches them against the three primary sequences at five frequency-offset hypotheses each, and a peak unit keeps the candidates. For each admitted candidate an estimator takes the fractional frequency offset, a 256-point transform recovers the subcarriers of the block's four symbols, the secondary sequence is detected coherently among its 336 candidates, and the broadcast-channel unit equalizes the block and combines its LLRs across blocks and bursts for the external polar decoder. A measurement engine accumulates power and quality for 32 cells by 8 beams, and a scheduler orders the work.
 
-The block is one flat level named ``cse`` in ASAP7 at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. What is seen at the ports and registers is given in the Cell Search Engine Interface document. Each unit's arithmetic, pipeline and memory layout is given in its unit specification (Array, Chain, Broadcast Channel and Control unit specifications). The NR figures that the design uses come from 3GPP TS 38.211 and TS 38.212.
+The block is one flat level named ``cse`` in ASAP7 at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. What is seen at the ports and registers is given in the Cell Search Engine Interface document, which describes revision 2 of the register map. Each unit's arithmetic, pipeline and memory layout is given in its unit specification (Array, Chain, Broadcast Channel and Control unit specifications). The NR figures that the design uses come from 3GPP TS 38.211 and TS 38.212.
 
 The numerology is fixed. A symbol is 274 samples at 7.68 Msps, an 18-sample cyclic prefix and a 256-sample useful part, and the subcarrier spacing is 30 kHz. The 240 subcarriers k of an SS/PBCH block are taken at transform bin (k - 120) mod 256. A block spans four symbols, or 1,096 samples.
 
@@ -122,7 +122,7 @@ One window needs 7,680 replica bits, while the 32-bit replica memory gives 4,688
 
 Samples are interleaved over four single-port banks by the low two bits of their index, so the two groups must never need one bank in the same step. When group A is at tap k of the window that ends on sample n, and group B is D steps behind, group B reads sample n + k - D while k < D, in the window that ends on sample n - 1, and sample n - 254 + k - D afterwards, in the window that ends on sample n + 1. The bank distance between the groups is therefore (255 - D) mod 4 or (1 - D) mod 4. With D = 147 it is 0 in the first 147 steps and 2 in the other 109, so the groups meet on one bank in more than half of the steps. Any even delay puts the groups one or three banks apart in every step. The delay is 128 steps, because it also spaces the window ends evenly, 128 steps from an end of group A to the next end of group B and 128 back. Both groups then end their windows on time at every sample spacing of 128 cycles or more, while a delay of 148 would leave group B's windows up to two cycles late at the 146-cycle spacing of 7.68 Msps (Array unit specification, section 4.2). The estimator lanes follow the sweep of group A for a candidate that ends on an even sample and of group B for an odd one, on a window whose end differs from the candidate's by 2 modulo 4, which puts their reads on the third bank. An ingress write takes the fourth bank or stalls the array for one cycle.
 
-Each group ends a window every two sample periods (256 of 293 cycles), so the array needs 128 cycles for each sample against the 146.5 available, and can sustain about 8.7 Msps. A sample that arrives while four samples wait for the array is dropped and counted.
+Each group ends a window every two sample periods (256 of 293 cycles), so the array needs 128 cycles for each sample against the 146.5 available, and can sustain about 8.7 Msps. A sample that arrives while four samples wait for the array is dropped. The ingress counts the drops in DROP_COUNT and flags them in STATUS.overrun at each quarter edge. The host can clear the flag alone, or in revision 2 the flag and the count together (Cell Search Engine Interface, section 3).
 
 4.2 Peak path
 -------------

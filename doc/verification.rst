@@ -430,3 +430,57 @@ The testbench leaves these points unchecked.
 * The eight runs take 60 to 69 s together on the shared machine, over the 40 s that the sign-off command asks for (section 4.1), so gate simulation and the mutant check stay slow. The held report port adds 91 us of simulated time to run workload, and so to each of its gate-level runs.
 * A stalled report port is simulated only in run workload, with three late blocks. A full queue behind a stalled port, and the peak that is then dropped without a report (Control Unit Specification, section 2.3), are not simulated.
 * Mutant 100 is caught only by the array unit test. Mutants 8, 30, 31, 90, 97 and 101 are equivalent by reading the RTL, not by a proof (section 4.3).
+
+6 Revision 2
+============
+
+Release 1.1 gives revision 2 of the register map (Cell Search Engine Interface, section 10). Its testbench, unit tests and model are the revision 1 files with eco/cse_1_1.patch applied in build/rev2, and the 1.1 design file sets CSE_REVISION=2 for the testbench, which otherwise takes revision 1. Every run checks IDENTITY against the revision's value.
+
+6.1 Tests
+---------
+
+The tests of revision 2 are listed in the table below.
+
+.. table:: Tests of revision 2
+
+   ======================  =============================================  ===================================
+   Test                    Drives and checks                              Covers
+   ======================  =============================================  ===================================
+   run test=drop_clear     drops made at the ports, then a write of       E1, E2, IDENTITY
+                           CONTROL bits 0 to 2 (DROP_COUNT and the flag
+                           read 0), bit 2 alone (no change) and bit 1
+                           alone (count kept, flag cleared), and a sweep
+                           of one dropped sample over 12 consecutive
+                           core cycles across the clear, in which every
+                           step reads flag = (count != 0) and count <=
+                           1, and exactly one step goes from (0,0) to
+                           (1,1)
+   run test=drop_clear on  the same run on the revision 1 RTL, which      E1, E4
+   revision 1              must keep DROP_COUNT after the write of bits
+                           1 and 2, and read IDENTITY 0x0C5E0001
+   unit test ingress       cse_ingress alone against a model in the       E2, E3
+                           bench: one drop at every core-cycle offset
+                           from -12 to +12 around the clear's quarter
+                           edge for the writes of bits 1 and 2, bit 1
+                           alone and bit 2 alone, saturation at 0xFFFF
+                           with each clear, and 20,000 quarter periods
+                           of random traffic and clears
+   model tests             IDENTITY fields, the decoding of CONTROL, the  interface, section 3
+                           same-period rule and saturation in the
+                           model's ingress counters
+   ======================  =============================================  ===================================
+
+The drops at the ports are made with the search running and the array caught up, so that of six samples four core cycles apart only the sixth is dropped. The run cannot see the clear's quarter edge at the ports, so it finds the edge by a binary search on the flag and sweeps around it. For that run alone, clk_ring runs at exactly four clk_core periods in a fixed phase, so that the clear's quarter edge falls at the same core cycle in every trial.
+
+6.2 Checks Seen to Fail
+-----------------------
+
+The new checks were seen to fail on scratch copies outside the repository: the revision 1 RTL built with CSE_REVISION=2 fails run drop_clear (IDENTITY 0x0C5E0001, DROP_COUNT 39 after the write of bits 1 and 2, and count and flag disagree at every step of the sweep). An ingress whose clear always sets the count to 0 fails the sweep at the four offsets of the clear's own quarter period (DROP_COUNT 0 with STATUS.overrun 1) and the unit test. Ingress copies that clear the count on count_clear alone, or on overrun_clear alone, fail the unit test. The revision 1 ingress fails the unit test (342,762 of 2,471,737 checks, the first at offset -12 of the write of bits 1 and 2).
+
+6.3 Limits
+----------
+
+* Samples must arrive at least four core cycles apart, so a quarter period holds at most one drop, and a cleared count that takes more than one drop of its period cannot occur at the ports or in the unit test.
+* Saturation and its clear are tested on the unit alone. At the ports they take about 262,000 core cycles (case E3), and equivalence carries the rule to the netlist.
+* The unit test assigns a drop to the quarter period whose last edge follows the cycle in which the port register takes the sample, as the RTL does. The Array Unit Specification, section 2.1, states the pipeline, and the top-level run does not depend on the exact cycle.
+* Run drop_clear is the only run with clk_ring locked to clk_core, and the sweep covers 12 core cycles around the clear.

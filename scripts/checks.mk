@@ -20,8 +20,10 @@ CHECK_LAYOUT  ?= $(or $(lastword $(sort $(wildcard $(FLOW_DIR)/3_2_*.def $(FLOW_
 # checks estimate them from placement
 CHECK_SPEF    ?= $(wildcard $(basename $(CHECK_LAYOUT)).spef)
 CHECK_SDC     ?= constraints/cse_func.sdc
-# Netlist for the four-state reset check beside the RTL, none by default
+# Netlist for the four-state reset check beside the RTL, none by default,
+# and the design file that names the RTL
 RESET_NETLIST ?=
+RESET_DESIGN  ?= design.json
 # The last netlist of the layout, which carries the scan chains
 SCAN_NETLIST  ?= $(or $(lastword $(sort $(wildcard $(FLOW_DIR)/3_2_*.v $(FLOW_DIR)/[4-6]_*.v))),$(BUILD)/synth/cse.v)
 
@@ -90,7 +92,7 @@ clocks = \
 reset_sim = \
   mkdir -p $(3); \
   echo "reset check of $(if $(1),$(1),the RTL)"; \
-  $(PYTHON) scripts/sim_files.py $(if $(1),--netlist $(1)) --bench tb/reset_check.sv \
+  $(PYTHON) scripts/sim_files.py $(if $(1),--netlist $(1)) --design $(RESET_DESIGN) --bench tb/reset_check.sv \
     --output $(3)/$(2).f || exit 2; \
   tools/fourstate.sh $(3)/$(2).f reset_check $(3)/$(2).log $(if $(1),netlist)
 

@@ -94,6 +94,7 @@ def cell_models(output_dir, skip):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="netlist to simulate in place of the RTL")
+    parser.add_argument("--design", default="design.json", help="design file that names the RTL")
     parser.add_argument("--bench", required=True, help="testbench file")
     parser.add_argument("--output", required=True, help="file list to write")
     arguments = parser.parse_args()
@@ -105,8 +106,11 @@ def main():
         cells = cell_models(os.path.join(os.path.dirname(arguments.output), "cells"), own_modules(models))
         design = [arguments.netlist] + cells
     else:
-        with open("design.json") as handle:
-            design = json.load(handle)["files"]
+        try:
+            with open(arguments.design) as handle:
+                design = json.load(handle)["files"]
+        except (OSError, ValueError, KeyError) as error:
+            fail(f"design file {arguments.design} cannot be read: {error}")
         for path in design:
             if not os.path.isfile(path):
                 fail(f"RTL file {path} is missing")

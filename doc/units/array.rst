@@ -69,7 +69,7 @@ The status outputs go to the quarter domain, so they are registers that change o
    overrun         1     set by a drop, cleared by a core reset and by overrun_clear
    ==============  ====  ==============================================================
 
-overrun_clear is taken at the quarter edge at which it is high. A drop in the same quarter period sets the flag again, so a drop is never hidden by a clear. Note that sample_count counts the samples that took an index. Dropped samples appear only in drop_count.
+overrun_clear is taken at the quarter edge at which it is high. A drop in the same quarter period sets the flag again, so a drop is never hidden by a clear. In revision 2 of the register map (release 1.1) the ingress also takes count_clear, CONTROL bit 2 of the write that raised overrun_clear. When both are high at the quarter edge, drop_count takes the drops of that quarter period in place of its saturating sum, so the flag and the count agree after the clear. Note that sample_count counts the samples that took an index. Dropped samples appear only in drop_count.
 
 3 Sample Buffer
 ===============

@@ -224,7 +224,7 @@ After a core reset the block ignores the synchronized request until it has seen 
 
 The registers follow the interface document, section 6.3. A register read or write takes one quarter cycle. A window access holds its request (replica, candidate, measurement or cell list) until the target's done pulse. FRAME_PHASE starts the cell list frame phase operation with cell_list_phase set, the entry in cell_list_address and the new bits 21:11 in cell_list_write_data. A read of FRAME_PHASE returns zero.
 
-CONTROL.overrun_clear gives overrun_clear high for one quarter period. search_enable, threshold_setting, mask_setting, burst_period, search_window, combine_period and peak_hold are the register outputs.
+CONTROL.overrun_clear gives overrun_clear high for one quarter period. In revision 2 of the register map (release 1.1), count_clear carries CONTROL bit 2 of the same write, from the copy of the access, which holds it until the next access. search_enable, threshold_setting, mask_setting, burst_period, search_window, combine_period and peak_hold are the register outputs.
 
 engine_ready is a register: high when the block is out of reset and both llr_clear_done and measure_clear_done are high. replica_locked is a register: high while CONTROL.search_enable or STATUS.search_running is set.
 
