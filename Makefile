@@ -12,6 +12,12 @@ SDC_FUNC      = constraints/cse_func.sdc
 SDC_SHIFT     = constraints/cse_shift.sdc
 SIGNOFF_CONFIG = signoff/cse.toml
 
+# Revision 2 of the register map (release 1.1) in a patched copy
+REVISION_PATCH   = eco/cse_1_1.patch
+REVISION_DIR     = $(BUILD)/rev2
+REVISION_TREES   = rtl tb tests model
+REVISION_APPLIED = $(REVISION_DIR)/.applied
+
 # Equivalence is proven on the netlist of the last layout stage.
 PLACED_NETLIST = $(FLOW_DIR)/3_2_detail_place.v
 NETLIST       ?= $(PLACED_NETLIST)
@@ -117,20 +123,48 @@ $(FLOW_DIR)/6_final.gds: flow/merge_gds.py $(FLOW_DIR)/6_final.odb
 place: $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/reports/place_func.txt $(FLOW_DIR)/reports/place_shift.txt
 
 # ============================================================================
+# Revision 2
+# ============================================================================
+# Release 1.1 gives revision 2 of the register map. rtl/, tb/, tests/ and
+# model/ stay at revision 1, which releases 1.0 and 1.0.1 were signed off
+# with, and eco/cse_1_1.patch turns a copy of them in build/rev2 into
+# revision 2, which design_1_1.json names. The copy is made again when the
+# content of the patch or of a source changes.
+.PHONY: rev2
+rev2: $(REVISION_APPLIED)
+
+$(REVISION_DIR)/.inputs: $(REVISION_PATCH) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(REVISION_PATCH); find $(REVISION_TREES) -type f -not -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVISION_APPLIED): $(REVISION_DIR)/.inputs
+	@rm -rf $(addprefix $(REVISION_DIR)/,$(REVISION_TREES))
+	@cp -r $(REVISION_TREES) $(REVISION_DIR)/
+	@patch -d $(REVISION_DIR) -p1 --quiet --no-backup-if-mismatch < $(REVISION_PATCH)
+	@find $(REVISION_DIR) -name '*.orig' -o -name '*.rej' | grep . && { echo "FAIL rev2: the patch left .orig or .rej files"; exit 1; } || true
+	@touch $@
+	@echo "revision 2 sources in $(REVISION_DIR)"
+
+# ============================================================================
 # ECO
 # ============================================================================
 # make eco ECO=FILE runs a change file into $(FLOW_DIR)/eco/NAME, where NAME
 # is the file's name without .eco. A change starts from the final database,
 # or from the layout of an earlier change where ECO_START_NAME names it.
 # Release 1.0 is the final database after eco/release.eco, which holds the
-# timing repairs alone. Release 1.0.1 is release 1.0 after eco/cse_1_0_1.eco.
+# timing repairs alone. Release 1.0.1 is release 1.0 after eco/cse_1_0_1.eco,
+# and release 1.1 is release 1.0.1 after eco/cse_1_1.eco, which builds
+# revision 2 of the register map from spare cells in metal only.
 RELEASE_ECO = eco/release.eco
 PATCH_ECO   = eco/cse_1_0_1.eco
+REVISION_ECO = eco/cse_1_1.eco
 ECO        ?= $(RELEASE_ECO)
 ECO_SCRIPT  = flow/eco.tcl
 SUMMARY_eco = /^ECO /,/^  worst hold slack/p;/^  no change/p
 
 ECO_START_cse_1_0_1 = eco/release/7_eco
+ECO_START_cse_1_1   = eco/cse_1_0_1/7_eco
 
 eco_dir   = $(FLOW_DIR)/eco/$(basename $(notdir $(1)))
 eco_start = $(or $(ECO_START_$(basename $(notdir $(1)))),6_final)
@@ -157,36 +191,50 @@ $(call eco_dir,$(1))/7_eco.gds: flow/merge_gds.py $(call eco_dir,$(1))/7_eco.odb
 	$(PYTHON) flow/merge_gds.py --def $(call eco_dir,$(1))/7_eco.def --platform $(FLOW_HOME)/platforms/asap7 --output $$@
 endef
 
-$(foreach file,$(sort $(RELEASE_ECO) $(PATCH_ECO) $(ECO)),$(eval $(call eco_rules,$(file))))
+$(foreach file,$(sort $(RELEASE_ECO) $(PATCH_ECO) $(REVISION_ECO) $(ECO)),$(eval $(call eco_rules,$(file))))
 
-# The 1.0 database, which the block's configuration signs off, and the
-# delivered layout of release 1.0.1, from which the hand-off is made
+# The 1.0 database, which the block's configuration signs off, the layout
+# of release 1.0.1, and the delivered layout of release 1.1, from which the
+# hand-off is made
 BASE_STAGE  = $(call eco_dir,$(RELEASE_ECO))/7_eco
-FINAL_STAGE = $(call eco_dir,$(PATCH_ECO))/7_eco
+PATCH_STAGE = $(call eco_dir,$(PATCH_ECO))/7_eco
+FINAL_STAGE = $(call eco_dir,$(REVISION_ECO))/7_eco
 
-route: $(BASE_STAGE).gds $(BASE_STAGE)_rcx.spef $(FINAL_STAGE).gds $(FLOW_DIR)/cse_routed.png
+PICTURE_STAGE = $(call eco_dir,$(REVISION_ECO))/7_eco
 
-# The picture in the README is this one, 1,000 pixels wide.
+# make equivalence-1-1 proves the netlist of release 1.1 against revision 2.
+EQUIVALENCE_1_1_NETLIST = $(call eco_dir,$(REVISION_ECO))/7_eco.v
+
+route: $(BASE_STAGE).gds $(BASE_STAGE)_rcx.spef $(PATCH_STAGE).gds $(FINAL_STAGE).gds $(FLOW_DIR)/cse_routed.png
+
+# The picture in the README is this one, of release 1.1, 1,000 pixels wide.
 ROUTED_PICTURE_WIDTH = 1000
 
-$(FLOW_DIR)/cse_routed.png: flow/picture_routed.tcl $(FINAL_STAGE).odb
-	@PICTURE_DEF=$(FINAL_STAGE).def $(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/logs/picture_routed.log)
+$(FLOW_DIR)/cse_routed.png: flow/picture_routed.tcl $(PICTURE_STAGE).odb
+	@PICTURE_DEF=$(PICTURE_STAGE).def $(call picture_run,flow/picture_routed.tcl,$(FLOW_DIR)/logs/picture_routed.log)
 	convert $(FLOW_DIR)/cse_routed_full.png -resize $(ROUTED_PICTURE_WIDTH)x $@
 
 .PHONY: eco spares
 eco: $(call eco_dir,$(ECO))/7_eco.gds
 
-# Sign-off of the metal-only change with spare cells: its frozen table,
-# its targets, and equivalence and structure of its netlist. The locked
-# goals read the bench's rate and the die area, so bench and placement run
-# too.
-ECO_SIGNOFF_CONFIG = signoff/cse_eco.toml
-ECO_SIGNOFF_CHANGE = tests/cases/eco/spare_inverter.eco
+# The change file of release 1.1 is written by scripts/eco_1_1.py from the
+# netlist and DEF of release 1.0.1. make signoff writes it again and
+# compares it with the committed file, which the stage runs.
+REVISION_ECO_BUILT = $(FLOW_DIR)/eco/cse_1_1_generated.eco
 
-.PHONY: eco-signoff
-eco-signoff:
-	$(MAKE) --no-print-directory eco ECO=$(ECO_SIGNOFF_CHANGE)
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only frozen,goals,equiv,structure,placement,bench --out $(BUILD)/signoff/cse_eco
+.PHONY: eco-file eco-file-check
+eco-file: $(REVISION_ECO_BUILT)
+
+$(REVISION_ECO_BUILT): scripts/eco_1_1.py scripts/list_spares.py $(PATCH_STAGE).odb
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_1_1.py --netlist $(PATCH_STAGE).v --def $(PATCH_STAGE).def --output $@ \
+	  --report $(FLOW_DIR)/eco/cse_1_1_query.txt > /dev/null
+
+eco-file-check: $(REVISION_ECO_BUILT)
+	@if cmp -s $(REVISION_ECO_BUILT) $(REVISION_ECO); then \
+	  echo "PASS change file: $(REVISION_ECO) is what scripts/eco_1_1.py writes from release 1.0.1"; \
+	else diff $(REVISION_ECO) $(REVISION_ECO_BUILT) | head -20; \
+	  echo "FAIL change file: $(REVISION_ECO) differs from what scripts/eco_1_1.py writes"; exit 1; fi
 
 # Spare cells of the delivered layout, by name, cell and place
 spares: $(FINAL_STAGE).def
@@ -231,7 +279,7 @@ ci:
 	@echo "PASS ci"
 
 ci-layout:
-	@$(MAKE) --no-print-directory -j 1 test-model test-units ci-flow check-scan-stitch equivalence \
+	@$(MAKE) --no-print-directory -j 1 test-model test-units ci-revision-2 ci-flow check-scan-stitch equivalence \
 	  ci-early test-floorplan-check test-own-checks
 
 ci-function:
@@ -257,6 +305,48 @@ test-units:
 	    || { tail -30 $(CI_DIR)/unit_$$unit.log; echo "FAIL unit $$unit"; exit 1; }; \
 	  tail -1 $(CI_DIR)/unit_$$unit.log; \
 	done
+
+# Revision 2 (release 1.1): the model's and the units' tests of the patched
+# copy, the sign-off of its function as far as the bench, and the bench's
+# drop_clear run on the revision 1 RTL, which must see the behaviour of 1.0.
+# Coverage and mutants of revision 2 run in make signoff.
+SIGNOFF_CONFIG_1_1 = signoff/cse_1_1.toml
+UNIT_TESTS_1_1     = $(UNIT_TESTS) ingress
+
+.PHONY: ci-revision-2 test-model-1-1 test-units-1-1 bench-drop-clear-1-0
+
+ci-revision-2: test-model-1-1 test-units-1-1 bench-drop-clear-1-0
+	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/function_1_1
+
+test-model-1-1: $(REVISION_APPLIED)
+	cd $(REVISION_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+test-units-1-1: $(REVISION_APPLIED)
+	@mkdir -p $(CI_DIR)
+	@for unit in $(UNIT_TESTS_1_1); do \
+	  echo "== unit $$unit, revision 2"; \
+	  BUILD=$(abspath $(REVISION_DIR))/build sh $(REVISION_DIR)/tests/unit/$$unit/run.sh > $(CI_DIR)/unit_1_1_$$unit.log 2>&1 \
+	    || { tail -30 $(CI_DIR)/unit_1_1_$$unit.log; echo "FAIL unit $$unit, revision 2"; exit 1; }; \
+	  tail -1 $(CI_DIR)/unit_1_1_$$unit.log; \
+	done
+
+# The revision 2 testbench on the revision 1 RTL, built as the sign-off
+# command builds the bench
+BENCH_1_0_DIR = $(BUILD)/bench_drop_clear_1_0
+BENCH_PERIOD  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-drop-clear-1-0: $(REVISION_APPLIED)
+	@rm -rf $(BENCH_1_0_DIR) && mkdir -p $(BENCH_1_0_DIR)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module cse_tb \
+	  -I$(REVISION_DIR)/tb --build-jobs 4 -Mdir $(BENCH_1_0_DIR)/obj -o cse_tb \
+	  $(SYNTH_SOURCES) tb/macros/*.v tb/cells/*.v $(REVISION_DIR)/tb/cse_tb.sv > $(BENCH_1_0_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_1_0_DIR)/build.log; echo "FAIL drop_clear on revision 1: the bench did not build"; exit 2; }
+	@$(BENCH_1_0_DIR)/obj/cse_tb +test=drop_clear +period_ns=$(BENCH_PERIOD) > $(BENCH_1_0_DIR)/drop_clear.log 2>&1; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_1_0_DIR)/drop_clear.log | tail -n 1); \
+	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(BENCH_1_0_DIR)/drop_clear.log; then \
+	  echo "PASS drop_clear on revision 1: the write of bits 1 and 2 keeps DROP_COUNT, as in 1.0"; \
+	else tail -20 $(BENCH_1_0_DIR)/drop_clear.log; echo "FAIL drop_clear on revision 1: $${verdict:-no verdict}"; exit 1; fi
 
 # Through placement: constraints, SRAMs and supplies after global placement,
 # then the floorplan check on the legal placement, whose legalization takes
@@ -337,8 +427,12 @@ clean:
 # ============================================================================
 # The views come from the final database and the constraints. The netlist
 # and parasitics are written by the final stage itself, the LEF and the
-# Liberty by sessions of their own, one a corner for the Liberty.
+# Liberty by sessions of their own, one a corner for the Liberty. They are
+# those of release 1.1 here, and make handoff-1-0-1 builds those of release
+# 1.0.1 into folders of their own with the variables of HANDOFF_1_0_1.
 HANDOFF_DIR       = $(BUILD)/handoff
+HANDOFF_WORK      = $(FLOW_DIR)
+HANDOFF_TEST      = $(BUILD)/test-handoff-sdc
 HANDOFF_CORNERS   = slow fast
 MODEL_SDC         = $(FLOW_DIR)/cse_func_model.sdc
 
@@ -347,8 +441,8 @@ FINAL_SESSION     = FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_STAGE))) HANDOFF_STAG
 
 # The layout of the views, as the run table names it. The constraints and
 # the crossing report name it, so both values are renewed with each layout.
-LAYOUT_RUN        ?= eco 2
-LAYOUT_COMMIT     ?= f7a2e3d
+LAYOUT_RUN        ?= eco 3
+LAYOUT_COMMIT     ?= LAYOUT_1_1_COMMIT
 layout_commit      = $(shell git rev-parse --short=7 --verify -q '$(LAYOUT_COMMIT)^{commit}' 2>/dev/null)
 layout_check       = [ -n '$(layout_commit)' ] || { echo "FAIL handoff: LAYOUT_COMMIT $(LAYOUT_COMMIT) is not a commit of this repository"; exit 2; }
 
@@ -431,15 +525,15 @@ $(HANDOFF_DIR)/cse_%.lib: flow/handoff_timing.tcl flow/corners.tcl $(COMMON) $(M
 # The open timer measures them because the layout tool's own timer put the
 # slow corner's reference arrival 6.5 ps off the open timer's, which
 # sign-off uses.
-HANDOFF_ARRIVAL = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(FLOW_DIR)/handoff_arrival_$(corner)_$(mode).txt))
+HANDOFF_ARRIVAL = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF_WORK)/handoff_arrival_$(corner)_$(mode).txt))
 
 $(HANDOFF_ARRIVAL) &: flow/handoff_arrival.tcl flow/corners.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) \
                       $(addprefix $(HANDOFF_DIR)/,cse.v cse_slow.spef cse_fast.spef)
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/logs $(HANDOFF_WORK)
 	@rm -f $(HANDOFF_ARRIVAL)
 	@for corner in $(HANDOFF_CORNERS); do for mode in func shift; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_NETLIST=$(HANDOFF_DIR)/cse.v \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/cse_$$corner.spef HANDOFF_ARRIVAL=$(FLOW_DIR)/handoff_arrival_$${corner}_$$mode.txt \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/cse_$$corner.spef HANDOFF_ARRIVAL=$(HANDOFF_WORK)/handoff_arrival_$${corner}_$$mode.txt \
 	  $(HANDOFF_STA) -threads 1 -no_init -no_splash -exit flow/handoff_arrival.tcl \
 	    > $(FLOW_DIR)/logs/handoff_arrival_$${corner}_$$mode.log 2>&1 & \
 	done; done; wait
@@ -451,16 +545,14 @@ $(HANDOFF_ARRIVAL) &: flow/handoff_arrival.tcl flow/corners.tcl $(COMMON) $(SDC_
 $(HANDOFF_DIR)/cse_%.sdc: constraints/cse_%.sdc flow/handoff_sdc.py $(HANDOFF_ARRIVAL)
 	@mkdir -p $(@D)
 	@$(layout_check)
-	@$(PYTHON) flow/handoff_sdc.py --sdc $< --mode $* --slow $(FLOW_DIR)/handoff_arrival_slow_$*.txt \
-	  --fast $(FLOW_DIR)/handoff_arrival_fast_$*.txt --run '$(LAYOUT_RUN)' --commit $(layout_commit) --output $@
+	@$(PYTHON) flow/handoff_sdc.py --sdc $< --mode $* --slow $(HANDOFF_WORK)/handoff_arrival_slow_$*.txt \
+	  --fast $(HANDOFF_WORK)/handoff_arrival_fast_$*.txt --run '$(LAYOUT_RUN)' --commit $(layout_commit) --output $@
 
 # Test of the stand-alone constraints
 # Fresh sessions of the open timer read the kit's and the SRAMs' Liberty and
 # the delivered netlist, parasitics and constraints, one corner a session,
 # and must give the working constraints' slack within 2 ps. A file that
 # reads any other file is rejected before the sessions start.
-HANDOFF_TEST = $(BUILD)/test-handoff-sdc
-
 test-handoff-sdc: $(HANDOFF_TEST)/figures.txt
 
 $(HANDOFF_TEST)/figures.txt: scripts/check_handoff_sdc.py scripts/check_handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) \
@@ -476,7 +568,7 @@ $(HANDOFF_TEST)/figures.txt: scripts/check_handoff_sdc.py scripts/check_handoff_
 # The crossing check on the final layout, in a folder of its own and named
 # by its run. A miss still gives the report, which states it, so only a
 # check that could not run stops the hand-off.
-HANDOFF_CROSSINGS = $(FLOW_DIR)/handoff_crossings
+HANDOFF_CROSSINGS = $(HANDOFF_WORK)/handoff_crossings
 
 $(HANDOFF_CROSSINGS)/crossings.rst: CHECK_LAYOUT_RUN = $(LAYOUT_RUN)
 $(HANDOFF_CROSSINGS)/crossings.rst: CHECK_LAYOUT_COMMIT = $(layout_commit)
@@ -523,41 +615,62 @@ handoff-commit: handoff
 	@for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_DIR)/$$view; done
 	@echo "copied to $(RELEASE_DIR)/: $(RELEASE_VIEWS)"
 
+# Release 1.0.1, whose committed views stand in handoff/1.0.1
+HANDOFF_1_0_1 = HANDOFF_DIR=$(BUILD)/handoff_1_0_1 HANDOFF_WORK=$(FLOW_DIR)/handoff_1_0_1 \
+                HANDOFF_TEST=$(BUILD)/test-handoff-sdc_1_0_1 RELEASE_DIR=handoff/1.0.1 \
+                FINAL_STAGE=$(PATCH_STAGE) LAYOUT_RUN='eco 2' LAYOUT_COMMIT=f7a2e3d RELEASE_DESIGN=design.json
+
+.PHONY: handoff-1-0-1 handoff-commit-1-0-1
+handoff-1-0-1:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_1_0_1)
+
+handoff-commit-1-0-1:
+	@$(MAKE) --no-print-directory handoff-commit $(HANDOFF_1_0_1)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Routing and the hand-off views come first, because the command compares
-# the committed views with the ones just built. The command then signs off
-# every configuration, the 1.0 database and then the 1.0.1 change, beside
-# the test of the stand-alone constraints and the own checks of the
-# delivered layout. Every step runs even after an earlier one fails, so
-# that one run lists all misses, except those after a failed layout flow.
-# The configurations name their files under build/, so BUILD must stay at
-# its default here.
-SIGNOFF_CONFIGS = signoff/cse.toml signoff/cse_1_0_1.toml
+# Routing of all three layouts and the hand-off views of release 1.1 come
+# first, because the command compares the committed views with the ones
+# just built. The change file of 1.1 is written again and compared. The
+# command then signs off release 1.1 (signoff/cse_1_1.toml) beside the test
+# of the stand-alone constraints and the own checks of the delivered
+# layout. Every step runs even after an earlier one fails, so that one run
+# lists all misses, except those after a failed layout flow. make
+# signoff-1-0 does the same for releases 1.0 and 1.0.1 on revision 1, with
+# the hand-off of 1.0.1, in a run of its own. The configurations name their
+# files under build/, so BUILD must stay at its default here.
+SIGNOFF_CONFIGS = signoff/cse_1_1.toml
 SIGNOFF_JOBS    = 12
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LOG     = $(BUILD)/signoff_run.log
+RELEASE_DESIGN ?= design_1_1.json
 DRY_RUN         = $(findstring n,$(firstword -$(MAKEFLAGS)))
 FINAL_CHECKS    = CHECK_LAYOUT=$(FINAL_STAGE).def CHECK_SPEF=$(FINAL_SPEF) SCAN_NETLIST=$(FINAL_STAGE).v \
-                  RESET_NETLIST=$(FINAL_STAGE).v
+                  RESET_NETLIST=$(FINAL_STAGE).v RESET_DESIGN=$(RELEASE_DESIGN)
+SIGNOFF_1_0     = $(HANDOFF_1_0_1) SIGNOFF_CONFIGS='signoff/cse.toml signoff/cse_1_0_1.toml' \
+                  SIGNOFF_LOG=$(BUILD)/signoff_run_1_0.log SIGNOFF_PREPARE=
 
-.PHONY: handoff-views
+# Revision 2 for the 1.1 configuration: its sources and their synthesis, and
+# the change file written again
+SIGNOFF_PREPARE ?= synth-1-1 eco-file-check
+
+.PHONY: handoff-views signoff-1-0
 
 handoff-views: $(HANDOFF_VIEWS)
 
 signoff:
 	@if [ "$(BUILD)" != build ]; then echo "FAIL signoff: the configurations read build/, not $(BUILD)"; exit 2; fi
-	@$(MAKE) --no-print-directory route; route=$$?; \
+	@$(MAKE) --no-print-directory route $(SIGNOFF_PREPARE); route=$$?; \
 	if [ $$route -eq 0 ]; then $(MAKE) --no-print-directory handoff-views; views=$$?; \
 	else echo "hand-off views not made: route failed"; views=2; fi; \
-	$(MAKE) --no-print-directory signoff-command > $(BUILD)/signoff_command.out 2>&1 & command_job=$$!; \
+	$(MAKE) --no-print-directory signoff-command > $(basename $(SIGNOFF_LOG)).out 2>&1 & command_job=$$!; \
 	if [ $$views -eq 0 ]; then $(MAKE) --no-print-directory handoff; handoff=$$?; else handoff=2; fi; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS); checks=$$?; \
 	wait $$command_job; command=$$?; \
-	cat $(BUILD)/signoff_command.out; \
+	cat $(basename $(SIGNOFF_LOG)).out; \
 	$(if $(DRY_RUN),exit 0;) \
-	echo "Sign-off of cse"; \
+	echo "Sign-off of cse: $(SIGNOFF_CONFIGS)"; \
 	for step in "route $$route" "handoff $$handoff" "command $$command" "own-checks $$checks"; do \
 	  set -- $$step; \
 	  if [ $$2 -eq 0 ]; then echo "  PASS  $$1"; else echo "  FAIL  $$1 (status $$2)"; fi; \
@@ -567,6 +680,9 @@ signoff:
 	  echo "  verdict of the command on $$name: $$(grep '^SIGNOFF ' $(BUILD)/signoff_$$name.log 2>/dev/null | tail -n 1)"; \
 	done; \
 	[ $$route -eq 0 ] && [ $$handoff -eq 0 ] && [ $$command -eq 0 ] && [ $$checks -eq 0 ]
+
+signoff-1-0:
+	@$(MAKE) --no-print-directory signoff $(SIGNOFF_1_0)
 
 # Each configuration runs in its own command with its own log, one after
 # the other, because two commands side by side ran out of memory (about

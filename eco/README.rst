@@ -17,8 +17,16 @@ Makefile names in ``ECO_START_NAME`` (a stage path below ``build/flow``).
 Release 1.0 is the final database after ``release.eco``. That file holds
 only the timing repairs, which change nothing when the extracted timing
 meets every check. Release 1.0.1 is release 1.0 after ``cse_1_0_1.eco``,
-which adds the select drivers of the two root multiplexers, and is the
-delivered layout. ``make route`` ends with the GDS of both.
+which adds the select drivers of the two root multiplexers. Release 1.1 is
+release 1.0.1 after ``cse_1_1.eco``, which builds revision 2 of the register
+map from spare cells in metal only, and is the delivered layout. ``make
+route`` ends with the GDS of all three.
+
+A change that also changes the RTL or a test keeps rtl/, tb/, tests/ and
+model/ as they are, because releases 1.0 and 1.0.1 were signed off with
+them. Its RTL and test changes are one patch in this folder, which ``make
+rev2`` applies to a copy in ``build/rev2``, and its design file names that
+copy.
 
 2 Format
 ========
@@ -83,14 +91,27 @@ File                            Content
 4 Files
 =======
 
-``release.eco`` is the change of release 1.0, and ``cse_1_0_1.eco`` that of
-release 1.0.1, which ``signoff/cse_1_0_1.toml`` signs off with a frozen
-table against the 1.0 DEF and targets of four added cells, six rerouted
-nets and no resized, removed or moved cell. The change files of
-the demonstrations stand in ``tests/cases/eco/``, and their runs are
-recorded under ``runs/``. ``make eco-signoff`` runs the metal-only change
-with spare cells (``spare_inverter.eco``) and judges it with
-``signoff/cse_eco.toml``, which includes the block's limits and holds a
-frozen table against the final DEF and targets of no added, removed,
-resized or moved cell. No ECO so far changes the RTL or a test, so this
-folder holds no patch.
+The files of this folder are listed below.
+
+==============================  ==============================================
+File                            Content
+==============================  ==============================================
+``release.eco``                 timing repairs of release 1.0
+``cse_1_0_1.eco``               select drivers of the root multiplexers,
+                                release 1.0.1, signed off by
+                                ``signoff/cse_1_0_1.toml`` (four added cells,
+                                six rerouted nets)
+``cse_1_1.eco``                 revision 2 of the register map from spare
+                                cells, release 1.1, written by
+                                ``scripts/eco_1_1.py`` from the 1.0.1 netlist
+                                and DEF, and signed off by
+                                ``signoff/cse_1_1.toml`` (no added, removed,
+                                resized or moved cell)
+``cse_1_1.patch``               revision 2 of the RTL, the testbench, the
+                                unit tests and the reference model
+==============================  ==============================================
+
+``make eco-file-check`` writes ``cse_1_1.eco`` again from the 1.0.1 layout
+and compares it with the committed file, and ``make signoff`` runs that
+comparison. The change files of the stage's demonstrations stand in
+``tests/cases/eco/``, and their runs are recorded under ``runs/``.

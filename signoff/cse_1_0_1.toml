@@ -155,23 +155,23 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 # ============================================================================
 # Committed hand-off views of release 1.0.1
 # ============================================================================
-# make signoff builds the hand-off before the command runs, so each
-# committed view must equal the one just built. The MANIFEST names the
-# commit of the checkout and is left out.
+# make signoff-1-0 builds the hand-off of release 1.0.1 into a folder of its
+# own before the command runs, so each committed view must equal the one
+# just built. The MANIFEST names the commit of the checkout and is left out.
 [[rebuilt]]
-committed = "handoff/cse.lef"
-built     = "build/handoff/cse.lef"
+committed = "handoff/1.0.1/cse.lef"
+built     = "build/handoff_1_0_1/cse.lef"
 
 [[rebuilt]]
-committed = "handoff/cse_*.lib"
-built     = "build/handoff/cse_*.lib"
+committed = "handoff/1.0.1/cse_*.lib"
+built     = "build/handoff_1_0_1/cse_*.lib"
 
 # The constraints name the layout by LAYOUT_RUN and LAYOUT_COMMIT of the
 # Makefile, not by the checkout, so they are rebuilt exactly.
 [[rebuilt]]
-committed = "handoff/cse_*.sdc"
-built     = "build/handoff/cse_*.sdc"
+committed = "handoff/1.0.1/cse_*.sdc"
+built     = "build/handoff_1_0_1/cse_*.sdc"
 
 [[rebuilt]]
-committed = "handoff/cse_crossings.rst"
-built     = "build/handoff/cse_crossings.rst"
+committed = "handoff/1.0.1/cse_crossings.rst"
+built     = "build/handoff_1_0_1/cse_crossings.rst"

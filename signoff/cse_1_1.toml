@@ -1,36 +1,40 @@
 # ============================================================================
-# cse_eco.toml : sign-off of a metal-only change with spare cells
+# cse_1_1.toml : sign-off of release 1.1, revision 2 in metal
 # ============================================================================
 include = "signoff/cse.limits.toml"
-design  = "design.json"
-name    = "cse_eco"
+design  = "design_1_1.json"
 
-# The layout folder is build/ as for the block; -D build=DIR reads another.
-[vars]
-build = "build"
+# Time-outs doubled, as for releases 1.0 and 1.0.1, for the workload run on
+# the final netlist
+patience = 2
 
 # ============================================================================
 # Files
 # ============================================================================
-# The layout after tests/cases/eco/spare_inverter.eco, which moves the loads
-# of one inverter to a spare inverter beside it
+# Release 1.0.1 after eco/cse_1_1.eco. The reference netlist is the revision 2
+# RTL through the same synthesis script, so equivalence proves the rewired
+# netlist against it and the design check against the revision 2 RTL.
 [files]
-synth = "$build/synth/cse.v"
-def   = "$build/flow/eco/spare_inverter/7_eco.def"
-gds   = "$build/flow/eco/spare_inverter/7_eco.gds"
+synth = "build/synth_1_1/cse.v"
+def   = "build/flow/eco/cse_1_1/7_eco.def"
+gds   = "build/flow/eco/cse_1_1/7_eco.gds"
 
 # ============================================================================
 # Frozen layout
 # ============================================================================
 [frozen]
-start  = "$build/flow/6_final.def"
+start  = "build/flow/eco/cse_1_0_1/7_eco.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: the spare cells and their fill stay where the final layout placed them, and only wires and vias change"
+reason = "a functional change in metal only: spare cells and the D pins of the changed registers are rewired, and every cell, fill included, stays where release 1.0.1 placed it"
 
 # ============================================================================
 # Targets of the change
 # ============================================================================
-# A metal-only change adds, removes, resizes and moves no cell.
+# The change file only rewires spare cells, their tie nets and the D pins
+# of the changed registers. Its connections touch 65 nets, which the stage
+# routes again, and the detailed router also moves the wires of two nets
+# of the register block beside them (net4147 and net7533), so 67 nets
+# differ from release 1.0.1 (ECO run 3).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -46,6 +50,10 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 67
 
 # ============================================================================
 # Modes
@@ -146,3 +154,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# ============================================================================
+# Committed hand-off views of release 1.1
+# ============================================================================
+# make signoff builds the hand-off before the command runs, so each
+# committed view must equal the one just built. The MANIFEST names the
+# commit of the checkout and is left out.
+[[rebuilt]]
+committed = "handoff/cse.lef"
+built     = "build/handoff/cse.lef"
+
+[[rebuilt]]
+committed = "handoff/cse_*.lib"
+built     = "build/handoff/cse_*.lib"
+
+# The constraints name the layout by LAYOUT_RUN and LAYOUT_COMMIT of the
+# Makefile, not by the checkout, so they are rebuilt exactly.
+[[rebuilt]]
+committed = "handoff/cse_*.sdc"
+built     = "build/handoff/cse_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/cse_crossings.rst"
+built     = "build/handoff/cse_crossings.rst"
