@@ -420,7 +420,9 @@ $(FLOW_DIR)/cse_placed.png: flow/picture.tcl $(FLOW_DIR)/3_2_detail_place.odb
 FORCE:
 
 clean:
-	rm -rf $(FLOW_DIR) $(BUILD)/synth $(TOOL_FOLDERS) $(BUILD)/test-floorplan $(BUILD)/checks $(BUILD)/ci $(BUILD)/handoff
+	rm -rf $(FLOW_DIR) $(BUILD)/synth $(TOOL_FOLDERS) $(BUILD)/test-floorplan $(BUILD)/checks $(BUILD)/ci $(BUILD)/handoff \
+	  $(BUILD)/handoff_1_0_1 $(BUILD)/test-handoff-sdc* $(REVISION_DIR) $(BUILD)/synth_1_1 $(BUILD)/equivalence_1_1 \
+	  $(BENCH_1_0_DIR)
 
 # ============================================================================
 # Hand-off views
@@ -442,7 +444,7 @@ FINAL_SESSION     = FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_STAGE))) HANDOFF_STAG
 # The layout of the views, as the run table names it. The constraints and
 # the crossing report name it, so both values are renewed with each layout.
 LAYOUT_RUN        ?= eco 3
-LAYOUT_COMMIT     ?= LAYOUT_1_1_COMMIT
+LAYOUT_COMMIT     ?= ca396cf
 layout_commit      = $(shell git rev-parse --short=7 --verify -q '$(LAYOUT_COMMIT)^{commit}' 2>/dev/null)
 layout_check       = [ -n '$(layout_commit)' ] || { echo "FAIL handoff: LAYOUT_COMMIT $(LAYOUT_COMMIT) is not a commit of this repository"; exit 2; }
 

@@ -131,9 +131,15 @@ proc clock_sink_pins {} {
   return $domains
 }
 
+# The shift mode's constraints clock the registers by clk_scan alone.
+set tree_clocks {clk_core clk_half clk_quarter clk_ring}
+if {[info exists ::env(CHECK_TREE_CLOCKS)] && $::env(CHECK_TREE_CLOCKS) ne ""} {
+  set tree_clocks $::env(CHECK_TREE_CLOCKS)
+}
+
 set sink_domains [clock_sink_pins]
 set sinks_per_net [dict create]
-foreach clock_name {clk_core clk_half clk_quarter clk_ring} {
+foreach clock_name $tree_clocks {
   if {![dict exists $sink_domains $clock_name]} {
     error "no register or SRAM clock pin is clocked by $clock_name"
   }
