@@ -268,18 +268,20 @@ $(FLOW_DIR)/reports/congestion.txt: flow/route_estimate.tcl $(FLOW_DIR)/3_2_deta
 # units' own tests, the flow through placement with its checks, equivalence
 # of the placed netlist with the RTL, the early sign-off of the placed
 # layout, the scan chains, and the own checks against their bad inputs.
+# Revision 2 gets its model, unit and bench tests, and run drop_clear on
+# the revision 1 RTL.
 CI_JOBS ?= 10
 CI_DIR   = $(BUILD)/ci
 
-# The function's sign-off runs beside the layout steps, which keep their
-# order because the scan and equivalence checks read the placed netlist.
-# Each side's output is printed when that side ends.
+# The function's sign-off and the tests of revision 2 run beside the layout
+# steps, which keep their order because the scan and equivalence checks read
+# the placed netlist. Each side's output is printed when that side ends.
 ci:
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-revision-2
 	@echo "PASS ci"
 
 ci-layout:
-	@$(MAKE) --no-print-directory -j 1 test-model test-units ci-revision-2 ci-flow check-scan-stitch equivalence \
+	@$(MAKE) --no-print-directory -j 1 test-model test-units ci-flow check-scan-stitch equivalence \
 	  ci-early test-floorplan-check test-own-checks
 
 ci-function:
@@ -315,8 +317,9 @@ UNIT_TESTS_1_1     = $(UNIT_TESTS) ingress
 
 .PHONY: ci-revision-2 test-model-1-1 test-units-1-1 bench-drop-clear-1-0
 
-ci-revision-2: test-model-1-1 test-units-1-1 bench-drop-clear-1-0
-	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/function_1_1
+ci-revision-2:
+	@$(MAKE) --no-print-directory -j 1 test-model-1-1 test-units-1-1 bench-drop-clear-1-0
+	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench -j 4 --out $(CI_DIR)/function_1_1
 
 test-model-1-1: $(REVISION_APPLIED)
 	cd $(REVISION_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
