@@ -27,3 +27,17 @@ cse_1_0_1,setup_slack_ns,0.092104
 cse_1_0_1,synth_cells,99190
 cse_1_0_1,timed_endpoints,119400
 cse_1_0_1,wire_length_um,716949
+cse_1_1,bench_sustained_msps,8.75
+cse_1_1,cell_area_um2,18091.4
+cse_1_1,core_area_um2,47176.2
+cse_1_1,die_area_um2,49711.5
+cse_1_1,excepted_endpoints,19176
+cse_1_1,exceptions,21
+cse_1_1,hold_slack_ns,0.006662
+cse_1_1,max_delays_ns,14.4445
+cse_1_1,period_ns,0.8889
+cse_1_1,power_mw,88.924
+cse_1_1,setup_slack_ns,0.02404
+cse_1_1,synth_cells,100776
+cse_1_1,timed_endpoints,119403
+cse_1_1,wire_length_um,717948
