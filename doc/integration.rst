@@ -41,7 +41,7 @@ The abstract blocks every layer from M1 to M9 over the whole block, so the top l
 1.1 Committed Views
 -------------------
 
-The LEF, the two timing views, the two constraint files, the crossing report and the MANIFEST are also committed in handoff/, so that chip integration can take them from the repository. The GDS, the netlist and the parasitics are too large to commit, and the MANIFEST gives their size and checksum. ``make handoff-commit`` builds the views and copies them to handoff/, and every copied file says that it is generated and by which script. ``make signoff`` builds the views before it runs the sign-off command, whose rebuilt check compares each committed view with the one just built, so that a committed view that no longer matches the layout fails sign-off. The MANIFEST is left out of that comparison, because it names the commit of the checkout.
+The LEF, the two timing views, the two constraint files, the crossing report and the MANIFEST of the delivered layout, release 1.1, are also committed in handoff/, so that chip integration can take them from the repository. Those of release 1.0.1 stand in handoff/1.0.1, and ``make handoff-1-0-1`` builds them again into build/handoff_1_0_1. The LEF of 1.1 equals that of 1.0.1, because the change is inside the block's metal, while the timing views and constraints follow the 1.1 layout. The GDS, the netlist and the parasitics are too large to commit, and the MANIFEST gives their size and checksum. ``make handoff-commit`` builds the views and copies them to handoff/, and every copied file says that it is generated and by which script. ``make signoff`` builds the views before it runs the sign-off command, whose rebuilt check compares each committed view with the one just built, so that a committed view that no longer matches the layout fails sign-off. The MANIFEST is left out of that comparison, because it names the commit of the checkout.
 
 The views name the layout that they were made from by its run in the run table and the commit that it was built from, which the Makefile holds as ``LAYOUT_RUN`` and ``LAYOUT_COMMIT``. Both are renewed with each new layout, before the views are committed.
 
@@ -57,7 +57,7 @@ All clock ports enter on the west edge. The block's tree is built from the root 
 
 The port registers are the first and last registers on the paths of the data ports. Their clock latency is measured by ``make handoff`` with the open timer (OpenSTA) on the delivered netlist and parasitics, with propagated clocks and the 5% OCV derates, in one session per corner and mode. The mean takes the midpoint of each register's early and late arrival, and the earliest early and latest late arrival bound the spread. The last column is the mean over all registers of the clock, by which the constraints choose their reference register (section 4.1). In shift mode scan_en reaches every register, so every register counts as a port register of clk_scan.
 
-The figures below are those of the delivered layout of release 1.0.1 (eco run 2, commit f7a2e3d), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt. The layout tool's timer, which writes the Liberty views, gave the same mean arrival over all registers within 0.21 ps in every corner and mode (306.67 against 306.54 ps for clk_core at SS), so the views and this table carry one latency.
+The figures below are those of release 1.0.1 (eco run 2, commit f7a2e3d), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt. Those of the delivered layout of release 1.1 (eco run 3, commit ca396cf) round to the same values in every row, and its means over all registers lie within 0.01 ps of those of 1.0.1, because the change leaves the clock tree as it was. The layout tool's timer, which writes the Liberty views, gave the same mean arrival over all registers within 0.21 ps in every corner and mode (306.67 against 306.54 ps for clk_core at SS), so the views and this table carry one latency.
 
 .. table:: Clock latency at the port registers (ps), release 1.0.1
 
@@ -116,7 +116,7 @@ One file serves both corners through the Tcl variable cse_port_corner. Left unse
 
 ``make test-handoff-sdc``, which ``make handoff`` runs, checks the delivered files against the working ones. For each mode and corner, fresh sessions of the open timer read the kit's Liberty of that corner, the SRAMs' Liberty and the delivered netlist and parasitics, once with the working constraints and once with each way of reading the delivered ones. The worst slack of every clock and of the input and output paths of each port clock must agree within 2 ps, at setup SS and hold FF for the unset file and at all four checks with cse_port_corner set. A file that sources another file, names an absolute path or calls the helper is rejected before the sessions start.
 
-On the delivered layout of release 1.0.1 (eco run 2), all 66 compared figures agreed within 0.01 ps. The parasitics that the hand-off delivers come from the open extractor with the kit's via resistances, as sign-off extracts them, so the delivered constraints also give sign-off's figures. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s9 on the same layout.
+On release 1.0.1 (eco run 2), all 66 compared figures agreed within 0.01 ps, and so did they on the delivered layout of release 1.1 (eco run 3), where the worst setup slack of clk_core at SS is +24.04 ps, on the path of the drop decision to drop_count[11] through a spare AO22, and the worst hold at FF +6.66 ps as in 1.0.1. The parasitics that the hand-off delivers come from the open extractor with the kit's via resistances, as sign-off extracts them, so the delivered constraints also give sign-off's figures. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s9 on the same layout.
 
 .. table:: Delivered constraints against sign-off (ps), release 1.0.1
 
@@ -168,7 +168,9 @@ test_mode selects clk_scan at both root multiplexers and takes the resets from t
 
 The layout holds 31 groups of spare cells in its four regions, each sized from its region's logic: inverters, NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input multiplexer), XOR2, buffers, two flip-flops on the region's root clock net, and tie cells. Every standard cell lay within 35 um of a group after placement. Spare inputs are tied low, their outputs are open, they stay outside the scan chains, and the gates are marked dont_touch. Their names begin with ``spare_``, and ``make spares`` lists each with its cell and place.
 
-A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout (eco/README.rst). A change made only with spare cells and wires is proved metal-only by the frozen table of its own sign-off configuration (signoff/cse_eco.toml), which compares the changed layout with the final one and keeps the base layers. Release 1.0 is the final database after the release change file, which holds only the timing repairs that its extracted timing still asks for. The delivered layout of release 1.0.1 is release 1.0 after a second change file, which adds a pair of buffers before the functional select pins of both root multiplexers and another before their test select pins, and is signed off by its own configuration (signoff/cse_1_0_1.toml) with a frozen table against the 1.0 layout.
+A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout (eco/README.rst). Release 1.0 is the final database after the release change file, which holds only the timing repairs that its extracted timing still asks for. Release 1.0.1 is release 1.0 after a second change file, which adds a pair of buffers before the functional select pins of both root multiplexers and another before their test select pins, and is signed off by its own configuration (signoff/cse_1_0_1.toml) with a frozen table against the 1.0 layout.
+
+The delivered layout of release 1.1 is release 1.0.1 after a third change file, which builds revision 2 of the register map (section 6.1) from 23 spare cells of the three groups nearest the DROP_COUNT registers and the register block, in metal only. Its configuration (signoff/cse_1_1.toml) keeps the base layers, placement, clock tree, ports, pins, pin order and outline of 1.0.1 frozen, and its goals allow no added, removed, resized or moved cell. Those three groups have no AO22 or AOI21 left, so the next change near the ingress takes its spares from the groups about 36 to 45 um away (ECO run 3 in the run records).
 
 9 Limits
 ========

@@ -6,7 +6,7 @@ Cell Search Engine Release Notes
 .. release_notes.rst : contents, sign-off and limits of each release
 .. ============================================================================
 
-Release 1.0.1 is the delivered layout. It is release 1.0 with one timing change on its routed database, and section 4 describes it. Sections 1 to 3 describe release 1.0, and hold for 1.0.1 except where section 4 says otherwise.
+Release 1.1 is the delivered layout. It is release 1.0.1 with one functional change, revision 2 of the register map, made in metal only with the layout's spare cells, and section 5 describes it. Release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for 1.0.1 and 1.1 except where sections 4 and 5 say otherwise.
 
 Release 1.0 delivers the cell search and beam measurement engine ``cse`` as one flat hardened block in ASAP7, at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. The die is 489.67 x 101.52 um. The release is the routed layout of commit 0760956 (route run 5), with the RTL frozen at e806c2a, and it was signed off from a clean checkout of commit 850124d, which adds only the hand-off views and the sign-off record.
 
@@ -33,13 +33,14 @@ The release contains the items below. Everything is rebuilt from the committed f
                                                final stage, extraction, GDS merge and hand-off views
    ECO stage               eco/, flow/         the change-file stage, the release change file and the
                                                description of the format
-   Sign-off configuration  signoff/            configuration of the sign-off command, locked limits, the
-                                               pending list and the configuration of metal-only changes
+   Sign-off configuration  signoff/            configuration of the sign-off command for each release,
+                                               locked limits and the pending list
    Own checks              scripts/            the project's checks of the targets that the sign-off
                                                command does not measure (``make own-checks``) and the
                                                path report
    Hand-off views          handoff/            LEF, slow and fast Liberty, stand-alone SDC of both modes,
-                                               crossing report and MANIFEST
+                                               crossing report and MANIFEST of the delivered release
+                                               (1.1), and those of 1.0.1 in handoff/1.0.1
    Documents               doc/, runs/         specification, interface, unit specifications, integration
                                                notes, design review, verification plan, reference model,
                                                own checks, these notes, run table and run records
@@ -153,3 +154,59 @@ The limits of section 3 hold for 1.0.1, with these changes.
 * The six mutant survivors that were called equivalent by reading are proved equivalent on their units (8, 31, 97 and 101 by k-induction with an invariant, 30 by a combinational proof), mutant 90 only for resets of two cycles or more, as the reset generator gives in functional mode. A reset of one cycle, which only the reset ports in test mode can give, is undecided for mutant 90 (Cell Search Engine Verification, section 4.3).
 * The GDS and SPEF that a rebuild writes differ from the hashes in handoff/MANIFEST in their time stamps only. KLayout's layout comparison found the rebuilt GDS of run s9 equal to that of run s5 in every cell and shape.
 
+5 Release 1.1
+=============
+
+5.1 Change
+----------
+
+DROP_COUNT saturates at 0xFFFF, and in revision 1 of the register map only a core reset clears it, so after a long overload the host could measure overruns again only by a core reset, which also clears the measurements, the combining slots and the peak hold. Revision 2 adds a clear of DROP_COUNT by a CONTROL write with bits 1 and 2 set, in which the quarter period of the clear gives the count its own drops, and IDENTITY reads 0x0C5E0002 with the block code in bits 31:16 and the revision in bits 15:0 (Cell Search Engine Interface, sections 3, 6.3 and 10). A driver written for revision 1 runs unchanged. The Cell Search Engine Integration Notes, section 6.1, say how a host tells the revisions apart.
+
+The RTL, testbench, unit tests and model of revision 2 are one patch, eco/cse_1_1.patch, which ``make rev2`` applies to a copy in build/rev2, so that rtl/, tb/, tests/ and model/ stay at revision 1 and ``make`` still rebuilds and signs off 1.0 and 1.0.1. The change file eco/cse_1_1.eco, written by scripts/eco_1_1.py from the 1.0.1 netlist and DEF, rewires 23 spare cells of the three groups nearest the change on the 1.0.1 database: 16 AO22 and AOI21 cells before the DROP_COUNT registers, a NOR2, a NAND2, a buffer and an inverter for the clear, and a NAND2 and two AO22 cells before read data bits 0 and 1 for IDENTITY. No cell was added, removed, resized or moved, the stage routed 65 nets again with no router violation, and the router also moved the wires of two neighbouring nets (eco run 3, commit ca396cf). The hand-off views in handoff/ are those of 1.1, and those of 1.0.1 stand in handoff/1.0.1.
+
+5.2 Sign-off
+------------
+
+signoff/cse_1_1.toml signs off 1.1 with the block's limits, the revision 2 design file (design_1_1.json) and the revision 2 synthesis as the reference netlist, so that equivalence proves the rewired netlist against that synthesis and the logic check against the revision 2 RTL. Its frozen table keeps the base layers, placement, clock tree, ports, pins, pin order and outline of the 1.0.1 layout, and its goals allow no added, removed, resized or moved cell and 67 rerouted nets. ``make signoff`` rebuilds the three layouts, writes the 1.1 change file again and compares it, builds the 1.1 hand-off views and signs off 1.1 with the own checks and the hand-off test. ``make signoff-1-0`` signs off 1.0 and 1.0.1 on revision 1.
+
+Run s11, ``signoff run signoff/cse_1_1.toml -j 12 --record`` on the build of eco run 3 (commit c70badf, 1 hour 24 minutes), gave SIGNOFF PASS with 30 checks passed and wrote the record of 1.1 in runs/signoff.csv.
+
+::
+
+   SIGNOFF PASS cse_1_1: 30 passed; not applicable: antenna, levels, faults, record
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf617b with an empty build folder, has not ended yet.
+
+The main figures are given below.
+
+.. table:: Main figures of release 1.1
+
+   ===================================  =====================  ========================================  ============
+   Figure                               Limit                  Measured                                  Run
+   ===================================  =====================  ========================================  ============
+   Setup, SS, func                      none negative          +24.0 ps                                  s11
+   Hold, FF, func and shift             +5 ps                  +6.7 ps                                   s11
+   Paths through the rewired spares     none negative          +23.7 ps setup (SS), +50.6 ps hold (FF)   eco 3
+   clk_core insertion delay, SS         350 ps                 348.6 ps (open timer), 348.3 ps           eco 3
+   The two timers, latest sinks         1 ps                   0.23 ps at most                           eco 3
+   Change against 1.0.1                 metal only             0 cells added, removed, resized or        s11
+                                                               moved, 67 nets, frozen 7 of 7
+   Equivalence, logic against the RTL   pass                   6 of 6, 7 of 7 (revision 2)               s11
+   Bench and gate simulation            pass                   14 of 14, 18 of 18 (nine runs)            s11
+   Mutants, all and control             85% and 70%            27 of 30, 16 of 20                        s11
+   Power, run test=workload, TT         reported               88.9 mW, estimate                         s11
+   Static IR drop, per rail             2.5%                   1.49% (VDD), 1.45% (VSS), estimate        s11
+   DRC and LVS                          pass                   3 of 3, 7 of 7                            s11
+   Hand-off views rebuilt               equal                  6 of 6                                    s11
+   ===================================  =====================  ========================================  ============
+
+5.3 Known Limits
+----------------
+
+The limits of sections 3 and 4.3 hold for 1.1, with these changes.
+
+* The worst setup slack of clk_core at SS is +24.0 ps on the path of the drop decision to drop_count[11], whose last stages are a spare AO22x1 19.6 um from its register and the wires to and from it (1.0.1: +92.1 ps).
+* The three spare groups nearest the ingress and the register block have no AO22 or AOI21 left. A later change there takes its spares from groups 36 to 45 um away.
+* The change file's connections touch 65 nets, and the detailed router moved two more, so the goal on rerouted nets is 67.
+* The project's own equivalence job ended without an answer on the routed 1.1 netlist after about 20 minutes, finding no pairing of the registers, as it did on the routed 1.0.1 netlist. Sign-off's equivalence with the revision 2 synthesis and its logic check against the revision 2 RTL prove the 1.1 netlist.
+* Run drop_clear runs clk_ring at exactly four clk_core periods so that the clear's quarter edge falls on the same core cycle in every trial. The other runs keep 10 ns.

@@ -477,7 +477,33 @@ The drops at the ports are made with the search running and the array caught up,
 
 The new checks were seen to fail on scratch copies outside the repository: the revision 1 RTL built with CSE_REVISION=2 fails run drop_clear (IDENTITY 0x0C5E0001, DROP_COUNT 39 after the write of bits 1 and 2, and count and flag disagree at every step of the sweep). An ingress whose clear always sets the count to 0 fails the sweep at the four offsets of the clear's own quarter period (DROP_COUNT 0 with STATUS.overrun 1) and the unit test. Ingress copies that clear the count on count_clear alone, or on overrun_clear alone, fail the unit test. The revision 1 ingress fails the unit test (342,762 of 2,471,737 checks, the first at offset -12 of the write of bits 1 and 2).
 
-6.3 Limits
+6.3 Results
+-----------
+
+The results of revision 2 come from the complete sign-off run s11 of release 1.1 (commit c70badf) and the CI run of commit 0f706a9, and are given below.
+
+.. table:: Results of revision 2
+
+   ==============================  ===============================================  ===========
+   Check                           Result                                           Run
+   ==============================  ===============================================  ===========
+   bench, nine runs on the RTL     14 of 14 items, 65 s together                    s11
+   gate simulation                 18 of 18 (nine runs on the synthesized and       s11
+                                   final netlists, three random starts and all
+                                   ones)
+   coverage                        98.3% of lines, 96.3% of branches                s11
+   mutants, all and control        27 of 30 and 16 of 20, survivors 8, 30, 31,      s11
+                                   90, 97, 100 and 101 (all listed in section
+                                   4.3, none new)
+   run drop_clear on revision 1    pass, DROP_COUNT kept after the write of bits    CI 0f706a9
+                                   1 and 2
+   unit test ingress               2,471,737 checks passed                          CI 0f706a9
+   unit tests array, chain, pbch   pass on the revision 2 RTL                       CI 0f706a9
+   and control
+   model tests                     68 passed                                        CI 0f706a9
+   ==============================  ===============================================  ===========
+
+6.4 Limits
 ----------
 
 * Samples must arrive at least four core cycles apart, so a quarter period holds at most one drop, and a cleared count that takes more than one drop of its period cannot occur at the ports or in the unit test.

@@ -37,6 +37,9 @@ Each run that decided something has a record beside this table. Timing is at the
    s10      89aceeb         make signoff,   +92.1        0         +6.7       n/a       0    111,909, 18,091    signoff_4_one_step.rst
                             release
    pm10     89aceeb         mutant proofs   n/a          n/a       n/a        n/a       n/a  n/a                signoff_4_one_step.rst
+   eco 3    ca396cf         GDS after ECO,  +24.0        0         +6.7       n/a       0    111,909, 18,091    eco_3_revision_2.rst
+                            release 1.1
+   s11      c70badf         record of 1.1   +24.0        0         +6.7       n/a       0    111,909, 18,091    signoff_5_release_1_1.rst
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -54,3 +57,5 @@ Eco run 2 is release 1.0.1, the 1.0 layout after eco/cse_1_0_1.eco, which adds t
 Run s8 is the complete run with ``--record`` of the 1.0 configuration, which rewrote its rows of signoff.csv unchanged, so every row of the record now comes from a complete run (s7 for 1.0.1). Run s9 is make signoff with the release bars in one step, from a clean checkout of b02644d with an empty build folder. b02644d is not in the history: its files were those of a672c79, which holds that record, with the record of run s8 added. It rebuilt both layouts, built and tested the hand-off views, ran the own checks and gave SIGNOFF PASS for the 1.0 configuration. On 1.0.1 its power and IR checks ran out of time, and every other check passed. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8.
 
 Run s10 is make signoff with the release bars in one step from a clean checkout of 89aceeb, which holds the record, with an empty build folder. It gave SIGNOFF PASS for both configurations, with every recorded figure compared. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8. Run pm10 is make prove-mutants on a clean checkout of the same commit.
+
+Eco run 3 is release 1.1, the 1.0.1 layout after eco/cse_1_1.eco, which builds revision 2 of the register map from 23 spare cells in metal only. Its timing figures are those of the sign-off command's run s11 on that layout (commit c70badf holds the same change file with its configuration and hand-off views). Run s11 is the complete run of the 1.1 configuration with ``--record``, which wrote its rows of signoff.csv.

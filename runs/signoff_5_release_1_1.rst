@@ -1,0 +1,57 @@
+=====================================
+Sign-off records: release 1.1
+=====================================
+
+1. Record run s11
+=================
+
+Run s11 is ``signoff run signoff/cse_1_1.toml -j 12 --record`` on the build of eco run 3, from commit c70badf, which holds the 1.1 change file, configuration and hand-off views. It ran from 18:31 to 19:55 UTC (1 hour 24 minutes), beside a CI run and the rebuild of the 1.0.1 hand-off views, and wrote the 14 rows of cse_1_1 in runs/signoff.csv. Its verdict and main lines are these.
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  bench        14 of 14 items passed, 290 s
+           note: the runs took 65 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 703 s
+   PASS  equiv        6 of 6 items passed, 966 s
+   PASS  frozen       7 of 7 items passed, 1352 s
+   PASS  slack        36 of 36 items passed, 2680 s
+   PASS  rtl          7 of 7 items passed, 3782 s
+           note: not a full proof: 241 of 71041 compare points rest on 20000 random cycles
+   PASS  gatesim      18 of 18 items passed, 4299 s
+   PASS  power        4 of 4 items passed, 4397 s
+   PASS  ir           2 of 2 items passed, 4842 s
+   PASS  drc          3 of 3 items passed, 4899 s
+           note: the deck ran on 108 of the die's 539 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 5023 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cse_1_1: 30 passed; not applicable: antenna, levels, faults, record
+
+The bench and the gate simulation ran all nine runs, drop_clear among them, on the revision 2 RTL and on the synthesized and final netlists from three random starts and from all ones. The mutants drawn for the revision 2 RTL gave 27 of 30 caught over all modules (one other proved equivalent and one set aside) and 16 of 20 in control logic, with the survivors 8, 30, 31, 90, 97, 100 and 101, each of which the verification plan already lists with its unit proof or unit test (section 4.3), so the change adds no survivor. Coverage stayed at 98.3% of lines (3,865 of 3,931) and 96.3% of branches (1,884 of 1,956), and the saturating branch of DROP_COUNT stays unreached at the top level as in 1.0.1, because it is tested on its unit.
+
+The main figures against release 1.0.1 are given below.
+
+.. table:: Sign-off figures of 1.0.1 (run s10) and 1.1 (run s11)
+
+   ============================  ================  ================
+   Figure                        1.0.1, s10        1.1, s11
+   ============================  ================  ================
+   Setup, func, SS               +92.1 ps          +24.0 ps
+   Hold, func and shift, FF      +6.7 ps           +6.7 ps
+   Setup, shift, SS              +6,525 ps         +6,525 ps
+   Power, test=workload, TT      88.92 mW          88.92 mW
+   IR drop, VDD and VSS          1.49%, 1.45%      1.49%, 1.45%
+   Clock skew, port skew         72.04, 39.24 ps   72.05, 39.25 ps
+   Wire length                   716,949 um        717,948 um
+   Synthesized cells             99,190            100,776
+   Placed cells                  111,909           111,909
+   Frozen, goals                 7 of 7, 7 of 7    7 of 7, 7 of 7
+   ============================  ================  ================
+
+The synthesized cell count is that of the revision 2 synthesis, which is the reference netlist of the 1.1 configuration, while the layout keeps the cells of the 1.0.1 netlist.
+
+2. Release run s12
+==================
+
+Run s12 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf617b, which holds the record of run s11, with an empty build folder. It has not ended yet.
