@@ -175,7 +175,11 @@ Run s11, ``signoff run signoff/cse_1_1.toml -j 12 --record`` on the build of eco
 
    SIGNOFF PASS cse_1_1: 30 passed; not applicable: antenna, levels, faults, record
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf617b with an empty build folder, has not ended yet.
+Run s12, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf617b, which holds that record, with an empty build folder, took 2 hours. It rebuilt the three layouts (the 1.1 netlist and DEF equal those of eco run 3), wrote the change file again equal to the committed one, built the hand-off views (equal to the committed ones but for the time stamps of the GDS and SPEF) and passed their test and the own checks, and ran the command with the release bars, which compared every recorded figure (16 of 16).
+
+::
+
+   SIGNOFF PASS cse_1_1: 31 passed; not applicable: antenna, levels, faults
 
 The main figures are given below.
 

@@ -31,6 +31,8 @@ Release 1.1 gives revision 2 of the register map (Cell Search Engine Interface, 
                             u_regs._0804_
    =======================  ====================  ==================================================
 
+``make eco-file-check`` writes the file again from the 1.0.1 layout and compares it with the committed one. It was seen to fail on a copy of the committed file with one spare's name changed (spare_core_0_ao22_2 for ao22_3), and the script stops with exit 2 on a netlist with no cell.
+
 The clear is K = overrun_clear and count_clear and quarter_phase and not reset. A NOR2 of the two QN nets gives the first pair, a NAND2 with u_ingress._0679_ gives the complement of K, a buffer drives it to the 16 bits, and an inverter gives K to the three multiplexers. Bits 0 to 2 take an AO22 (old D and not K, or K and the period's drops). Bits 3 to 15 take an AO22 as an AND2 of the old D and not K, or, where an inverter drives the old D and an AOI21 lies nearer, an AOI21 of that inverter's input and K. For IDENTITY, a NAND2 of the read of registers 0 to 7 and register number 0 gives the complement of the read of register 0, an AO22 takes it out of bit 0, and an AO22 adds it to bit 1.
 
 2. Spares
@@ -161,7 +163,7 @@ The own checks ran on the 1.1 layout with sign-off's parasitics (``make own-chec
 6. Sign-off
 ===========
 
-Run s11 signed off the 1.1 layout with every check (``signoff run signoff/cse_1_1.toml -j 12 --record``, commit c70badf, 18:31 to 19:55 UTC) and wrote the rows of cse_1_1 in runs/signoff.csv. It gave SIGNOFF PASS with 30 checks passed, its equivalence against the revision 2 synthesis, its logic check against the revision 2 RTL (7 of 7, with 241 of 71,041 compare points on random cycles, in the correlator's replica registers), frozen 7 of 7 (no change in base layers, placement, clock tree, ports, pins, pin order or outline) and goals 7 of 7. Its worst setup slack is +24.04 ps at SS in func mode on the drop_count[11] path of section 4, and its worst hold +6.66 ps at FF, as in 1.0.1. The sign-off records (release 1.1) give the excerpts and the release run.
+Run s11 signed off the 1.1 layout with every check (``signoff run signoff/cse_1_1.toml -j 12 --record``, commit c70badf, 18:31 to 19:55 UTC) and wrote the rows of cse_1_1 in runs/signoff.csv. It gave SIGNOFF PASS with 30 checks passed, its equivalence against the revision 2 synthesis, its logic check against the revision 2 RTL (7 of 7, with 241 of 71,041 compare points on random cycles, in the correlator's replica registers), frozen 7 of 7 (no change in base layers, placement, clock tree, ports, pins, pin order or outline) and goals 7 of 7. Its worst setup slack is +24.04 ps at SS in func mode on the drop_count[11] path of section 4, and its worst hold +6.66 ps at FF, as in 1.0.1. The sign-off records (release 1.1) give the excerpts, and the release run s12 from a clean checkout of 5cf617b, which gave SIGNOFF PASS with every recorded figure compared.
 
 7. Not run
 ==========

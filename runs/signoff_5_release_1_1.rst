@@ -54,4 +54,32 @@ The synthesized cell count is that of the revision 2 synthesis, which is the ref
 2. Release run s12
 ==================
 
-Run s12 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf617b, which holds the record of run s11, with an empty build folder. It has not ended yet.
+Run s12 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf617b, which holds the record of run s11, with an empty build folder. It ran from 20:05 to 22:05 UTC (2 hours), while a CI run shared the machine for its first 19 minutes. The layout steps took about 25 minutes for the three layouts, and the rebuilt 1.1 netlist and DEF, and the revision 2 synthesis, equal those of eco run 3 and run s11. The target's own lines and the command's verdict are these.
+
+.. code-block:: text
+
+   PASS change file: eco/cse_1_1.eco is what scripts/eco_1_1.py writes from release 1.0.1
+   PASS handoff constraints: read on their own, and 66 figures within 2.0 ps of the working constraints
+   PASS own-checks
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  bench        14 of 14 items passed, 210 s
+           note: the runs took 66 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        36 of 36 items passed, 1595 s
+   PASS  mutants      2 of 2 items passed, 4532 s
+   PASS  rtl          7 of 7 items passed, 4689 s
+   PASS  ir           2 of 2 items passed, 5115 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cse_1_1: 31 passed; not applicable: antenna, levels, faults
+   Sign-off of cse: signoff/cse_1_1.toml
+     PASS  route
+     PASS  handoff
+     PASS  command
+     PASS  own-checks
+
+Every figure equalled the record of run s11. The hand-off views built in the run equal the committed ones, and handoff/MANIFEST is the one that the run wrote, whose GDS and SPEF checksums differ from those of the build of eco run 3 by the files' time stamps.
+
+3. Not run
+==========
+
+``make signoff-1-0``, the complete sign-off of releases 1.0 and 1.0.1 on revision 1 with the 1.0.1 hand-off in handoff/1.0.1, has not run yet. The layouts of 1.0 and 1.0.1 were rebuilt unchanged in the build of run s11 and in run s12 (the 1.0.1 netlist and DEF equal those of run s10), the 1.0.1 views built again into build/handoff_1_0_1 equal the committed ones, and ``signoff run signoff/cse_1_0_1.toml --only lock,rebuilt`` passed with the new paths. The last complete sign-off of both configurations is run s10 (89aceeb).

@@ -53,14 +53,14 @@ Each figure names the commit and the run that produced it, as the run table in r
 | Power, run test=workload, TT | reported | 88.92 mW, estimate | c70badf, s11 |
 | Stand-alone constraints against the working ones | within 2 ps | 66 of 66 figures within 0.01 ps | c70badf, make handoff |
 | Complete sign-off of release 1.1 | SIGNOFF PASS, nothing pending | SIGNOFF PASS cse_1_1: 30 passed, with `--record` | c70badf, s11 |
-| Release run of 1.1 in one step from an empty build folder | SIGNOFF PASS with the release bars | not ended yet: make signoff SIGNOFF_FLAGS=--release on a clean checkout of 5cf617b, which holds the record | 5cf617b, s12 |
+| Release run of 1.1 in one step from an empty build folder | SIGNOFF PASS with the release bars, nothing pending | make signoff SIGNOFF_FLAGS=--release on a clean checkout of 5cf617b, which holds the record, 2 hours: route of all three layouts, change file, hand-off, command and own checks PASS; SIGNOFF PASS cse_1_1: 31 passed (record 16 of 16, frozen 7 of 7, goals 7 of 7, rebuilt 6 of 6) | 5cf617b, s12 |
 | Releases 1.0 and 1.0.1 with these scripts (make signoff-1-0) | SIGNOFF PASS | not run yet; their databases rebuild unchanged and their last complete sign-off is run s10 (SIGNOFF PASS for both, 89aceeb) | open |
 
 ## Status
 
 Release 1.1 is the delivered layout: release 1.0.1 after the change file eco/cse_1_1.eco (eco run 3, commit ca396cf), which builds revision 2 of the register map from 23 spare cells in metal only. scripts/eco_1_1.py wrote the file from the 1.0.1 netlist and DEF, finding each net by a query and each spare in the nearest group, and `make signoff` writes it again and compares. The 1.1 configuration, signoff/cse_1_1.toml, judges the change against the revision 2 RTL and its synthesis by the same script, keeps the base layers, placement, clock tree, ports, pins, pin order and outline of 1.0.1 frozen, and allows no added, removed, resized or moved cell. Its complete run s11 gave SIGNOFF PASS with 30 checks passed and wrote the record. The hand-off views in handoff/ are those of 1.1, and those of 1.0.1 stand in handoff/1.0.1. The die is 489.67 x 101.52 um (49,711.5 um2) and the core 485.35 x 97.20 um (47,176 um2).
 
-The release run (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 5cf617b, which holds the record, with an empty build folder) has not ended yet, so release 1.1 is signed off by the complete run s11 and its release run is open.
+make signoff passes in one step for release 1.1. Run s12 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 5cf617b, which holds the record, with an empty build folder, 20:05 to 22:05 UTC on 2026-12-21) rebuilt the three layouts (the 1.1 netlist and DEF equal those of eco run 3), wrote the change file again equal to the committed one, built and tested the hand-off views (equal to the committed ones but for the time stamps of the GDS and SPEF), passed the own checks, and gave SIGNOFF PASS with the release bars, every recorded figure compared (16 of 16). handoff/MANIFEST is that of run s12.
 
 These points remain open or estimated:
 
@@ -80,7 +80,7 @@ The Cell Search Engine Release Notes list what each release contains and its kno
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME took 25 minutes on a clean checkout of 0f706a9 while a sign-off run and a hand-off build shared the machine, against 16 minutes for the two parts of 659c031 alone, and passed.
+The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME passed in 19 minutes on a clean checkout of 2dee0fc, while the layout steps of release run s12 shared the machine (25 minutes on 0f706a9 beside a complete sign-off run).
 
 Other targets: `make synth`, `make synth-1-1` (revision 2), `make rev2` (the patched copy), `make place`, `make route` (to the GDS of releases 1.0, 1.0.1 and 1.1, each ending with its change file), `make picture`, `make own-checks`, `make prove-mutants` (unit proofs of the mutant survivors), `make path-report` (worst paths of each clock group), `make change-paths` (worst paths through the rewired spares), `make equivalence` and `make equivalence-1-1`, `make eco ECO=FILE` (a change file on the routed layout), `make eco-file-check` (eco/cse_1_1.eco against a fresh one from the 1.0.1 layout), `make spares` (the spare cells), `make handoff` (the views of release 1.1 for chip integration, listed in the integration notes, with the test of the stand-alone constraints), `make handoff-commit` (the committed views in handoff/), `make handoff-1-0-1` and `make handoff-commit-1-0-1` (those of release 1.0.1 in handoff/1.0.1). `make signoff` rebuilds all three layouts from a clean checkout, writes the 1.1 change file again and compares it, builds the 1.1 hand-off views, runs the complete sign-off of release 1.1 (signoff/cse_1_1.toml) beside the project's own checks and the hand-off test, and passes only on SIGNOFF PASS. `make signoff-1-0` does the same for releases 1.0 and 1.0.1 on revision 1 (signoff/cse.toml, then signoff/cse_1_0_1.toml, with the 1.0.1 hand-off). `SIGNOFF_FLAGS=--release` gives the release run, which compares its figures with runs/signoff.csv, so the record is written first by a run of its own with `--record`. Everything is rebuilt from the committed files into `build/`.
 
