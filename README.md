@@ -80,7 +80,7 @@ The Cell Search Engine Release Notes list what each release contains and its kno
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME passed in 19 minutes on a clean checkout of 2dee0fc, while the layout steps of release run s12 shared the machine (25 minutes on 0f706a9 beside a complete sign-off run).
+The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants, the model's and the units' own tests, the flow through detailed placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME passed in 16 minutes on a clean checkout of 6a71a2e with the machine to itself, and in 19 minutes on 2dee0fc while the layout steps of release run s12 shared it.
 
 Other targets: `make synth`, `make synth-1-1` (revision 2), `make rev2` (the patched copy), `make place`, `make route` (to the GDS of releases 1.0, 1.0.1 and 1.1, each ending with its change file), `make picture`, `make own-checks`, `make prove-mutants` (unit proofs of the mutant survivors), `make path-report` (worst paths of each clock group), `make change-paths` (worst paths through the rewired spares), `make equivalence` and `make equivalence-1-1`, `make eco ECO=FILE` (a change file on the routed layout), `make eco-file-check` (eco/cse_1_1.eco against a fresh one from the 1.0.1 layout), `make spares` (the spare cells), `make handoff` (the views of release 1.1 for chip integration, listed in the integration notes, with the test of the stand-alone constraints), `make handoff-commit` (the committed views in handoff/), `make handoff-1-0-1` and `make handoff-commit-1-0-1` (those of release 1.0.1 in handoff/1.0.1). `make signoff` rebuilds all three layouts from a clean checkout, writes the 1.1 change file again and compares it, builds the 1.1 hand-off views, runs the complete sign-off of release 1.1 (signoff/cse_1_1.toml) beside the project's own checks and the hand-off test, and passes only on SIGNOFF PASS. `make signoff-1-0` does the same for releases 1.0 and 1.0.1 on revision 1 (signoff/cse.toml, then signoff/cse_1_0_1.toml, with the 1.0.1 hand-off). `SIGNOFF_FLAGS=--release` gives the release run, which compares its figures with runs/signoff.csv, so the record is written first by a run of its own with `--record`. Everything is rebuilt from the committed files into `build/`.
 
