@@ -177,7 +177,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - high
      - Revision 2 in rtl/ or tb/ would change the sources that releases 1.0 and 1.0.1 were signed off with, so make could no longer rebuild and sign off those databases.
      - rtl/, tb/, tests/ and model/ stay at revision 1. Every change of revision 2 is one patch, eco/cse_1_1.patch, which make applies to a copy in build/rev2, named by design_1_1.json.
-     - make signoff-1-0 on revision 1 and make signoff on revision 2 from one checkout.
+     - make signoff-1-0 on revision 1 (run s13: SIGNOFF PASS for 1.0 and 1.0.1) and make signoff on revision 2 (run s12: SIGNOFF PASS for 1.1), each from a clean checkout with an empty build folder.
    * - E5
      - high
      - A fallback that adds cells on all layers cannot be signed off under a metal-only configuration, and would hide a change that the frozen base layers do not allow.

@@ -181,6 +181,13 @@ Run s12, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf617b
 
    SIGNOFF PASS cse_1_1: 31 passed; not applicable: antenna, levels, faults
 
+Run s13, ``make signoff-1-0 SIGNOFF_FLAGS=--release`` on a clean checkout of 8902f0b with an empty build folder, took 2 hours 52 minutes. With the scripts of 1.1 it rebuilt the three layouts byte for byte, built the 1.0.1 hand-off views into the build folder and compared them with handoff/1.0.1 (6 of 6 equal), passed their test and the own checks, and signed off 1.0 and 1.0.1 on revision 1 with the release bars, each comparing its 16 recorded figures.
+
+::
+
+   SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cse_1_0_1: 31 passed; not applicable: antenna, levels, faults
+
 The main figures are given below.
 
 .. table:: Main figures of release 1.1

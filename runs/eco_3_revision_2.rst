@@ -171,4 +171,4 @@ Run s11 signed off the 1.1 layout with every check (``signoff run signoff/cse_1_
 * The two neighbouring nets that the detailed router moved were not held in place. The help's way of holding wires (special nets spliced back into the DEF) was not tried, so the goal counts them.
 * Spares were chosen by distance alone, not by the slack of their paths. The worst path of section 4 runs through the sum's inverter and an AO22 19.6 um away, and an AOI21 on the inverter's input in place of both was not tried.
 * The project's equivalence job gave no answer on the routed netlist, on 1.1 as on 1.0.1 (tools notes, section 4). Sign-off's equivalence and logic checks prove the 1.1 netlist.
-* The complete sign-off of releases 1.0 and 1.0.1 on revision 1 with this change's scripts (``make signoff-1-0``) has not been run. Their databases were rebuilt unchanged (the 1.0.1 DEF and netlist equal those of run s10), the 1.0.1 hand-off views were built again in their new folder equal to the committed ones, and the 1.0.1 configuration's lock and rebuilt checks passed with the new paths.
+* The complete sign-off of releases 1.0 and 1.0.1 on revision 1 with this change's scripts (``make signoff-1-0``) had not run when this record was written. It ran later as run s13 (8902f0b), which gave SIGNOFF PASS for both configurations with the release bars (Sign-off records: release 1.1, section 3).

@@ -42,6 +42,9 @@ Each run that decided something has a record beside this table. Timing is at the
    s11      c70badf         record of 1.1   +24.0        0         +6.7       n/a       0    111,909, 18,091    signoff_5_release_1_1.rst
    s12      5cf617b         make signoff,   +24.0        0         +6.7       n/a       0    111,909, 18,091    signoff_5_release_1_1.rst
                             release 1.1
+   s13      8902f0b         make            +92.1        0         +6.7       n/a       0    111,909, 18,091    signoff_5_release_1_1.rst
+                            signoff-1-0,
+                            release
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -61,3 +64,5 @@ Run s8 is the complete run with ``--record`` of the 1.0 configuration, which rew
 Run s10 is make signoff with the release bars in one step from a clean checkout of 89aceeb, which holds the record, with an empty build folder. It gave SIGNOFF PASS for both configurations, with every recorded figure compared. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8. Run pm10 is make prove-mutants on a clean checkout of the same commit.
 
 Eco run 3 is release 1.1, the 1.0.1 layout after eco/cse_1_1.eco, which builds revision 2 of the register map from 23 spare cells in metal only. Its timing figures are those of the sign-off command's run s11 on that layout (commit c70badf holds the same change file with its configuration and hand-off views). Run s11 is the complete run of the 1.1 configuration with ``--record``, which wrote its rows of signoff.csv. Run s12 is make signoff with the release bars in one step from a clean checkout of 5cf617b, which holds that record, with an empty build folder, and gave SIGNOFF PASS with every recorded figure compared.
+
+Run s13 is make signoff-1-0 with the release bars from a clean checkout of 8902f0b, which holds the scripts of release 1.1, with an empty build folder. It rebuilt the three layouts byte for byte, built the 1.0.1 hand-off views equal to the committed ones, passed the own checks, and gave SIGNOFF PASS for the 1.0 and 1.0.1 configurations on revision 1, each with its recorded figures compared. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8.

@@ -79,7 +79,48 @@ Run s12 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 5cf61
 
 Every figure equalled the record of run s11. The hand-off views built in the run equal the committed ones, and handoff/MANIFEST is the one that the run wrote, whose GDS and SPEF checksums differ from those of the build of eco run 3 by the files' time stamps.
 
-3. Not run
+3. Releases 1.0 and 1.0.1 with these scripts: run s13
+=====================================================
+
+Run s13 is ``make signoff-1-0 SIGNOFF_FLAGS=--release`` on a clean checkout of 8902f0b, which holds the scripts of release 1.1 and the records of 1.0 and 1.0.1 unchanged, with an empty build folder. It ran from 22:52 UTC on 2026-12-21 to 01:44 UTC on 2026-12-22 (2 hours 52 minutes), with the machine to itself. The target ran the configurations signoff/cse.toml and signoff/cse_1_0_1.toml one after the other on revision 1, with the 1.0.1 hand-off views built into build/handoff_1_0_1 and compared with handoff/1.0.1.
+
+* The layout steps took 18 minutes and rebuilt all three layouts. The synthesized netlist, every stage's DEF up to the final one, and the netlists and DEFs of 1.0, 1.0.1 and 1.1 are byte for byte those of the working build of eco run 3.
+* The 1.0.1 hand-off views were built, and their stand-alone constraints passed (66 figures within 2.0 ps of the working constraints). The own checks passed on the 1.0.1 layout.
+* The command gave SIGNOFF PASS for both configurations with the release bars, and each compared its 16 recorded figures with runs/signoff.csv.
+
+The target's own lines and the verdicts are these.
+
+.. code-block:: text
+
+   PASS handoff constraints: read on their own, and 66 figures within 2.0 ps of the working constraints
+   PASS slvt: 3.7% of the cells are SLVT, limit 25%
+   PASS utilization: 53.8% with 111909 cells and 13 SRAMs
+   PASS own-checks
+   PASS  bench        13 of 13 items passed, 173 s
+           note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        36 of 36 items passed, 1623 s
+   PASS  gatesim      16 of 16 items passed, 3992 s
+   PASS  drc          3 of 3 items passed, 4291 s
+   PASS  mutants      2 of 2 items passed, 4377 s
+   PASS  ir           2 of 2 items passed, 4696 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 921 s
+   PASS  slack        36 of 36 items passed, 2382 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cse_1_0_1: 31 passed; not applicable: antenna, levels, faults
+   PASS signoff-command: SIGNOFF PASS for signoff/cse.toml signoff/cse_1_0_1.toml
+   Sign-off of cse: signoff/cse.toml signoff/cse_1_0_1.toml
+     PASS  route
+     PASS  handoff
+     PASS  command
+     PASS  own-checks
+
+The figures equal the records of runs s8 (1.0) and s7 (1.0.1): setup +92.1 ps in both, hold +5.6 ps (1.0, shift mode) and +6.7 ps (1.0.1), 99,190 synthesized cells, 88.92 mW. The 1.0 configuration ran in 1 hour 18 minutes and the 1.0.1 configuration in 1 hour 10 minutes.
+
+4. Not run
 ==========
 
-``make signoff-1-0``, the complete sign-off of releases 1.0 and 1.0.1 on revision 1 with the 1.0.1 hand-off in handoff/1.0.1, has not run yet. The layouts of 1.0 and 1.0.1 were rebuilt unchanged in the build of run s11 and in run s12 (the 1.0.1 netlist and DEF equal those of run s10), the 1.0.1 views built again into build/handoff_1_0_1 equal the committed ones, and ``signoff run signoff/cse_1_0_1.toml --only lock,rebuilt`` passed with the new paths. The last complete sign-off of both configurations is run s10 (89aceeb).
+Run s13 is a release run and wrote no record; the rows of 1.0 and 1.0.1 in runs/signoff.csv stay those of runs s8 and s7, with which it compared. The 1.0 and 1.0.1 configurations and the 1.1 configuration ran in two targets and two runs (s13 and s12), not in one step, because one step would take about four and a half hours.

@@ -54,17 +54,16 @@ Each figure names the commit and the run that produced it, as the run table in r
 | Stand-alone constraints against the working ones | within 2 ps | 66 of 66 figures within 0.01 ps | c70badf, make handoff |
 | Complete sign-off of release 1.1 | SIGNOFF PASS, nothing pending | SIGNOFF PASS cse_1_1: 30 passed, with `--record` | c70badf, s11 |
 | Release run of 1.1 in one step from an empty build folder | SIGNOFF PASS with the release bars, nothing pending | make signoff SIGNOFF_FLAGS=--release on a clean checkout of 5cf617b, which holds the record, 2 hours: route of all three layouts, change file, hand-off, command and own checks PASS; SIGNOFF PASS cse_1_1: 31 passed (record 16 of 16, frozen 7 of 7, goals 7 of 7, rebuilt 6 of 6) | 5cf617b, s12 |
-| Releases 1.0 and 1.0.1 with these scripts (make signoff-1-0) | SIGNOFF PASS | not run yet; their databases rebuild unchanged and their last complete sign-off is run s10 (SIGNOFF PASS for both, 89aceeb) | open |
+| Releases 1.0 and 1.0.1 with these scripts (make signoff-1-0) | SIGNOFF PASS with the release bars | `make signoff-1-0 SIGNOFF_FLAGS=--release` on a clean checkout of 8902f0b with an empty build folder, 2 hours 52 minutes: the three layouts rebuilt byte for byte, the 1.0.1 hand-off views built and equal to handoff/1.0.1 (rebuilt 6 of 6), own checks PASS, SIGNOFF PASS cse (29 passed) and cse_1_0_1 (31 passed), 16 of 16 recorded figures compared in each | 8902f0b, s13 |
 
 ## Status
 
 Release 1.1 is the delivered layout: release 1.0.1 after the change file eco/cse_1_1.eco (eco run 3, commit ca396cf), which builds revision 2 of the register map from 23 spare cells in metal only. scripts/eco_1_1.py wrote the file from the 1.0.1 netlist and DEF, finding each net by a query and each spare in the nearest group, and `make signoff` writes it again and compares. The 1.1 configuration, signoff/cse_1_1.toml, judges the change against the revision 2 RTL and its synthesis by the same script, keeps the base layers, placement, clock tree, ports, pins, pin order and outline of 1.0.1 frozen, and allows no added, removed, resized or moved cell. Its complete run s11 gave SIGNOFF PASS with 30 checks passed and wrote the record. The hand-off views in handoff/ are those of 1.1, and those of 1.0.1 stand in handoff/1.0.1. The die is 489.67 x 101.52 um (49,711.5 um2) and the core 485.35 x 97.20 um (47,176 um2).
 
-make signoff passes in one step for release 1.1. Run s12 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 5cf617b, which holds the record, with an empty build folder, 20:05 to 22:05 UTC on 2026-12-21) rebuilt the three layouts (the 1.1 netlist and DEF equal those of eco run 3), wrote the change file again equal to the committed one, built and tested the hand-off views (equal to the committed ones but for the time stamps of the GDS and SPEF), passed the own checks, and gave SIGNOFF PASS with the release bars, every recorded figure compared (16 of 16). handoff/MANIFEST is that of run s12.
+make signoff passes in one step for release 1.1. Run s12 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 5cf617b, which holds the record, with an empty build folder, 20:05 to 22:05 UTC on 2026-12-21) rebuilt the three layouts (the 1.1 netlist and DEF equal those of eco run 3), wrote the change file again equal to the committed one, built and tested the hand-off views (equal to the committed ones but for the time stamps of the GDS and SPEF), passed the own checks, and gave SIGNOFF PASS with the release bars, every recorded figure compared (16 of 16). handoff/MANIFEST is that of run s12. Releases 1.0 and 1.0.1 still sign off on revision 1 with these scripts: run s13 (`make signoff-1-0 SIGNOFF_FLAGS=--release` on a clean checkout of 8902f0b with an empty build folder, 22:52 UTC on 2026-12-21 to 01:44 UTC on 2026-12-22) rebuilt the layouts, built the 1.0.1 hand-off views equal to handoff/1.0.1, passed the own checks, and gave SIGNOFF PASS for signoff/cse.toml and signoff/cse_1_0_1.toml, each with its recorded figures compared. The two targets run apart because one step would take about four and a half hours.
 
 These points remain open or estimated:
 
-* The complete sign-off of releases 1.0 and 1.0.1 by `make signoff-1-0`, with the 1.0.1 hand-off in its new folder, has not run yet. Their databases rebuild unchanged (the 1.0.1 DEF and netlist equal those of run s10, which gave SIGNOFF PASS for both), the 1.0.1 views rebuilt into build/handoff_1_0_1 equal the committed ones, and the 1.0.1 configuration's lock and rebuilt checks pass with the new paths.
 * The worst setup slack of the block fell from +92.1 to +24.0 ps, on the path of the drop decision through a spare AO22 19.6 um from drop_count[11]. The spares were chosen by distance, not by slack.
 * The three spare groups nearest the ingress and the register block have no AO22 or AOI21 left, so a later change there takes spares 36 to 45 um away.
 * The change file's connections touch 65 nets, and the router moved two neighbouring nets as well, so the goal on rerouted nets is 67 and not 65.
