@@ -3,7 +3,6 @@
 # ============================================================================
 BUILD   ?= build
 THREADS ?= 4
-DESIGN  ?= design.json
 
 SYNTH_DIR     = $(BUILD)/synth
 TOOL_FOLDERS  = $(BUILD)/eqcheck
@@ -44,18 +43,13 @@ $(SYNTH_1_1_DIR)/cse.v: tools/synth.tcl $(SYNTH_1_1_DESIGN) $(SYNTH_1_1_SOURCES)
 # ============================================================================
 # Equivalence
 # ============================================================================
-# make equivalence NETLIST=path proves any netlist of the block, scan-stitched or
-# not, equal to the RTL of DESIGN. The netlist of release 1.1 is proved
-# against the revision 2 RTL in a folder of its own, with the stages of the
-# revision 2 synthesis as hints.
-EQUIVALENCE_1_1_DIR = $(BUILD)/equivalence_1_1
+# make equivalence NETLIST=path proves a netlist of the layout, scan-stitched
+# or not, equal to the revision 2 RTL, in a folder of its own with the
+# stages of the revision 2 synthesis as hints. NETLIST is the placed netlist
+# by default.
+EQUIVALENCE_DIR = $(BUILD)/equivalence
 
-.PHONY: equivalence-1-1
-
-equivalence: $(NETLIST)
-	tools/eqcheck/run.sh $(NETLIST) $(BUILD) $(THREADS) $(DESIGN)
-
-equivalence-1-1: $(SYNTH_1_1_DIR)/cse.v
-	@rm -rf $(EQUIVALENCE_1_1_DIR) && mkdir -p $(EQUIVALENCE_1_1_DIR)/synth
-	@cp -r $(SYNTH_1_1_DIR)/stages $(EQUIVALENCE_1_1_DIR)/synth/stages
-	tools/eqcheck/run.sh $(EQUIVALENCE_1_1_NETLIST) $(EQUIVALENCE_1_1_DIR) $(THREADS) $(SYNTH_1_1_DESIGN)
+equivalence: $(NETLIST) $(SYNTH_1_1_DIR)/cse.v
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/synth
+	@cp -r $(SYNTH_1_1_DIR)/stages $(EQUIVALENCE_DIR)/synth/stages
+	tools/eqcheck/run.sh $(NETLIST) $(EQUIVALENCE_DIR) $(THREADS) $(SYNTH_1_1_DESIGN)
