@@ -101,6 +101,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set tap_area [expr {$row_count * $taps_per_row * $tap_area_each}]
 }
 
+if {[info exists frozen_core_sites]} {
+  set site_count  $frozen_core_sites
+  set row_count   $frozen_core_rows
+  set core_width  [expr {$site_count * $site_width_um}]
+  set core_height [expr {$row_count * $row_height_um}]
+  set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance_um)) + 2}]
+  set tap_area [expr {$row_count * $taps_per_row * $tap_area_each}]
+}
+
 set core_area [expr {$core_width * $core_height}]
 set content [expr {$cell_area + $scan_area + $hold_area + $cts_area + $tap_area + $macro_area}]
 

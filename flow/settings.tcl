@@ -50,6 +50,10 @@ set core_margin_um      2.16
 set row_height_um       0.270
 set site_width_um       0.054
 set row_multiple        8
+# Outline frozen at RTL freeze (489.672 x 101.52 um die), which later
+# netlists keep instead of the size that their cell area would give
+set frozen_core_sites   8988
+set frozen_core_rows    360
 
 # Cells that come after synthesis
 set hold_buffer_master  BUFx2_ASAP7_75t_L
