@@ -7,12 +7,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 
 FLOW_DIR      = $(BUILD)/flow
-SYNTH_NETLIST = $(BUILD)/synth/cse.v
 SDC_FUNC      = constraints/cse_func.sdc
 SDC_SHIFT     = constraints/cse_shift.sdc
 SIGNOFF_CONFIG = signoff/cse.toml
 
-# Revision 2 of the register map (release 1.1) in a patched copy
+# The layout is that of revision 2 of the register map, whose synthesis
+# tools/synth.mk makes from design_1_1.json.
+SYNTH_NETLIST = $(BUILD)/synth_1_1/cse.v
+
+# Revision 2 of the register map in a patched copy
 REVISION_PATCH   = eco/cse_1_1.patch
 REVISION_DIR     = $(BUILD)/rev2
 REVISION_TREES   = rtl tb tests model
@@ -152,19 +155,13 @@ $(REVISION_APPLIED): $(REVISION_DIR)/.inputs
 # make eco ECO=FILE runs a change file into $(FLOW_DIR)/eco/NAME, where NAME
 # is the file's name without .eco. A change starts from the final database,
 # or from the layout of an earlier change where ECO_START_NAME names it.
-# Release 1.0 is the final database after eco/release.eco, which holds the
-# timing repairs alone. Release 1.0.1 is release 1.0 after eco/cse_1_0_1.eco,
-# and release 1.1 is release 1.0.1 after eco/cse_1_1.eco, which builds
-# revision 2 of the register map from spare cells in metal only.
-RELEASE_ECO = eco/release.eco
-PATCH_ECO   = eco/cse_1_0_1.eco
-REVISION_ECO = eco/cse_1_1.eco
+# Release 1.2 is the final database after eco/release_1_2.eco, which ends
+# the route. The change files of releases 1.0 to 1.1 ran on an earlier
+# layout and are not part of this build.
+RELEASE_ECO = eco/release_1_2.eco
 ECO        ?= $(RELEASE_ECO)
 ECO_SCRIPT  = flow/eco.tcl
 SUMMARY_eco = /^ECO /,/^  worst hold slack/p;/^  no change/p
-
-ECO_START_cse_1_0_1 = eco/release/7_eco
-ECO_START_cse_1_1   = eco/cse_1_0_1/7_eco
 
 eco_dir   = $(FLOW_DIR)/eco/$(basename $(notdir $(1)))
 eco_start = $(or $(ECO_START_$(basename $(notdir $(1)))),6_final)
@@ -191,23 +188,15 @@ $(call eco_dir,$(1))/7_eco.gds: flow/merge_gds.py $(call eco_dir,$(1))/7_eco.odb
 	$(PYTHON) flow/merge_gds.py --def $(call eco_dir,$(1))/7_eco.def --platform $(FLOW_HOME)/platforms/asap7 --output $$@
 endef
 
-$(foreach file,$(sort $(RELEASE_ECO) $(PATCH_ECO) $(REVISION_ECO) $(ECO)),$(eval $(call eco_rules,$(file))))
+$(foreach file,$(sort $(RELEASE_ECO) $(ECO)),$(eval $(call eco_rules,$(file))))
 
-# The 1.0 database, which the block's configuration signs off, the layout
-# of release 1.0.1, and the delivered layout of release 1.1, from which the
-# hand-off is made
-BASE_STAGE  = $(call eco_dir,$(RELEASE_ECO))/7_eco
-PATCH_STAGE = $(call eco_dir,$(PATCH_ECO))/7_eco
-FINAL_STAGE = $(call eco_dir,$(REVISION_ECO))/7_eco
+# The delivered layout, from which the hand-off is made
+FINAL_STAGE   = $(call eco_dir,$(RELEASE_ECO))/7_eco
+PICTURE_STAGE = $(FINAL_STAGE)
 
-PICTURE_STAGE = $(call eco_dir,$(REVISION_ECO))/7_eco
+route: $(FINAL_STAGE).gds $(FINAL_STAGE)_rcx.spef $(FLOW_DIR)/cse_routed.png
 
-# make equivalence-1-1 proves the netlist of release 1.1 against revision 2.
-EQUIVALENCE_1_1_NETLIST = $(call eco_dir,$(REVISION_ECO))/7_eco.v
-
-route: $(BASE_STAGE).gds $(BASE_STAGE)_rcx.spef $(PATCH_STAGE).gds $(FINAL_STAGE).gds $(FLOW_DIR)/cse_routed.png
-
-# The picture in the README is this one, of release 1.1, 1,000 pixels wide.
+# The picture in the README is this one, 1,000 pixels wide.
 ROUTED_PICTURE_WIDTH = 1000
 
 $(FLOW_DIR)/cse_routed.png: flow/picture_routed.tcl $(PICTURE_STAGE).odb
@@ -216,25 +205,6 @@ $(FLOW_DIR)/cse_routed.png: flow/picture_routed.tcl $(PICTURE_STAGE).odb
 
 .PHONY: eco spares
 eco: $(call eco_dir,$(ECO))/7_eco.gds
-
-# The change file of release 1.1 is written by scripts/eco_1_1.py from the
-# netlist and DEF of release 1.0.1. make signoff writes it again and
-# compares it with the committed file, which the stage runs.
-REVISION_ECO_BUILT = $(FLOW_DIR)/eco/cse_1_1_generated.eco
-
-.PHONY: eco-file eco-file-check
-eco-file: $(REVISION_ECO_BUILT)
-
-$(REVISION_ECO_BUILT): scripts/eco_1_1.py scripts/list_spares.py $(PATCH_STAGE).odb
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_1_1.py --netlist $(PATCH_STAGE).v --def $(PATCH_STAGE).def --output $@ \
-	  --report $(FLOW_DIR)/eco/cse_1_1_query.txt > /dev/null
-
-eco-file-check: $(REVISION_ECO_BUILT)
-	@if cmp -s $(REVISION_ECO_BUILT) $(REVISION_ECO); then \
-	  echo "PASS change file: $(REVISION_ECO) is what scripts/eco_1_1.py writes from release 1.0.1"; \
-	else diff $(REVISION_ECO) $(REVISION_ECO_BUILT) | head -20; \
-	  echo "FAIL change file: $(REVISION_ECO) differs from what scripts/eco_1_1.py writes"; exit 1; fi
 
 # Spare cells of the delivered layout, by name, cell and place
 spares: $(FINAL_STAGE).def
@@ -263,13 +233,13 @@ $(FLOW_DIR)/reports/congestion.txt: flow/route_estimate.tcl $(FLOW_DIR)/3_2_deta
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The README's test command. Sign-off of the function (the lock, design.json,
-# every bench run on the RTL, coverage and mutants), the model's and the
-# units' own tests, the flow through placement with its checks, equivalence
-# of the placed netlist with the RTL, the early sign-off of the placed
-# layout, the scan chains, and the own checks against their bad inputs.
-# Revision 2 gets its model, unit and bench tests, and run drop_clear on
-# the revision 1 RTL.
+# The README's test command. Sign-off of the function of revision 1 (the
+# lock, design.json, every bench run on the RTL, coverage and mutants), the
+# model's and the units' own tests, the flow through placement with its
+# checks, equivalence of the placed netlist with the revision 2 RTL, the
+# early sign-off of the placed layout, the scan chains, and the own checks
+# against their bad inputs. Revision 2 gets its model, unit and bench tests,
+# and run drop_clear on the revision 1 RTL.
 CI_JOBS ?= 10
 CI_DIR   = $(BUILD)/ci
 
@@ -288,7 +258,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
 ci-early: $(FLOW_DIR)/3_2_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG_1_2) --early $(FLOW_DIR)/3_2_detail_place.def --out $(CI_DIR)/early
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -308,18 +278,18 @@ test-units:
 	  tail -1 $(CI_DIR)/unit_$$unit.log; \
 	done
 
-# Revision 2 (release 1.1): the model's and the units' tests of the patched
-# copy, the sign-off of its function as far as the bench, and the bench's
-# drop_clear run on the revision 1 RTL, which must see the behaviour of 1.0.
-# Coverage and mutants of revision 2 run in make signoff.
-SIGNOFF_CONFIG_1_1 = signoff/cse_1_1.toml
+# Revision 2: the model's and the units' tests of the patched copy, the
+# sign-off of its function as far as the bench, and the bench's drop_clear
+# run on the revision 1 RTL, which must see the behaviour of 1.0. Coverage
+# and mutants of revision 2 run in make signoff.
+SIGNOFF_CONFIG_1_2 = signoff/cse_1_2.toml
 UNIT_TESTS_1_1     = $(UNIT_TESTS) ingress
 
 .PHONY: ci-revision-2 test-model-1-1 test-units-1-1 bench-drop-clear-1-0
 
 ci-revision-2:
 	@$(MAKE) --no-print-directory -j 1 test-model-1-1 test-units-1-1 bench-drop-clear-1-0
-	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench -j 4 --out $(CI_DIR)/function_1_1
+	signoff run $(SIGNOFF_CONFIG_1_2) --only lock,design,bench -j 4 --out $(CI_DIR)/function_1_2
 
 test-model-1-1: $(REVISION_APPLIED)
 	cd $(REVISION_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -362,7 +332,7 @@ ci-flow: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_2_detail_place.odb
 	  --placed $(FLOW_DIR)/3_2_detail_place.def --settings flow/settings.tcl --regions $(FLOW_DIR)/regions.txt
 
 early: $(FLOW_DIR)/3_2_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def
+	signoff run $(SIGNOFF_CONFIG_1_2) --early $(FLOW_DIR)/3_2_detail_place.def
 
 check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_5_pdn.def \
@@ -424,17 +394,14 @@ FORCE:
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/synth $(TOOL_FOLDERS) $(BUILD)/test-floorplan $(BUILD)/checks $(BUILD)/ci $(BUILD)/handoff \
-	  $(BUILD)/handoff_1_0_1 $(BUILD)/test-handoff-sdc* $(REVISION_DIR) $(BUILD)/synth_1_1 $(BUILD)/equivalence_1_1 \
-	  $(BENCH_1_0_DIR)
+	  $(BUILD)/test-handoff-sdc* $(REVISION_DIR) $(BUILD)/synth_1_1 $(BUILD)/equivalence $(BENCH_1_0_DIR)
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 # The views come from the final database and the constraints. The netlist
 # and parasitics are written by the final stage itself, the LEF and the
-# Liberty by sessions of their own, one a corner for the Liberty. They are
-# those of release 1.1 here, and make handoff-1-0-1 builds those of release
-# 1.0.1 into folders of their own with the variables of HANDOFF_1_0_1.
+# Liberty by sessions of their own, one a corner for the Liberty.
 HANDOFF_DIR       = $(BUILD)/handoff
 HANDOFF_WORK      = $(FLOW_DIR)
 HANDOFF_TEST      = $(BUILD)/test-handoff-sdc
@@ -446,8 +413,8 @@ FINAL_SESSION     = FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_STAGE))) HANDOFF_STAG
 
 # The layout of the views, as the run table names it. The constraints and
 # the crossing report name it, so both values are renewed with each layout.
-LAYOUT_RUN        ?= eco 3
-LAYOUT_COMMIT     ?= ca396cf
+LAYOUT_RUN        ?= route 6
+LAYOUT_COMMIT     ?= HEAD
 layout_commit      = $(shell git rev-parse --short=7 --verify -q '$(LAYOUT_COMMIT)^{commit}' 2>/dev/null)
 layout_check       = [ -n '$(layout_commit)' ] || { echo "FAIL handoff: LAYOUT_COMMIT $(LAYOUT_COMMIT) is not a commit of this repository"; exit 2; }
 
@@ -620,32 +587,17 @@ handoff-commit: handoff
 	@for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_DIR)/$$view; done
 	@echo "copied to $(RELEASE_DIR)/: $(RELEASE_VIEWS)"
 
-# Release 1.0.1, whose committed views stand in handoff/1.0.1
-HANDOFF_1_0_1 = HANDOFF_DIR=$(BUILD)/handoff_1_0_1 HANDOFF_WORK=$(FLOW_DIR)/handoff_1_0_1 \
-                HANDOFF_TEST=$(BUILD)/test-handoff-sdc_1_0_1 RELEASE_DIR=handoff/1.0.1 \
-                FINAL_STAGE=$(PATCH_STAGE) LAYOUT_RUN='eco 2' LAYOUT_COMMIT=f7a2e3d RELEASE_DESIGN=design.json
-
-.PHONY: handoff-1-0-1 handoff-commit-1-0-1
-handoff-1-0-1:
-	@$(MAKE) --no-print-directory handoff $(HANDOFF_1_0_1)
-
-handoff-commit-1-0-1:
-	@$(MAKE) --no-print-directory handoff-commit $(HANDOFF_1_0_1)
-
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Routing of all three layouts and the hand-off views of release 1.1 come
-# first, because the command compares the committed views with the ones
-# just built. The change file of 1.1 is written again and compared. The
-# command then signs off release 1.1 (signoff/cse_1_1.toml) beside the test
-# of the stand-alone constraints and the own checks of the delivered
-# layout. Every step runs even after an earlier one fails, so that one run
-# lists all misses, except those after a failed layout flow. make
-# signoff-1-0 does the same for releases 1.0 and 1.0.1 on revision 1, with
-# the hand-off of 1.0.1, in a run of its own. The configurations name their
-# files under build/, so BUILD must stay at its default here.
-SIGNOFF_CONFIGS = signoff/cse_1_1.toml
+# The route and the hand-off views come first, because the command compares
+# the committed views with the ones just built. The command then signs off
+# release 1.2 (signoff/cse_1_2.toml) beside the test of the stand-alone
+# constraints and the own checks of the delivered layout. Every step runs
+# even after an earlier one fails, so that one run lists all misses, except
+# those after a failed layout flow. The configuration names its files under
+# build/, so BUILD must stay at its default here.
+SIGNOFF_CONFIGS = signoff/cse_1_2.toml
 SIGNOFF_JOBS    = 12
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LOG     = $(BUILD)/signoff_run.log
@@ -653,20 +605,14 @@ RELEASE_DESIGN ?= design_1_1.json
 DRY_RUN         = $(findstring n,$(firstword -$(MAKEFLAGS)))
 FINAL_CHECKS    = CHECK_LAYOUT=$(FINAL_STAGE).def CHECK_SPEF=$(FINAL_SPEF) SCAN_NETLIST=$(FINAL_STAGE).v \
                   RESET_NETLIST=$(FINAL_STAGE).v RESET_DESIGN=$(RELEASE_DESIGN)
-SIGNOFF_1_0     = $(HANDOFF_1_0_1) SIGNOFF_CONFIGS='signoff/cse.toml signoff/cse_1_0_1.toml' \
-                  SIGNOFF_LOG=$(BUILD)/signoff_run_1_0.log SIGNOFF_PREPARE=
 
-# Revision 2 for the 1.1 configuration: its sources and their synthesis, and
-# the change file written again
-SIGNOFF_PREPARE ?= synth-1-1 eco-file-check
-
-.PHONY: handoff-views signoff-1-0
+.PHONY: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
 signoff:
 	@if [ "$(BUILD)" != build ]; then echo "FAIL signoff: the configurations read build/, not $(BUILD)"; exit 2; fi
-	@$(MAKE) --no-print-directory route $(SIGNOFF_PREPARE); route=$$?; \
+	@$(MAKE) --no-print-directory route; route=$$?; \
 	if [ $$route -eq 0 ]; then $(MAKE) --no-print-directory handoff-views; views=$$?; \
 	else echo "hand-off views not made: route failed"; views=2; fi; \
 	$(MAKE) --no-print-directory signoff-command > $(basename $(SIGNOFF_LOG)).out 2>&1 & command_job=$$!; \
@@ -685,9 +631,6 @@ signoff:
 	  echo "  verdict of the command on $$name: $$(grep '^SIGNOFF ' $(BUILD)/signoff_$$name.log 2>/dev/null | tail -n 1)"; \
 	done; \
 	[ $$route -eq 0 ] && [ $$handoff -eq 0 ] && [ $$command -eq 0 ] && [ $$checks -eq 0 ]
-
-signoff-1-0:
-	@$(MAKE) --no-print-directory signoff $(SIGNOFF_1_0)
 
 # Each configuration runs in its own command with its own log, one after
 # the other, because two commands side by side ran out of memory (about

@@ -217,24 +217,6 @@ test-own-checks:
 # ============================================================================
 # Worst setup paths at SS and hold paths at FF of each clock group, and the
 # worst core endpoints with their units. It judges nothing.
-# Worst setup and hold paths through the rewired spare cells of a change,
-# in both modes at both corners. The shift mode's constraints clock the
-# registers by clk_scan alone.
-CHANGE_MODE ?= func
-
-.PHONY: change-paths change-paths-mode
-change-paths:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) change-paths-mode CHANGE_MODE=func
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) change-paths-mode CHANGE_MODE=shift \
-	  CHECK_SDC=$(SDC_SHIFT) CHECK_TREE_CLOCKS=clk_scan
-	@cat $(CHECK_DIR)/change_paths_func_SS.txt $(CHECK_DIR)/change_paths_func_FF.txt \
-	  $(CHECK_DIR)/change_paths_shift_SS.txt $(CHECK_DIR)/change_paths_shift_FF.txt
-
-change-paths-mode:
-	@mkdir -p $(CHECK_DIR)
-	@( $(call timing_session,scripts/change_paths.tcl,$(CHECK_LAYOUT),$(CHECK_SPEF),SS,$(CHECK_DIR)/change_paths_$(CHANGE_MODE)_SS.txt) ) || exit $$?
-	@( $(call timing_session,scripts/change_paths.tcl,$(CHECK_LAYOUT),$(CHECK_SPEF),FF,$(CHECK_DIR)/change_paths_$(CHANGE_MODE)_FF.txt) ) || exit $$?
-
 .PHONY: path-report
 
 path-report:

@@ -1,8 +1,12 @@
 # ============================================================================
-# cse.toml : sign-off configuration of the cse block
+# cse.toml : sign-off of release 1.0 and of revision 1's function
 # ============================================================================
 include = "signoff/cse.limits.toml"
 design  = "design.json"
+
+# CI runs the function checks of revision 1 with this file. The layout of
+# release 1.0 that it names is built at commit 3a5e0dd (make signoff-1-0
+# there). This tree builds release 1.2 instead.
 
 # Time-outs doubled: the workload run on the final netlist for activity took
 # 2,002 s of its 2,400 s with the other checks beside it at 12 jobs (make

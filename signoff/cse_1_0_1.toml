@@ -4,6 +4,9 @@
 include = "signoff/cse.limits.toml"
 design  = "design.json"
 
+# The layout that this configuration signs off is built at commit 3a5e0dd
+# (make signoff-1-0 there). This tree builds release 1.2 instead.
+
 # Time-outs doubled: the workload run on the final netlist for activity took
 # 2,002 s of its 2,400 s with the other checks beside it at 12 jobs (make
 # signoff run s9, 1.0 configuration), and ran out of time on 1.0.1.

@@ -4,6 +4,9 @@
 include = "signoff/cse.limits.toml"
 design  = "design_1_1.json"
 
+# The layout that this configuration signs off is built at commit 3a5e0dd
+# (make signoff there). This tree builds release 1.2 instead.
+
 # Time-outs doubled, as for releases 1.0 and 1.0.1, for the workload run on
 # the final netlist
 patience = 2
