@@ -102,6 +102,7 @@ module cse (
   wire [8:0]   peak_address;
   wire [47:0]  peak_threshold;
   wire [14:0]  peak_mask;
+  wire [11:0]  window_next_end;
 
   // Register access to core memories (quarter -> core)
   wire         replica_request;
@@ -305,6 +306,8 @@ module cse (
     .result_taken        (result_taken),
     .peak_threshold      (peak_threshold),
     .peak_mask           (peak_mask),
+    .array_next_end      (array_next_end),
+    .window_next_end     (window_next_end),
     .peak_valid          (peak_valid),
     .peak_record         (peak_record),
     .peak_address        (peak_address),
@@ -492,6 +495,7 @@ module cse (
     .scan_en                 (scan_en),
     .sample_count            (sample_count),
     .newest_index            (newest_index),
+    .window_next_end         (window_next_end),
     .threshold_setting       (threshold_setting),
     .mask_setting            (mask_setting),
     .burst_period            (burst_period),

@@ -22,6 +22,8 @@ module cse_peak (
   // Scheduler
   input  wire [47:0]  peak_threshold,
   input  wire [14:0]  peak_mask,
+  input  wire [11:0]  array_next_end,
+  output reg  [11:0]  window_next_end,
   output reg          peak_valid,
   output reg  [33:0]  peak_record,
   output reg  [8:0]   peak_address,
@@ -440,6 +442,18 @@ module cse_peak (
         event_pending <= 1'b1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Next window end
+  // ==========================================================================
+  // The scheduler forms the thresholds for the window that ends next, and
+  // takes this copy at quarter edges only.
+  always @(posedge clk) begin
+    if (reset)
+      window_next_end <= 12'd0;
+    else if (quarter_phase)
+      window_next_end <= array_next_end;
   end
 
   // ==========================================================================

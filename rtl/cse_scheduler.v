@@ -13,6 +13,7 @@ module cse_scheduler (
   input  wire [23:0] sample_count,
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire [11:0] newest_index,
+  input  wire [11:0] window_next_end,
   input  wire [15:0] threshold_setting,
   input  wire [14:0] mask_setting,
   input  wire [23:0] burst_period,
@@ -90,6 +91,7 @@ module cse_scheduler (
   // Constants
   // ==========================================================================
   localparam [11:0] AGE_LIMIT      = 12'd256;
+  localparam [11:0] WAIT_LIMIT     = 12'd224;
   localparam [8:0]  HOLD_MARGIN    = 9'd4;
   localparam [6:0]  RECORD_ENTRIES = 7'd96;
   localparam [6:0]  RECORD_FIRST   = 7'd32;
@@ -159,6 +161,7 @@ module cse_scheduler (
   reg  [1:0]  sample_delta;
   reg  [11:0] newest_stage;
   reg  [11:0] newest;
+  reg  [11:0] next_window;
   reg         peak_event;
   reg  [31:0] peak_fields;
   reg         cell_event;
@@ -180,6 +183,7 @@ module cse_scheduler (
       sample_delta        <= 2'd0;
       newest_stage        <= 12'd0;
       newest              <= 12'd0;
+      next_window         <= 12'd0;
       peak_event          <= 1'b0;
       peak_fields         <= 32'd0;
       cell_event          <= 1'b0;
@@ -199,6 +203,7 @@ module cse_scheduler (
       sample_delta    <= sample_count[1:0] - sample_low;
       newest_stage    <= newest_index;
       newest          <= newest_stage;
+      next_window     <= window_next_end;
       peak_event      <= peak_valid;
       cell_event      <= cell_valid;
       block_event     <= block_valid;
@@ -304,6 +309,7 @@ module cse_scheduler (
   reg  [2:0]  release_held;
   reg  [11:0] hold_distance;
   reg  [11:0] held_age;
+  reg  [11:0] window_distance;
   reg  [1:0]  release_primary;
   reg  [2:0]  admit_state;
   reg         insert_valid;
@@ -322,9 +328,10 @@ module cse_scheduler (
     for (k = 0; k < 3; k = k + 1) begin
       hold_distance   = peak_end - held_end[k];
       held_age        = newest - held_end[k];
+      window_distance = next_window - held_end[k];
       peak_here[k]    = peak_taken & (peak_primary == k[1:0]);
       within_hold[k]  = held_valid[k] & (hold_distance <= {4'd0, peak_hold});
-      hold_active[k]  = held_valid[k] & (held_age <= {4'd0, peak_hold});
+      hold_active[k]  = held_valid[k] & (window_distance <= {4'd0, peak_hold});
       hold_expired[k] = held_valid[k] & (held_age > {3'd0, {1'b0, peak_hold} + HOLD_MARGIN});
       displaced[k]    = peak_here[k] & held_valid[k] & ~within_hold[k];
     end
@@ -378,6 +385,11 @@ module cse_scheduler (
         end else if (release_held[k]) begin
           held_valid[k] <= 1'b0;
         end
+
+        // Threshold of the window that ends next. The array names that
+        // window at least 127 core cycles before it ends and moves on one
+        // cycle before, so the peak unit takes the drained window's own
+        // threshold at its first drain cycle.
         peak_threshold[16*k +: 16] <= hold_active[k] ? held_metric[k] : threshold_setting;
       end
     end
@@ -469,6 +481,7 @@ module cse_scheduler (
   // Expired entries, lowest index first. The ages are registered, and an
   // entry written in the previous cycle is not taken from that register.
   reg  [7:0]  expired;
+  reg  [7:0]  patient;
   reg  [7:0]  expired_seen;
   reg  [7:0]  fresh;
   reg  [2:0]  expired_index;
@@ -479,6 +492,7 @@ module cse_scheduler (
     for (k = 0; k < 8; k = k + 1) begin
       entry_age  = newest - queue_end[k];
       expired[k] = entry_age > AGE_LIMIT;
+      patient[k] = entry_age < WAIT_LIMIT;
     end
   end
 
@@ -626,12 +640,40 @@ module cse_scheduler (
   wire [11:0] best_age;
   wire [7:0]  scan_stamp;
 
+  // Admission wait. An inserted candidate marks the other sequences'
+  // held candidates, and admission waits until they have left their holds,
+  // so that blocks which overlap reach the choice together, or until a
+  // waiting candidate is WAIT_LIMIT samples old. The marks are taken at
+  // insertion, before the peak of the newest window can be held, so a
+  // peak that comes while the lookups run is not waited for.
+  reg  [2:0]  wait_held;
+  reg         admission_wait;
+  wire [1:0]  insert_primary;
+
+  assign insert_primary = primary_of(insert_hypothesis);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      wait_held      <= 3'd0;
+      admission_wait <= 1'b0;
+    end else begin
+      if (admit_remove)
+        wait_held <= 3'd0;
+      else if (queue_write)
+        wait_held <= wait_held | (held_valid & ~(3'd1 << insert_primary));
+      else
+        wait_held <= wait_held & ~release_held;
+      admission_wait <= (wait_held != 3'd0) & ((queue_valid & ~patient) == 8'd0);
+    end
+  end
+
   assign scan_stamp  = queue_stamp[scan_index];
   assign scan_served = queue_served[scan_index] ? {1'b0, admit_sequence - scan_stamp} : NEVER_SERVED;
   assign scan_key    = {scan_served, queue_metric[scan_index]};
   assign best_age    = newest - queue_end[best_index];
   assign admit_start = queue_open & (chain_state == CHAIN_IDLE) & ~chain_busy_level & (queue_valid != 8'd0)
-                     & ((queue_valid & ~queue_looked) == 8'd0) & ~lookup_busy & ~insert_valid & ~release_any;
+                     & ((queue_valid & ~queue_looked) == 8'd0) & ~lookup_busy & ~insert_valid & ~release_any
+                     & ~admission_wait;
   assign check_drop   = (admit_state == ADMIT_CHECK) & (best_age > AGE_LIMIT) & ~drop_valid;
   assign admit_remove = (admit_state == ADMIT_CHECK) & (best_age <= AGE_LIMIT);
 
@@ -1097,7 +1139,8 @@ module cse_scheduler (
   assign slot_combine     = slot_decide & (cell_slots != 4'd0) & (match_same_burst | match_extend);
   assign slot_close_match = slot_decide & (cell_slots != 4'd0) & ~match_same_burst & ~match_extend;
   assign slot_start       = slot_decide & (cell_slots == 4'd0) & (free_slots != 4'd0);
-  assign slot_evict       = slot_decide & (cell_slots == 4'd0) & (free_slots == 4'd0) & (filling != 4'd0);
+  assign slot_evict       = slot_decide & (cell_slots == 4'd0) & (free_slots == 4'd0) & (filling != 4'd0)
+                          & (closed == 4'd0) & ~send_busy;
 
   always @(posedge clk) begin
     if (reset) begin

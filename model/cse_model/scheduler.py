@@ -10,6 +10,7 @@ from dataclasses import dataclass, field
 # ----------------------------------------------------------------------------
 QUEUE_ENTRIES = 8
 AGE_LIMIT = 256
+WAIT_LIMIT = 224
 HOLD_MARGIN = 4
 TIMING_TOLERANCE = 7
 TRACKED_ENTRIES = 32
@@ -222,6 +223,7 @@ class Scheduler:
         self.position = 0
         self.burst_count = 0
         self.held = [None] * PRIMARY_SEQUENCES
+        self.wait_held = set()
         self.queue = [None] * QUEUE_ENTRIES
         self.record_write = 0
         self.record_count = 0
@@ -269,19 +271,27 @@ class Scheduler:
     # ------------------------------------------------------------------
     # Peaks and the hold
     # ------------------------------------------------------------------
-    def peak_thresholds(self):
-        """Effective threshold of each primary sequence, sequence 0 first."""
+    def peak_thresholds(self, window=None):
+        """Effective threshold of each primary sequence in a window, sequence 0 first.
+
+        window is the window's end sample, the newest sample by default.
+        """
+        if window is None:
+            window = self.newest_index
         values = []
         for held in self.held:
-            if held is not None and sample_age(self.newest_index, held.end_index) <= self.settings.peak_hold:
+            if held is not None and sample_age(window, held.end_index) <= self.settings.peak_hold:
                 values.append(held.metric)
             else:
                 values.append(self.settings.threshold)
         return tuple(values)
 
-    def peak_threshold_word(self):
-        """peak_threshold as driven to the peak unit (48 bits)."""
-        return sum(value << (16 * sequence) for sequence, value in enumerate(self.peak_thresholds()))
+    def peak_threshold_word(self, window=None):
+        """peak_threshold as driven to the peak unit (48 bits), by default for the next window."""
+        if window is None:
+            window = self.newest_index + 1
+        thresholds = self.peak_thresholds(window & MASK12)
+        return sum(value << (16 * sequence) for sequence, value in enumerate(thresholds))
 
     def peak(self, record):
         metric = record & 0xFFFF
@@ -301,6 +311,8 @@ class Scheduler:
                 if metric > held.metric:
                     self.held[primary] = candidate
                 return
+            self.wait_held.discard(primary)
+            self.held[primary] = None
             self._insert(held)
         self.held[primary] = candidate
 
@@ -309,8 +321,9 @@ class Scheduler:
             if held is None:
                 continue
             if sample_age(self.newest_index, held.end_index) > self.settings.peak_hold + HOLD_MARGIN:
-                self._insert(held)
+                self.wait_held.discard(primary)
                 self.held[primary] = None
+                self._insert(held)
 
     # ------------------------------------------------------------------
     # Queue
@@ -323,14 +336,22 @@ class Scheduler:
     def _insert(self, candidate):
         for index, entry in enumerate(self.queue):
             if entry is None:
+                self._mark_held(candidate)
                 self.queue[index] = candidate
                 return
         smallest = min(range(QUEUE_ENTRIES), key=lambda k: (self.queue[k].metric, k))
         if candidate.metric > self.queue[smallest].metric:
             self._drop(self.queue[smallest], DROP_QUEUE_FULL)
+            self._mark_held(candidate)
             self.queue[smallest] = candidate
         else:
             self._drop(candidate, DROP_QUEUE_FULL)
+
+    def _mark_held(self, candidate):
+        """A queued candidate waits for the other sequences' candidates held now."""
+        own = primary_of(candidate.hypothesis)
+        self.wait_held |= {primary for primary, held in enumerate(self.held)
+                           if held is not None and primary != own}
 
     def _expire(self):
         for index, entry in enumerate(self.queue):
@@ -358,9 +379,16 @@ class Scheduler:
                 best, best_key = index, key
         return best
 
+    def admission_waits(self):
+        """A marked candidate is still held and no waiting one is WAIT_LIMIT old."""
+        waiting = [entry for entry in self.queue if entry is not None]
+        if any(sample_age(self.newest_index, entry.end_index) >= WAIT_LIMIT for entry in waiting):
+            return False
+        return bool(self.wait_held)
+
     def try_admit(self):
         """Admit a waiting candidate if the chain is free."""
-        if self.chain is not None:
+        if self.chain is not None or self.admission_waits():
             return None
         while True:
             index = self.select()
@@ -382,6 +410,7 @@ class Scheduler:
         self.record_count = min(self.record_count + 1, RECORD_ENTRIES)
         self.sequence = (self.sequence + 1) & 0xFF
         self.admit_count = (self.admit_count + 1) & 0xFFFF
+        self.wait_held.clear()
         self.chain = {"candidate": candidate, "burst": burst, "cell": None}
         self.admissions.append((candidate.end_index, candidate.hypothesis))
         return candidate
@@ -444,10 +473,12 @@ class Scheduler:
         if command is None:
             free = [n for n, s in enumerate(self.slots) if s.state == "free"]
             if not free:
-                filling = self._by_age("filling")
-                if filling:
-                    filling[0].state = "closed"
-                    self._start_send()
+                # A slot already closed or sending frees one, so none is evicted
+                if not any(s.state in ("closed", "sending") for s in self.slots):
+                    filling = self._by_age("filling")
+                    if filling:
+                        filling[0].state = "closed"
+                        self._start_send()
                 self.waiting_block = True
                 return
             number = free[0]

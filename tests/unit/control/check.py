@@ -13,7 +13,7 @@ from cse_model import scheduler as model  # noqa: E402
 
 def read_log(path):
     log = {"frames": [], "reports": [], "admits": [], "combines": [], "sends": [],
-           "thresholds": [], "other": []}
+           "thresholds": [], "peaks": [], "drains": [], "other": []}
     ended = False
     with open(path) as handle:
         for line in handle:
@@ -33,6 +33,10 @@ def read_log(path):
                 log["sends"].append(rest)
             elif kind == "threshold":
                 log["thresholds"].append(rest)
+            elif kind == "peak":
+                log["peaks"].append(rest)
+            elif kind == "drain":
+                log["drains"].append(rest)
             elif kind == "end":
                 ended = True
             else:
@@ -57,7 +61,7 @@ def compare_lists(name, got, expected, failures):
 
 def check_scenario(log, expected):
     failures = list(log["other"])
-    for name in ("frames", "reports", "admits", "combines", "sends", "thresholds"):
+    for name in ("frames", "reports", "admits", "combines", "sends", "thresholds", "peaks", "drains"):
         if expected[name] is None:
             print("  %s not compared: %s" % (name, expected["unchecked"][name]))
             continue

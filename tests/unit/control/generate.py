@@ -8,10 +8,13 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
+from cse_model import array  # noqa: E402
 from cse_model import scheduler as model  # noqa: E402
 
 LONG_GAP = 60
 SAMPLE_SPACING = 8
+# One sample every 146 core cycles (7.68 Msps) while windows are drained
+WINDOW_SPACING = 145
 
 
 # ----------------------------------------------------------------------------
@@ -93,9 +96,16 @@ class Bench:
         self.tag = 0
         self.thresholds = []
         self.threshold = 0xFFFFFFFFFFFF
+        self.peaks = []
+        self.drains = []
+        self.windows_on = False
+        self.window_lag = 0
+        self.window_metrics = {}
+        self.send_held = False
 
     def follow_threshold(self):
-        value = self.scheduler.peak_threshold_word()
+        newest = self.scheduler.newest_index
+        value = self.scheduler.peak_threshold_word((newest + 1 - self.window_lag) & 0xFFF)
         if value != self.threshold:
             self.thresholds.append("%012x" % value)
             self.threshold = value
@@ -147,17 +157,51 @@ class Bench:
         return out
 
     # Sample stream and chain -------------------------------------------------
-    def samples(self, count):
-        self.command("samples %x %x" % (count, SAMPLE_SPACING))
+    def samples(self, count, spacing=SAMPLE_SPACING):
+        self.command("samples %x %x" % (count, spacing))
         self.command("wait 10")
         self.sample_count += count
         for _ in range(count):
             self.scheduler.samples(1)
             self.follow_threshold()
+            if self.windows_on:
+                self.drain((self.scheduler.newest_index - self.window_lag) & 0xFFF)
+                self.follow_threshold()
+            self.progress()
+
+    def drain(self, window):
+        """The peak unit's choice in one window, against the thresholds of that window."""
+        word = self.scheduler.peak_threshold_word(window)
+        self.drains.append("%03x %012x" % (window, word))
+        values = self.window_metrics.get(window, [0] * 15)
+        thresholds = tuple((word >> (16 * sequence)) & 0xFFFF for sequence in range(3))
+        hypothesis = array.peak_choice(values, self.scheduler.settings.mask, thresholds)
+        if hypothesis is not None:
+            record = array.candidate_record(values[hypothesis], window, hypothesis, 0, window % 2)
+            self.peaks.append("%09x" % record)
+            self.scheduler.peak(record)
+
+    def windows(self, on, lag=0):
+        self.command("windows %x %x" % (on, lag))
+        self.windows_on = bool(on)
+        self.window_lag = lag
+
+    def metrics(self, window, values):
+        """Metrics of the 15 hypotheses in one window, zero where not given."""
+        line = [0] * 15
+        for hypothesis, value in values.items():
+            line[hypothesis] = value
+        self.command("metrics %x %s" % (window, " ".join("%x" % value for value in line)))
+        self.window_metrics[window] = line
+
+    def send_hold(self, level):
+        self.command("send_hold %x" % level)
+        self.command("wait 20")
+        self.send_held = bool(level)
         self.progress()
 
     def progress(self):
-        while self.scheduler.sending is not None:
+        while self.scheduler.sending is not None and not self.send_held:
             self.scheduler.send_done()
         if not self.chain_busy:
             self.scheduler.try_admit()
@@ -220,6 +264,8 @@ class Bench:
                          for c in self.scheduler.combines],
             "sends": ["%d" % s for s in self.scheduler.sends],
             "thresholds": self.thresholds,
+            "peaks": self.peaks,
+            "drains": self.drains,
         }
 
 
@@ -399,14 +445,43 @@ def scenario_resets():
 
 
 # ----------------------------------------------------------------------------
+# Scenario: short core resets right after a write frame
+# ----------------------------------------------------------------------------
+def scenario_short_resets():
+    """A write accepted at byte 12 and cut by a short core reset.
+
+    The reset starts 0 to 13 core cycles after the ring edge that drives
+    byte 12 and lasts 4 to 11 core cycles, so the node raises its request
+    while the core is in reset or just out of it. The write must not be
+    performed, and its register or entry reads the reset value.
+    """
+    bench = Bench()
+    start(bench)
+    targets = [(0x0001, 1), (0x0003, 0x1234), (0x3005, 0x0000012300000456)]
+    trial = 0
+    for delay in range(14):
+        for length in (4, 6, 8, 11):
+            address, data = targets[trial % len(targets)]
+            trial += 1
+            bench.write(address, data, gap=0, asynchronous=True)
+            bench.command("ring_cycles d")
+            if delay:
+                bench.command("core_cycles %x" % delay)
+            core_reset(bench, length)
+            core_ready(bench)
+            bench.read(address)
+    return bench
+
+
+# ----------------------------------------------------------------------------
 # Scenario: two cells that overlap in every burst
 # ----------------------------------------------------------------------------
 BURST = 1000
 
 
-def to_sample(bench, target):
+def to_sample(bench, target, spacing=SAMPLE_SPACING):
     if target > bench.sample_count:
-        bench.samples(target - bench.sample_count)
+        bench.samples(target - bench.sample_count, spacing)
 
 
 class MetricOrder(model.Scheduler):
@@ -424,9 +499,10 @@ class SharedHold(model.Scheduler):
     weaker of two cells whose blocks end within the hold.
     """
 
-    def peak_thresholds(self):
+    def peak_thresholds(self, window=None):
+        window = self.newest_index if window is None else window
         values = [held for held in self.held if held is not None]
-        if values and model.sample_age(self.newest_index, values[0].end_index) <= self.settings.peak_hold:
+        if values and model.sample_age(window, values[0].end_index) <= self.settings.peak_hold:
             return (values[0].metric,) * model.PRIMARY_SEQUENCES
         return (self.settings.threshold,) * model.PRIMARY_SEQUENCES
 
@@ -691,16 +767,159 @@ def scenario_hold():
     return bench
 
 
+# ----------------------------------------------------------------------------
+# Scenario: two primary sequences 5 samples apart with an idle chain
+# ----------------------------------------------------------------------------
+def scenario_alternation():
+    bench = Bench()
+    start(bench, clear_cells=True)
+    bench.write(0x0005, 1458)
+    bench.write(0x0008, 8)
+    bench.write(0x0003, 1352)
+    bench.command("ready_random 1")
+
+    # Cell 400 (N_ID2 1) ends first and cell 599 (N_ID2 2), 2.5 dB weaker,
+    # 5 samples later. Each chain ends long before the next burst, so the
+    # chain is idle when 400's candidate reaches the queue.
+    cells = {7: (400, 3359), 10: (599, 2478)}
+    for burst, end in enumerate((425, 1882, 3342)):
+        to_sample(bench, end + 1)
+        bench.peak(end, 7, 3359)
+        to_sample(bench, end + 6)
+        bench.peak(end + 5, 10, 2478)
+        to_sample(bench, end + 40)
+        bench.command("wait_admit %x" % (burst + 1))
+        bench.command("wait 20")
+        end_index, hypothesis = bench.scheduler.admissions[-1]
+        cell_id, metric = cells[hypothesis]
+        bench.cell(cell_id, metric, 4 - burst)
+        bench.block(burst, 1700 + burst, 2700 + 5 * burst)
+        to_sample(bench, end + 900)
+        bench.done()
+    to_sample(bench, 4400)
+    bench.read(0x000C)
+    for word in range(32, 35):
+        bench.read(0x4000 + word)
+    return bench
+
+
+# ----------------------------------------------------------------------------
+# Scenarios: a fifth cell while four slots are filling
+# ----------------------------------------------------------------------------
+def served_block(bench, cell_id, hypothesis, end, block_index, wait=True):
+    """One candidate through the chain: peak, admission, cell and block."""
+    to_sample(bench, end + 1)
+    bench.peak(end, hypothesis, 6000)
+    to_sample(bench, end + 12)
+    bench.command("wait_admit %x" % len(bench.scheduler.admissions))
+    bench.command("wait 20")
+    bench.cell(cell_id, 6000, 3)
+    bench.block(block_index, 0x1000 + end, 0x20, wait=wait)
+    if wait:
+        bench.done()
+
+
+def scenario_eviction():
+    bench = Bench()
+    start(bench, clear_cells=True)
+    bench.write(0x0005, 7310)
+    bench.write(0x0008, 4)
+    bench.command("ready_random 1")
+
+    # Only the oldest slot leaves at cell 83's block, and cell 753's second
+    # block joins its first in one slot.
+    for cell_id, hypothesis, end, block_index in ((581, 11, 442, 0), (753, 0, 1576, 1),
+                                                   (529, 6, 2706, 2), (676, 8, 3855, 3),
+                                                   (83, 12, 4990, 4), (753, 0, 6130, 5)):
+        served_block(bench, cell_id, hypothesis, end, block_index)
+    to_sample(bench, 7330)
+    bench.read(0x4001)
+    return bench
+
+
+def scenario_eviction_phase():
+    bench = Bench()
+    start(bench, clear_cells=True)
+    bench.write(0x0005, 1200)
+    bench.write(0x0008, 4)
+    bench.write(0x0007, 2)
+    bench.write(0x4000, 1 | (581 << 1) | (1 << 11) | (40 << 12))
+    bench.write(0x4001, 1 | (753 << 1) | (1 << 11) | (90 << 12))
+
+    # Burst 0: two known cells combine across bursts and two unknown cells
+    # fill the other slots, which the burst end closes. The first of them
+    # is held in sending while cell 83's block of burst 1 is decided, so no
+    # slot is evicted and the known slots keep combining.
+    for cell_id, hypothesis, end, block_index in ((581, 11, 150, 0), (753, 0, 350, 1),
+                                                   (529, 6, 550, 2), (676, 8, 750, 3)):
+        served_block(bench, cell_id, hypothesis, end, block_index)
+    bench.send_hold(1)
+    served_block(bench, 83, 12, 1300, 4, wait=False)
+    bench.command("wait 40")
+    bench.send_hold(0)
+    bench.command("wait_combine %x" % len(bench.scheduler.combines))
+    bench.command("wait 40")
+    bench.done()
+    served_block(bench, 581, 11, 1500, 5)
+    served_block(bench, 753, 0, 1700, 6)
+    to_sample(bench, 2420)
+    bench.read(0x4000)
+    bench.read(0x4001)
+    return bench
+
+
+# ----------------------------------------------------------------------------
+# Scenario: the raised threshold of a sequence, windows on time and late
+# ----------------------------------------------------------------------------
+def scenario_threshold():
+    bench = Bench()
+    start(bench, clear_cells=True)
+    bench.write(0x0008, 12)
+    bench.write(0x0003, 1000)
+    bench.busy(1)
+
+    # On time, PEAK_HOLD 12: window 643 still compares sequence 1 against
+    # the metric of window 631, and window 644 against THRESHOLD.
+    bench.metrics(631, {7: 3000})
+    bench.metrics(640, {8: 2500})
+    bench.metrics(643, {9: 2600, 12: 1500})
+    bench.metrics(644, {8: 2000})
+    to_sample(bench, 620)
+    bench.windows(1, 0)
+    to_sample(bench, 660, WINDOW_SPACING)
+    bench.windows(0)
+
+    # Three samples late, PEAK_HOLD 2: window 1265 keeps sequence 1 at 4,284
+    # and takes hypothesis 13, and window 1266 takes hypothesis 7.
+    bench.write(0x0008, 2)
+    bench.metrics(1263, {7: 4284})
+    bench.metrics(1264, {7: 4100})
+    bench.metrics(1265, {6: 4200, 13: 2500})
+    bench.metrics(1266, {7: 4009, 13: 3000})
+    to_sample(bench, 1250)
+    bench.windows(1, 3)
+    to_sample(bench, 1280, WINDOW_SPACING)
+    bench.windows(0)
+    to_sample(bench, 1600)
+    bench.read(0x000C)
+    return bench
+
+
 def main():
     out = sys.argv[1]
     os.makedirs(out, exist_ok=True)
     scenarios = {
         "ring": scenario_ring(),
         "resets": scenario_resets(),
+        "short_resets": scenario_short_resets(),
         "fairness": scenario_fairness(),
         "sequences": scenario_sequences(),
         "combining": scenario_combining(),
         "hold": scenario_hold(),
+        "alternation": scenario_alternation(),
+        "eviction": scenario_eviction(),
+        "eviction_phase": scenario_eviction_phase(),
+        "threshold": scenario_threshold(),
     }
     measure_bench, cases = scenario_measure()
     for name, bench in scenarios.items():

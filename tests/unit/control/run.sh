@@ -15,7 +15,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY -W
   -y "$root/rtl" -y "$root/tb/macros" -y "$root/tb/cells" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; exit 1; }
 
-scenarios="ring resets fairness sequences combining hold measure"
+scenarios="ring resets short_resets fairness sequences combining hold measure alternation eviction
+  eviction_phase threshold"
 for name in $scenarios; do
   "$work/obj/Vtb_control" +commands="$work/$name.txt" +log="$work/$name.log" > "$work/$name.out" 2>&1 \
     || echo "simulation of $name ended with an error"

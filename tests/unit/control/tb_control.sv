@@ -81,6 +81,19 @@ module tb_control;
   reg          report_ready = 1'b1;
   reg          ready_random = 1'b0;
   reg  [15:0]  ready_lfsr = 16'hACE1;
+  reg          send_held = 1'b0;
+
+  // Array stand-in and peak unit
+  reg          write_valid = 1'b0;
+  reg  [11:0]  array_next_end = 12'd0;
+  reg          result_valid = 1'b0;
+  reg  [11:0]  result_end_index = 12'd0;
+  wire [2:0]   result_select;
+  wire [191:0] result_data;
+  wire         result_taken;
+  wire [11:0]  window_next_end;
+  wire         unit_peak_valid;
+  wire [33:0]  unit_peak_record;
 
   // ==========================================================================
   // Units under test
@@ -163,14 +176,15 @@ module tb_control;
     .scan_en                 (1'b0),
     .sample_count            (sample_count),
     .newest_index            (newest_index),
+    .window_next_end         (window_next_end),
     .threshold_setting       (threshold_setting),
     .mask_setting            (mask_setting),
     .burst_period            (burst_period),
     .search_window           (search_window),
     .combine_period          (combine_period),
     .peak_hold               (peak_hold),
-    .peak_valid              (peak_valid),
-    .peak_record             (peak_record),
+    .peak_valid              (peak_valid | unit_peak_valid),
+    .peak_record             (unit_peak_valid ? unit_peak_record : peak_record),
     .peak_address            (9'd0),
     .peak_threshold          (peak_threshold),
     .peak_mask               (peak_mask),
@@ -328,11 +342,88 @@ module tb_control;
     .access_read_data   (access_read_data)
   );
 
+  cse_peak u_peak (
+    .clk                 (clk_core_root),
+    .reset               (core_reset),
+    .scan_en             (1'b0),
+    .quarter_phase       (quarter_phase),
+    .write_valid         (write_valid),
+    .write_index         (newest_index),
+    .result_valid        (result_valid),
+    .result_group        (result_end_index[0]),
+    .result_end_index    (result_end_index),
+    .result_select       (result_select),
+    .result_data         (result_data),
+    .result_taken        (result_taken),
+    .peak_threshold      (peak_threshold),
+    .peak_mask           (peak_mask),
+    .array_next_end      (array_next_end),
+    .window_next_end     (window_next_end),
+    .peak_valid          (unit_peak_valid),
+    .peak_record         (unit_peak_record),
+    .peak_address        (),
+    .candidate_request   (1'b0),
+    .candidate_address   (9'd0),
+    .candidate_done      (),
+    .candidate_read_data ()
+  );
+
+  // ==========================================================================
+  // Array stand-in
+  // ==========================================================================
+  // Each sample write ends the window window_lag samples older three cycles
+  // later, and the next end moves on one cycle before it, as in the array.
+  // While windows_on is set that window is drained, with the metrics of its
+  // line of window_metrics in lanes 0 and 2 of each batch.
+  reg  [255:0] window_metrics [0:4095];
+  reg          windows_on = 1'b0;
+  reg  [11:0]  window_lag = 12'd0;
+  reg  [11:0]  window_due = 12'd0;
+  reg  [1:0]   window_timer = 2'd0;
+  reg          window_pending = 1'b0;
+  integer      window;
+
+  initial begin
+    for (window = 0; window < 4096; window = window + 1)
+      window_metrics[window] = 256'd0;
+  end
+
+  function automatic [191:0] window_batch(input [255:0] metrics, input [2:0] batch);
+    begin
+      window_batch         = 192'd0;
+      window_batch[23:0]   = {metrics[32 * batch +: 16], 8'd0};
+      window_batch[119:96] = {metrics[32 * batch + 16 +: 16], 8'd0};
+    end
+  endfunction
+
+  assign result_data = window_batch(window_metrics[result_end_index], result_select);
+
+  always @(posedge clk_core_root) begin
+    if (result_taken)
+      result_valid <= 1'b0;
+    if (write_valid) begin
+      window_pending <= 1'b1;
+      window_timer   <= 2'd0;
+      window_due     <= newest_index - window_lag;
+    end else if (window_pending) begin
+      window_timer <= window_timer + 2'd1;
+      if (window_timer == 2'd1)
+        array_next_end <= window_due + 12'd1;
+      if (window_timer == 2'd2) begin
+        window_pending <= 1'b0;
+        if (windows_on) begin
+          result_valid     <= 1'b1;
+          result_end_index <= window_due;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Core memory windows
   // ==========================================================================
-  // Replica words answer after 120 quarter periods, as a read that waits
-  // for a stall of the array, and a write is refused while the search runs.
+  // Replica words answer after 120 quarter periods, later than the array
+  // answers any read, and a write is refused while the search runs.
   reg [29:0] replica_memory [0:255];
   reg        replica_served = 1'b0;
   integer    replica_wait = 0;
@@ -376,10 +467,12 @@ module tb_control;
 
   always @(posedge clk_quarter_root) begin
     send_done <= 1'b0;
-    if (send_wait == 1)
+    if (send_wait == 1 && !send_held) begin
       send_done <= 1'b1;
-    if (send_wait > 0)
+      send_wait <= 0;
+    end else if (send_wait > 1) begin
       send_wait <= send_wait - 1;
+    end
     if (send_valid)
       send_wait <= 12;
   end
@@ -397,6 +490,8 @@ module tb_control;
   always @(posedge clk_core_root) begin
     if (report_valid && report_ready)
       $fdisplay(log_file, "report %016x", report_data);
+    if (result_taken)
+      $fdisplay(log_file, "drain %03x %012x", result_end_index, u_peak.threshold);
   end
 
   // Ready held low for runs of core cycles, from a shift register
@@ -418,6 +513,8 @@ module tb_control;
     end
     if (send_valid)
       $fdisplay(log_file, "send %0d", send_slot);
+    if (unit_peak_valid)
+      $fdisplay(log_file, "peak %09x", unit_peak_record);
     if (!quarter_reset && peak_threshold != last_threshold)
       $fdisplay(log_file, "threshold %012x", peak_threshold);
     if (!quarter_reset)
@@ -541,6 +638,9 @@ module tb_control;
       end else if (command == "ring_cycles") begin
         read_arguments(1);
         repeat (argument[0]) @(posedge clk_ring);
+      end else if (command == "core_cycles") begin
+        read_arguments(1);
+        repeat (argument[0]) @(posedge clk_core);
       end else if (command == "wait") begin
         read_arguments(1);
         repeat (argument[0]) @(posedge clk_quarter_root);
@@ -573,8 +673,29 @@ module tb_control;
           @(posedge clk_core); #1;
           newest_index = sample_count[11:0];
           sample_count = sample_count + 24'd1;
-          repeat (argument[1]) @(posedge clk_core);
+          write_valid  = 1'b1;
+          repeat (argument[1]) begin
+            @(posedge clk_core); #1;
+            write_valid = 1'b0;
+          end
         end
+        if (write_valid) begin
+          @(posedge clk_core); #1;
+          write_valid = 1'b0;
+        end
+      end else if (command == "windows") begin
+        read_arguments(2);
+        @(posedge clk_core); #1;
+        windows_on = argument[0][0];
+        window_lag = argument[1][11:0];
+      end else if (command == "metrics") begin
+        read_arguments(16);
+        for (step = 0; step < 15; step = step + 1)
+          window_metrics[argument[0][11:0]][16 * step +: 16] = argument[step + 1][15:0];
+      end else if (command == "send_hold") begin
+        read_arguments(1);
+        @(posedge clk_quarter_root); #1;
+        send_held = argument[0][0];
       end else if (command == "peak") begin
         read_arguments(1);
         @(posedge clk_quarter_root); #1;
