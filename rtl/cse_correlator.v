@@ -380,14 +380,28 @@ module cse_correlator (
 
   reg  [1:0]  ring_state;
   reg         ring_refuse;
+  reg         ring_match;
+  wire        ring_waiting;
   wire        ring_locked;
   wire        ring_serve;
   wire        ring_access;
   wire [31:0] replica_word;
 
-  assign ring_locked = sweep_active | search_enable | job_pending;
-  assign ring_serve  = (ring_state == RING_IDLE) & replica_request & ~issue_valid;
-  assign ring_access = ring_serve & ~(replica_write & ring_locked);
+  // A read takes its word from group A's own read of that address instead
+  // of waiting for a stall, which a stream at 128 cycles or an overload may
+  // never give. The match is formed from tap, one cycle ahead of issue_tap.
+  always @(posedge clk) begin
+    if (control_reset)
+      ring_match <= 1'b0;
+    else
+      ring_match <= replica_request & ~replica_write & (tap == replica_address);
+  end
+
+  // A refused write does not use the memory and is answered at once.
+  assign ring_waiting = (ring_state == RING_IDLE) & replica_request;
+  assign ring_locked  = sweep_active | search_enable | job_pending;
+  assign ring_serve   = ring_waiting & (~issue_valid | ring_match | (replica_write & ring_locked));
+  assign ring_access  = ring_waiting & ~issue_valid & ~(replica_write & ring_locked);
 
   cse_sram_256x32 u_replica (
     .clk        (clk),

@@ -111,12 +111,15 @@ module cse_regs (
     .q   (request_synchronized)
   );
 
-  // A request that is high when the block leaves reset is stale.
+  // A request that is high when the block leaves reset is stale. The rule
+  // is held while the engine is not ready, because a request raised during
+  // a short reset may pass the synchronizer only after the release. The
+  // node lowers it within three ring cycles, long before the engine is ready.
   reg       waiting_low;
   reg [2:0] state;
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset || !engine_ready)
       waiting_low <= 1'b1;
     else if (!request_synchronized)
       waiting_low <= 1'b0;

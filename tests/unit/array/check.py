@@ -16,6 +16,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "mo
 
 from cse_model import array  # noqa: E402
 
+# Core cycles from the rise of replica_request to the rise of replica_done:
+# the access within 256 cycles, its capture, and the next quarter edge.
+REPLICA_DONE_BOUND = 260
+
 
 class Checker:
     def __init__(self, directory):
@@ -78,9 +82,14 @@ class Checker:
                     self.fail("sample %d dropped %d with next end %d" % (next_index, drop, next_end))
                 self.counts["taken"] = self.counts.get("taken", 0) + 1
             elif tag == "Q":
-                write, address, data, refused, read = (int(value) if value not in "xz" else None
-                                                       for value in fields[1:6])
+                write, address, data, refused, read, cycles = (int(value) if value not in "xz" else None
+                                                               for value in fields[1:7])
                 self.counts["replica"] += 1
+                if cycles is not None:
+                    self.counts["replica_cycles_max"] = max(self.counts.get("replica_cycles_max", 0), cycles)
+                if cycles is None or cycles > REPLICA_DONE_BOUND:
+                    self.fail("replica %s %s done after %s core cycles, bound %d"
+                              % ("write" if write else "read", address, cycles, REPLICA_DONE_BOUND))
                 if write:
                     expected = refused_expect.pop(0) if refused_expect else None
                     if expected is not None and refused != expected:

@@ -306,8 +306,35 @@ def sequences():
     return case
 
 
+def replica():
+    """Ring accesses of the replica memory while group A never waits."""
+    case = Case(8)
+    case.noise(700, 6000, 128)
+    case.noise(100, 6000, REAL_TIME_SPACING)
+    case.noise(2000, 6000, 4)
+    case.noise(300, 6000, REAL_TIME_SPACING)
+    case.expect["first_window"] = 255
+    case.expect["drops_seen"] = True
+
+    case.at(0, READY, 1)
+    case.load_replicas(0)
+    case.threshold(0, 2600)
+    case.at(0, SEARCH, 1)
+
+    # Accesses at spacings of 128 and 4 cycles
+    for sample in (400, 1200, 2400):
+        for address in (sample % 256, 0, 255, 128):
+            case.at(sample, REPLICA_READ, address)
+        case.at(sample, REPLICA_WRITE, 7, 0x2AAAAAAA)
+        case.expect["refused"].append(1)
+        case.at(sample, REPLICA_READ, 7)
+        case.at(sample, STATUS)
+    case.at(3090, STATUS)
+    return case
+
+
 CASES = {"reset": reset, "workload": workload, "overload": overload, "stopstart": stopstart,
-         "limit": limit, "fast": fast, "sequences": sequences}
+         "limit": limit, "fast": fast, "sequences": sequences, "replica": replica}
 
 
 if __name__ == "__main__":

@@ -13,7 +13,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/unit/array
 BUILD=${BUILD:-$ROOT/build/array/unit}
 PYTHON=${PYTHON:-python3}
-CASES=${*:-"workload overload stopstart limit fast reset sequences"}
+CASES=${*:-"workload overload stopstart limit fast reset sequences replica"}
 
 mkdir -p "$BUILD"
 cd "$ROOT"

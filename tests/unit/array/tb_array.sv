@@ -254,6 +254,8 @@ module tb_array;
     .result_taken        (result_taken),
     .peak_threshold      (peak_threshold),
     .peak_mask           (peak_mask),
+    .array_next_end      (array_next_end),
+    .window_next_end     (),
     .peak_valid          (peak_valid),
     .peak_record         (peak_record),
     .peak_address        (peak_address),
@@ -324,6 +326,16 @@ module tb_array;
       last_written <= 12'hFFF;
     else if (write_valid)
       last_written <= write_index;
+  end
+
+  // Core cycles from the rise of replica_request to the rise of replica_done
+  integer replica_cycles;
+
+  always @(posedge clk_core_root) begin
+    if (core_reset || !replica_request)
+      replica_cycles <= 0;
+    else if (!replica_done)
+      replica_cycles <= replica_cycles + 1;
   end
 
   always @(posedge clk_quarter_root) begin
@@ -419,7 +431,7 @@ module tb_array;
         2: begin
           if (replica_done) begin
             replica_request <= 1'b0;
-            $fdisplay(log_file, "Q %0d %0d %0d %0d %0d", replica_write, replica_address, replica_write_data, replica_refused, replica_read_data);
+            $fdisplay(log_file, "Q %0d %0d %0d %0d %0d %0d", replica_write, replica_address, replica_write_data, replica_refused, replica_read_data, replica_cycles);
             command         <= command + 1;
             state           <= 0;
           end
