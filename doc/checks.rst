@@ -147,7 +147,7 @@ Run on                          2,000       known
 ==============================  ==========  =================================
 
 The reset value of all three outputs is 0. The first 1,000 cycles after the
-release lie within the memory clear (about 1,100 cycles), during which the
+release lie within the memory clear (1,038 to 1,040 cycles), during which the
 block must not be ready. report_valid and llr_valid are sampled at the
 falling edge of clk_core and ring_out_frame at that of clk_ring. The block has
 no ready output. Unknown bits left on report_data, llr_data and

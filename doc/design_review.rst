@@ -56,8 +56,8 @@ The plan was reviewed before design work by reviews that had only the requiremen
    * - R9
      - medium
      - The estimator and the ring had no replica-memory cycles, and ring reads could not be answered in the same frame.
-     - Estimator lanes follow the array's sweep. Ring reads of the replica memory use group A's stall cycles. Ring reads are collected by a poll frame.
-     - Bench run redirect (ring read during a search returns the written word).
+     - Estimator lanes follow the array's sweep. A ring read of the replica memory takes its word from group A's own read of that word or from a cycle without an array read, so it is performed within 256 core cycles at every sample spacing. Ring reads are collected by a poll frame.
+     - Bench runs redirect (ring read during a search returns the written word) and replica_read (reads at 128-cycle spacing and in overload), array unit test case replica.
    * - R10
      - medium
      - The replica memory could be reloaded while the array runs, so windows mixed two replica sets.

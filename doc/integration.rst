@@ -75,7 +75,7 @@ The figures below are those of release 1.0.1 (eco run 2, commit f7a2e3d), made b
 3 Resets
 ========
 
-rst_core_n and rst_ring_n are active low and may be asserted and released at any time. Both edges are synchronized inside the block, so the top level needs no reset synchronizer of its own. A core reset takes effect about three core cycles after the port falls, and the engine is ready again about 1,100 core cycles after the port rises. A ring reset takes effect two ring cycles after the port falls, and the node takes frames again two ring cycles after it rises. Each reset acts alone, as the interface document's section 8 gives.
+rst_core_n and rst_ring_n are active low and may be asserted and released at any time. Both edges are synchronized inside the block, so the top level needs no reset synchronizer of its own. A core reset takes effect about three core cycles after the port falls, and the engine is ready again, and takes its first sample, 1,038 to 1,040 core cycles after the port rises. A ring reset takes effect two ring cycles after the port falls, and the node takes frames again two ring cycles after it rises. Each reset acts alone, as the interface document's section 8 gives.
 
 4 Port Timing
 =============

@@ -40,7 +40,7 @@ The block has these ports. Every input and output has a register next to its pin
 2 Readiness
 ===========
 
-The engine is ready when the core domains have left reset and the hardware clear of the LLR and measurement memories has ended (section 8). While it is not ready, sample_valid is ignored, report_valid and llr_valid are low, and every ring access to this node is answered not ready. STATUS.engine_ready shows the state. The measurement clear takes 256 clk_quarter cycles, so the engine is ready about 1,100 core cycles after rst_core_n rises.
+The engine is ready when the core domains have left reset and the hardware clear of the LLR and measurement memories has ended (section 8). While it is not ready, sample_valid is ignored, report_valid and llr_valid are low, and every ring access to this node is answered not ready. STATUS.engine_ready shows the state. The measurement clear takes 256 clk_quarter cycles, so the engine is ready 1,038 to 1,040 core cycles after rst_core_n rises. Its first sample is the one with sample_valid high at the 1,039th rising edge of clk_core after the rise, or at the 1,040th when the rise is too close to the first edge to be synchronized on it.
 
 3 Sample Port
 =============
@@ -85,7 +85,7 @@ Bits 63:60 give the report type.
    0x3     drop report
    ======  =====================
 
-A cell report is sent for every candidate whose chain has ended, after the broadcast-channel block has been combined.
+A cell report is sent for every candidate whose block has been given its LLR slot, once its combining has started.
 
 .. table:: Cell report (type 0x1)
 
@@ -116,7 +116,7 @@ A measurement report is sent after each update of a measurement entry, with the 
    21:0     quality sum, saturating
    =======  =============================================================
 
-A drop report is sent for a candidate that is not taken through the chain.
+A drop report is sent for a candidate that is not taken through the chain. While the report port is stalled, a peak that must displace a held candidate (section 7.2) can be dropped without a report. It is counted in ADMIT_COUNT's dropped field.
 
 .. table:: Drop report (type 0x3)
 
@@ -134,7 +134,7 @@ A drop report is sent for a candidate that is not taken through the chain.
 5 LLR Port
 ==========
 
-An LLR slot is sent as 55 beats of 128 bits, a header and then 54 beats of LLRs, each beat held until a cycle with llr_ready high. The port has a two-entry buffer. Slots are sent one at a time, in the order in which they are closed.
+An LLR slot is sent as 55 beats of 128 bits, a header and then 54 beats of LLRs, each beat held until a cycle with llr_ready high. The port has a two-entry buffer. Slots are sent one at a time. Of the closed slots, the one started first is sent first.
 
 .. table:: LLR header beat
 
@@ -245,8 +245,8 @@ Four memories are mapped into the address space.
    ===============  =================  ====  ======================================================
    0x1000 - 0x10FF  replicas           RW    tap k at 0x1000 + k; bit 2h is the in-phase sign and
                                              bit 2h+1 the quadrature sign of hypothesis h, 1 for
-                                             negative; bits 63:30 zero. Writes are refused while
-                                             the search runs.
+                                             negative; bits 63:30 read as zero and are ignored
+                                             on write. Writes are refused while the search runs.
    0x2000 - 0x21FF  peak candidates    RO    address bit 8 selects the bank; bits 33:0 a record
    0x3000 - 0x30FF  measurements       RW    entry 8 x (cell list entry) + beam
    0x4000 - 0x407F  cell list          RW    section 7.4
@@ -271,16 +271,16 @@ Setting CONTROL.search_enable starts the array on the next window, and clearing 
 
 A correlation peak spreads over several windows, so the engine raises its threshold for a while after each candidate. It keeps one effective threshold for each primary sequence N_ID2 (hypotheses 0 to 4, 5 to 9 and 10 to 14). In a window, a hypothesis takes part when its HYPOTHESIS_MASK bit is set and its metric exceeds the effective threshold of its own primary sequence. The largest metric among those, the lowest hypothesis on a tie, becomes a candidate.
 
-After a candidate of primary sequence s, the effective threshold of s becomes that candidate's metric for the next PEAK_HOLD samples, so that only a larger metric of s nearby replaces it, and then returns to THRESHOLD. A candidate never raises the threshold of another primary sequence. The thresholds and the mask are taken when the peak unit starts to drain a window, so a change applies from the next window, one sample later. For each primary sequence, only the candidate that is not replaced within the hold goes to admission.
+After a candidate of primary sequence s, the effective threshold of s becomes that candidate's metric for the windows that end on the next PEAK_HOLD samples (windows e + 1 to e + PEAK_HOLD after a candidate in window e, however late they end), so that only a larger metric of s nearby replaces it, and then returns to THRESHOLD. A candidate never raises the threshold of another primary sequence. The thresholds and the mask are taken when the peak unit starts to drain a window, so a change applies from the next window, one sample later. For each primary sequence, only the candidate that is not replaced within the hold goes to admission.
 
 Two cells of one primary sequence whose blocks end within PEAK_HOLD samples of each other give one peak, because the array cannot tell the later block from a delayed path of the earlier one. Only the larger peak becomes a candidate, so the weaker cell is not served in such a burst. Cells of different primary sequences are held apart and are both candidates however close their blocks lie.
 
 7.3 Admission
 -------------
 
-Candidates wait in a queue of eight. The chain takes one candidate at a time. When it is free, the scheduler admits the waiting candidate whose timing was served longest ago, and among equals the one with the largest metric. Two candidates have the same timing when their primary sequences are equal and their end indices modulo BURST_PERIOD lie within 8 samples of each other. A candidate is admitted only while at most 256 samples have been written after its end sample, and one that waits longer is dropped with reason 0. A candidate that arrives to a full queue is dropped with reason 2, unless its metric is larger than the smallest in the queue, which is then dropped in its place.
+Candidates wait in a queue of eight. The chain takes one candidate at a time. When it is free, the scheduler admits the waiting candidate whose timing was served longest ago, and among equals the one with the largest metric. Two candidates have the same timing when their primary sequences are equal and their end indices modulo BURST_PERIOD lie within 8 samples of each other. A candidate is admitted only while at most 256 samples have been written after its end sample, and one that waits longer is dropped with reason 0. While the chain is free, a candidate that enters the queue waits for the candidates of other primary sequences that are in their peak holds at that moment, until they leave their holds, so that candidates of blocks that overlap are chosen together. A hold ends when PEAK_HOLD + 5 samples have been written after the held candidate's end sample, or earlier when a later peak of its sequence displaces it, and every admission ends the wait. No candidate waits once a waiting candidate has 224 samples written after its end sample. Two candidates of different primary sequences whose end samples are d samples apart are therefore chosen together when d is 0, or when d is at most PEAK_HOLD + 4 and at most 219 - PEAK_HOLD (12 at PEAK_HOLD 8). A candidate that arrives to a full queue is dropped with reason 2, unless its metric is larger than the smallest in the queue, which is then dropped in its place.
 
-Two cells whose blocks overlap in every burst are therefore served in turn, one in each burst, when their primary sequences differ. For example, cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart are served in alternate bursts, the stronger first.
+Two cells whose blocks overlap in every burst are therefore served in turn, one in each burst, when their primary sequences differ and, if the chain is free when they arrive, their blocks end within that distance. For example, cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart are served in alternate bursts, the stronger first.
 
 7.4 Cell List and Combining
 ---------------------------
@@ -303,9 +303,9 @@ Entries 0 to 31 of the cell list are the tracked cells, and entries 32 to 127 ho
    63:53    zero
    =======  ==============================================================
 
-A new cell identity takes the lowest free entry. When all 32 are taken, the cell is reported with no measurement. The burst counter counts ended burst periods from reset. Once the host has written a cell's frame phase p with FRAME_PHASE, the frame number of the burst with counter b is taken as (p + 2b) mod 1024. FRAME_PHASE updates only those two fields, in order with the scheduler's own updates.
+A new cell identity takes the lowest free entry. When all 32 are taken, the cell is reported with no measurement. The burst counter counts ended burst periods from reset. Once the host has written a cell's frame phase p with FRAME_PHASE, the frame number of the burst with counter b is taken as (p + 2b) mod 1024. FRAME_PHASE updates only those two fields, in order with the scheduler's own updates. A ring write stores all 64 bits. An update by the scheduler writes bits 63:53 as zero.
 
-Blocks of one burst of one cell are always combined in one slot. Without a frame phase, a slot holds one burst and is sent when the burst period ends. With a frame phase, a slot combines COMBINE_PERIOD bursts, each corrected by the codeword difference between its frame number and the slot's first, and is then sent. A slot is also sent when a fifth cell needs a slot, the oldest first.
+Blocks of one burst of one cell are always combined in one slot. Without a frame phase, a slot holds one burst and is sent when the burst period ends. With a frame phase, a slot combines COMBINE_PERIOD bursts, each corrected by the codeword difference between its frame number and the slot's first, and is then sent. When a fifth cell needs a slot and none is free, the oldest filling slot is closed and sent, unless a slot is already closed or being sent, and the block waits for a free slot. A fifth cell therefore sends at most one filling slot early, and the other slots go on filling.
 
 8 Resets
 ========
@@ -327,9 +327,11 @@ Requests can meet on these resources. The table gives the outcome.
    sample buffer bank      ingress write, group A, group B,     the ingress write is performed, and the array waits one
                            estimator lanes, transform loads     cycle if it needed that bank; the groups and the estimator
                                                                 lanes never need one bank together; loads take free cycles
-   replica memory          array, ring read, ring write         the array first; a ring read waits for a cycle in which
-                                                                group A stalls; a ring write is refused while the search
-                                                                runs
+   replica memory          array, ring read, ring write         the array first; a ring read takes its word from group
+                                                                A's own read of that word or a cycle in which the array
+                                                                does not read, so it is performed within 256 core cycles
+                                                                of reaching the array at every sample spacing; a ring
+                                                                write is refused while the search runs
    peak candidate banks    peak unit, ring read                 the peak unit first; the read waits for a free cycle
    LLR memory              clear, channel store, combining,     clear before all else, then the channel store, then
                            slot output                          combining, then output

@@ -245,7 +245,9 @@ At the last tap of a real window every search lane of the group loads its result
 4.10 Replica Window Access
 --------------------------
 
-A replica access holds replica_request until replica_done, which is high for one quarter period with replica_read_data and replica_refused. A write is refused, with nothing written, while the sweep is active, search_enable is high or an estimator job is pending. Otherwise it is written in the first cycle in which the array issues no replica read. A read is performed in the first cycle in which the array issues no replica read, which is a cycle in which group A stalls or the sweep is idle. The done pulse starts at the next quarter edge. A request that is still high at the edge at which done falls is taken as a new request.
+A replica access holds replica_request until replica_done, which is high for one quarter period with replica_read_data and replica_refused. A write is refused, with nothing written, while the sweep is active, search_enable is high or an estimator job is pending, and the refusal does not wait for a free cycle. Otherwise the write is performed in the first cycle in which the array issues no replica read, which is the cycle in which the request is seen or the next, because no step is issued after the sweep has stopped.
+
+A read is performed in the first cycle in which the array issues no replica read, or in which group A reads the requested word itself, and in that case it takes the word from group A's read. The match of the requested address with the tap is registered (ring_match) in the cycle before that read, so it serves from the second cycle of the request on. Group A reads the 256 words in turn, one in each step, so a read is performed at most 256 core cycles after replica_request rises, at every sample spacing and in an overload. The word is captured in the next cycle, and the done pulse starts at the quarter edge after that. Because replica_request rises at a quarter edge, replica_done rises one quarter period after it when the read is performed at once, and at most 65 quarter periods (260 core cycles) after it in every case. A request that is still high at the edge at which done falls is taken as a new request.
 
 4.11 Clock Gating
 -----------------
@@ -394,8 +396,8 @@ The findings that concern these units are answered as follows.
    R8     result register in every search lane and an eight-cycle drain
           within the 24-cycle budget (sections 4.9, 5.4)
    R9     estimator lanes follow the sweep and need no replica reads; ring
-          reads of the replica memory use cycles without an array read
-          (sections 4.8, 4.10)
+          reads of the replica memory use a cycle without an array read or
+          group A's own read of the word (sections 4.8, 4.10)
    R10    replica writes refused while the sweep runs, search_enable is set
           or an estimator job is pending (section 4.10)
    R11    the lane's prefix adder is counted in section 8
@@ -424,8 +426,12 @@ The unit test ``tests/unit/array`` runs the four units and the clock generator t
    fast        1,500 samples 127 cycles apart, which must see drops
    reset       a core reset at sample 638 during a load and an estimator job,
                after which the whole case runs again from sample 0
+   replica     search on throughout, 700 samples 128 cycles apart, 100 at
+               7.68 Msps, 2,000 samples 4 cycles apart and 300 at 7.68 Msps,
+               with five replica reads and a refused write at samples 400,
+               1,200 and 2,400
    ==========  ================================================================
 
-The checks are the 30 lane results of every drained window, the group and end of each window and the first window after each reset (255), the peak records and addresses in order, the partial correlations of each admission, the load samples or the overwritten outcome, the replica and candidate window data, the drop decision of every taken sample against array_next_end, that the written samples are the inputs in order less the dropped ones, drop_count, overrun, sample_count and newest_index, and in the workload and limit cases that every peak came from a window that ended on time. The RTL assertions of section 7 are active in every run.
+The checks are the 30 lane results of every drained window, the group and end of each window and the first window after each reset (255), the peak records and addresses in order, the partial correlations of each admission, the load samples or the overwritten outcome, the replica and candidate window data, the time from replica_request to replica_done of every replica access against the bound of section 4.10, the drop decision of every taken sample against array_next_end, that the written samples are the inputs in order less the dropped ones, drop_count, overrun, sample_count and newest_index, and in the workload and limit cases that every peak came from a window that ended on time. The RTL assertions of section 7 are active in every run.
 
-All six cases pass, in two-state and in four-state simulation. The workload case drained 1,245 windows and 642 peaks, all on time, with a largest latency of 23 cycles from the last sample's write to the capture of peak_valid. Each check was also seen to fail on a mutated copy of the RTL: a wrong operand sign in the lane, a delay of 127 steps, a lost saturation flag, no write forwarding, the estimator split at tap 128, a drop limit of 5 and a group B offset of 127 taps (which the bank assertions stopped).
+The cases pass, in two-state and in four-state simulation. The workload case drained 1,245 windows and 642 peaks, all on time, with a largest latency of 23 cycles from the last sample's write to the capture of peak_valid. In the replica case the longest replica access took 248 core cycles from replica_request to replica_done. Each check was also seen to fail on a mutated copy of the RTL: a wrong operand sign in the lane, a delay of 127 steps, a lost saturation flag, no write forwarding, the estimator split at tap 128, a drop limit of 5, a group B offset of 127 taps (which the bank assertions stopped) and ring reads that wait for a cycle without an array read.

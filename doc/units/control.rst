@@ -62,9 +62,9 @@ The rules for a peak of sequence s, end e and metric m, with a held candidate H_
    a peak of sequence s
    ==========================================  ===========================================
 
-peak_threshold holds three 16-bit thresholds, sequence s in bits 16s + 15 to 16s. The scheduler drives the field of sequence s with m_H of H_s while (newest_index - e_H) mod 4096 <= PEAK_HOLD, and with THRESHOLD otherwise. peak_mask is HYPOTHESIS_MASK. Both are registers. The peak unit takes them when it starts to drain a window, so windows drained before the update still compare against the previous thresholds, and the scheduler's own comparison above removes the smaller peaks that they give. This answers finding R2: a change applies from the next window, and no window waits for it.
+peak_threshold holds three 16-bit thresholds, sequence s in bits 16s + 15 to 16s. They are formed for the window that ends next, n, which the peak unit passes on from the array's array_next_end in window_next_end, a core register loaded only at quarter edges. The scheduler drives the field of sequence s with m_H of H_s while (n - e_H) mod 4096 <= PEAK_HOLD, and with THRESHOLD otherwise, so windows e_H + 1 to e_H + PEAK_HOLD compare sequence s against m_H and window e_H + PEAK_HOLD + 1 against THRESHOLD, however late the windows end. The array names the next window at least 127 core cycles before that window ends and moves on one cycle before it ends, and a new value reaches peak_threshold 9 to 12 core cycles after it moves, so the thresholds that the peak unit takes at the first drain cycle, one cycle after the window ends, are those of the drained window. peak_mask is HYPOTHESIS_MASK. Both are registers. The peak unit takes them when it starts to drain a window, so windows drained before the update still compare against the previous thresholds, and the scheduler's own comparison above removes the smaller peaks that they give. This answers finding R2: a change applies from the next window, and no window waits for it.
 
-The release margin of 4 samples covers the most written samples that can wait for the array (the drop rule of the ingress), so the peak of the last window of the hold has reached the scheduler when H_s is released. A peak hold above 251 samples therefore releases every held candidate after the admission limit of section 2.5, and it is dropped as late.
+The release margin of 4 samples covers the most written samples that can wait for the array (the drop rule of the ingress), so the last window of the hold has been drained, with m_H as its threshold, and its peak has reached the scheduler when H_s is released. A peak hold above 251 samples therefore releases every held candidate after the admission limit of section 2.5, and it is dropped as late.
 
 A peak is captured at the first quarter edge, its timing, window test and primary sequence are registered at the second, and the hold decision is made at the third. The hold compares end samples and metrics, so the two cycles change no outcome.
 
@@ -84,7 +84,7 @@ At every quarter edge the lowest-numbered entry whose age exceeds 256 samples is
 2.5 Service Record and Admission
 --------------------------------
 
-Cell list words 32 to 127 hold the service record, a circular log of the 96 latest admissions. A write pointer and a count of words written since reset (saturating at 96) are registers. After a core reset the count is zero, so words left from before the reset are not used. Each word has this layout.
+Cell list words 32 to 127 hold the service record, a circular log of the 96 latest admissions. A write pointer and a count of words written since reset (saturating at 96) are registers. After a core reset the count and the sequence number are zero and the pointer is at word 32, so words left from before the reset are not used. Each word has this layout.
 
 .. table:: Service record word
 
@@ -99,7 +99,7 @@ Cell list words 32 to 127 hold the service record, a circular log of the 96 late
 
 A word and a candidate have the same timing when the word's primary sequence equals the candidate's and the two timings match (section 2.2). The lookup of a queued candidate reads the record from the newest word back, over the count, and stops at the first word with the same timing. Its stamp is that word's sequence number. A candidate with no such word has never been served. The lookup engine looks up one entry at a time, the lowest entry that is not looked up. Every admission clears all looked-up flags, so every waiting candidate is looked up again against the new record. A lookup of an entry that is dropped or replaced while it runs is discarded.
 
-Admission starts when the chain is free (the scheduler's own chain state is idle and the registered chain_busy is low), the queue is not empty, every valid entry is looked up and the lookup engine is idle. The scheduler then visits the eight entries in eight quarter cycles and keeps the best by this key, larger first:
+Admission starts when the chain is free (the scheduler's own chain state is idle and the registered chain_busy is low), the queue is not empty, every valid entry is looked up, the lookup engine is idle and the admission does not wait (below). The scheduler then visits the eight entries in eight quarter cycles and keeps the best by this key, larger first:
 
 1. admissions since the timing was last served, (sequence - stamp) mod 256, or 256 for a timing never served;
 2. the metric;
@@ -107,9 +107,11 @@ Admission starts when the chain is free (the scheduler's own chain state is idle
 
 The chosen candidate is admitted only if its age is at most 256, which is the limit of finding R3. Otherwise it is dropped with reason 0 and the choice is made again. While a choice is made, no entry is inserted, replaced or expired.
 
+When a candidate enters the queue, the scheduler marks the other primary sequences whose holds have a candidate at that moment (section 2.3). A mark is cleared when its hold releases its candidate to the queue, by age or by displacement, and all marks are cleared at an admission. A larger peak that replaces the held candidate within the hold keeps the mark. Admission waits while a mark is set, unless a queued candidate has an age of 224 or more. The three marks and the wait are registers. The insertion is made up to 20 core cycles after the write of the newest sample, and the peak of that sample's window is held no earlier than 28 core cycles after it, so the marks take the holds of the windows before the newest one, as the model does, and a peak that is held while the lookups run is not waited for. An insertion is later only behind a choice, which ends in an admission unless its candidate passed the admission limit during the choice, and the marks then lapse with their holds long before the chain is free again. A held candidate enters the queue PEAK_HOLD + 5 samples after its end sample, so two candidates of different primary sequences whose end samples are d samples apart are chosen together when d is 0, or when d is at most PEAK_HOLD + 4 and at most 219 - PEAK_HOLD (12 at PEAK_HOLD 8). The 32 samples between the wait limit and the admission limit cover the lookups of a full queue (eight of at most 99 quarter cycles each, and meanwhile at most one ring access of 5 quarter cycles per ring frame), the insertion and the choice, at most about 930 quarter cycles (3,720 core cycles). That is 26 sample periods at 7.68 Msps and 30 at the array's highest rate of one sample every 128 core cycles. The wait delays no chain end, because the chain ends at a fixed time after the end sample (Chain Unit Specification, section 5.3).
+
 An admission drives admit_valid for one quarter period with admit_end_index and admit_hypothesis (both held until the next admission), writes the record word at the write pointer, advances the pointer, the count and the sequence number, increments ADMIT_COUNT's admitted field, and takes the candidate's burst as b = B - 1 when t >= p and b = B otherwise (section 2.1).
 
-This rule answers the starvation case of two cells whose blocks overlap in every burst. With metric order the stronger cell is admitted in every burst. With the record, the weaker cell's timing has never been served (or was served longer ago) once the stronger one is served, so the two alternate from burst to burst. Cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart reach the queue through separate holds, and the primary sequence in the record keeps their timings apart, so they alternate too. Two cells of one primary sequence within PEAK_HOLD samples are one candidate (section 2.3) and are not served in turn.
+This rule answers the starvation case of two cells whose blocks overlap in every burst. With metric order the stronger cell is admitted in every burst. With the record, the weaker cell's timing has never been served (or was served longer ago) once the stronger one is served, so the two alternate from burst to burst. Cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart reach the queue through separate holds 5 samples apart. With the chain free, 400's candidate waits for 599's, and the primary sequence in the record keeps their timings apart, so they alternate too, the stronger first. Two cells of one primary sequence within PEAK_HOLD samples are one candidate (section 2.3) and are not served in turn.
 
 2.6 Cell List
 -------------
@@ -153,7 +155,7 @@ The chain state returns to idle at chain_done after this sequence. chain_dropped
 
 Each of the four slots has a state (free, filling, closed, sending), the cell identity (10 bits), a known flag, the reference frame and the latest frame (10 bits each), a burst count (4 bits) and the latest burst (16 bits). An age order among the slots records the order in which they were started.
 
-For a block of cell c in burst b, the frame phase (valid k and phase q) is taken from the entry as read by the search, and the frame number is f = (q + 2b) mod 1024 when k is set. With CP = COMBINE_PERIOD (0 acts as 1), the slot decision is the first row that applies.
+For a block of cell c in burst b, the frame phase (valid k and phase q) is taken from the cell's entry as the search found it (none for a new entry or a cell without one), and the frame number is f = (q + 2b) mod 1024 when k is set. With CP = COMBINE_PERIOD (0 acts as 1), the slot decision is the first row that applies.
 
 .. table:: Slot decisions
 
@@ -166,9 +168,12 @@ For a block of cell c in burst b, the frame phase (valid k and phase q) is taken
    a filling slot of cell c exists otherwise                    close it, then as the rows below
    a free slot exists                                           start the lowest free slot: known k, reference
                                                                 and latest frame f (0 if k is clear), bursts 1
-   no free slot                                                 close the oldest filling slot, and wait until a
+   no free slot, and no slot closed or sending                  close the oldest filling slot, and wait until a
                                                                 slot is free
+   no free slot otherwise                                       wait until a slot is free
    ===========================================================  ==============================================
+
+The decision waits in the chain's slot state, and a slot that is already closed or sending becomes free without another eviction. A fifth cell therefore closes at most one filling slot, and a slot that combines across bursts is not cut short while another slot is on its way out.
 
 The combine command gives combine_slot, combine_first (1 when the slot is started), combine_known (the slot's known flag), combine_reference_frame (the slot's reference frame), combine_frame (the slot's latest frame) and combine_correct (known, and latest frame differs from reference frame). The cell report's combining bit is the slot's known flag when CP is above 1.
 
@@ -217,7 +222,7 @@ The register block takes an access from the ring node through a four-phase hands
 
 An access with access_nop set is acknowledged without performing anything. A write to a read-only address or an unmapped address performs nothing. The ring node has already refused such a frame, so this is a second check only.
 
-After a core reset the block ignores the synchronized request until it has seen it low, so a request raised before the reset performs nothing (finding R7).
+After a core reset, and for as long as engine_ready is low, the block ignores the synchronized request until it has seen it low, so a request raised before or during the reset performs nothing, however short the reset (finding R7). After every core reset engine_ready stays low for at least the 1,024 core cycles of the measurement clear (section 3), and the node lowers its request within three ring cycles of engine_ready falling. The node raises a request only while it sees engine_ready high through its synchronizer, at least two ring cycles after engine_ready rises, and by then the block has seen the request low, so every later access is taken.
 
 4.2 Registers and Windows
 -------------------------
@@ -306,8 +311,8 @@ The outcomes of a reset during an access are these.
    ring reset after the register block has       the block performs it once from its own copy, acknowledges, and
    copied it                                     ends the node's start-up handshake with that acknowledge
    core reset before the access is performed     the node sees engine_ready low, lowers the request and drops
-                                                 any read data; the block ignores a request that is high when it
-                                                 leaves reset; the access is not performed
+                                                 any read data; the block ignores the request until it has seen
+                                                 it low with engine_ready high; the access is not performed
    core reset after the access is performed      the acknowledge falls with the reset; the node lowers the
                                                  request when it sees engine_ready low; performed once
    ============================================  ==============================================================
@@ -383,7 +388,7 @@ The findings that concern the control units are answered as follows.
 10 Verification
 ===============
 
-The unit test in ``tests/unit/control`` runs the five modules together with the clock generator in a testbench driven from command files. A generator builds the command files and the expected logs from the model, and a checker compares the logged ring frames, reports, admissions, combine commands, slot sends and peak thresholds with them. It runs in about 12 seconds with ``tests/unit/control/run.sh``.
+The unit test in ``tests/unit/control`` runs the five modules and the peak unit together with the clock generator in a testbench driven from command files. A stand-in of the array ends a window three cycles after each sample write, or a set number of samples late, moves array_next_end one cycle before, and drains the window with metrics given by the command file. A generator builds the command files and the expected logs from the model, and a checker compares the logged ring frames, reports, admissions, combine commands, slot sends, peak thresholds, the peak unit's candidates and the thresholds that it takes for each drained window with them. It runs in about 12 seconds with ``tests/unit/control/run.sh``.
 
 .. table:: Unit test cases
 
@@ -412,7 +417,19 @@ The unit test in ``tests/unit/control`` runs the five modules together with the 
    measure         a ring write of a measurement entry swept across the update of
                    the same entry: every outcome is one of the two whole orders, and
                    both orders occur
+   alternation     cells 400 and 599 (N_ID2 1 and 2) 5 samples apart in three
+                   bursts with the chain free: 400, 599 and 400 are admitted, and
+                   the other of each burst is dropped as late
+   eviction        five cells and a second block of cell 753 in one burst: only
+                   the oldest slot is sent at the fifth cell, and 753's blocks
+                   share one slot
+   eviction_phase  two known cells combining across bursts and two closed at the
+                   burst end, one held in sending while a fifth cell's block is
+                   decided: no slot is evicted, and both known slots combine
+   threshold       PEAK_HOLD 12 with windows on time and PEAK_HOLD 2 with windows
+                   3 samples late: windows e + 1 to e + PEAK_HOLD compare against
+                   the held metric and window e + PEAK_HOLD + 1 against THRESHOLD
    ==============  =================================================================
 
-The report port's ready is driven from a shift register (low about a quarter of the time) in the fairness and combining cases. All six cases passed in the two-state simulation of run.sh and in a four-state simulation of the same command files.
+The report port's ready is driven from a shift register (low about a quarter of the time) in the fairness and combining cases. All cases passed in the two-state simulation of run.sh and in a four-state simulation of the same command files.
 
