@@ -2,7 +2,7 @@
 Cell Search Engine Verification
 =====================================
 
-The engine is verified at its ports by one self-checking testbench, ``cse_tb`` (tb/cse_tb.sv and the files it includes). It was written from the Cell Search Engine Interface document and the unit specifications, not from the RTL. It instantiates ``cse`` once, as ``dut``, and drives and reads it only at its ports. Expected results come from the test cases in tests/cases, which the reference model writes in the format of tests/cases/FORMAT.rst. Sign-off builds the testbench in Verilator and runs each entry of the bench list in design.json, with +period_ns added last. A run ends with the line BENCH PASS, or with BENCH FAIL and its first failed check.
+The engine is verified at its ports by one self-checking testbench, ``cse_tb`` (tb/cse_tb.sv and the files it includes). It was written from the Cell Search Engine Interface document and the unit specifications, not from the RTL. It instantiates ``cse`` once, as ``dut``, and drives and reads it only at its ports. Expected results come from the test cases in tests/cases, which the reference model writes in the format of tests/cases/FORMAT.rst. Sign-off builds the testbench in Verilator and runs each entry of the bench list in design.json, with +period_ns added last. A run ends with the line BENCH PASS, or with BENCH FAIL and its first failed check. A run of several parts (section 2.1) also prints a BENCH FAIL line for each part that fails, and its last line names the failed parts.
 
 1 Testbench
 ===========
@@ -22,8 +22,8 @@ The testbench has these parts.
                                           settings, reads counters after a stream or reads candidate
                                           records, clk_ring runs at 2.5 ns.
                                           scan_en and scan_in are held low, and test_mode and clk_scan
-                                          too but in run test_mode. Each run has a limit on its
-                                          simulated time.
+                                          too but in run test_mode. Each run, and each part of a run,
+                                          has a limit on its simulated time.
    resets              cse_tb_ports.svh   rst_core_n and rst_ring_n, each asserted and released alone. A
                                           core reset is released in a core cycle that is a multiple of four.
    sample driver       cse_tb_ports.svh   lines of samples.hex at a rate in Msps at the core period, with
@@ -39,7 +39,9 @@ The testbench has these parts.
                                           returned frame is checked.
    case reader         cse_tb_case.svh    samples.hex, setup.txt or setup_phase.txt, and expected.txt
    scoreboards         cse_tb_case.svh    reports, LLR slots and counters against expected.txt
-   runs                cse_tb_runs.svh    the eight runs of section 2
+   runs                cse_tb_runs.svh    the first eight runs of section 2.1
+   rule runs           cse_tb_rules.svh   runs scheduling and ring_access, and the start and verdict of
+                                          each of their parts
    ==================  =================  ==================================================================
 
 Bench actions happen at falling clock edges, so that inputs are stable at the design's rising edges and outputs are read after they have settled. Before a case's setup the bench writes zero to the 32 tracked cell list entries, because they keep their contents over a core reset and are unknown at power-on.
@@ -81,7 +83,7 @@ These checks are made in every run. They start in the 16th core cycle of the pow
 1.3 Expected Results
 --------------------
 
-Every line of a case's expected.txt is judged as this table gives. All reports and slots of the run are judged, including those made before a reset.
+Every line of a case's expected.txt is judged as this table gives. All reports and slots of the run are judged, including those made before a reset. In a run of several parts, each part judges only the reports and slots taken since it started.
 
 .. table:: Use of expected.txt
 
@@ -150,7 +152,23 @@ The runs are these. Each starts with both resets low from time zero, waits for t
    test=test_mode                   none            register access on clk_scan alone, and      modes
                                                     both resets straight from their ports
                                                     (2.7)
+   test=scheduling                  alternation,    parts alternation (cells 400 and 599, 5     interface 7.2,
+                                    slot_eviction,  samples apart with the chain idle, served   7.3, 7.4
+                                    peak_hold       400, 599, 400), slot_eviction (a fifth
+                                                    cell sends only the oldest slot, and cell
+                                                    753's two blocks share one slot) and
+                                                    peak_hold (a candidate in window e +
+                                                    PEAK_HOLD + 1 after one in window e, and
+                                                    its drop report)
+   test=ring_access                 none            parts replica_read (replica reads at        interface 3,
+                                                    128-cycle and 4-cycle spacing served        6.2, 8
+                                                    within one sweep and the ring round trip,
+                                                    then STATUS) and short_reset (a write cut
+                                                    by core resets of 4 to 11 cycles, 0 to 11
+                                                    cycles after byte 12, is never performed)
    ===============================  ==============  ==========================================  ===============
+
+Runs scheduling and ring_access are made of parts, one for each rule, which follow one another in the order given. Every part after the first asserts both resets again, clears the reports and slots taken so far and loads its own case, so it starts as a run does from time zero. A part that fails prints BENCH FAIL with its name and its first failed check, and the later parts still run.
 
 The model is bit-accurate, so every run with a case also compares each report word and each LLR slot with the model's, as section 1.3 gives. The agreement and offset checks stay in, because they say what a failure means.
 
@@ -197,7 +215,7 @@ The run starts in functional mode and sends six samples. Then clk_core and clk_r
 
 Run workload holds report_ready low from power-on and sends the case again from sample 1,260 on, in the same stream. The stream stops 263 samples after the last block end of the second pass. The two drop reports and the cell report of the first pass fill the report port, so the chain keeps its measurement report and takes no block of the second pass. The three blocks of the second pass (end samples 1,543, 1,643 and 1,693) grow older than 256 samples while they wait. The first to expire fills the drop report register, which cannot empty, so the other two stay in the queue.
 
-The bench then lets exactly one report word through. The chain sends its measurement report and goes idle, and the scheduler makes its admission choice among the two late candidates while the drop report register is still full. Every late candidate must be dropped with reason 0 and reported (Control Unit Specification, sections 2.5 and 2.8), so the scheduler must hold the choice until the register is free. 400 core cycles later report_ready is released. No report may be taken while it is held, and each of the three blocks must then have one drop report with its end index, its hypothesis and reason 0. These reports are set aside, and the facts of the first pass are judged as section 1.3 gives. Run workload therefore no longer takes its reports under a random report_ready, which the other five runs with a case still do.
+The bench then lets exactly one report word through. The chain sends its measurement report and goes idle, and the scheduler makes its admission choice among the two late candidates while the drop report register is still full. Every late candidate must be dropped with reason 0 and reported (Control Unit Specification, sections 2.5 and 2.8), so the scheduler must hold the choice until the register is free. 400 core cycles later report_ready is released. No report may be taken while it is held, and each of the three blocks must then have one drop report with its end index, its hypothesis and reason 0. These reports are set aside, and the facts of the first pass are judged as section 1.3 gives. Run workload therefore no longer takes its reports under a random report_ready, which the other six runs with a case still do.
 
 3 Second Review Cases
 =====================
@@ -255,6 +273,20 @@ The figures below come from bench checks with four runs side by side on the shar
 
 A bench check alone (``--only bench``) on the later tree, 2026-12-20, gave 69 s, so the spread of the machine's load is larger than the 3 s that the second pass of run workload adds.
 
+Runs scheduling and ring_access came later. The whole bench was then built with the check's simulator options and its runs were timed one after the other on the shared machine (load about 7 on 15 cores), twice with revision 1 and once with revision 2. Every run passed, and the eight runs of the table above took 25 to 34 s of each total. The figures are given below.
+
+.. table:: Runs scheduling and ring_access, one run after the other
+
+   ===============================  ==========  ==============  ==================================================
+   Run                              Simulated   Wall time       Note
+   ===============================  ==========  ==============  ==================================================
+   test=scheduling                  1,241 us    17.6 to 21.0 s  parts alternation 428 us, slot_eviction 645 us
+                                                                and peak_hold 167 us
+   test=ring_access                 183 us      1.7 to 3.6 s    parts replica_read 50 us and short_reset 134 us
+   ten runs, revision 1             3,347 us    46 and 58 s
+   eleven runs, revision 2          3,384 us    48 s            run drop_clear 37 us
+   ===============================  ==========  ==============  ==================================================
+
 The simulated time of each phase was measured with time stamps on a scratch copy of the testbench of commit 67f6fe6. Samples sent at the case rate of 7.68 Msps took 1,565 us of the 1,832 us, because each costs about 146 core cycles and the runs sent 12,022 of them. The rate measurement of run workload takes about 108 us, the window records' stream of run redirect 52 us, and engine starts, drains, the readiness trials and the two runs without a case the remaining 107 us. The simulator runs at 27 to 33 us of simulated time per second while samples stream and at about 50 us/s while the design idles.
 
 These idle parts were cut before, and every check stays in:
@@ -268,7 +300,7 @@ The cases were then searched for samples that carry no check. Each case but work
 
 The runs therefore stay over the 40 s that the sign-off command asks for. The streams at the case rate take 85% of the simulated time, and each case sends only the samples that its blocks, bursts and slots need at the rate at which the model's facts hold. Reaching 40 s needs fewer bursts per case or fewer runs with a case.
 
-The design check (``signoff run signoff/cse.toml --only design``, on the later tree, 2026-12-20) passed: 8 runs, no reach inside the design, no DPI and no file write. The bench check found every clock of design.json, clk_scan included, applied by some run.
+The design check (``signoff run signoff/cse.toml --only design``, on the later tree, 2026-12-20) passed: 8 runs, no reach inside the design, no DPI and no file write. The bench check found every clock of design.json, clk_scan included, applied by some run. The bench now has ten runs in design.json and eleven in the design file of revision 2, within the twelve that the design check allows.
 
 4.2 Coverage and Mutants
 ------------------------
@@ -420,14 +452,14 @@ The checks added or changed with the shorter runs were seen to fail on scratch c
 
 The testbench leaves these points unchecked.
 
-* The interface gives the time from the release of rst_core_n to the engine being ready only as about 1,100 core cycles. Run reset measures it and judges the sample in the first ready cycle, not the number.
+* The interface gives the time from the release of rst_core_n to the engine being ready as 1,038 to 1,040 core cycles. Run reset measures it (1,038 cycles at its one alignment) and judges the sample in the first ready cycle, not the number.
 * The ring forwarding latency is checked to be the same for every frame, not against a number.
 * A core reset that falls close to a clk_quarter edge is not simulated (case S4).
 * The 24-cycle peak latency and the bank separation are checked by RTL assertions, not by the testbench.
 * In test mode a core reset stops the divided clocks for as long as it lasts, because the phase counter is held, and it ends at once, so the registers of clk_half and clk_quarter never see it. Run test_mode therefore checks only what the core domain holds (SAMPLE_COUNT) after such a reset.
 * Settings loads, counter reads after a stream and candidate record reads run clk_ring at 2.5 ns. The crossing is not simulated at other ratios of clk_ring to clk_quarter than these two.
 * Every run with a case writes its settings during the first samples. Settings written before a stream are simulated only in the second part of run admission and in the window records of run redirect.
-* The eight runs take 60 to 69 s together on the shared machine, over the 40 s that the sign-off command asks for (section 4.1), so gate simulation and the mutant check stay slow. The held report port adds 91 us of simulated time to run workload, and so to each of its gate-level runs.
+* The ten runs take 46 to 58 s together one after the other, and the eight earlier runs took 60 to 69 s in the bench checks on the shared machine, over the 40 s that the sign-off command asks for (section 4.1), so gate simulation and the mutant check stay slow. The held report port adds 91 us of simulated time to run workload, and so to each of its gate-level runs.
 * A stalled report port is simulated only in run workload, with three late blocks. A full queue behind a stalled port, and the peak that is then dropped without a report (Control Unit Specification, section 2.3), are not simulated.
 * Mutant 100 is caught only by the array unit test. Mutants 8, 30, 31, 90, 97 and 101 are equivalent by reading the RTL, not by a proof (section 4.3).
 

@@ -38,7 +38,7 @@ diff -ruN a/model/cse_model/array.py b/model/cse_model/array.py
 diff -ruN a/model/cse_model/scheduler.py b/model/cse_model/scheduler.py
 --- a/model/cse_model/scheduler.py
 +++ b/model/cse_model/scheduler.py
-@@ -522,7 +522,13 @@
+@@ -553,7 +553,13 @@
  # ----------------------------------------------------------------------------
  # Register map
  # ----------------------------------------------------------------------------
@@ -53,7 +53,7 @@ diff -ruN a/model/cse_model/scheduler.py b/model/cse_model/scheduler.py
  
  REGISTERS = {
      0x0000: ("IDENTITY", "ro"),
-@@ -549,6 +555,22 @@
+@@ -580,6 +586,22 @@
  )
  
  
@@ -87,7 +87,7 @@ diff -ruN a/rtl/cse.v b/rtl/cse.v
  
    // Ingress status (core)
    wire         overrun;
-@@ -223,7 +224,8 @@
+@@ -224,7 +225,8 @@
      .sample_count     (sample_count),
      .overrun          (overrun),
      .drop_count       (drop_count),
@@ -97,7 +97,7 @@ diff -ruN a/rtl/cse.v b/rtl/cse.v
    );
  
    cse_sample_buffer u_sample_buffer (
-@@ -609,6 +611,7 @@
+@@ -613,6 +615,7 @@
      .search_running       (search_running),
      .overrun              (overrun),
      .overrun_clear        (overrun_clear),
@@ -166,7 +166,7 @@ diff -ruN a/rtl/cse_regs.v b/rtl/cse_regs.v
  
    localparam [2:0] STATE_IDLE    = 3'd0;
    localparam [2:0] STATE_CAPTURE = 3'd1;
-@@ -166,6 +168,11 @@
+@@ -169,6 +171,11 @@
      end
    end
  
@@ -255,7 +255,7 @@ diff -ruN a/tb/cse_tb.sv b/tb/cse_tb.sv
    // ==========================================================================
    // Bench parts
    // ==========================================================================
-@@ -224,6 +248,7 @@
+@@ -227,6 +251,7 @@
    `CSE_RUN("fairness",     run_fairness)
    `CSE_RUN("ring_forward", run_ring_forward)
    `CSE_RUN("test_mode",    run_test_mode)
@@ -263,7 +263,7 @@ diff -ruN a/tb/cse_tb.sv b/tb/cse_tb.sv
  
    initial begin
      run_ended   = 1'b0;
-@@ -236,9 +261,10 @@
+@@ -239,9 +264,10 @@
      void'($value$plusargs("case=%s", case_name));
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
@@ -271,8 +271,8 @@ diff -ruN a/tb/cse_tb.sv b/tb/cse_tb.sv
 +    $display("cse_tb: run %s, case %s, seed %0d, clk_core period %0.4f ns, register map revision %0d", test_name,
 +             case_name, seed, core_period_ns, REVISION);
      if (!(test_name inside {"workload", "reset", "redirect", "admission", "combine", "fairness", "ring_forward",
--                            "test_mode"}))
-+                            "test_mode", "drop_clear"}))
+-                            "test_mode", "scheduling", "ring_access"}))
++                            "test_mode", "scheduling", "ring_access", "drop_clear"}))
        abort_run($sformatf("unknown run %s", test_name));
  
      #0.1;
@@ -623,7 +623,7 @@ diff -ruN a/tests/unit/array/tb_array.sv b/tests/unit/array/tb_array.sv
 diff -ruN a/tests/unit/control/tb_control.sv b/tests/unit/control/tb_control.sv
 --- a/tests/unit/control/tb_control.sv
 +++ b/tests/unit/control/tb_control.sv
-@@ -88,6 +88,7 @@
+@@ -101,6 +101,7 @@
    wire         search_enable;
    wire         replica_locked;
    wire         overrun_clear;
@@ -631,7 +631,7 @@ diff -ruN a/tests/unit/control/tb_control.sv b/tests/unit/control/tb_control.sv
    wire [47:0]  peak_threshold;
    wire [14:0]  peak_mask;
    wire         admit_valid;
-@@ -271,6 +272,7 @@
+@@ -285,6 +286,7 @@
      .search_running       (search_running),
      .overrun              (overrun),
      .overrun_clear        (overrun_clear),

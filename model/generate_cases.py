@@ -72,6 +72,9 @@ class Case:
     record_windows: int = 0
     restart: int = 0
     chain_cache: dict = field(default_factory=dict)
+    windows: tuple = ()
+    threshold_share: float = 0.0
+    confirm: object = None
 
 
 def offset_field(hertz):
@@ -226,6 +229,126 @@ def reset():
         restart=restart)
 
 
+def alternation():
+    period = 1000
+    strong = Cell(400, 10, 2.0e3, [Block(b, 0, 0, (1.0, 0.8j)) for b in range(3)])
+    weak = Cell(599, 15, -1.0e3, [Block(b, 1, 0, (0.75j, 0.6)) for b in range(3)],
+                first_frame=300)
+    scenario = Scenario([strong, weak], 2 * period + 1250, period, 14.0, 811)
+    return Case(
+        "alternation",
+        "Cells 400 and 599 in three bursts 1,000 samples apart, with 599's block 5 samples after "
+        "400's (ends 283 and 288 in the first burst) and 2.5 dB weaker. Offsets +2 and -1 kHz, "
+        "SNR 14 dB per subcarrier. Each block's chain has ended before the next burst's blocks "
+        "arrive, so the chain is idle when 400's candidate of each burst reaches the queue, 5 "
+        "samples ahead of 599's.",
+        "Alternation of two cells of different primary sequences whose blocks overlap in every "
+        "burst, with an idle chain (interface, section 7.3). The stronger cell 400 is served in "
+        "the first burst, 599 in the second and 400 again in the third, and the other cell of "
+        "each burst is dropped as late.",
+        scenario,
+        scheduler.Settings(mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        confirm=confirm_alternation)
+
+
+def slot_eviction():
+    spacing = 720
+    period = 4900
+    plan = [(581, 0, 3.0e3), (753, 1, -5.0e3), (529, 2, 8.0e3), (676, 3, -2.0e3), (83, 4, 4.5e3)]
+    cells = []
+    for place, (cell_id, index, hertz) in enumerate(plan):
+        blocks = [Block(0, index, 0, (1.0, 0.7j))]
+        if cell_id == 753:
+            blocks.append(Block(0, 5, 4 * spacing, (0.9j, 0.8)))
+        cells.append(Cell(cell_id, 10 + place * spacing, hertz, blocks, first_frame=100 + 2 * place))
+    scenario = Scenario(cells, period + 20, period, 14.0, 907)
+    return Case(
+        "slot_eviction",
+        "Cells 581, 753, 529, 676 and 83 send one block each in one burst, ending on samples 283, "
+        "1,003, 1,723, 2,443 and 3,163, and cell 753 sends a second block (index 5) ending on "
+        "sample 3,883. BURST_PERIOD is 4,900, so the burst ends after the last block's chain. "
+        "Each candidate waits in the queue for the chain of the block before it.",
+        "The slot decision of a fifth cell (interface, section 7.4). The four slots are filling "
+        "when cell 83's block is decided, so only the oldest, cell 581's, is sent then. Cell "
+        "753's second block is combined into its slot, and the slots of 753 (two blocks), 529, "
+        "676 and 83 are sent at the end of the burst, oldest first.",
+        scenario,
+        scheduler.Settings(mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        confirm=confirm_slot_eviction)
+
+
+def peak_hold():
+    hold = 12
+    first = Cell(694, 10, 1.0e3, [Block(0, 0, 0, (1.0, 0.8j))])
+    second = Cell(343, 10 + hold + 1, 1.0e3, [Block(0, 1, 0, (0.495j, 0.4675))], first_frame=40)
+    scenario = Scenario([first, second], 1240, 1500, 14.0, 611)
+    return Case(
+        "peak_hold",
+        "Cells 694 and 343, both of primary sequence 1, with blocks ending on samples 283 and "
+        "296, the second at 0.55 of the first's amplitude. PEAK_HOLD is 12, so 296 is the first "
+        "window after the hold of a candidate at 283. THRESHOLD is 0.4 of the metric of "
+        "window 283. The stream ends after the first block's chain, and BURST_PERIOD is "
+        "1,500, so no slot is sent.",
+        "The length of the raised threshold (interface, section 7.2). Window 296 compares "
+        "sequence 1 against THRESHOLD, and its metric lies between THRESHOLD and the held metric, "
+        "so it is a candidate, goes to admission and is dropped as late behind the chain of "
+        "the first. The window lines list "
+        "every metric from window 274 to 306, and no other window of the stream has a metric "
+        "above THRESHOLD.",
+        scenario,
+        scheduler.Settings(mask=0x7FFF, burst_period=1500, search_window=0,
+                           combine_period=1, peak_hold=hold),
+        threshold="peak",
+        threshold_share=0.4,
+        windows=(274, 306),
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        confirm=confirm_peak_hold)
+
+
+# ---------------------------------------------------------------------
+# Points that a case must show
+# ---------------------------------------------------------------------
+
+def confirm_alternation(case, words, replica_words, outcome):
+    """Every block decodes with margin, whichever of the two is admitted."""
+    metrics, _ = engine.window_metrics(words, replica_words)
+    for cell, block, end in true_blocks(case.scenario):
+        hypothesis = int(np.argmax(metrics[:, end]))
+        result = engine.run_chain(words, replica_words, end, hypothesis)
+        if (result["cell_id"], result["block_index"]) != (cell.cell_id, block.index):
+            raise SystemExit("%s: window %d decodes as cell %d block %d"
+                             % (case.name, end, result["cell_id"], result["block_index"]))
+        if min(result["secondary_margin"], result["index_margin"]) < DECISION_MARGIN:
+            raise SystemExit("%s: cell %d at %d decided with margins %.2f and %.2f"
+                             % (case.name, cell.cell_id, end, result["secondary_margin"],
+                                result["index_margin"]))
+
+
+def confirm_slot_eviction(case, words, replica_words, outcome):
+    """Only the oldest slot leaves at the fifth cell, and 753 keeps one slot."""
+    sent = [(s["cell_id"], s["blocks"]) for s in outcome.sent_slots]
+    if sent != [(581, 1), (753, 2), (529, 1), (676, 1), (83, 1)]:
+        raise SystemExit("%s: the model sends %s" % (case.name, sent))
+
+
+def confirm_peak_hold(case, words, replica_words, outcome):
+    """A candidate in the first window after the hold, between THRESHOLD and the held metric."""
+    hold = case.settings.peak_hold
+    peaks = [p for p in outcome.peaks if array.primary_sequence(p[1]) == 1]
+    ends = [p[0] for p in peaks]
+    held = [p for p in peaks if p[0] + hold + 1 in ends]
+    if not held:
+        raise SystemExit("%s: no candidate %d windows after another" % (case.name, hold + 1))
+    later = peaks[ends.index(held[0][0] + hold + 1)]
+    if not case.settings.threshold * PEAK_MARGIN < later[2] < held[0][2]:
+        raise SystemExit("%s: metric %d of window %d is not well between THRESHOLD and %d"
+                         % (case.name, later[2], later[0], held[0][2]))
+
+
 CASES = {
     "workload": workload,
     "combine": combine,
@@ -233,6 +356,9 @@ CASES = {
     "fairness": fairness,
     "redirect": redirect,
     "reset": reset,
+    "alternation": alternation,
+    "slot_eviction": slot_eviction,
+    "peak_hold": peak_hold,
 }
 
 
@@ -258,6 +384,21 @@ def match_block(scenario, end, cell_id=None):
         if abs(distance) <= 2 and (cell_id is None or cell.cell_id == cell_id):
             return cell, block
     return None
+
+
+def peak_share_threshold(case, metrics):
+    """THRESHOLD as a share of the first block's metric, clear of every unlisted window."""
+    mask = [h for h in range(15) if (case.settings.mask >> h) & 1]
+    best = metrics[mask].max(axis=0)
+    ends = [end for _, _, end in true_blocks(case.scenario)]
+    first = int(best[min(ends)])
+    threshold = int(first * case.threshold_share)
+    background = best.copy()
+    background[case.windows[0]:case.windows[1] + 1] = 0
+    if background.max() * BACKGROUND_MARGIN > threshold:
+        raise SystemExit("%s: window metric %d outside the listed windows too close to %d"
+                         % (case.name, background.max(), threshold))
+    return threshold, first, int(background.max())
 
 
 def choose_threshold(case, metrics):
@@ -527,6 +668,14 @@ def expected_lines(case, outcome, phase_outcome, threshold_note, saturated=None)
         for sent in source.sent_slots:
             lines.append("%sslot_data %032x %s" % (prefix, sent["header"], slot_hex(sent["llrs"])))
 
+    if case.windows:
+        first, last = case.windows
+        lines.append("# every window from %d to %d" % (first, last))
+        for window in range(first, last + 1):
+            for hypothesis in range(15):
+                lines.append("window %d %d %d" % (window, hypothesis,
+                                                  outcome.metrics[hypothesis, window]))
+
     if case.window_lines:
         for report in cells:
             end = report["end"]
@@ -576,6 +725,12 @@ def write_case_from_words(case, words, output):
         case.settings.threshold = threshold
         note = "# THRESHOLD %d: largest metric away from the peaks %d, weakest peak %d" % (
             threshold, floor, weakest)
+    elif case.threshold == "peak":
+        metrics, _ = engine.window_metrics(words, replica_words)
+        threshold, first, floor = peak_share_threshold(case, metrics)
+        case.settings.threshold = threshold
+        note = "# THRESHOLD %d: %.2f of the first block's metric %d, largest unlisted window %d" % (
+            threshold, case.threshold_share, first, floor)
     else:
         note = "# THRESHOLD %d, fixed by the case" % case.settings.threshold
 
@@ -585,6 +740,8 @@ def write_case_from_words(case, words, output):
     if not timing_margin(case, words, replica_words, outcome):
         raise SystemExit("%s: admissions change within %d samples of the chain timeline"
                          % (case.name, TIMING_MARGIN))
+    if case.confirm:
+        case.confirm(case, words, replica_words, outcome)
     phase_outcome = run_model(case, words, replica_words, phase=True) if case.phase_run else None
 
     folder = output / case.name

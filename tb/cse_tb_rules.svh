@@ -1,0 +1,632 @@
+// ============================================================================
+// cse_tb_rules.svh : two runs of interface rule checks
+// ============================================================================
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+  // Cell reports in the order taken
+  function automatic void cell_reports(input int first_report, output int identity[$], output int end_index[$],
+                                       output int slot[$]);
+    int report;
+    identity.delete();
+    end_index.delete();
+    slot.delete();
+    for (report = first_report; report < reports.size(); report++)
+      if (reports[report][63:60] == 4'h1) begin
+        identity.push_back(int'(reports[report][59:50]));
+        end_index.push_back(int'(reports[report][46:35]));
+        slot.push_back(int'(reports[report][2:1]));
+      end
+  endfunction
+
+  function automatic bit drop_reported(input int first_report, input int end_index, input int reason);
+    int report;
+    for (report = first_report; report < reports.size(); report++)
+      if (reports[report][63:60] == 4'h3 && int'(reports[report][59:48]) == end_index % 4096 &&
+          int'(reports[report][27:26]) == reason)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string cell_list_text(input int identity[$], input int end_index[$]);
+    string text;
+    int    index;
+    if (identity.size() == 0)
+      return "none";
+    text = $sformatf("%0d (end %0d)", identity[0], end_index[0]);
+    for (index = 1; index < identity.size(); index++)
+      text = {text, $sformatf(", %0d (end %0d)", identity[index], end_index[index])};
+    return text;
+  endfunction
+
+  function automatic string slot_text(input int first_slot, input int last_slot);
+    string        text;
+    int           slot;
+    logic [127:0] header;
+    if (last_slot <= first_slot)
+      return "none";
+    text = "";
+    for (slot = first_slot; slot < last_slot; slot++) begin
+      header = llr_headers[slot];
+      if (slot > first_slot)
+        text = {text, ", "};
+      text = {text, $sformatf("cell %0d slot %0d blocks %0d", header[9:0], header[34:33], header[32:25])};
+    end
+    return text;
+  endfunction
+
+  // Wait for a sample count, woken by the driver's counts
+  task automatic driver_wait_count(input int count, input real timeout_us);
+    driver_deadline(timeout_us);
+    wait (driver_sent >= count || driver_late);
+    if (driver_sent < count)
+      abort_run($sformatf("sample driver reached %0d of %0d samples in %0.0f us", driver_sent, count, timeout_us));
+  endtask
+
+  // Watchdog limit from now, since a part can start late in its run
+  function automatic void watchdog_after(input real limit_us);
+    watchdog_us = $realtime / 1000.0 + limit_us;
+  endfunction
+
+  // ==========================================================================
+  // Alternation with an idle chain
+  // ==========================================================================
+  // In every burst cell 400's block ends 5 samples before cell 599's, and
+  // the chain of the burst before has ended, so 400's candidate finds the
+  // chain idle. The order is checked from the scenario of the case, not
+  // from expected.txt.
+  task automatic check_alternation();
+    localparam int FIRST_END = 283;
+    localparam int GAP       = 5;
+    localparam int BURSTS    = 3;
+    int identity[$];
+    int end_index[$];
+    int slot[$];
+    int sent;
+    int period;
+    int burst;
+    int served;
+    int served_end;
+    int other_end;
+    load_case("alternation", "setup.txt");
+    period = int'(case_burst_period);
+    watchdog_after(300.0 + 1.5 * stream_us(sample_words.size(), case_rate()));
+    start_engine();
+    run_stream_only(case_rate(), sent);
+
+    // Served cells, one in each burst
+    cell_reports(0, identity, end_index, slot);
+    note($sformatf("alternation: cells served in order %s", cell_list_text(identity, end_index)));
+    for (burst = 0; burst < BURSTS; burst++) begin
+      served     = (burst % 2 == 0) ? 400 : 599;
+      served_end = FIRST_END + burst * period + ((served == 599) ? GAP : 0);
+      other_end  = FIRST_END + burst * period + ((served == 599) ? 0 : GAP);
+      if (burst < identity.size())
+        check(identity[burst] == served && end_index[burst] == served_end % 4096,
+              $sformatf("burst %0d served cell %0d (end %0d), expected cell %0d (end %0d)", burst + 1,
+                        identity[burst], end_index[burst], served, served_end));
+      else
+        check(1'b0, $sformatf("burst %0d served no cell, expected cell %0d (end %0d)", burst + 1, served, served_end));
+      check(drop_reported(0, other_end, 0),
+            $sformatf("burst %0d: no drop report with reason 0 for the block of cell %0d ending on %0d", burst + 1,
+                      (served == 599) ? 400 : 599, other_end));
+    end
+    check(identity.size() == BURSTS, $sformatf("%0d cell reports for %0d bursts", identity.size(), BURSTS));
+
+    check_counters(sent, scalar_int("drops", 0), "alternation");
+    score_case(0, 0, SCORE_PLAIN, -1);
+  endtask
+
+  // ==========================================================================
+  // Slot decision of a fifth cell
+  // ==========================================================================
+  // Five cells fill the four slots in one burst, and cell 753 sends a second
+  // block after the fifth cell's. The slots sent before the burst ends are
+  // those closed by the fifth cell's slot decision.
+  task automatic check_slot_eviction();
+    int           order[6];
+    int           ends[6];
+    int           later_cell[4];
+    int           later_blocks[4];
+    int           identity[$];
+    int           end_index[$];
+    int           slot[$];
+    int           count;
+    int           period;
+    int           index;
+    int           early;
+    real          rate;
+    logic [127:0] header;
+    order        = '{581, 753, 529, 676, 83, 753};
+    ends         = '{283, 1003, 1723, 2443, 3163, 3883};
+    later_cell   = '{753, 529, 676, 83};
+    later_blocks = '{2, 1, 1, 1};
+    load_case("slot_eviction", "setup.txt");
+    rate   = case_rate();
+    count  = sample_words.size();
+    period = int'(case_burst_period);
+    watchdog_after(300.0 + 1.5 * stream_us(count, rate));
+    start_engine();
+    driver_start(0, count, rate, 0);
+    setup_in_stream(1'b1);
+
+    // The burst ends with sample period - 1
+    driver_wait_count(period - 1, stream_us(period, rate) * 1.5 + 100.0);
+    early = llr_headers.size();
+    note($sformatf("slot_eviction: slots sent before the burst end: %s", slot_text(0, early)));
+    driver_wait_done(stream_us(count, rate) * 1.5 + 100.0);
+    wait_idle();
+    note($sformatf("slot_eviction: slots sent at the burst end: %s", slot_text(early, llr_headers.size())));
+
+    // Only the oldest slot closed by the fifth cell
+    header = (early > 0) ? llr_headers[0] : '0;
+    check(early == 1 && header[9:0] == 10'd581 && header[32:25] == 8'd1,
+          $sformatf("%0d LLR slots sent before the burst end (%s), expected only cell 581's slot of one block", early,
+                    slot_text(0, early)));
+
+    // Cells in the order of their blocks
+    cell_reports(0, identity, end_index, slot);
+    note($sformatf("slot_eviction: cells served in order %s", cell_list_text(identity, end_index)));
+    for (index = 0; index < 6; index++)
+      check(index < identity.size() && identity[index] == order[index] && end_index[index] == ends[index],
+            $sformatf("cell report %0d is not of cell %0d ending on %0d (served: %s)", index + 1, order[index], ends[index],
+                      cell_list_text(identity, end_index)));
+    if (identity.size() == 6)
+      check(slot[5] == slot[1], $sformatf("cell 753's second block took slot %0d, its first block slot %0d", slot[5], slot[1]));
+
+    // Filling slots sent at the burst end, oldest first
+    check(llr_headers.size() - early == 4,
+          $sformatf("%0d LLR slots sent at the burst end (%s), expected 4", llr_headers.size() - early,
+                    slot_text(early, llr_headers.size())));
+    for (index = 0; index < 4 && early + index < llr_headers.size(); index++) begin
+      header = llr_headers[early + index];
+      check(header[9:0] == 10'(later_cell[index]) && header[32:25] == 8'(later_blocks[index]) && header[24:21] == 4'd1,
+            $sformatf("slot %0d sent at the burst end is of cell %0d with %0d blocks, expected cell %0d with %0d",
+                      index + 1, header[9:0], header[32:25], later_cell[index], later_blocks[index]));
+    end
+
+    check_counters(count, scalar_int("drops", 0), "slot_eviction");
+    score_case(0, 0, SCORE_PLAIN, -1);
+  endtask
+
+  // ==========================================================================
+  // Length of the raised threshold
+  // ==========================================================================
+  // The part takes the candidates of the listed windows by the rule of the
+  // interface, with one effective threshold for each primary sequence, and
+  // finds the candidate that the case places PEAK_HOLD + 1 windows after the
+  // one before it. No unlisted window exceeds THRESHOLD. Each bank holds the
+  // records of its parity in window order from word 0 after the reset, and
+  // the word after the last one must keep its earlier contents.
+  task automatic check_peak_hold();
+    int          metric[int];
+    bit          listed[int];
+    int          windows[$];
+    int          expected_end[$];
+    int          expected_hyp[$];
+    int          expected_metric[$];
+    int          held_end[3];
+    int          held_metric[3];
+    int          hold;
+    int          threshold;
+    int          window;
+    int          hypothesis;
+    int          primary;
+    int          effective;
+    int          best_hyp;
+    int          best_metric;
+    int          index;
+    int          other;
+    int          later;
+    int          bank;
+    int          count[2];
+    int          sent;
+    bit          found;
+    logic [63:0] earlier[2];
+    logic [63:0] value;
+    logic [33:0] records[2][$];
+    load_case("peak_hold", "setup.txt");
+    if (window_end.size() == 0)
+      abort_run("the peak_hold case lists no window metrics");
+    hold      = int'(case_peak_hold[7:0]);
+    threshold = int'(case_threshold[15:0]);
+
+    // Expected candidates
+    for (index = 0; index < window_end.size(); index++) begin
+      if (!listed.exists(window_end[index]))
+        windows.push_back(window_end[index]);
+      listed[window_end[index]] = 1'b1;
+      metric[window_end[index] * 16 + window_hypothesis[index]] = window_metric[index];
+    end
+    windows.sort();
+    held_end = '{-100000, -100000, -100000};
+    held_metric = '{0, 0, 0};
+    foreach (windows[index]) begin
+      window      = windows[index];
+      best_hyp    = -1;
+      best_metric = -1;
+      for (hypothesis = 0; hypothesis < 15; hypothesis++) begin
+        if (!case_mask[hypothesis] || !metric.exists(window * 16 + hypothesis))
+          continue;
+        primary   = hypothesis / 5;
+        effective = (window - held_end[primary] <= hold) ? held_metric[primary] : threshold;
+        if (metric[window * 16 + hypothesis] > effective && metric[window * 16 + hypothesis] > best_metric) begin
+          best_hyp    = hypothesis;
+          best_metric = metric[window * 16 + hypothesis];
+        end
+      end
+      if (best_hyp >= 0) begin
+        expected_end.push_back(window);
+        expected_hyp.push_back(best_hyp);
+        expected_metric.push_back(best_metric);
+        held_end[best_hyp / 5]    = window;
+        held_metric[best_hyp / 5] = best_metric;
+      end
+    end
+    later = -1;
+    for (index = 0; index < expected_end.size(); index++)
+      for (other = 0; other < index; other++)
+        if (expected_hyp[other] / 5 == expected_hyp[index] / 5 && expected_end[index] == expected_end[other] + hold + 1)
+          later = index;
+    if (later < 0)
+      abort_run($sformatf("the case gives no candidate %0d windows after another of its sequence", hold + 1));
+    count = '{0, 0};
+    foreach (expected_end[index])
+      count[expected_end[index] % 2]++;
+    note($sformatf("peak_hold: %0d candidates expected, window %0d hyp %0d metric %0d is PEAK_HOLD + 1 after the last",
+                   expected_end.size(), expected_end[later], expected_hyp[later], expected_metric[later]));
+
+    // Stream from the engine start
+    watchdog_after(300.0 + 1.5 * stream_us(sample_words.size(), case_rate()));
+    start_engine();
+    ring_speed(1'b1);
+    for (bank = 0; bank < 2; bank++)
+      read_register(WINDOW_CANDIDATE + 16'(bank * 256 + count[bank]), earlier[bank]);
+    ring_speed(1'b0);
+    run_stream_only(case_rate(), sent);
+
+    // Candidate records
+    ring_speed(1'b1);
+    for (bank = 0; bank < 2; bank++)
+      for (index = 0; index <= count[bank]; index++) begin
+        read_register(WINDOW_CANDIDATE + 16'(bank * 256 + index), value);
+        records[bank].push_back(value[33:0]);
+      end
+    ring_speed(1'b0);
+
+    // The candidate after the hold
+    bank  = expected_end[later] % 2;
+    found = 1'b0;
+    for (index = 0; index < count[bank]; index++)
+      if (int'(records[bank][index][27:16]) == expected_end[later] % 4096 &&
+          int'(records[bank][index][31:28]) / 5 == expected_hyp[later] / 5)
+        found = 1'b1;
+    check(found, $sformatf("no candidate in window %0d, PEAK_HOLD + 1 after the candidate of its sequence in window %0d",
+                           expected_end[later], expected_end[later] - hold - 1));
+    check(drop_reported(0, expected_end[later], 0),
+          $sformatf("no drop report with reason 0 for the candidate of window %0d behind the chain", expected_end[later]));
+
+    // Every record of the stream
+    for (bank = 0; bank < 2; bank++) begin
+      other = 0;
+      for (index = 0; index < expected_end.size(); index++) begin
+        if (expected_end[index] % 2 != bank)
+          continue;
+        check(records[bank][other] == {1'(bank), 1'(expected_metric[index] == 65535), 4'(expected_hyp[index]),
+                                       12'(expected_end[index] % 4096), 16'(expected_metric[index])},
+              $sformatf("candidate bank %0d word %0d reads 0x%h, expected window %0d hyp %0d metric %0d", bank, other,
+                        records[bank][other], expected_end[index], expected_hyp[index], expected_metric[index]));
+        other = other + 1;
+      end
+      check(records[bank][count[bank]] == earlier[bank][33:0],
+            $sformatf("candidate bank %0d word %0d, after the last expected record, changed from 0x%h to 0x%h", bank,
+                      count[bank], earlier[bank][33:0], records[bank][count[bank]]));
+    end
+
+    check_counters(sent, scalar_int("drops", 0), "peak_hold");
+    score_case(0, 0, SCORE_PLAIN, -1);
+  endtask
+
+  // Case stream after start_engine
+  task automatic run_stream_only(input real rate_msps, output int sent);
+    int count;
+    count = sample_words.size();
+    driver_start(0, count, rate_msps, 0);
+    setup_in_stream(1'b1);
+    driver_wait_done(stream_us(count, rate_msps) * 1.5 + 100.0);
+    sent = count;
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Replica reads while samples arrive fast
+  // ==========================================================================
+  // Group A reads every replica word once in a sweep of 256 steps, so a
+  // replica read is performed within 256 core cycles of reaching the array
+  // at any sample spacing (Array Unit Specification, section 4.10). The
+  // time from the read's answer to the poll that collects its data is
+  // bounded by that sweep and 48 ring cycles: 32 for the crossing both ways
+  // and the two polls that a read takes with the search stopped, and 16
+  // more, one poll, because the data can arrive just after a poll has
+  // passed byte 1. The part also prints the time with the search stopped.
+  localparam int REPLICA_SWEEP_CYCLES = 256;
+  localparam int REPLICA_RING_CYCLES  = 48;
+  localparam int REPLICA_POLL_LIMIT   = 2000;
+
+  function automatic int replica_bound();
+    return REPLICA_SWEEP_CYCLES + int'($ceil(REPLICA_RING_CYCLES * RING_PERIOD_NS / core_period_ns));
+  endfunction
+
+  // Read with back-to-back polls, timed from the read's answer
+  task automatic timed_read(input logic [15:0] address, input string label, output logic [63:0] data,
+                            output longint cycles);
+    frame_t     answer;
+    logic [7:0] status;
+    logic [5:0] tag;
+    longint     start;
+    int         polls;
+    tag  = next_tag();
+    data = 64'd0;
+    ring_exchange(make_frame(8'd0, COMMAND_READ, tag, address, 64'd0), answer, status);
+    start  = core_cycle;
+    cycles = -1;
+    if (status != STATUS_ACCEPTED) begin
+      check(1'b0, $sformatf("%s: read of 0x%04h answered %s", label, address, status_name(status)));
+      return;
+    end
+    polls = 0;
+    do begin
+      ring_exchange(make_frame(8'd0, COMMAND_POLL, 6'd0, 16'd0, 64'd0), answer, status);
+      polls = polls + 1;
+    end while (status == STATUS_PENDING && polls < REPLICA_POLL_LIMIT);
+    cycles = core_cycle - start;
+    if (status != STATUS_DATA_VALID) begin
+      check(1'b0, $sformatf("%s: poll for the read of 0x%04h answered %s after %0d core cycles", label, address,
+                            status_name(status), cycles));
+      return;
+    end
+    check(answer[93:88] == tag, $sformatf("%s: poll returned tag %0d for the read with tag %0d", label, answer[93:88], tag));
+    data = frame_data(answer);
+  endtask
+
+  // Replica read, then STATUS, both while the stream runs
+  task automatic replica_read_in_stream(input int word, input string label, input bit overload);
+    logic [63:0] value;
+    longint      cycles;
+    int          bound;
+    bound = replica_bound();
+    timed_read(WINDOW_REPLICA + 16'(word), label, value, cycles);
+    note($sformatf("%s: replica word %0d collected %0d core cycles after the read was accepted (bound %0d), %0d samples sent",
+                   label, word, cycles, bound, driver_sent));
+    check(cycles >= 0 && cycles <= bound,
+          $sformatf("%s: replica read collected %0d core cycles after it was accepted, bound %0d", label, cycles, bound));
+    check(value == {34'd0, case_replica[word][29:0]}, $sformatf("%s: replica word %0d reads 0x%h, written 0x%h", label,
+                                                             word, value, case_replica[word]));
+
+    timed_read(REG_STATUS, {label, ", STATUS"}, value, cycles);
+    note($sformatf("%s: STATUS 0x%h collected %0d core cycles after the read was accepted", label, value, cycles));
+    check(cycles >= 0 && cycles <= bound,
+          $sformatf("%s: STATUS read collected %0d core cycles after it was accepted, bound %0d", label, cycles, bound));
+    check(driver_sent < driver_limit, $sformatf("%s: STATUS collected only after the stream ended", label));
+    check(value[1:0] == 2'b11 && value[2] == overload,
+          $sformatf("%s: STATUS 0x%h while samples arrive, overrun %0d expected", label, value, overload));
+    if (overload) begin
+      timed_read(REG_DROP_COUNT, {label, ", DROP_COUNT"}, value, cycles);
+      note($sformatf("%s: DROP_COUNT %0d collected %0d core cycles after the read was accepted", label, value, cycles));
+      check(value != 64'd0 && driver_sent < driver_limit,
+            $sformatf("%s: DROP_COUNT %0d collected with %0d of %0d samples sent", label, value, driver_sent,
+                      driver_limit));
+    end
+  endtask
+
+  // No hypothesis is enabled, so the samples are zero. The two replica words
+  // that are read are written while the search is stopped.
+  task automatic check_replica_read();
+    localparam int STEADY_SAMPLES   = 300;
+    localparam int SLOW_SAMPLES     = 340;
+    localparam int OVERLOAD_WAIT    = 50;
+    localparam int OVERLOAD_SAMPLES = 2000;
+    int          index;
+    int          words[2];
+    int          total;
+    logic [63:0] value;
+    longint      cycles;
+    watchdog_after(200.0);
+    words = '{37, 200};
+    for (index = 0; index < 256; index++)
+      case_replica[index] = 64'd0;
+    case_replica[words[0]] = 64'h0000_0000_2A5A_C3F1;
+    case_replica[words[1]] = 64'h0000_0000_15A5_3C0E;
+    sample_words.delete();
+    driver_wrap = 1'b0;
+    start_engine();
+
+    // Ring round trip with the search stopped
+    timed_read(REG_STATUS, "search stopped", value, cycles);
+    note($sformatf("search stopped: STATUS collected %0d core cycles after the read was accepted", cycles));
+    ring_speed(1'b1);
+    write_register(REG_HYPOTHESIS_MASK, 64'd0);
+    for (index = 0; index < 2; index++)
+      write_register(WINDOW_REPLICA + 16'(words[index]), case_replica[words[index]]);
+    ring_speed(1'b0);
+    timed_read(WINDOW_REPLICA + 16'(words[0]), "search stopped", value, cycles);
+    note($sformatf("search stopped: replica word %0d collected %0d core cycles after the read was accepted",
+                   words[0], cycles));
+    write_register(REG_CONTROL, 64'd1);
+
+    // Samples 128 core cycles apart, with group A caught up
+    driver_start(0, SLOW_SAMPLES, 7.68, 0);
+    driver_spacing = 64'(ARRAY_CYCLES) <<< 16;
+    driver_wait_count(STEADY_SAMPLES, 100.0);
+    replica_read_in_stream(words[0], "128-cycle spacing", 1'b0);
+    driver_wait_done(100.0);
+
+    // Samples 4 core cycles apart, with four waiting
+    driver_start(SLOW_SAMPLES, OVERLOAD_SAMPLES, 1000.0, 0);
+    driver_wait_count(OVERLOAD_WAIT, 10.0);
+    replica_read_in_stream(words[1], "4-cycle spacing", 1'b1);
+    driver_wait_done(100.0);
+
+    total = SLOW_SAMPLES + OVERLOAD_SAMPLES;
+    check_counters(total, -1, "replica_read");
+  endtask
+
+  // ==========================================================================
+  // Short core resets at the end of a write frame
+  // ==========================================================================
+  // In each trial rst_core_n falls 0 to 11 core cycles after the falling
+  // clk_ring edge that drives byte 12 of an accepted write, and rises 4 to
+  // 11 core cycles later, in any core cycle. The ring stays at 10 ns until
+  // the node has seen engine_ready low. The write must not be performed, so
+  // its target reads its reset value once the engine is ready. The target
+  // rotates among CONTROL, THRESHOLD and measurement entry 0x2A.
+  task automatic check_short_reset();
+    localparam int LAST_DELAY   = 11;
+    localparam int FIRST_LENGTH = 4;
+    localparam int LAST_LENGTH  = 11;
+    logic [15:0] address[3];
+    logic [63:0] written[3];
+    logic [63:0] reset_value[3];
+    string       name[3];
+    int          delay;
+    int          length;
+    int          target;
+    int          trials;
+    int          performed;
+    frame_t      frame;
+    frame_t      answer;
+    logic [7:0]  status;
+    logic [63:0] value;
+    logic [63:0] status_value;
+    address     = '{REG_CONTROL, REG_THRESHOLD, WINDOW_MEASUREMENT + 16'h2A};
+    written     = '{64'h1, 64'h1234, 64'h000A_5A5A_5A5A_5A5A};
+    reset_value = '{64'h0, 64'hFFFF, 64'h0};
+    name        = '{"CONTROL", "THRESHOLD", "measurement entry 0x2A"};
+    watchdog_after(400.0);
+    start_engine();
+    trials    = 0;
+    performed = 0;
+    for (delay = 0; delay <= LAST_DELAY; delay++)
+      for (length = FIRST_LENGTH; length <= LAST_LENGTH; length++) begin
+        target = (delay + length) % 3;
+        frame  = make_frame(8'd0, COMMAND_WRITE, next_tag(), address[target], written[target]);
+        fork
+          ring_exchange(frame, answer, status);
+          begin
+            @(posedge ring_in_frame);
+            repeat (12) @(negedge ring_host_clock);
+            @(negedge clk_core);
+            repeat (delay) @(negedge clk_core);
+            core_reset_now();
+            repeat (length) @(negedge clk_core);
+            rst_core_n         = 1'b1;
+            core_release_cycle = core_cycle;
+          end
+        join
+        check(status == STATUS_ACCEPTED,
+              $sformatf("write of %s before a short core reset answered %s", name[target], status_name(status)));
+        repeat (8) @(negedge ring_host_clock);
+
+        ring_speed(1'b1);
+        wait_engine_ready();
+        read_register(address[target], value);
+        if (target == 0)
+          read_register(REG_STATUS, status_value);
+        else
+          status_value = 64'h1;
+        ring_speed(1'b0);
+        trials = trials + 1;
+        if (value != reset_value[target] || status_value != 64'h1)
+          performed = performed + 1;
+        check(value == reset_value[target] && status_value == 64'h1,
+              $sformatf("core reset from cycle %0d to %0d after byte 12 of a write of %s: it reads 0x%h, STATUS 0x%h",
+                        delay, delay + length, name[target], value, status_value));
+      end
+    note($sformatf("short_reset: %0d of %0d writes cut by a core reset were performed", performed, trials));
+  endtask
+
+  // ==========================================================================
+  // Runs of several parts
+  // ==========================================================================
+  // Each part is judged alone and prints its own BENCH FAIL line. A part
+  // after the first starts as at power-on: both resets are asserted, the
+  // outputs already taken are cleared and the part loads its own case. The
+  // run passes only when every part passes.
+  string part_name;
+  string part_failures;
+  int    part_count;
+  int    part_failed;
+  int    part_errors;
+
+  initial begin
+    part_name     = "";
+    part_failures = "";
+    part_count    = 0;
+    part_failed   = 0;
+    part_errors   = 0;
+  end
+
+  task automatic begin_part(input string name);
+    part_errors = error_count;
+    error_count = 0;
+    first_error = "";
+    part_name   = name;
+    case_name   = "";
+    watchdog_after(100.0);
+    note($sformatf("part %s", name));
+    if (part_count > 0) begin
+      driver_on   = 1'b0;
+      driver_wrap = 1'b0;
+      ring_speed(1'b0);
+      core_reset_assert();
+      ring_reset_assert();
+      ring_forget();
+      repeat (8) @(negedge clk_core);
+      reports.delete();
+      llr_headers.delete();
+      llr_slots.delete();
+    end
+    part_count = part_count + 1;
+  endtask
+
+  // Verdict of the part, and the run's so far
+  task automatic end_part();
+    if (error_count == 0) begin
+      note($sformatf("part %s passed", part_name));
+    end else begin
+      $display("BENCH FAIL %s: %s (%0d errors)", part_name, first_error, error_count);
+      part_failed   = part_failed + 1;
+      part_failures = (part_failures == "") ? part_name : {part_failures, ", ", part_name};
+    end
+    part_errors = part_errors + error_count;
+    part_name   = "";
+    error_count = part_errors;
+    first_error = $sformatf("%0d of %0d parts failed: %s", part_failed, part_count, part_failures);
+  endtask
+
+  // A part cut short by abort_run or the watchdog
+  final
+    if (part_name != "")
+      $display("BENCH FAIL %s: %s (%0d errors, part cut short)", part_name, first_error, error_count);
+
+  task automatic run_scheduling();
+    begin_part("alternation");
+    check_alternation();
+    end_part();
+    begin_part("slot_eviction");
+    check_slot_eviction();
+    end_part();
+    begin_part("peak_hold");
+    check_peak_hold();
+    end_part();
+  endtask
+
+  task automatic run_ring_access();
+    begin_part("replica_read");
+    check_replica_read();
+    end_part();
+    begin_part("short_reset");
+    check_short_reset();
+    end_part();
+  endtask
