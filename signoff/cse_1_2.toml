@@ -119,6 +119,38 @@ stage  = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
 
 # ============================================================================
+# Faults
+# ============================================================================
+# Each rule mended in release 1.2, undone again in a copy of the project,
+# must fail the bench run that checks it.
+[[fault]]
+name  = "admission_wait"
+patch = "tests/faults/admission_wait.patch"
+fails = "bench:run/test=scheduling"
+
+[[fault]]
+name  = "every_eviction"
+patch = "tests/faults/every_eviction.patch"
+fails = "bench:run/test=scheduling"
+
+[[fault]]
+name  = "hold_newest"
+patch = "tests/faults/hold_newest.patch"
+fails = "bench:run/test=scheduling"
+
+[[fault]]
+name  = "replica_stall"
+patch = "tests/faults/replica_stall.patch"
+fails = "bench:run/test=ring_access"
+
+# The revision 2 register block stands in the patched copy, made again here.
+[[fault]]
+name  = "request_in_reset"
+patch = "tests/faults/request_in_reset.patch"
+build = "make rev2"
+fails = "bench:run/test=ring_access"
+
+# ============================================================================
 # Committed hand-off views of release 1.2
 # ============================================================================
 # make signoff builds the hand-off before the command runs, so each
