@@ -112,13 +112,15 @@ endef
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
-$(PLACED_NETLIST): $(FLOW_DIR)/3_2_detail_place.odb
+$(PLACED_NETLIST): $(FLOW_DIR)/3_2_detail_place.odb ;
 
 floorplan: $(FLOW_DIR)/2_5_pdn.odb
 
 # Clock tree, routing and the final database. The release change, which
 # ends the route, its GDS and the picture follow in the section ECO.
-$(addprefix $(FLOW_DIR)/6_final.,def v spef): $(FLOW_DIR)/6_final.odb
+# The files that a stage writes beside its database have an empty recipe,
+# so that make reads their new dates once the stage has run.
+$(addprefix $(FLOW_DIR)/6_final.,def v spef): $(FLOW_DIR)/6_final.odb ;
 
 $(FLOW_DIR)/6_final.gds: flow/merge_gds.py $(FLOW_DIR)/6_final.odb
 	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/6_final.def --platform $(FLOW_HOME)/platforms/asap7 --output $@
@@ -182,7 +184,7 @@ $(call eco_dir,$(1))/7_eco.odb: $(call eco_dir,$(1))/7_eco.inputs | $(FLOW_DIR)/
 	echo "eco $(basename $(notdir $(1))) $$$$(( $$$$(date +%s) - start )) s" > $(call eco_dir,$(1))/logs/7_eco.time
 	@sed -n '$(SUMMARY_eco)' $(call eco_dir,$(1))/logs/7_eco.log; cat $(call eco_dir,$(1))/logs/7_eco.time
 
-$(addprefix $(call eco_dir,$(1))/7_eco.,def v spef): $(call eco_dir,$(1))/7_eco.odb
+$(addprefix $(call eco_dir,$(1))/7_eco.,def v spef): $(call eco_dir,$(1))/7_eco.odb ;
 
 $(call eco_dir,$(1))/7_eco.gds: flow/merge_gds.py $(call eco_dir,$(1))/7_eco.odb
 	$(PYTHON) flow/merge_gds.py --def $(call eco_dir,$(1))/7_eco.def --platform $(FLOW_HOME)/platforms/asap7 --output $$@
@@ -430,8 +432,6 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cse.gds cse.lef cse.v cse_func.sdc c
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 	@cat $<
-
-$(FINAL_STAGE).v $(FINAL_STAGE).def $(FINAL_STAGE).spef: $(FINAL_STAGE).odb
 
 # Layout and netlist
 $(HANDOFF_DIR)/cse.gds: $(FINAL_STAGE).gds

@@ -33,7 +33,7 @@ The block has five clocks. The divided clocks are made on the block and are gene
    clk_scan     port clk_scan                 10 ns      every register, in shift mode only
    ===========  ============================  =========  ==========================================
 
-The clock generator stands at the west end. A root multiplexer selects clk_scan in place of clk_core when test_mode is high, and a second one does the same for clk_ring. Each multiplexer is built in the RTL from two levels of SLVT NAND gates, which keeps it to about 25 ps of the core clock's insertion delay at SS. Behind the core multiplexer three root clock gates of one cell type (ICGx1) make the roots of clk_core, clk_half and clk_quarter. Their enables come from registers on the multiplexer output. The core gate's enable is held high, the half gate's is high in every second cycle and the quarter gate's in every fourth, from a two-bit phase counter. Every divided edge is therefore a clk_core edge delayed by the same cell as the core root, and the clock tree is built as one tree from the multiplexer output that balances all sinks of the three domains together.
+The clock generator stands at the west end. A root multiplexer selects clk_scan in place of clk_core when test_mode is high, and a second one does the same for clk_ring. Each multiplexer is built in the RTL from two levels of SLVT NAND gates, which keeps it to about 25 ps of the core clock's insertion delay at SS. Behind the core multiplexer three root clock gates of one cell type make the roots of clk_core, clk_half and clk_quarter. The layout sizes all three alike (ICGx5). Their enables come from registers on the multiplexer output. The core gate's enable is held high, the half gate's is high in every second cycle and the quarter gate's in every fourth, from a two-bit phase counter. Every divided edge is therefore a clk_core edge delayed by the same cell as the core root, and the clock tree is built as one tree from the multiplexer output that balances all sinks of the three domains together.
 
 The same registers give the core logic two enables. half_phase is high in the core cycle that ends on a half edge, and quarter_phase in the core cycle that ends on a quarter edge. Sampled at a half edge, quarter_phase is high exactly when that edge is also a quarter edge, so the half domain uses it too.
 

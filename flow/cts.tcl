@@ -108,10 +108,11 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Ahead of the tree, the insertion delay is the port buffer, the core root
 # multiplexer (two levels of SLVT gates from the RTL) and the root gate. The
-# three root gates take a stronger cell of one type, so that every divided
-# edge stays a core edge delayed by the same cell.
+# three root gates take the strongest cell of one type, so that every divided
+# edge stays a core edge delayed by the same cell. Each drives about 90 um of
+# wire to the root buffer of its tree.
 set root_gates      {u_clkgen.u_core_gate.u_cell u_clkgen.u_half_gate.u_cell u_clkgen.u_quarter_gate.u_cell}
-set root_gate_cell  ICGx4_ASAP7_75t_SL
+set root_gate_cell  ICGx5_ASAP7_75t_SL
 set db [ord::get_db]
 set root_mux [[[[$block findInst [lindex $root_gates 0]] findITerm CLK] getNet] getFirstOutput]
 set root_mux [$root_mux getInst]
@@ -121,6 +122,56 @@ foreach gate $root_gates {
   [$block findInst $gate] swapMaster [$db findMaster $root_gate_cell]
 }
 
+# ----------------------------------------------------------------------------
+# Select drivers of the root multiplexers
+# ----------------------------------------------------------------------------
+# The select pins (B) of the functional and test gates of both multiplexers
+# are constant in each mode, but the open timer carries their slew into the
+# gate outputs and every clock behind them. Synthesis drives them from an
+# INVx1 at over 100 ps, so each select net gets a BUFx6f that takes the slow
+# edge and a BUFx12f beside the gates, which brings the pins to about 10 ps.
+# Pins are found by instance, and pins on one net share one pair.
+set select_gates {
+  functional {u_clkgen.u_core_mux.u_functional_gate u_clkgen.u_ring_mux.u_functional_gate}
+  test       {u_clkgen.u_core_mux.u_test_gate u_clkgen.u_ring_mux.u_test_gate}
+}
+set select_pin     B
+set select_cells   {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set select_drivers {}
+
+dict for {select gates} $select_gates {
+  set pins_by_net [dict create]
+  foreach gate $gates {
+    set iterm [[$block findInst $gate] findITerm $select_pin]
+    dict lappend pins_by_net [[$iterm getNet] getName] $iterm
+  }
+  set group 0
+  dict for {net_name iterms} $pins_by_net {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] gate_x gate_y
+      incr x $gate_x
+      incr y $gate_y
+    }
+    set location [list [expr {double($x) / [llength $iterms] / $dbu}] \
+                    [expr {double($y) / [llength $iterms] / $dbu}]]
+    set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / $select_pin}]
+    foreach cell [lreverse $select_cells] stage {2 1} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+                    -buffer_name select_${select}_${group}_$stage -net_name select_${select}_${group}_net_$stage]
+      set buffer [$block findInst [get_full_name $buffer]]
+      lappend select_drivers $buffer
+      set loads [list [$buffer getName]/A]
+      puts "Select driver [$buffer getName] ($cell) on $net_name"
+    }
+    incr group
+  }
+}
+foreach buffer $select_drivers {
+  $buffer setDoNotTouch 1
+}
+
 # The core clock port and its buffer reach the multiplexer alone, so a tree
 # there would only add buffer delays.
 set_cts_config -skip_nets [list clk_core [[dict get $port_buffers clk_core] getName]]
@@ -128,14 +179,37 @@ set_cts_config -skip_nets [list clk_core [[dict get $port_buffers clk_core] getN
 # ----------------------------------------------------------------------------
 # Functional clock gates by column
 # ----------------------------------------------------------------------------
-# A functional gate whose registers span more than 60 um along the strip is
-# split into one gate for each 60 um. Its registers are shared out among the
-# copies in order of x, and each copy stands at the centre of its share, so
-# that the ungated tree carries the clock to every column and no gated branch
-# crosses the strip. Every copy takes the clock, enable and test enable nets
-# of the gate, and the sign-off equivalence check proves the copies.
+# A functional gate whose registers span more than 60 um along the strip, or
+# that clocks more than 128 registers, is split into copies. Its registers
+# are halved across the longer side of their box until no share spans more
+# than 60 um along the strip or holds more than 128 registers, and each copy
+# stands at the centre of its share. The ungated tree then carries the clock
+# to every column, no gated branch crosses the strip, and no gated branch
+# needs more than two levels below its gate, which the tree builder would
+# not balance against the shallower ones. Every copy takes the clock, enable
+# and test enable nets of the gate, and the sign-off equivalence check proves
+# the copies.
 set column_dbu   [expr {round(60.0 * $dbu)}]
+set gate_sinks   128
 set gate_copies  0
+
+# Loads are lists of x, y and the clock pin.
+proc share_loads {loads most span} {
+  set count [llength $loads]
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set x_span [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set y_span [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set parts [expr {max(int(ceil(double($x_span) / $span)), int(ceil(double($count) / $most)))}]
+  if {$parts < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$x_span > $span || $x_span >= $y_span ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [share_loads [lrange $loads 0 [expr {$cut - 1}]] $most $span] \
+                 [share_loads [lrange $loads $cut end] $most $span]]
+}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -156,19 +230,13 @@ foreach inst [$block getInsts] {
   if {[llength $loads] < 2} {
     continue
   }
-  set loads [lsort -integer -index 0 $loads]
-  set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
-  set columns [expr {int(ceil(double($span) / $column_dbu))}]
-  if {$columns < 2} {
+  set shares [share_loads $loads $gate_sinks $column_dbu]
+  if {[llength $shares] < 2} {
     continue
   }
 
-  set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
-  for {set column 0} {$column < $columns} {incr column} {
-    set group [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
-    if {$group eq {}} {
-      break
-    }
+  set column 0
+  foreach group $shares {
     if {$column == 0} {
       set gate $inst
     } else {
@@ -197,8 +265,11 @@ foreach inst [$block getInsts] {
     }
     $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $gate setPlacementStatus PLACED
+    incr column
   }
 }
+
+# The select drivers and the gate copies are legalized together.
 detailed_placement
 puts "Functional clock gate copies: $gate_copies"
 
@@ -207,19 +278,24 @@ puts "Functional clock gate copies: $gate_copies"
 # ----------------------------------------------------------------------------
 # One tree from the core root multiplexer balances the core, half and quarter
 # sinks together, because crossings among them are timed at the core period.
-# The skew limit leaves 20 ps of the specification's 80 ps for routing and
-# the fast corner. The slew aim keeps clock pins under 60 ps at typical.
-# Leaf clusters span 40 um at most, because leaf nets are routed on the
-# signal layers, at about twice the resistance of the trunk layers.
+# Routing added up to 20 ps to the tree's skew, so the limit leaves 35 ps of
+# the specification's 80 ps for routing and the fast corner. The slew aim
+# keeps clock pins under 60 ps at typical. Leaf clusters span 40 um at most,
+# because leaf nets are routed on the signal layers, at about twice the
+# resistance of the trunk layers.
+# Every tree's root buffer, those below the functional gates included, drives
+# 15 to 25 fF. A BUFx12f is faster there than a BUFx24, which pays only from
+# about 90 fF. With BUFx24 roots the core domain came 27 ps later.
 set clock_buffers   {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set tree_skew_ps    60
+set root_buffer     BUFx12f_ASAP7_75t_SL
+set tree_skew_ps    45
 set tree_slew_ps    70
 set leaf_sinks      32
 set leaf_span_um    40
 
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf BUFx24_ASAP7_75t_SL \
+  -root_buf $root_buffer \
   -sink_clustering_size $leaf_sinks \
   -sink_clustering_max_diameter $leaf_span_um \
   {*}[clock_tree_limits $tree_skew_ps $tree_slew_ps]
@@ -297,7 +373,7 @@ set late_weight        3.0
 
 estimate_parasitics -placement
 puts "SRAM clock buffers"
-puts [format "  %-44s %-42s %8s %8s %8s" SRAM "driving net" um target predicted]
+puts [format "  %-44s %-42s %8s %8s %8s %4s" SRAM "driving net" um target predicted pads]
 dict for {inst root_name} $sram_roots {
   set clock_pin [$inst findITerm clk]
   set pin_xy [pin_location $clock_pin]
@@ -337,11 +413,21 @@ dict for {inst root_name} $sram_roots {
   }
   $clock_pin connect $best
   set name [string map {. _ \\ "" \[ _ \] _} [$inst getName]]
-  insert_buffer -buffer_cell $sram_buffer_cell -load_pins [list [$inst getName]/clk] \
-    -location [list [expr {double([lindex $pin_xy 0]) / $dbu}] [expr {double([lindex $pin_xy 1]) / $dbu}]] \
-    -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
-  puts [format "  %-44s %-42s %8.1f %8.1f %8.1f" [$inst getName] [$best getName] $best_reach \
-          $target $best_predicted]
+  set location [list [expr {double([lindex $pin_xy 0]) / $dbu}] [expr {double([lindex $pin_xy 1]) / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $sram_buffer_cell -load_pins [list [$inst getName]/clk] \
+                -location $location -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name]
+
+  # Where every net within reach is early by a buffer delay or more, further
+  # buffers in series make up the difference.
+  set pads 0
+  while {$target - $best_predicted >= $sram_buffer_ps} {
+    set buffer [insert_buffer -buffer_cell $sram_buffer_cell -load_pins [list [get_full_name $buffer]/A] \
+                  -location $location -buffer_name clkbuf_sram_pad_$name -net_name clknet_sram_pad_$name]
+    set best_predicted [expr {$best_predicted + $sram_buffer_ps}]
+    incr pads
+  }
+  puts [format "  %-44s %-42s %8.1f %8.1f %8.1f %4d" [$inst getName] [$best getName] $best_reach \
+          $target $best_predicted $pads]
 }
 
 # The SRAM branches are evened out with the rest of the tree.
@@ -374,6 +460,21 @@ while {[$core_gate_clock getNet] ne $mux_net} {
 }
 puts "Buffers removed ahead of the core root gate: [expr {$removed eq {} ? "none" : $removed}]"
 
+# The multiplexer output (a NAND2x2) drives the core and half root gates and
+# the first buffer of a delay chain, which the tree builder puts ahead of the
+# quarter root gate and the clock generator's own registers. Every cell of
+# the clock buffer list has a 2.3 fF input, which slows the multiplexer edge
+# into all three root gates, so buffers on that net take a BUFx8 (0.85 fF).
+# Every domain then comes about 4 ps earlier.
+set mux_load_buffer BUFx8_ASAP7_75t_SL
+foreach iterm [[[$root_mux findITerm Y] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    puts "Multiplexer load [$inst getName] ([[$inst getMaster] getName]) resized to $mux_load_buffer"
+    $inst swapMaster [$db findMaster $mux_load_buffer]
+  }
+}
+
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -395,10 +496,12 @@ report_corner_summary "clock tree"
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Setup and hold are repaired in both modes at both corners, hold with a
-# small margin. The SRAM inputs need about 50 ps of hold from their own
-# views, which the repair meets without a margin of its own.
-set hold_margin_ps 5
+# Setup and hold are repaired in both modes at both corners. Extraction took
+# up to 5 ps more hold slack from scan input paths in shift mode than the
+# estimates showed, so hold is repaired with a margin of 10 ps. The SRAM
+# inputs need about 50 ps of hold from their own views, which the repair
+# meets without a margin of its own.
+set hold_margin_ps 10
 
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin_ps
