@@ -45,6 +45,9 @@ Each run that decided something has a record beside this table. Timing is at the
    s13      8902f0b         make            +92.1        0         +6.7       n/a       0    111,909, 18,091    signoff_5_release_1_1.rst
                             signoff-1-0,
                             release
+   rtl 1    618b0a6         RTL and tests   n/a          n/a       n/a        n/a       n/a  n/a                rtl_1_five_faults.rst
+   route 6  f77b9b4         GDS after ECO,  +31.4        0         +8.6       28 adj.   0    113,054, 18,081    route_6_release_1_2.rst
+                            release 1.2
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -66,3 +69,5 @@ Run s10 is make signoff with the release bars in one step from a clean checkout 
 Eco run 3 is release 1.1, the 1.0.1 layout after eco/cse_1_1.eco, which builds revision 2 of the register map from 23 spare cells in metal only. Its timing figures are those of the sign-off command's run s11 on that layout (commit c70badf holds the same change file with its configuration and hand-off views). Run s11 is the complete run of the 1.1 configuration with ``--record``, which wrote its rows of signoff.csv. Run s12 is make signoff with the release bars in one step from a clean checkout of 5cf617b, which holds that record, with an empty build folder, and gave SIGNOFF PASS with every recorded figure compared.
 
 Run s13 is make signoff-1-0 with the release bars from a clean checkout of 8902f0b, which holds the scripts of release 1.1, with an empty build folder. It rebuilt the three layouts byte for byte, built the 1.0.1 hand-off views equal to the committed ones, passed the own checks, and gave SIGNOFF PASS for the 1.0 and 1.0.1 configurations on revision 1, each with its recorded figures compared. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8.
+
+RTL run 1 mends five faults at the ports that releases 1.0 to 1.1 share: the alternation of overlapping cells with an idle chain, the fifth cell's eviction of every filling slot, a held threshold one window too long, replica reads that hung under fast input and ring writes performed after a short core reset. Its commits are 618b0a6 and d1b8fb0 for the RTL and unit tests and a98b2c0 for the bench. Route run 6 is the new layout of release 1.2 that carries them, with the clock-tree stage changed to close the insertion delay (commit f77b9b4). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record.
