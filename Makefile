@@ -65,7 +65,7 @@ SCRIPT_6_final           = flow/final.tcl
 INPUTS_2_1_floorplan     = $(SYNTH_NETLIST)
 INPUTS_2_2_scan          = $(FLOW_DIR)/2_1_floorplan.inputs
 INPUTS_2_3_macros        = $(FLOW_DIR)/2_2_scan.inputs
-INPUTS_2_4_pins          = $(FLOW_DIR)/2_3_macros.inputs
+INPUTS_2_4_pins          = $(FLOW_DIR)/2_3_macros.inputs flow/frozen_pins.tcl
 INPUTS_2_5_pdn           = $(FLOW_DIR)/2_4_pins.inputs
 INPUTS_3_1_global_place  = $(FLOW_DIR)/2_5_pdn.inputs $(SDC_FUNC)
 INPUTS_3_1b_scan_stitch  = $(FLOW_DIR)/3_1_global_place.inputs
@@ -331,14 +331,16 @@ ci-flow: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_2_detail_place.odb
 	@MODE=shift $(call pnr_run,flow/ci_check.tcl,$(FLOW_DIR)/logs/ci_check_shift.log)
 	@grep -h '^ci_check' $(FLOW_DIR)/logs/ci_check_*.log
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_5_pdn.def \
-	  --placed $(FLOW_DIR)/3_2_detail_place.def --settings flow/settings.tcl --regions $(FLOW_DIR)/regions.txt
+	  --placed $(FLOW_DIR)/3_2_detail_place.def --settings flow/settings.tcl --regions $(FLOW_DIR)/regions.txt \
+	  --frozen-pins flow/frozen_pins.tcl
 
 early: $(FLOW_DIR)/3_2_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG_1_2) --early $(FLOW_DIR)/3_2_detail_place.def
 
 check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_5_pdn.def \
-	  --placed $(FLOW_DIR)/3_2_detail_place.def --settings flow/settings.tcl --regions $(FLOW_DIR)/regions.txt
+	  --placed $(FLOW_DIR)/3_2_detail_place.def --settings flow/settings.tcl --regions $(FLOW_DIR)/regions.txt \
+	  --frozen-pins flow/frozen_pins.tcl
 
 # Small floorplans from tests/cases/floorplan/make_cases.py break one rule
 # each and must be rejected as misses (exit 1), as must the committed
@@ -346,7 +348,8 @@ check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
 # the check (exit 2), and the good floorplan must pass.
 FLOORPLAN_CASES = tests/cases/floorplan
 FLOORPLAN_TEST  = $(BUILD)/test-floorplan
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --regions $(FLOORPLAN_TEST)/cases/regions.txt
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --regions $(FLOORPLAN_TEST)/cases/regions.txt \
+                  --frozen-pins $(FLOORPLAN_TEST)/cases/frozen_pins.tcl
 
 test-floorplan-check:
 	@rm -rf $(FLOORPLAN_TEST) && mkdir -p $(FLOORPLAN_TEST)/cases

@@ -80,10 +80,34 @@ foreach port [$block getBTerms] {
   }
 }
 
-place_pins \
-  -hor_layers $pin_layers_horizontal \
-  -ver_layers $pin_layers_vertical \
-  -corner_avoidance 2.0 \
-  -min_distance 2 -min_distance_in_tracks
+# A later netlist keeps the signal pins of releases 1.0 to 1.1, shape for
+# shape, so that a top level routed to their abstract still fits.
+if {$pins_frozen} {
+  source [file join [file dirname [info script]] frozen_pins.tcl]
+  set tech [[ord::get_db] getTech]
+  foreach entry $frozen_pins {
+    lassign $entry name layer_name x0 y0 x1 y1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      error "pins: frozen pin $name is not a port"
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer_name] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $pin setPlacementStatus PLACED
+  }
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] eq "SIGNAL" && [llength [$port getBPins]] != 1} {
+      error "pins: port [$port getName] has [llength [$port getBPins]] frozen pins"
+    }
+  }
+  puts "Frozen signal pins placed: [llength $frozen_pins]"
+} else {
+  place_pins \
+    -hor_layers $pin_layers_horizontal \
+    -ver_layers $pin_layers_vertical \
+    -corner_avoidance 2.0 \
+    -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage 2_4_pins

@@ -125,6 +125,9 @@ set pin_groups {
   scan_        {edge left   region all     from 0.00 to 0.40 layers {M4 M6}}
 }
 set pin_layers_horizontal {M4 M6}
+# Signal pins are those of releases 1.0 to 1.1 (flow/frozen_pins.tcl, from
+# their abstract), and the groups above only check that every port has one.
+set pins_frozen         1
 set pin_layers_vertical   {M5}
 
 # ----------------------------------------------------------------------------

@@ -466,6 +466,68 @@ def check_pins(placed, settings, regions, report):
                     f"{rule['edge']} ({' '.join(rule['layers'])})")
 
 
+FROZEN_PIN = re.compile(r"^\s*\{\{(\S+)\}\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\}\s*$")
+
+
+def read_frozen_pins(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"frozen pins {path} are missing")
+    pins = {}
+    inside = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if text == "set frozen_pins {":
+                inside = True
+            elif text == "}" and inside:
+                inside = False
+            elif inside:
+                match = FROZEN_PIN.match(line)
+                if not match:
+                    raise CheckError(f"{path}:{number}: frozen pin not understood: {text[:100]}")
+                name, layer = match.group(1), match.group(2)
+                pins[name] = (layer,) + tuple(float(v) for v in match.groups()[2:])
+            else:
+                raise CheckError(f"{path}:{number}: line not understood: {text[:100]}")
+    if not pins:
+        raise CheckError(f"{path}: no frozen pin")
+    return pins
+
+
+def check_frozen_pins(placed, frozen, report):
+    units = placed["units"]
+    seen = set()
+    moved = 0
+    for pin in placed["pins"]:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        name = pin["name"]
+        if name not in frozen:
+            report.miss(f"port {name} has no frozen pin")
+            continue
+        seen.add(name)
+        if pin["place"] is None or len(pin["shapes"]) != 1:
+            report.miss(f"port {name} is not placed as one shape")
+            continue
+        x, y, orient = pin["place"]
+        if orient != "N":
+            raise CheckError(f"port {name} has orientation {orient}, which the check does not read")
+        layer, x0, y0, x1, y1 = pin["shapes"][0]
+        box = (layer, x + x0, y + y0, x + x1, y + y1)
+        want = frozen[name]
+        want = (want[0],) + tuple(round(v * units) for v in want[1:])
+        if box != want:
+            moved += 1
+            report.miss(f"port {name} is {box[0]} ({box[1] / units:.3f} {box[2] / units:.3f}) "
+                        f"({box[3] / units:.3f} {box[4] / units:.3f}), frozen {want[0]} "
+                        f"({want[1] / units:.3f} {want[2] / units:.3f}) ({want[3] / units:.3f} {want[4] / units:.3f})")
+    for name in sorted(set(frozen) - seen):
+        report.miss(f"frozen pin {name} is not a port")
+    report.note(f"{len(seen) - moved} of {len(frozen)} frozen pins in place")
+
+
 def check_regions(placed, settings, regions, masters, report):
     units = placed["units"]
     rows = placed["rows"]
@@ -541,6 +603,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--regions", required=True)
+    parser.add_argument("--frozen-pins", help="Tcl list of the signal pins that the layout must keep")
     args = parser.parse_args()
 
     report = Report()
@@ -559,6 +622,8 @@ def main():
         check_macros(placed, settings, masters, report)
         print("Pins")
         check_pins(placed, settings, regions, report)
+        if args.frozen_pins:
+            check_frozen_pins(placed, read_frozen_pins(args.frozen_pins), report)
         print("Regions")
         check_regions(placed, settings, regions, masters, report)
     except CheckError as error:

@@ -238,6 +238,19 @@ def main():
     write_def(os.path.join(out, "bad_pin_side.def"), layout,
               moved_pin={"name": "sample_data[0]", "y": layout["die"][3]})
 
+    # Frozen pins as placed in good.def, and a pin moved one track along its edge
+    with open(os.path.join(out, "frozen_pins.tcl"), "w") as handle:
+        handle.write("# Written by tests/cases/floorplan/make_cases.py\n")
+        handle.write("set frozen_pins {\n")
+        for pin in layout["pins"]:
+            half_x, half_y = (12, 42) if pin["layer"] == "M5" else (42, 12)
+            box = (pin["x"] - half_x, pin["y"] - half_y, pin["x"] + half_x, pin["y"] + half_y)
+            handle.write(f"  {{{{{pin['name']}}} {pin['layer']} " + " ".join(f"{v / UNITS:.3f}" for v in box) + "}\n")
+        handle.write("}\n")
+    shifted = next(p for p in layout["pins"] if p["layer"] == "M5")
+    write_def(os.path.join(out, "bad_frozen_pin.def"), layout,
+              moved_pin={"name": shifted["name"], "x": shifted["x"] + 48})
+
     # A component line that the check cannot read must stop it (exit 2)
     with open(os.path.join(out, "good.def")) as handle:
         text = handle.read()
