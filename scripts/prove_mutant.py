@@ -64,7 +64,7 @@ if patch_file is None:
     unit = arguments.unit
 else:
     with open(patch_file) as stream:
-        applied = subprocess.run(["patch", "-s", "-p1", "-d", os.path.join(work, "gate")], stdin=stream)
+        applied = subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch", "-d", os.path.join(work, "gate")], stdin=stream)
     if applied.returncode != 0:
         say("the patch does not apply")
         sys.exit(2)
