@@ -14,19 +14,21 @@ file of commands. ``make eco ECO=FILE`` runs it with ``flow/eco.tcl`` on
 A change can start from the layout of an earlier change instead, which the
 Makefile names in ``ECO_START_NAME`` (a stage path below ``build/flow``).
 
-Release 1.0 is the final database after ``release.eco``. That file holds
-only the timing repairs, which change nothing when the extracted timing
-meets every check. Release 1.0.1 is release 1.0 after ``cse_1_0_1.eco``,
-which adds the select drivers of the two root multiplexers. Release 1.1 is
-release 1.0.1 after ``cse_1_1.eco``, which builds revision 2 of the register
-map from spare cells in metal only, and is the delivered layout. ``make
-route`` ends with the GDS of all three.
+Release 1.2 is the final database after ``release_1_2.eco``. That file
+holds only the timing repairs, which change nothing when the extracted
+timing meets every check, and ``make route`` ends with its GDS.
 
-A change that also changes the RTL or a test keeps rtl/, tb/, tests/ and
-model/ as they are, because releases 1.0 and 1.0.1 were signed off with
-them. Its RTL and test changes are one patch in this folder, which ``make
-rev2`` applies to a copy in ``build/rev2``, and its design file names that
-copy.
+The change files of releases 1.0 to 1.1 ran on an earlier layout and are
+not part of the build. They are kept with ``scripts/eco_1_1.py``, which
+wrote ``cse_1_1.eco``, and run at commit 3a5e0dd, where ``make route``
+builds the three layouts and ``make eco-file-check`` writes ``cse_1_1.eco``
+again. Release 1.0 was that layout's final database after ``release.eco``,
+release 1.0.1 was release 1.0 after ``cse_1_0_1.eco``, and release 1.1 was
+release 1.0.1 after ``cse_1_1.eco``.
+
+rtl/, tb/, tests/ and model/ hold revision 1 of the register map.
+``cse_1_1.patch`` turns a copy of them into revision 2, which ``make
+rev2`` writes to ``build/rev2`` and whose design file names that copy.
 
 2 Format
 ========
@@ -96,22 +98,21 @@ The files of this folder are listed below.
 ==============================  ==============================================
 File                            Content
 ==============================  ==============================================
-``release.eco``                 timing repairs of release 1.0
+``release_1_2.eco``             timing repairs of release 1.2
+``release.eco``                 timing repairs of release 1.0 (at 3a5e0dd)
 ``cse_1_0_1.eco``               select drivers of the root multiplexers,
                                 release 1.0.1, signed off by
                                 ``signoff/cse_1_0_1.toml`` (four added cells,
-                                six rerouted nets)
+                                six rerouted nets, at 3a5e0dd)
 ``cse_1_1.eco``                 revision 2 of the register map from spare
                                 cells, release 1.1, written by
                                 ``scripts/eco_1_1.py`` from the 1.0.1 netlist
                                 and DEF, and signed off by
                                 ``signoff/cse_1_1.toml`` (no added, removed,
-                                resized or moved cell)
+                                resized or moved cell, at 3a5e0dd)
 ``cse_1_1.patch``               revision 2 of the RTL, the testbench, the
                                 unit tests and the reference model
 ==============================  ==============================================
 
-``make eco-file-check`` writes ``cse_1_1.eco`` again from the 1.0.1 layout
-and compares it with the committed file, and ``make signoff`` runs that
-comparison. The change files of the stage's demonstrations stand in
+The change files of the stage's demonstrations stand in
 ``tests/cases/eco/``, and their runs are recorded under ``runs/``.

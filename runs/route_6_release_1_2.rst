@@ -5,7 +5,7 @@ Route run 6: new layout of release 1.2
 1. Layout
 =========
 
-Release 1.2 is a new layout of revision 2 with the five mends of RTL run 1, because the mends add 29 registers and their logic in the scheduler, the peak unit, the correlator and the register block, which spare cells cannot give. The layout starts from the revision 2 synthesis (100,988 standard cells and 13 SRAMs, 23,347 registers) and keeps the outline of RTL freeze, which the floorplan now takes from flow/settings.tcl instead of sizing it from the cell area (8,988 sites by 360 rows, die 489.672 x 101.52 um). The planned utilization is 52.1%. The route ends with eco/release_1_2.eco, which holds only the timing repairs and changed nothing.
+Release 1.2 is a new layout of revision 2 with the five mends of RTL run 1, because the mends add 29 registers and their logic in the scheduler, the peak unit, the correlator and the register block, which spare cells cannot give. The layout starts from the revision 2 synthesis (100,988 standard cells and 13 SRAMs, 23,347 registers) and keeps the outline of RTL freeze, which the floorplan now takes from flow/settings.tcl instead of sizing it from the cell area (8,988 sites by 360 rows, die 489.672 x 101.52 um). The planned utilization is 52.1%. The signal pins are those of releases 1.0 to 1.1, shape for shape, from flow/frozen_pins.tcl, which scripts/frozen_pins.py writes from their abstract. A first layout with pins placed by the flow's own rule had moved 267 of the 318 signal pins, by up to 16.5 um (sample_data[38]), so a top level routed to the earlier abstract would have had to be routed again. The floorplan check now misses every pin whose shape differs from the frozen one. It found 267 misses on that first layout and none on this one. The route ends with eco/release_1_2.eco, which resizes one clock gate copy (section 2) and holds the timing repairs, which changed nothing.
 
 2. Clock insertion delay
 ========================
@@ -64,33 +64,44 @@ Splits to 32 or 24 registers and leaves of 64 sinks gave the top tree another le
    t14, n1                  333.9     351.4     332.3        52.3/38.2/34.7  +61.1      +6.6
    t14, n2                  328.8     351.4     324.2        41.9/42.5/37.6  +83.9      +5.8
    final scripts, n2        329.0     351.8     324.9        40.3/41.1/37.4  +92.4      +7.0
-   route run 6, delivered   330.35    351.63    331.60       40.8/39.1/35.0  +31.4      +8.6
+   f77b9b4, flow's pins     330.35    351.63    331.60       40.8/39.1/35.0  +31.4      +8.6
+   4784e0e, frozen pins     347.89    351.73    334.45       43.9/62.7/37.5  +38.0      +6.0
+   585257c, gate resized    339.80    351.73    334.45       35.8/62.7/37.5  +38.0      +6.0
    =======================  ========  ========  ===========  ==============  =========  =============
 
-The same scripts on the same netlist landed up to about 4 ps apart between trials, because the repairs after the tree take other paths when the timer's state differs slightly. The figures of the delivered row are those of ``make route`` on commit f77b9b4, with the setup and hold of the final stage's timing on the layout tool's extraction. The sign-off command's figures are in the record of run s14.
+The same scripts on the same netlist landed up to about 4 ps apart between trials, because the repairs after the tree take other paths when the timer's state differs slightly. The row of commit f77b9b4 is the first layout of the delivered netlist, with pins placed by the flow. With the frozen pins (commit 4784e0e) the tree of the same scripts came out 17.5 ps later, and its latest registers (u_correlator.job_end[3] and two more) sat behind the third column copy of the correlator's job load gate, an ICGx1 at the third leaf level.
+
+::
+
+   clkbuf_leaf_35_u_clkgen_clk_core_root/Y (BUFx12f_ASAP7_75t_SL)       306.27
+   u_correlator.u_job_load_gate.u_cell_column3/GCLK (ICGx1_ASAP7_75t_R)  347.77
+   u_correlator.job_end[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)             347.89
+
+The release change file therefore resizes that copy to an SLVT ICGx2, which took clk_core to 339.80 ps and moved no other domain. Setup and hold figures are those of the final stage's timing on the layout tool's extraction, and the sign-off command's are in the record of its run.
 
 3. Results
 ==========
 
 The project's checks ran on the delivered layout with the open extractor's parasitics (``make own-checks`` with CHECK_LAYOUT, CHECK_SPEF, SCAN_NETLIST and RESET_NETLIST set to the release stage and RESET_DESIGN to design_1_1.json). All passed. The table gives their figures.
 
-.. table:: Route run 6, commit f77b9b4
+.. table:: Route run 6, commit 585257c
 
    ===========================================  ==============================================
    Figure                                       Value
    ===========================================  ==============================================
-   clk_core insertion delay, SS                 330.35 ps (330.32 ps in the open timer)
-   clk_half, clk_quarter insertion delay, SS    351.63 ps, 331.60 ps
-   The two timers on the latest sinks           0.13 ps apart at most
-   Skew in each domain, SS (core, half, quar.)  40.8, 39.1, 35.0 ps
-   Skew in each domain, FF                      32.9, 29.2, 22.0 ps
-   Crossings among the synchronous clocks       all positive, worst setup +68.2 ps (half to core,
-                                                SS), worst hold +15.1 ps (core to quarter and
-                                                half to core, FF)
+   clk_core insertion delay, SS                 339.80 ps (339.70 ps in the open timer)
+   clk_half, clk_quarter insertion delay, SS    351.73 ps, 334.45 ps
+   The two timers on the latest sinks           0.10 ps apart at most
+   Skew in each domain, SS (core, half, quar.)  35.8, 62.7, 37.5 ps
+   Skew in each domain, FF                      30.8, 43.3, 22.3 ps
+   Crossings among the synchronous clocks       all positive, worst setup +119.0 ps (core to
+                                                half, SS), worst hold +11.9 ps (core to
+                                                quarter, FF)
    Router violations                            0
-   Cells, of them spare cells                   113,054, 854
-   Utilization after routing                    53.8%
-   SLVT share of cells                          2.1%
+   Cells, of them spare cells                   113,963, 907
+   Utilization after routing                    54.1%
+   SLVT share of cells                          3.6%
+   Signal pins at their frozen shapes           318 of 318
    Scan chains                                  16, within 0.1%, a pattern shifts through all
    Four-state reset check                       pass on the revision 2 RTL and the final netlist
    ===========================================  ==============================================
@@ -101,4 +112,6 @@ The hand-off views were built from this layout and committed (``make handoff``, 
 ==============
 
 * The project's equivalence job was not run on the routed netlist, on which it gave no answer for 1.0.1 and 1.1. Sign-off's equivalence and logic checks prove it.
-* With the same scripts the worst setup slack is +92.4 ps on the netlist of 3a5e0dd and +31.4 ps on the delivered one. The paths were not traced further, because setup is met in every mode and corner.
+* With the same scripts the worst setup slack is +92.4 ps on the netlist of 3a5e0dd and +38.0 ps on the delivered one with frozen pins. The paths were not traced further, because setup is met in every mode and corner.
+* clk_half keeps 68 ps of its 420 ps limit, but its skew at SS rose to 62.7 ps (limit 80 ps) with the frozen pins. Its latest and earliest sinks were not traced.
+* The frozen pins' cost in insertion delay (17.5 ps on clk_core before the gate resize) was measured on one pair of layouts only.

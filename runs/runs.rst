@@ -46,7 +46,7 @@ Each run that decided something has a record beside this table. Timing is at the
                             signoff-1-0,
                             release
    rtl 1    618b0a6         RTL and tests   n/a          n/a       n/a        n/a       n/a  n/a                rtl_1_five_faults.rst
-   route 6  f77b9b4         GDS after ECO,  +31.4        0         +8.6       28 adj.   0    113,054, 18,081    route_6_release_1_2.rst
+   route 6  585257c         GDS after ECO,  +38.0        0         +6.0       4 adj.    0    113,963, 18,215    route_6_release_1_2.rst
                             release 1.2
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
@@ -70,4 +70,4 @@ Eco run 3 is release 1.1, the 1.0.1 layout after eco/cse_1_1.eco, which builds r
 
 Run s13 is make signoff-1-0 with the release bars from a clean checkout of 8902f0b, which holds the scripts of release 1.1, with an empty build folder. It rebuilt the three layouts byte for byte, built the 1.0.1 hand-off views equal to the committed ones, passed the own checks, and gave SIGNOFF PASS for the 1.0 and 1.0.1 configurations on revision 1, each with its recorded figures compared. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8.
 
-RTL run 1 mends five faults at the ports that releases 1.0 to 1.1 share: the alternation of overlapping cells with an idle chain, the fifth cell's eviction of every filling slot, a held threshold one window too long, replica reads that hung under fast input and ring writes performed after a short core reset. Its commits are 618b0a6 and d1b8fb0 for the RTL and unit tests and a98b2c0 for the bench. Route run 6 is the new layout of release 1.2 that carries them, with the clock-tree stage changed to close the insertion delay (commit f77b9b4). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record.
+RTL run 1 mends five faults at the ports that releases 1.0 to 1.1 share: the alternation of overlapping cells with an idle chain, the fifth cell's eviction of every filling slot, a held threshold one window too long, replica reads that hung under fast input and ring writes performed after a short core reset. Its commits are 618b0a6 and d1b8fb0 for the RTL and unit tests and a98b2c0 for the bench. Route run 6 is the new layout of release 1.2 that carries them, with the clock-tree stage changed to close the insertion delay (f77b9b4), the signal pins of 1.0 to 1.1 (4784e0e) and one clock gate resized by the release change file (585257c). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record.
