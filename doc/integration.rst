@@ -34,14 +34,14 @@ The block is delivered with the views below. ``make handoff`` writes them to bui
 
 Each timing view is written in a session that has only its own corner loaded, because with both corners loaded the fast view can take the slow corner's clock-to-output and hide hold misses at the top level. The views time the functional mode with propagated clocks and the extracted parasitics. They are written from the functional constraints without the set_driving_cell line, so that the top level's own driver of each input is not counted twice. No typical view is delivered, because the block is closed at the slow and fast corners only.
 
-The delay arcs of the timing views carry no OCV derate, while their setup and hold arcs include the derate of the paths inside the block. The top level must therefore apply its own 5% derate on cell delays to the block as to any other cell. With that derate, the clock-to-output of report_valid and the setup and hold of sample_valid agreed with flat timing of the routed layout of commit 735848e within 3 ps at both corners.
+The delay arcs of the timing views carry no OCV derate, while their setup and hold arcs include the derate of the paths inside the block. The top level must therefore apply its own 5% derate on cell delays to the block as to any other cell. With that derate, the clock-to-output of report_valid and the setup and hold of sample_valid agree with flat timing of the delivered netlist and parasitics of release 1.2 (route run 6, commit 585257c) within 0.7 ps at both corners.
 
 The abstract blocks every layer from M1 to M9 over the whole block, so the top level cannot route across it. The kit's extraction rules hold one process model, so cse_slow.spef and cse_fast.spef contain the same extraction. The two constraint files read on their own in any STA session, as section 4.1 describes.
 
 1.1 Committed Views
 -------------------
 
-The LEF, the two timing views, the two constraint files, the crossing report and the MANIFEST of the delivered layout, release 1.1, are also committed in handoff/, so that chip integration can take them from the repository. Those of release 1.0.1 stand in handoff/1.0.1, and ``make handoff-1-0-1`` builds them again into build/handoff_1_0_1. The LEF of 1.1 equals that of 1.0.1, because the change is inside the block's metal, while the timing views and constraints follow the 1.1 layout. The GDS, the netlist and the parasitics are too large to commit, and the MANIFEST gives their size and checksum. ``make handoff-commit`` builds the views and copies them to handoff/, and every copied file says that it is generated and by which script. ``make signoff`` builds the views before it runs the sign-off command, whose rebuilt check compares each committed view with the one just built, so that a committed view that no longer matches the layout fails sign-off. The MANIFEST is left out of that comparison, because it names the commit of the checkout.
+The LEF, the two timing views, the two constraint files, the crossing report and the MANIFEST of the delivered layout, release 1.2, are also committed in handoff/, so that chip integration can take them from the repository. Those of release 1.1 stand in handoff/1.1 and those of release 1.0.1 in handoff/1.0.1. Both are built from commit 3a5e0dd, where ``make handoff`` builds the views of 1.1 and ``make handoff-1-0-1`` those of 1.0.1. The LEF of 1.2 equals those of 1.1 and 1.0.1 (section 8). The GDS, the netlist and the parasitics are too large to commit, and the MANIFEST gives their size and checksum. ``make handoff-commit`` builds the views and copies them to handoff/, and every copied file says that it is generated and by which script. ``make signoff`` builds the views before it runs the sign-off command, whose rebuilt check compares each committed view with the one just built, so that a committed view that no longer matches the layout fails sign-off. The MANIFEST is left out of that comparison, because it names the commit of the checkout.
 
 The views name the layout that they were made from by its run in the run table and the commit that it was built from, which the Makefile holds as ``LAYOUT_RUN`` and ``LAYOUT_COMMIT``. Both are renewed with each new layout, before the views are committed.
 
@@ -57,19 +57,19 @@ All clock ports enter on the west edge. The block's tree is built from the root 
 
 The port registers are the first and last registers on the paths of the data ports. Their clock latency is measured by ``make handoff`` with the open timer (OpenSTA) on the delivered netlist and parasitics, with propagated clocks and the 5% OCV derates, in one session per corner and mode. The mean takes the midpoint of each register's early and late arrival, and the earliest early and latest late arrival bound the spread. The last column is the mean over all registers of the clock, by which the constraints choose their reference register (section 4.1). In shift mode scan_en reaches every register, so every register counts as a port register of clk_scan.
 
-The figures below are those of release 1.0.1 (eco run 2, commit f7a2e3d), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt. Those of the delivered layout of release 1.1 (eco run 3, commit ca396cf) round to the same values in every row, and its means over all registers lie within 0.01 ps of those of 1.0.1, because the change leaves the clock tree as it was. The layout tool's timer, which writes the Liberty views, gave the same mean arrival over all registers within 0.21 ps in every corner and mode (306.67 against 306.54 ps for clk_core at SS), so the views and this table carry one latency.
+The figures below are those of release 1.2 (route run 6, commit 585257c), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt. On the same layout the layout tool's timer, which writes the Liberty views, placed the earliest and latest sink of every functional clock within 0.10 ps of the open timer at both corners, so the views and this table carry one latency.
 
-.. table:: Clock latency at the port registers (ps), release 1.0.1
+.. table:: Clock latency at the port registers (ps), release 1.2
 
    ===========  ======  =========  ======  ========  ======  =============
    Clock        Corner  Registers  Mean    Earliest  Latest  All registers
    ===========  ======  =========  ======  ========  ======  =============
-   clk_core     SS      259        310.4   263.6     345.2   306.5
-   clk_core     FF      259        210.7   178.4     235.3   205.1
-   clk_ring     SS      197        102.6   91.0      114.1   102.7
-   clk_ring     FF      197        65.1    57.5      72.7    65.2
-   clk_scan     SS      23,306     339.0   279.6     409.5   339.0
-   clk_scan     FF      23,306     225.3   183.2     276.4   225.3
+   clk_core     SS      259        308.4   276.0     339.7   300.9
+   clk_core     FF      259        206.8   181.1     229.1   197.9
+   clk_ring     SS      197        100.2   89.1      111.6   100.3
+   clk_ring     FF      197        62.1    55.0      69.4    62.2
+   clk_scan     SS      23,335     320.0   275.6     370.5   320.0
+   clk_scan     FF      23,335     210.2   179.0     248.1   210.2
    ===========  ======  =========  ======  ========  ======  =============
 
 3 Resets
@@ -116,20 +116,48 @@ One file serves both corners through the Tcl variable cse_port_corner. Left unse
 
 ``make test-handoff-sdc``, which ``make handoff`` runs, checks the delivered files against the working ones. For each mode and corner, fresh sessions of the open timer read the kit's Liberty of that corner, the SRAMs' Liberty and the delivered netlist and parasitics, once with the working constraints and once with each way of reading the delivered ones. The worst slack of every clock and of the input and output paths of each port clock must agree within 2 ps, at setup SS and hold FF for the unset file and at all four checks with cse_port_corner set. A file that sources another file, names an absolute path or calls the helper is rejected before the sessions start.
 
-On release 1.0.1 (eco run 2), all 66 compared figures agreed within 0.01 ps, and so did they on the delivered layout of release 1.1 (eco run 3), where the worst setup slack of clk_core at SS is +24.04 ps, on the path of the drop decision to drop_count[11] through a spare AO22, and the worst hold at FF +6.66 ps as in 1.0.1. The parasitics that the hand-off delivers come from the open extractor with the kit's via resistances, as sign-off extracts them, so the delivered constraints also give sign-off's figures. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s9 on the same layout.
+On release 1.2 (route run 6, commit 585257c), the test compared 66 figures, and they agreed within 0.01 ps (build/test-handoff-sdc/figures.txt). The parasitics that the hand-off delivers are those that sign-off extracts, from the open extractor with the kit's via resistances, so the delivered constraints give sign-off's figures except where the two sessions take different reference registers. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s15 on the same layout.
 
-.. table:: Delivered constraints against sign-off (ps), release 1.0.1
+.. table:: Delivered constraints against sign-off (ps), release 1.2
 
    ======================  ===========  ========
    Check                   Delivered    Sign-off
    ======================  ===========  ========
-   Setup, func, SS         92.10        92.10
-   Hold, func, FF          6.66         6.66
-   Setup, shift, SS        6526.93      6524.92
-   Hold, shift, FF         6.66         6.66
+   Setup, func, SS         54.83        54.83
+   Hold, func, FF          6.53         6.53
+   Setup, shift, SS        6308.27      6308.13
+   Hold, shift, FF         3.51         3.32
    ======================  ===========  ========
 
-The shift hold figures, which differed by 0.97 ps on release 1.0, now agree. The shift setup figures differ by 2.0 ps, with 6.5 ns of slack, and both end at the scan enable pin of u_sss.kept[614] on a path from scan_en. The difference lies in the input delay of scan_en, which counts from the late clock arrival at a reference register. The delivered file takes u_peak.batch_data[121] at 367.2 ps (SS), the register nearest the mean arrival of clk_scan in the hand-off's session, while the sign-off command's session took u_correlator.g_delay[10].row_word[19] at 369.2 ps (setup report of run s9, shift mode, SS). Why the two sessions choose different registers was not traced, since the choice is made inside the sign-off command. The delivered figure is the less pessimistic by those 2.0 ps.
+The functional figures agree, because both worst paths run between registers. For clk_core and clk_scan the sign-off command's session takes another reference register than the hand-off's at both corners, while that of clk_ring is the same. Each session takes the register nearest its own mean arrival. The two means lie within 0.01 ps of each other, but the early and late arrivals at the two registers differ by up to 1.6 ps, and so does every port delay that counts from them. Why the means differ was not traced, since sign-off's is taken inside the sign-off command. The reference registers are these.
+
+.. table:: Reference registers of the delivered constraints and of sign-off run s15
+
+   ========  ======  =====================================  =================================================================
+   Clock     Corner  Delivered                              Sign-off
+   ========  ======  =====================================  =================================================================
+   clk_core  SS      u_correlator.fetch_b                   u_correlator.g_block[2].g_lane[18].u_lane_b.accumulator_q[3]
+   clk_core  FF      u_correlator.g_delay[120].row_word[5]  u_correlator.g_job_group[0].g_job_lane[0].u_lane.accumulator_q[6]
+   clk_scan  SS      u_correlator.g_delay[47].row_word[6]   u_correlator.g_delay[67].row_word[19]
+   clk_scan  FF      u_peak.absolute[83]                    u_correlator.g_delay[34].row_word[0]
+   ========  ======  =====================================  =================================================================
+
+The table below gives the worst slack of the port paths of these two clocks. Where the delivered figure is the larger, the delivered constraints are the less pessimistic. Both shift setup figures end at the scan enable pin of u_estimator.derotated_data[32] on a path from scan_en, and both shift hold figures at the scan input of u_clkgen.core_enable on a path from scan_in[0].
+
+.. table:: Port paths, delivered constraints against sign-off (ps), release 1.2
+
+   ================  ================  =========  ========
+   Check             Paths             Delivered  Sign-off
+   ================  ================  =========  ========
+   Setup, func, SS   clk_core inputs   142.83     141.26
+   Setup, func, SS   clk_core outputs  183.23     184.80
+   Hold, func, FF    clk_core inputs   22.32      23.01
+   Hold, func, FF    clk_core outputs  71.40      70.72
+   Setup, shift, SS  clk_scan inputs   6308.27    6308.13
+   Setup, shift, SS  clk_scan outputs  7419.88    7420.02
+   Hold, shift, FF   clk_scan inputs   3.51       3.32
+   Hold, shift, FF   clk_scan outputs  69.28      69.47
+   ================  ================  =========  ========
 
 5 Power
 =======
@@ -144,7 +172,7 @@ The node forwards every frame with one register delay, whether or not it is for 
 6.1 Register Map Revisions
 --------------------------
 
-Release 1.1 changes the register map from revision 1 to revision 2, in the metal layers only, with the layout's spare cells. Revision 2 adds one function, a clear of DROP_COUNT by CONTROL bit 2 together with bit 1, and changes nothing else (Cell Search Engine Interface, section 10). The releases have these revisions.
+The register map has two revisions. Revision 2 adds one function, a clear of DROP_COUNT by CONTROL bit 2 together with bit 1, and changes nothing else (Cell Search Engine Interface, section 10). The releases have these revisions.
 
 .. table:: Register map revision of each release
 
@@ -154,9 +182,12 @@ Release 1.1 changes the register map from revision 1 to revision 2, in the metal
    1.0      1         0x0C5E0001
    1.0.1    1         0x0C5E0001
    1.1      2         0x0C5E0002
+   1.2      2         0x0C5E0002
    =======  ========  ==========
 
 The host tells the revisions apart by a read of IDENTITY once STATUS.engine_ready is set. It checks the block code 0x0C5E in bits 31:16 and takes the revision from bits 15:0. A driver written for revision 1 runs unchanged on revision 2, because it never sets CONTROL bit 2. A driver that clears DROP_COUNT must first find revision 2, because revision 1 ignores bit 2 and keeps the count.
+
+Release 1.2 has the register map of release 1.1, so a driver written for revision 2 runs unchanged on it, and IDENTITY does not tell the two apart. Release 1.2 follows five rules of the Cell Search Engine Interface that releases 1.0 to 1.1 break: a candidate that finds the chain free waits for the peak holds of the other primary sequences (section 7.3), the threshold returns to THRESHOLD at window e + PEAK_HOLD + 1 after a candidate in window e (section 7.2), a fifth cell sends at most one filling slot early (section 7.4), a ring read of the replica memory is performed within 256 core cycles at every sample spacing (section 9), and a ring write cut by a short core reset leaves the registers at their reset values (section 8).
 
 7 Test
 ======
@@ -166,11 +197,13 @@ test_mode selects clk_scan at both root multiplexers and takes the resets from t
 8 Spare Cells and Changes
 =========================
 
-The layout holds 31 groups of spare cells in its four regions, each sized from its region's logic: inverters, NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input multiplexer), XOR2, buffers, two flip-flops on the region's root clock net, and tie cells. Every standard cell lay within 35 um of a group after placement. Spare inputs are tied low, their outputs are open, they stay outside the scan chains, and the gates are marked dont_touch. Their names begin with ``spare_``, and ``make spares`` lists each with its cell and place.
+The layout holds 31 groups of spare cells in its four regions, each sized from its region's logic: inverters, NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input multiplexer), XOR2, buffers, two flip-flops on the region's root clock net, and tie cells. Every standard cell lay within 35.2 um of a group after placement. Spare inputs are tied low, their outputs are open, they stay outside the scan chains, and the gates are marked dont_touch. Their names begin with ``spare_``, and ``make spares`` lists each with its cell and place.
 
-A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout (eco/README.rst). Release 1.0 is the final database after the release change file, which holds only the timing repairs that its extracted timing still asks for. Release 1.0.1 is release 1.0 after a second change file, which adds a pair of buffers before the functional select pins of both root multiplexers and another before their test select pins, and is signed off by its own configuration (signoff/cse_1_0_1.toml) with a frozen table against the 1.0 layout.
+A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout. The delivered layout, release 1.2, is the final database after the release change file. That file resizes one copy of the correlator's job load gate (u_correlator.u_job_load_gate.u_cell_column3) from ICGx1 to ICGx2_ASAP7_75t_SL, because the three registers behind it set the insertion delay of clk_core (347.9 ps at SS with the ICGx1 and 339.8 ps with the ICGx2, against the 350 ps target). It then runs the timing repairs, which found setup and hold met and changed nothing. The sign-off configuration of release 1.2 (signoff/cse_1_2.toml) has no frozen table, because every cell is placed again.
 
-The delivered layout of release 1.1 is release 1.0.1 after a third change file, which builds revision 2 of the register map (section 6.1) from 23 spare cells of the three groups nearest the DROP_COUNT registers and the register block, in metal only. Its configuration (signoff/cse_1_1.toml) keeps the base layers, placement, clock tree, ports, pins, pin order and outline of 1.0.1 frozen, and its goals allow no added, removed, resized or moved cell. Those three groups have no AO22 or AOI21 left, so the next change near the ingress takes its spares from the groups about 36 to 45 um away (ECO run 3 in the run records).
+Release 1.2 is a new layout of revision 2, not a change on the layout of 1.1, because the five rules that it follows (section 6.1) take 29 more registers and their logic, which spare cells cannot give. The clock-tree stage of release 1.2 inserts the drivers of the select pins of both root multiplexers. Releases 1.0, 1.0.1 and 1.1 are built at commit 3a5e0dd. Release 1.0 is that commit's final database after its own release change file, release 1.0.1 is release 1.0 after a second change file, which adds the select drivers, and release 1.1 is release 1.0.1 after a third, which builds revision 2 from 23 spare cells in metal only.
+
+The abstract of release 1.2 is that of releases 1.0.1 and 1.1, byte for byte: the die of 489.672 by 101.52 um, the 320 pins with their names, directions, layers and rectangles, the supply pins and the obstructions. The layout creates each of the 318 signal pins with the layer and rectangle of the 1.1 abstract, and the floorplan check (``make check-floorplan``) fails on any signal pin whose shape differs. A top level that was routed to the abstract of release 1.0 to 1.1 therefore takes release 1.2 without change.
 
 9 Limits
 ========
@@ -181,4 +214,4 @@ These limits of the delivered views and of the sign-off stand for the top level.
 * The kit's extraction rules hold one process model, so cse_slow.spef and cse_fast.spef contain the same extraction, and the timing views differ only by their cell libraries.
 * The DRC deck ran on the windows that the sign-off command draws, not on the whole die.
 * In test mode a core reset holds the phase counter, so clk_half and clk_quarter stop while it lasts and the registers of the divided domains never see it. Capture is not a specified mode. A tester that relies on the core reset in capture must reset the divided domains by a scan load.
-* The layout tool's timer and the open timer, which sign-off uses, agree within 0.23 ps on the latest sink of every clock and within 0.21 ps on the mean port-register arrival. The open timer is the later by 0.1 to 0.2 ps, because the select pins of the root multiplexers are driven at about 10 ps of slew, against the clock's 11 ps, and their arc's table is a little slower. No allowance between the Liberty views and the constraints is needed at the top level.
+* The Liberty views come from the layout tool's timer, and the constraints and the latency table of section 2.1 from the open timer, which sign-off uses. The two timers agree on the clock sinks as section 2.1 gives, so no allowance between the Liberty views and the constraints is needed at the top level.
