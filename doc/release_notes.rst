@@ -6,7 +6,7 @@ Cell Search Engine Release Notes
 .. release_notes.rst : contents, sign-off and limits of each release
 .. ============================================================================
 
-Release 1.1 is the delivered layout. It is release 1.0.1 with one functional change, revision 2 of the register map, made in metal only with the layout's spare cells, and section 5 describes it. Release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for 1.0.1 and 1.1 except where sections 4 and 5 say otherwise.
+Release 1.2 is the delivered layout. It is a new layout of revision 2 of the register map with five functional faults mended, in the outline of the earlier releases, and section 6 describes it. Release 1.1 is release 1.0.1 with revision 2 of the register map made in metal only with the layout's spare cells (section 5), and release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for the later releases except where sections 4 to 6 say otherwise. Releases 1.0 to 1.1 are built at commit 3a5e0dd.
 
 Release 1.0 delivers the cell search and beam measurement engine ``cse`` as one flat hardened block in ASAP7, at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. The die is 489.67 x 101.52 um. The release is the routed layout of commit 0760956 (route run 5), with the RTL frozen at e806c2a, and it was signed off from a clean checkout of commit 850124d, which adds only the hand-off views and the sign-off record.
 
@@ -22,7 +22,7 @@ The release contains the items below. Everything is rebuilt from the committed f
    ======================  ==================  ============================================================
    RTL                     rtl/                Verilog of the block, one module per file, listed in
                                                design.json
-   Testbench               tb/, tests/,        self-checking top-level testbench and its eight runs, the
+   Testbench               tb/, tests/,        self-checking top-level testbench and its runs, the
                            model/              reset and scan simulations, the reference model and the
                                                test cases it writes, unit and model tests
    Constraints             constraints/        SDC of the functional mode (func) and the scan shift mode
@@ -221,3 +221,60 @@ The limits of sections 3 and 4.3 hold for 1.1, with these changes.
 * The change file's connections touch 65 nets, and the detailed router moved two more, so the goal on rerouted nets is 67.
 * The project's own equivalence job ended without an answer on the routed 1.1 netlist after about 20 minutes, finding no pairing of the registers, as it did on the routed 1.0.1 netlist. Sign-off's equivalence with the revision 2 synthesis and its logic check against the revision 2 RTL prove the 1.1 netlist.
 * Run drop_clear runs clk_ring at exactly four clk_core periods so that the clear's quarter edge falls on the same core cycle in every trial. The other runs keep 10 ns.
+
+6 Release 1.2
+=============
+
+6.1 Change
+----------
+
+Releases 1.0 to 1.1 share five faults at the ports, each on a legal input. Two cells of different primary sequences whose blocks overlap (cells 400 and 599, 5 samples apart) were not served in turn when the chain was idle, and the weaker was dropped late in every burst. A fifth cell that needed a slot closed and sent every filling slot, not only the oldest. The raised threshold of a primary sequence lasted PEAK_HOLD + 1 windows. A ring read of the replica memory was not performed while samples came every 128 core cycles or faster, so the ring answered every other access not ready until the stream stopped. A ring write whose frame ended as a core reset of a few cycles began could be performed after the reset.
+
+Release 1.2 mends all five in both revisions of the register map, in the RTL, the reference model and the documents (Cell Search Engine Interface, sections 7.2 to 7.4 and 9, and the Control and Array Unit Specifications). The mends add 29 registers, so 1.2 is a new layout of revision 2 in the outline of RTL freeze and with the signal pins of 1.0 to 1.1, shape for shape, so that its abstract equals theirs (route run 6, commit 585257c). The clock-tree stage now inserts the select drivers of 1.0.1 itself and closes the insertion delay with margin, and the release change file eco/release_1_2.eco resizes one clock gate copy. The change files of 1.0 to 1.1 are kept but not built (eco/README.rst). The register map is revision 2, as in 1.1, and IDENTITY reads 0x0C5E0002. The bench checks the five rules in runs scheduling and ring_access, and the sign-off configuration plants each fault again and requires its run to fail (runs/rtl_1_five_faults.rst). The hand-off views in handoff/ are those of 1.2, with those of 1.1 in handoff/1.1 and of 1.0.1 in handoff/1.0.1.
+
+6.2 Sign-off
+------------
+
+signoff/cse_1_2.toml signs off 1.2 with the block's limits, the revision 2 design file (design_1_1.json) and the revision 2 synthesis as the reference netlist. It freezes nothing, because every cell is placed again, and its fault table holds the five faults. ``make signoff`` rebuilds the layout, builds the hand-off views and signs off 1.2 with the own checks and the hand-off test.
+
+Run s15, ``signoff run signoff/cse_1_2.toml -j 12 --record`` on the build of route run 6 (commit 7cdd741, 00:53 to 02:18 UTC on 2026-12-23, 1 hour 25 minutes), gave SIGNOFF PASS with 30 checks passed, the five planted faults caught, and wrote the record of 1.2 in runs/signoff.csv. No release run of 1.2 has been made.
+
+::
+
+   SIGNOFF PASS cse_1_2: 30 passed; not applicable: frozen, antenna, levels, record
+
+The main figures are given below.
+
+.. table:: Main figures of release 1.2
+
+   ===================================  =====================  ========================================  ============
+   Figure                               Limit                  Measured                                  Run
+   ===================================  =====================  ========================================  ============
+   Setup, SS, func                      none negative          +54.8 ps                                  s15
+   Hold, FF, func and shift             +5 ps                  +6.5 ps (func), +3.3 ps (shift)           s15
+   clk_core insertion delay, SS         350 ps                 339.8 ps (later timer)                    route 6
+   Divided clocks' insertion delay, SS  420 ps                 351.7 ps (clk_half), 334.5 ps             route 6
+   The two timers, latest sinks         1 ps                   0.10 ps at most                           route 6
+   Skew within a domain, SS and FF      80 ps                  62.7 ps (clk_half, SS)                    route 6
+   Signal pins                          as 1.0 to 1.1          318 of 318, abstract unchanged            route 6
+   Equivalence, logic against the RTL   pass                   6 of 6, 7 of 7 (revision 2)               s15
+   Bench and gate simulation            pass                   16 of 16, 22 of 22 (eleven runs)          s15
+   Planted faults                       each caught            5 of 5                                    s15
+   Coverage, lines and branches         90% each               98.6%, 96.9%                              s15
+   Mutants, all and control             85% and 70%            28 of 30, 16 of 20                        s15
+   Power, run test=workload, TT         reported               88.3 mW, estimate                         s15
+   Static IR drop, per rail             2.5%                   1.50% (VDD), 1.45% (VSS), estimate        s15
+   DRC and LVS                          pass                   3 of 3, 7 of 7                            s15
+   Hand-off views rebuilt               equal                  6 of 6                                    s15
+   ===================================  =====================  ========================================  ============
+
+6.3 Known Limits
+----------------
+
+The limits of sections 3, 4.3 and 5.3 hold for 1.2, except those of the spare-cell change of 1.1, with these changes.
+
+* clk_core meets its insertion delay limit with 10.2 ps to spare in the later timer (339.80 ps), after the release change file resized one clock gate copy, and the two timers lie within 0.10 ps. With the frozen pins the tree came out 17.5 ps later than with the flow's own pins, and the same scripts landed up to about 4 ps apart between trials on one netlist.
+* The worst setup slack of clk_core at SS is +54.8 ps, in the peak unit's magnitude (u_peak.absolute[146] to magnitude[89]). Hold at FF in shift mode is +3.3 ps (scan_in[0] to u_clkgen.core_enable/SI), below the +5 ps aim.
+* Admission waits for a neighbour only when the two blocks end within PEAK_HOLD + 4 samples and within 219 - PEAK_HOLD samples of each other, 12 samples at PEAK_HOLD 8. Farther overlapping blocks are still served in turn only when another block keeps the chain busy until both have arrived.
+* Case 1 with the positions swapped, case 2 with a frame phase (checked by the control unit test), replica reads in a stream at 7.68 Msps with the search running, and short resets during ring reads are not run by the bench.
+* The bench has ten runs on revision 1 and eleven on revision 2, which took 73 s together in run s15, over the 40 s that the sign-off command asks for.

@@ -542,3 +542,67 @@ The results of revision 2 come from the complete sign-off run s11 of release 1.1
 * Saturation and its clear are tested on the unit alone. At the ports they take about 262,000 core cycles (case E3), and equivalence carries the rule to the netlist.
 * The unit test assigns a drop to the quarter period whose last edge follows the cycle in which the port register takes the sample, as the RTL does. The Array Unit Specification, section 2.1, states the pipeline, and the top-level run does not depend on the exact cycle.
 * Run drop_clear is the only run with clk_ring locked to clk_core, and the sweep covers 12 core cycles around the clear.
+
+7 Release 1.2
+=============
+
+Release 1.2 mends five rules at the ports in both revisions (Cell Search Engine Interface, sections 7.2 to 7.4, 8 and 9). Each rule has a part of a bench run, a unit test scenario and a planted fault in the sign-off configuration.
+
+7.1 Tests
+---------
+
+The table gives the test of each rule.
+
+.. table:: Tests of the mended rules
+
+   ==========================  ==========================  ======================================  =====================
+   Rule                        Bench part                  Unit test                               Planted fault
+   ==========================  ==========================  ======================================  =====================
+   alternation with an idle    scheduling: alternation     control: alternation                    admission_wait
+   chain
+   one eviction for a fifth    scheduling: slot_eviction   control: eviction, eviction_phase       every_eviction
+   cell
+   held threshold for          scheduling: peak_hold       control: threshold                      hold_newest
+   PEAK_HOLD windows
+   replica read within 256     ring_access: replica_read   array: replica                          replica_stall
+   core cycles
+   no access after a short     ring_access: short_reset    control: short_resets                   request_in_reset
+   core reset
+   ==========================  ==========================  ======================================  =====================
+
+7.2 Checks Seen to Fail
+-----------------------
+
+On the RTL of commit 3a5e0dd, which has the five faults, each bench part fails with its own line, and so do the unit scenarios (runs/rtl_1_five_faults.rst gives the lines). The planted faults of tests/faults/ undo one mend each in a copy of the project, and the sign-off command's fault check requires the bench run of that rule to fail. It caught 5 of 5, in ``signoff run signoff/cse_1_2.toml --only faults`` and in run s15.
+
+7.3 Results
+-----------
+
+The results come from the complete sign-off run s15 of release 1.2 and from CI on commit 7cdd741, and are given below.
+
+.. table:: Results of release 1.2
+
+   ==============================  ===============================================  ===========
+   Check                           Result                                           Run
+   ==============================  ===============================================  ===========
+   bench, eleven runs on the RTL   16 of 16 items, 73 s together                    s15
+   gate simulation                 22 of 22 (eleven runs on the synthesized and     s15
+                                   final netlists, three random starts and all
+                                   ones)
+   planted faults                  5 of 5 caught                                    s15
+   coverage                        98.6% of lines, 96.9% of branches                s15
+   mutants, all and control        28 of 30 and 16 of 20, survivors 8, 30, 91,      s15
+                                   98, 101 and 102, which earlier draws number
+                                   8, 30, 90, 97, 100 and 101 (section 4.3)
+   bench on revision 1             10 of 10 runs pass                               CI 7cdd741
+   unit tests and model tests      pass in both revisions                           CI 7cdd741
+   ==============================  ===============================================  ===========
+
+7.4 Limits
+----------
+
+* Case 1 with the positions swapped (599 ending first) is not run, and alternation is checked at PEAK_HOLD 8 only at the ports.
+* Case 2 with a frame phase is checked by the control unit test, not by the bench.
+* Replica reads are bounded at 128-cycle spacing and in overload, and only printed at 7.68 Msps with the search stopped.
+* Short resets are tried on ring writes only.
+* The bound of 256 core cycles on a replica read rests on the RTL. The longest wait seen was 248 cycles.

@@ -48,6 +48,9 @@ Each run that decided something has a record beside this table. Timing is at the
    rtl 1    618b0a6         RTL and tests   n/a          n/a       n/a        n/a       n/a  n/a                rtl_1_five_faults.rst
    route 6  585257c         GDS after ECO,  +38.0        0         +6.0       4 adj.    0    113,963, 18,215    route_6_release_1_2.rst
                             release 1.2
+   s14      5090a25         stopped         n/a          n/a       n/a        n/a       n/a  113,054, 18,081    signoff_6_release_1_2.rst
+   pm11     585257c         mutant proofs   n/a          n/a       n/a        n/a       n/a  n/a                signoff_6_release_1_2.rst
+   s15      7cdd741         record of 1.2   +54.8        0         +3.3       n/a       0    113,963, 18,215    signoff_6_release_1_2.rst
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -71,3 +74,5 @@ Eco run 3 is release 1.1, the 1.0.1 layout after eco/cse_1_1.eco, which builds r
 Run s13 is make signoff-1-0 with the release bars from a clean checkout of 8902f0b, which holds the scripts of release 1.1, with an empty build folder. It rebuilt the three layouts byte for byte, built the 1.0.1 hand-off views equal to the committed ones, passed the own checks, and gave SIGNOFF PASS for the 1.0 and 1.0.1 configurations on revision 1, each with its recorded figures compared. Its row gives the figures of the 1.0.1 configuration, and those of 1.0 equal the row of s8.
 
 RTL run 1 mends five faults at the ports that releases 1.0 to 1.1 share: the alternation of overlapping cells with an idle chain, the fifth cell's eviction of every filling slot, a held threshold one window too long, replica reads that hung under fast input and ring writes performed after a short core reset. Its commits are 618b0a6 and d1b8fb0 for the RTL and unit tests and a98b2c0 for the bench. Route run 6 is the new layout of release 1.2 that carries them, with the clock-tree stage changed to close the insertion delay (f77b9b4), the signal pins of 1.0 to 1.1 (4784e0e) and one clock gate resized by the release change file (585257c). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record.
+
+Run s14 was the complete sign-off of the first layout of 1.2, whose pins had moved, and was stopped when the layout with frozen pins replaced it. Run s15 is the complete run with ``--record`` of release 1.2 on the build of route run 6, which gave SIGNOFF PASS and wrote the rows of cse_1_2 in signoff.csv. Run pm11 is make prove-mutants on the mended RTL.

@@ -41,3 +41,17 @@ cse_1_1,setup_slack_ns,0.02404
 cse_1_1,synth_cells,100776
 cse_1_1,timed_endpoints,119403
 cse_1_1,wire_length_um,717948
+cse_1_2,bench_sustained_msps,8.75
+cse_1_2,cell_area_um2,18214.7
+cse_1_2,core_area_um2,47176.2
+cse_1_2,die_area_um2,49711.5
+cse_1_2,excepted_endpoints,19236
+cse_1_2,exceptions,21
+cse_1_2,hold_slack_ns,0.003319
+cse_1_2,max_delays_ns,14.4445
+cse_1_2,period_ns,0.8889
+cse_1_2,power_mw,88.272
+cse_1_2,setup_slack_ns,0.054828
+cse_1_2,synth_cells,100988
+cse_1_2,timed_endpoints,119767
+cse_1_2,wire_length_um,709762
