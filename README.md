@@ -61,7 +61,7 @@ Each figure names the commit and the run that produced it, as the run table in r
 
 Release 1.2 is the delivered layout: a new layout of revision 2 of the register map with the five mends of RTL run 1, in the outline of RTL freeze (die 489.67 x 101.52 um, 49,711.5 um2, core 485.35 x 97.20 um) and with the signal pins of releases 1.0 to 1.1, shape for shape (route run 6, commit 585257c). The clock-tree stage inserts the select drivers of the root multiplexers, builds every tree with a BUFx12f root and splits wide clock gates, and eco/release_1_2.eco resizes one clock gate copy before the timing repairs. signoff/cse_1_2.toml signs it off against the revision 2 RTL and its synthesis, with no frozen table, and plants each of the five faults again from tests/faults/, requiring its bench run to fail. Its complete run s15 (`signoff run signoff/cse_1_2.toml -j 12 --record` on the build of route run 6, commit 7cdd741, 00:53 to 02:18 UTC on 2026-12-23) gave SIGNOFF PASS with 30 checks passed, the five faults caught, and wrote the record. The hand-off views in handoff/ are those of 1.2, with those of 1.1 in handoff/1.1 and of 1.0.1 in handoff/1.0.1.
 
-`make signoff` rebuilds the layout of 1.2 from a clean checkout, builds its hand-off views and signs it off with the own checks. A release run with `SIGNOFF_FLAGS=--release` on a clean checkout that holds the record of run s15 has not been made.
+`make signoff` rebuilds the layout of 1.2 from a clean checkout, builds its hand-off views and signs it off with the own checks. It has not been run in one step for 1.2: its steps (`make route`, `make own-checks` on the release stage, `make handoff` and the command) ran one by one on the build of route run 6. A release run with `SIGNOFF_FLAGS=--release` on a clean checkout that holds the record of run s15 has not been made.
 
 These points remain open or estimated:
 
