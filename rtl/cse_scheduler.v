@@ -96,6 +96,7 @@ module cse_scheduler (
   localparam [6:0]  RECORD_ENTRIES = 7'd96;
   localparam [6:0]  RECORD_FIRST   = 7'd32;
   localparam [8:0]  NEVER_SERVED   = 9'd256;
+  localparam [11:0] REACH_LIMIT    = 12'd4095;
 
   localparam [1:0] REASON_LATE        = 2'd0;
   localparam [1:0] REASON_OVERWRITTEN = 2'd1;
@@ -122,6 +123,7 @@ module cse_scheduler (
   localparam [2:0] ADMIT_SCAN   = 3'd1;
   localparam [2:0] ADMIT_CHECK  = 3'd2;
   localparam [2:0] ADMIT_RECORD = 3'd3;
+  localparam [2:0] ADMIT_TURN   = 3'd4;
 
   localparam [2:0] MEMORY_IDLE   = 3'd0;
   localparam [2:0] MEMORY_READ   = 3'd1;
@@ -147,6 +149,18 @@ module cse_scheduler (
         primary_of = 2'd1;
       else
         primary_of = 2'd2;
+    end
+  endfunction
+
+  // Same timing: within TIMING_TOLERANCE samples either way
+  function timing_near;
+    input [23:0] first;
+    input [23:0] second;
+    reg   [23:0] difference;
+    begin
+      difference  = first - second;
+      timing_near = (difference[23:3] == 21'd0)
+                  | ((difference[23:3] == 21'h1FFFFF) & (difference[2:0] != 3'd0));
     end
   endfunction
 
@@ -419,6 +433,9 @@ module cse_scheduler (
   reg  [7:0]  queue_valid;
   reg  [7:0]  queue_looked;
   reg  [7:0]  queue_served;
+  reg  [7:0]  queue_blocked;
+  reg  [7:0]  queue_yielded;
+  reg  [11:0] queue_reach [0:7];
   reg  [7:0]  queue_stamp [0:7];
   reg  [11:0] queue_end [0:7];
   reg  [3:0]  queue_hypothesis [0:7];
@@ -596,6 +613,8 @@ module cse_scheduler (
   wire lookup_start;
   wire admit_remove;
   wire check_drop;
+  wire yield_now;
+  reg  turn_yield;
   reg  [2:0] best_index;
 
   assign lookup_start  = queue_open & ~lookup_busy & lookup_wanted;
@@ -671,11 +690,13 @@ module cse_scheduler (
   assign scan_served = queue_served[scan_index] ? {1'b0, admit_sequence - scan_stamp} : NEVER_SERVED;
   assign scan_key    = {scan_served, queue_metric[scan_index]};
   assign best_age    = newest - queue_end[best_index];
-  assign admit_start = queue_open & (chain_state == CHAIN_IDLE) & ~chain_busy_level & (queue_valid != 8'd0)
+  assign admit_start = queue_open & (chain_state == CHAIN_IDLE) & ~chain_busy_level
+                     & ((queue_valid & ~queue_yielded) != 8'd0)
                      & ((queue_valid & ~queue_looked) == 8'd0) & ~lookup_busy & ~insert_valid & ~release_any
                      & ~admission_wait;
   assign check_drop   = (admit_state == ADMIT_CHECK) & (best_age > AGE_LIMIT) & ~drop_valid;
-  assign admit_remove = (admit_state == ADMIT_CHECK) & (best_age <= AGE_LIMIT);
+  assign admit_remove = (admit_state == ADMIT_CHECK) & (best_age <= AGE_LIMIT) & ~turn_yield;
+  assign yield_now    = (admit_state == ADMIT_CHECK) & (best_age <= AGE_LIMIT) & turn_yield;
 
   // Admitted candidate
   reg  [11:0] chain_end;
@@ -686,6 +707,122 @@ module cse_scheduler (
   wire        previous_burst;
 
   assign previous_burst = (burst_period != 24'd0) & (queue_timing[best_index] >= position);
+
+  // ==========================================================================
+  // Turn list
+  // ==========================================================================
+  // Timings refused while the chain ran. A candidate that ends no more than
+  // an entry's reach before it yields to that entry when the entry's timing
+  // was served longer ago, because its own chain would refuse it again.
+  reg  [3:0]  turn_valid;
+  reg  [1:0]  turn_primary [0:3];
+  reg  [23:0] turn_timing [0:3];
+  reg  [3:0]  turn_served;
+  reg  [7:0]  turn_stamp [0:3];
+  reg  [11:0] turn_reach [0:3];
+  reg  [3:0]  turn_period;
+  wire [23:0] reach_raw;
+  wire [23:0] reach_wrapped;
+  wire [11:0] insert_reach;
+  wire        chain_running;
+  wire [2:0]  refused_index;
+  wire [1:0]  refused_primary;
+  wire        refuse_now;
+  wire [1:0]  best_primary;
+  reg  [3:0]  refused_match;
+  reg  [3:0]  admitted_match;
+  reg  [3:0]  yield_hit;
+  reg  [1:0]  turn_write_index;
+  reg         turn_write_found;
+  reg  [23:0] turn_raw;
+  reg  [23:0] turn_distance;
+  reg  [8:0]  turn_since;
+
+  assign chain_running = (chain_state != CHAIN_IDLE);
+  assign reach_raw     = insert_timing - chain_timing;
+  assign reach_wrapped = (insert_timing < chain_timing) ? (reach_raw + burst_period) : reach_raw;
+  assign insert_reach  = (reach_wrapped[23:12] != 12'd0) ? REACH_LIMIT : reach_wrapped[11:0];
+
+  always @(posedge payload_clk) begin
+    if (reset) begin
+      for (k = 0; k < 8; k = k + 1)
+        queue_reach[k] <= 12'd0;
+    end else if (queue_write) begin
+      queue_reach[queue_write_index] <= insert_reach;
+    end
+  end
+
+  assign refused_index   = expire_now ? expired_index : best_index;
+  assign refused_primary = primary_of(queue_hypothesis[refused_index]);
+  assign refuse_now      = (expire_now | check_drop) & queue_blocked[refused_index] & (burst_period != 24'd0);
+  assign best_primary    = primary_of(queue_hypothesis[best_index]);
+
+  // Entry of a refused timing: its own, else the lowest free one
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      refused_match[k]  = turn_valid[k] & (turn_primary[k] == refused_primary)
+                        & timing_near(turn_timing[k], queue_timing[refused_index]);
+      admitted_match[k] = turn_valid[k] & (turn_primary[k] == best_primary)
+                        & timing_near(turn_timing[k], queue_timing[best_index]);
+    end
+    turn_write_found = 1'b0;
+    turn_write_index = 2'd0;
+    for (k = 3; k >= 0; k = k - 1) begin
+      if (!turn_valid[k]) begin
+        turn_write_found = 1'b1;
+        turn_write_index = k[1:0];
+      end
+    end
+    for (k = 3; k >= 0; k = k - 1) begin
+      if (refused_match[k]) begin
+        turn_write_found = 1'b1;
+        turn_write_index = k[1:0];
+      end
+    end
+  end
+
+  // Yield test of the best candidate
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      turn_raw      = turn_timing[k] - queue_timing[best_index];
+      turn_distance = (turn_timing[k] < queue_timing[best_index]) ? (turn_raw + burst_period) : turn_raw;
+      turn_since    = turn_served[k] ? {1'b0, admit_sequence - turn_stamp[k]} : NEVER_SERVED;
+      yield_hit[k]  = turn_valid[k] & ~admitted_match[k] & (turn_distance <= {12'd0, turn_reach[k]})
+                    & (turn_since > best_key[24:16]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      turn_valid  <= 4'd0;
+      turn_served <= 4'd0;
+      turn_period <= 4'd0;
+      turn_yield  <= 1'b0;
+      for (k = 0; k < 4; k = k + 1) begin
+        turn_primary[k] <= 2'd0;
+        turn_timing[k]  <= 24'd0;
+        turn_stamp[k]   <= 8'd0;
+        turn_reach[k]   <= 12'd0;
+      end
+    end else begin
+      turn_yield <= (burst_period != 24'd0) & (yield_hit != 4'd0);
+
+      // Ageing at a burst end, clearing at an admission
+      turn_valid <= turn_valid & ~(burst_end ? turn_period : 4'd0) & ~(admit_remove ? admitted_match : 4'd0);
+      if (burst_end)
+        turn_period <= 4'hF;
+
+      if (refuse_now && turn_write_found) begin
+        turn_valid[turn_write_index]   <= 1'b1;
+        turn_period[turn_write_index]  <= 1'b0;
+        turn_primary[turn_write_index] <= refused_primary;
+        turn_timing[turn_write_index]  <= queue_timing[refused_index];
+        turn_served[turn_write_index]  <= queue_served[refused_index];
+        turn_stamp[turn_write_index]   <= queue_stamp[refused_index];
+        turn_reach[turn_write_index]   <= queue_reach[refused_index];
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin
@@ -719,14 +856,18 @@ module cse_scheduler (
 
         // One entry per cycle: longest unserved timing, then metric
         ADMIT_SCAN: begin
-          if (queue_valid[scan_index] && (!best_valid || scan_key > best_key)) begin
+          if (queue_valid[scan_index] && !queue_yielded[scan_index] && (!best_valid || scan_key > best_key)) begin
             best_valid <= 1'b1;
             best_key   <= scan_key;
             best_index <= scan_index;
           end
           scan_index <= scan_index + 3'd1;
           if (scan_index == 3'd7)
-            admit_state <= ADMIT_CHECK;
+            admit_state <= ADMIT_TURN;
+        end
+
+        ADMIT_TURN: begin
+          admit_state <= ADMIT_CHECK;
         end
 
         ADMIT_CHECK: begin
@@ -741,7 +882,7 @@ module cse_scheduler (
             chain_timing     <= queue_timing[best_index];
             chain_burst      <= burst_count - {15'd0, previous_burst};
             admit_state      <= ADMIT_RECORD;
-          end else if (check_drop) begin
+          end else if (check_drop || yield_now) begin
             admit_state <= ADMIT_IDLE;
           end
         end
@@ -764,9 +905,11 @@ module cse_scheduler (
   // ==========================================================================
   always @(posedge clk) begin
     if (reset) begin
-      queue_valid  <= 8'd0;
-      queue_looked <= 8'd0;
-      queue_served <= 8'd0;
+      queue_valid   <= 8'd0;
+      queue_looked  <= 8'd0;
+      queue_served  <= 8'd0;
+      queue_blocked <= 8'd0;
+      queue_yielded <= 8'd0;
       for (k = 0; k < 8; k = k + 1)
         queue_stamp[k] <= 8'd0;
     end else begin
@@ -776,9 +919,13 @@ module cse_scheduler (
         queue_stamp[lookup_target]  <= lookup_stamp;
       end
       if (queue_write) begin
-        queue_valid[queue_write_index]  <= 1'b1;
-        queue_looked[queue_write_index] <= 1'b0;
+        queue_valid[queue_write_index]   <= 1'b1;
+        queue_looked[queue_write_index]  <= 1'b0;
+        queue_blocked[queue_write_index] <= chain_running;
+        queue_yielded[queue_write_index] <= 1'b0;
       end
+      if (yield_now)
+        queue_yielded[best_index] <= 1'b1;
       if (expire_now)
         queue_valid[expired_index] <= 1'b0;
       if (admit_remove || check_drop)

@@ -19,6 +19,8 @@ RECORD_ENTRIES = 96
 SLOTS = 4
 NEVER_SERVED = 256
 PRIMARY_SEQUENCES = 3
+TURN_ENTRIES = 4
+REACH_LIMIT = 4095
 
 REPORT_CELL = 0x1
 REPORT_MEASURE = 0x2
@@ -185,6 +187,19 @@ class Candidate:
     hypothesis: int
     metric: int
     timing: int
+    blocked: bool = False
+    reach: int = 0
+    yielded: bool = False
+
+
+@dataclass
+class TurnEntry:
+    primary: int
+    timing: int
+    served: bool
+    stamp: int
+    reach: int
+    period: bool = False
 
 
 @dataclass
@@ -225,6 +240,7 @@ class Scheduler:
         self.held = [None] * PRIMARY_SEQUENCES
         self.wait_held = set()
         self.queue = [None] * QUEUE_ENTRIES
+        self.turns = [None] * TURN_ENTRIES
         self.record_write = 0
         self.record_count = 0
         self.sequence = 0
@@ -262,6 +278,12 @@ class Scheduler:
             self._expire()
 
     def _burst_end(self):
+        for index, turn in enumerate(self.turns):
+            if turn is not None:
+                if turn.period:
+                    self.turns[index] = None
+                else:
+                    turn.period = True
         period = max(self.settings.combine_period, 1)
         for slot in self._by_age("filling"):
             if not slot.known or slot.bursts >= period:
@@ -333,7 +355,19 @@ class Scheduler:
                                         candidate.metric, reason))
         self.drop_count = (self.drop_count + 1) & 0xFFFF
 
+    def _distance(self, later, earlier):
+        """Burst positions from earlier to later, modulo BURST_PERIOD."""
+        difference = later - earlier
+        if difference < 0:
+            difference += self.settings.burst_period
+        return difference & MASK24
+
     def _insert(self, candidate):
+        candidate.yielded = False
+        candidate.blocked = self.chain is not None
+        if candidate.blocked:
+            reach = self._distance(candidate.timing, self.chain["candidate"].timing)
+            candidate.reach = min(reach, REACH_LIMIT)
         for index, entry in enumerate(self.queue):
             if entry is None:
                 self._mark_held(candidate)
@@ -357,7 +391,46 @@ class Scheduler:
         for index, entry in enumerate(self.queue):
             if entry is not None and sample_age(self.newest_index, entry.end_index) > AGE_LIMIT:
                 self._drop(entry, DROP_LATE)
+                self._refused(entry)
                 self.queue[index] = None
+
+    # ------------------------------------------------------------------
+    # Turn list
+    # ------------------------------------------------------------------
+    def _same_turn(self, turn, candidate):
+        return turn.primary == primary_of(candidate.hypothesis) and timing_match(turn.timing, candidate.timing)
+
+    def _refused(self, candidate):
+        """A blocked candidate dropped as late enters the turn list."""
+        if not candidate.blocked or not self.settings.burst_period:
+            return
+        primary = primary_of(candidate.hypothesis)
+        since = self.lookup(candidate.timing, primary)
+        served = since != NEVER_SERVED
+        stamp = (self.sequence - since) & 0xFF if served else 0
+        turn = TurnEntry(primary, candidate.timing, served, stamp, candidate.reach)
+        for index, entry in enumerate(self.turns):
+            if entry is not None and self._same_turn(entry, candidate):
+                self.turns[index] = turn
+                return
+        for index, entry in enumerate(self.turns):
+            if entry is None:
+                self.turns[index] = turn
+                return
+
+    def _yields(self, candidate, since):
+        """A listed timing within its reach after the candidate was served longer ago."""
+        if not self.settings.burst_period:
+            return False
+        for turn in self.turns:
+            if turn is None or self._same_turn(turn, candidate):
+                continue
+            if self._distance(turn.timing, candidate.timing) > turn.reach:
+                continue
+            turn_since = (self.sequence - turn.stamp) & 0xFF if turn.served else NEVER_SERVED
+            if turn_since > since:
+                return True
+        return False
 
     def lookup(self, timing, primary):
         """Admissions since the timing was last served, or NEVER_SERVED."""
@@ -372,7 +445,7 @@ class Scheduler:
         best = None
         best_key = None
         for index, entry in enumerate(self.queue):
-            if entry is None:
+            if entry is None or entry.yielded:
                 continue
             key = (self.lookup(entry.timing, primary_of(entry.hypothesis)), entry.metric)
             if best is None or key > best_key:
@@ -395,10 +468,15 @@ class Scheduler:
             if index is None:
                 return None
             candidate = self.queue[index]
-            self.queue[index] = None
             if sample_age(self.newest_index, candidate.end_index) > AGE_LIMIT:
+                self.queue[index] = None
                 self._drop(candidate, DROP_LATE)
+                self._refused(candidate)
                 continue
+            if self._yields(candidate, self.lookup(candidate.timing, primary_of(candidate.hypothesis))):
+                candidate.yielded = True
+                continue
+            self.queue[index] = None
             break
         period = self.settings.burst_period
         previous = 1 if (period and candidate.timing >= self.position) else 0
@@ -411,6 +489,8 @@ class Scheduler:
         self.sequence = (self.sequence + 1) & 0xFF
         self.admit_count = (self.admit_count + 1) & 0xFFFF
         self.wait_held.clear()
+        self.turns = [None if turn is not None and self._same_turn(turn, candidate) else turn
+                      for turn in self.turns]
         self.chain = {"candidate": candidate, "burst": burst, "cell": None}
         self.admissions.append((candidate.end_index, candidate.hypothesis))
         return candidate
