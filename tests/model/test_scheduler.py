@@ -1,6 +1,6 @@
 # =====================================================================
 # test_scheduler.py
-# Admission wait, slot eviction and hold length of the scheduler model
+# Admission wait, turns, slot eviction and hold length of the scheduler model
 # =====================================================================
 
 import pytest
@@ -68,6 +68,121 @@ def test_stronger_first_then_alternate():
             model.samples(1)
         model.chain_done()
     assert served == [7, 10, 7]
+
+
+# ---------------------------------------------------------------------
+# Turn list
+# ---------------------------------------------------------------------
+
+BURST = 1948
+# The chain ends this many samples after the admitted candidate's end sample
+CHAIN_SAMPLES = 1100
+FIRST_END = 424
+CELLS = {400: 7, 599: 12}
+OTHER = {400: 599, 599: 400}
+DISTANCES = (18, 21, 34, 60, 97, 150, 203, 256, 300, 351, 398)
+
+
+def serve_bursts(schedule, period=BURST, hold=8):
+    """Hypotheses admitted and dropped as late in each burst.
+
+    schedule holds, for each burst, the (offset, hypothesis, metric) of its
+    blocks, the offset being the end sample's position in the burst.
+    """
+    model = scheduler.Scheduler(scheduler.Settings(threshold=1628, burst_period=period,
+                                                   peak_hold=hold))
+    peaks = {}
+    for burst, blocks in enumerate(schedule):
+        for offset, hypothesis, metric in blocks:
+            peaks.setdefault(BURST * burst + offset, []).append((hypothesis, metric))
+    served = [[] for _ in schedule]
+    late = [[] for _ in schedule]
+    chain_end = None
+    reports = 0
+    for sample in range(BURST * len(schedule)):
+        model.samples(1)
+        for hypothesis, metric in peaks.get(sample, []):
+            model.peak(record(sample & 0xFFF, hypothesis, metric))
+        if sample == chain_end:
+            model.chain_done()
+            chain_end = None
+        candidate = model.try_admit()
+        if candidate is not None:
+            served[sample // BURST].append(candidate.hypothesis)
+            end = sample - scheduler.sample_age(model.newest_index, candidate.end_index)
+            chain_end = end + CHAIN_SAMPLES
+        for word in model.reports[reports:]:
+            if word >> 60 == scheduler.REPORT_DROP and (word >> 26) & 3 == scheduler.DROP_LATE:
+                late[sample // BURST].append((word >> 44) & 0xF)
+        reports = len(model.reports)
+    return served, late
+
+
+def two_cells(earlier, distance, stronger, bursts):
+    later = OTHER[earlier]
+    metrics = {stronger: 3133, OTHER[stronger]: 2350}
+    blocks = [(FIRST_END, CELLS[earlier], metrics[earlier]),
+              (FIRST_END + distance, CELLS[later], metrics[later])]
+    return [blocks] * bursts, CELLS[earlier], CELLS[later]
+
+
+@pytest.mark.parametrize("stronger", ["earlier", "later"])
+@pytest.mark.parametrize("earlier", [599, 400])
+@pytest.mark.parametrize("distance", DISTANCES)
+def test_far_apart_blocks_alternate(distance, earlier, stronger):
+    # The later candidate is refused while the earlier one's chain runs,
+    # and the earlier one yields to it in the next burst
+    stronger_cell = earlier if stronger == "earlier" else OTHER[earlier]
+    schedule, first, second = two_cells(earlier, distance, stronger_cell, 6)
+    served, late = serve_bursts(schedule)
+    assert served == [[first], [second]] * 3, "served by burst %s" % served
+    assert late == [[second], [first]] * 3, "dropped as late by burst %s" % late
+
+
+@pytest.mark.parametrize("distance", DISTANCES)
+def test_earlier_candidate_served_in_first_burst(distance):
+    for earlier in (599, 400):
+        schedule, first, second = two_cells(earlier, distance, OTHER[earlier], 1)
+        served, late = serve_bursts(schedule)
+        assert served == [[first]] and late == [[second]]
+
+
+@pytest.mark.parametrize("distance", (34, 398))
+def test_refused_timing_not_seen_again(distance):
+    # The listed timing lasts one or two burst ends, so the earlier
+    # candidate yields in at most two bursts and is then served again
+    schedule, first, second = two_cells(599, distance, 599, 1)
+    schedule += [[schedule[0][0]]] * 5
+    served, late = serve_bursts(schedule)
+    assert served[0] == [first] and late[0] == [second]
+    assert served[1] == [] and late[1] == [first]
+    assert served[2] in ([], [first])
+    assert served[3:] == [[first]] * 3, "served by burst %s" % served
+
+
+def test_no_yield_without_burst_period():
+    schedule, first, second = two_cells(599, 34, 400, 6)
+    served, late = serve_bursts(schedule, period=0)
+    assert served == [[first]] * 6
+    assert late == [[second]] * 6
+
+
+@pytest.mark.parametrize("earlier", [400, 599])
+def test_five_samples_apart_stronger_first(earlier):
+    # Cells 400 and 599 meet in the choice, so the turn list takes no part
+    schedule, first, second = two_cells(earlier, 5, 400, 6)
+    stronger, weaker = CELLS[400], CELLS[599]
+    served, late = serve_bursts(schedule)
+    assert served == [[stronger], [weaker]] * 3, "served by burst %s" % served
+
+
+def test_three_overlapping_timings_each_served():
+    blocks = [(FIRST_END, 2, 2800), (FIRST_END + 34, 7, 3133), (FIRST_END + 176, 12, 2350)]
+    served, late = serve_bursts([blocks] * 8)
+    assert all(len(admitted) == 1 for admitted in served), "served by burst %s" % served
+    counts = {hypothesis: sum(admitted.count(hypothesis) for admitted in served)
+              for hypothesis in (2, 7, 12)}
+    assert min(counts.values()) >= 2, "served by burst %s" % served
 
 
 # ---------------------------------------------------------------------

@@ -59,8 +59,30 @@ def compare_lists(name, got, expected, failures):
             return
 
 
+def admission_text(line):
+    if line is None:
+        return "none"
+    end, hypothesis = line.split()
+    return "end 0x%s hypothesis %d" % (end, int(hypothesis, 16))
+
+
+def check_turns(admits, turns):
+    """The admissions that the turn rule gives, each in its burst."""
+    failures = []
+    for number, (burst, want) in enumerate(turns):
+        have = admits[number] if number < len(admits) else None
+        if have != want:
+            failures.append("admission %d, in burst %d: admitted %s, expected %s"
+                            % (number + 1, burst, admission_text(have), admission_text(want)))
+    if len(admits) > len(turns):
+        failures.append("%d admissions, expected %d" % (len(admits), len(turns)))
+    return failures
+
+
 def check_scenario(log, expected):
     failures = list(log["other"])
+    if expected.get("turns"):
+        failures += check_turns(log["admits"], expected["turns"])
     for name in ("frames", "reports", "admits", "combines", "sends", "thresholds", "peaks", "drains"):
         if expected[name] is None:
             print("  %s not compared: %s" % (name, expected["unchecked"][name]))

@@ -869,6 +869,65 @@ def scenario_eviction_phase():
 
 
 # ----------------------------------------------------------------------------
+# Scenario: two primary sequences that end too far apart to wait together
+# ----------------------------------------------------------------------------
+TURN_BURST = 1948
+# The chain ends this many samples after the admitted candidate's end sample
+CHAIN_SAMPLES = 1100
+
+
+def scenario_turn(distance, earlier, pattern, later_bursts=None):
+    """Cells 400 and 599, the later one distance samples after the earlier.
+
+    pattern gives, for each burst, the candidate that the turn rule admits
+    (0 for the earlier, 1 for the later, None for no admission). The later
+    cell's block comes in the first later_bursts bursts, by default in all.
+    Returns the bench and the expected admissions with their bursts.
+    """
+    bench = Bench()
+    start(bench, clear_cells=True)
+    bench.write(0x0005, TURN_BURST)
+    bench.write(0x0008, 8)
+    bench.write(0x0003, 1628)
+    bench.command("ready_random 1")
+
+    # Cell 400 (N_ID2 1) at 0 dB and cell 599 (N_ID2 2) at -2.5 dB
+    cells = {7: (400, 3133), 12: (599, 2350)}
+    order = (7, 12) if earlier == 400 else (12, 7)
+    if later_bursts is None:
+        later_bursts = len(pattern)
+    turns = []
+    for burst, turn in enumerate(pattern):
+        admitted = len(bench.scheduler.admissions)
+        ends = {order[0]: TURN_BURST * burst + 424}
+        if burst < later_bursts:
+            ends[order[1]] = TURN_BURST * burst + 424 + distance
+        for hypothesis in order[:len(ends)]:
+            to_sample(bench, ends[hypothesis] + 1, WINDOW_SPACING)
+            bench.peak(ends[hypothesis], hypothesis, cells[hypothesis][1])
+        if turn is not None:
+            turns.append([burst + 1, "%03x %x" % (ends[order[turn]] & 0xFFF, order[turn])])
+
+        # Every candidate of the burst has reached the queue
+        to_sample(bench, max(ends.values()) + 40, WINDOW_SPACING)
+        if len(bench.scheduler.admissions) == admitted:
+            continue
+        bench.command("wait_admit %x" % len(bench.scheduler.admissions))
+        bench.command("wait 20")
+        end_index, hypothesis = bench.scheduler.admissions[-1]
+        cell_id, metric = cells[hypothesis]
+        bench.cell(cell_id, metric, 6 + burst)
+        bench.block(burst, 1800 + burst, 2900 + 7 * burst)
+        to_sample(bench, ends[hypothesis] + CHAIN_SAMPLES, WINDOW_SPACING)
+        bench.done()
+    to_sample(bench, TURN_BURST * len(pattern) + 10)
+    bench.read(0x000C)
+    for word in range(32, 32 + len(turns)):
+        bench.read(0x4000 + word)
+    return bench, turns
+
+
+# ----------------------------------------------------------------------------
 # Scenario: the raised threshold of a sequence, windows on time and late
 # ----------------------------------------------------------------------------
 def scenario_threshold():
@@ -921,12 +980,18 @@ def main():
         "eviction_phase": scenario_eviction_phase(),
         "threshold": scenario_threshold(),
     }
+    turns = {}
+    scenarios["turn"], turns["turn"] = scenario_turn(34, 599, (0, 1, 0, 1))
+    scenarios["turn_far"], turns["turn_far"] = scenario_turn(398, 400, (0, 1, 0, 1))
+    scenarios["turn_once"], turns["turn_once"] = scenario_turn(150, 599, (0, None, 0, 0), later_bursts=1)
     measure_bench, cases = scenario_measure()
     for name, bench in scenarios.items():
         with open(os.path.join(out, name + ".txt"), "w") as handle:
             handle.write("\n".join(bench.commands) + "\n")
         expected = bench.expected()
         expected["unchecked"] = {}
+        if name in turns:
+            expected["turns"] = turns[name]
         if name == "resets":
             expected["thresholds"] = None
             expected["unchecked"]["thresholds"] = ("a THRESHOLD write cut by a ring reset may or may not "
