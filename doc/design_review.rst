@@ -91,8 +91,8 @@ The plan was reviewed before design work by reviews that had only the requiremen
    * - S2
      - high
      - Metric-order admission starves a weaker cell whose block starts 5 samples after a stronger one's in every burst: the stronger one always wins and the chain is busy until the weaker one's symbol 0 is overwritten.
-     - Admission by the timing served longest ago, then by metric, with the service record in the cell list. The bench then showed that the weaker cell was still never a candidate, because the stronger peak raised one shared threshold and the two timings counted as one. The peak hold and the timing match are now per primary sequence. Two cells of one primary sequence within the hold remain one peak, as the interface states.
-     - Bench run fairness (cells 400 and 599, blocks 5 samples apart); control unit case sequences.
+     - Admission by the timing served longest ago, then by metric, with the service record in the cell list. The bench then showed that the weaker cell was still never a candidate, because the stronger peak raised one shared threshold and the two timings counted as one. The peak hold and the timing match are now per primary sequence. Two cells of one primary sequence within the hold remain one peak, as the interface states. A candidate that finds the chain free waits for the other sequences' held candidates, and one whose block ends before a timing that its chain refused in the burst before yields to it (turn list, Control Unit Specification, section 2.5), so the two alternate at any distance at which the chain can take only one.
+     - Bench run fairness (cells 400 and 599, blocks 5 samples apart), scheduling parts alternation, alternation_far (blocks 34 samples apart) and stronger_later (the stronger cell 5 samples later served first); control unit cases sequences, turn and turn_far.
    * - S3
      - medium
      - A read response sent by the node collides with a frame that arrives to be forwarded, since the ring has no backpressure.

@@ -152,14 +152,18 @@ The runs are these. Each starts with both resets low from time zero, waits for t
    test=test_mode                   none            register access on clk_scan alone, and      modes
                                                     both resets straight from their ports
                                                     (2.7)
-   test=scheduling                  alternation,    parts alternation (cells 400 and 599, 5     interface 7.2,
-                                    slot_eviction,  samples apart with the chain idle, served   7.3, 7.4
-                                    peak_hold       400, 599, 400), slot_eviction (a fifth
-                                                    cell sends only the oldest slot, and cell
-                                                    753's two blocks share one slot) and
-                                                    peak_hold (a candidate in window e +
-                                                    PEAK_HOLD + 1 after one in window e, and
-                                                    its drop report)
+   test=scheduling                  five cases,     parts alternation (cells 400 and 599, 5     interface 7.2,
+                                    one for each    samples apart with the chain idle, served   7.3, 7.4
+                                    part            400, 599, 400), alternation_far (599 at
+                                                    -2.5 dB and 400 at 0 dB 34 samples later,
+                                                    served 599, 400, 599, 400),
+                                                    stronger_later (400 and the stronger 599
+                                                    5 samples later, served 599, 400),
+                                                    slot_eviction (a fifth cell sends only the
+                                                    oldest slot, and cell 753's two blocks
+                                                    share one slot) and peak_hold (a candidate
+                                                    in window e + PEAK_HOLD + 1 after one in
+                                                    window e, and its drop report)
    test=ring_access                 none            parts replica_read (replica reads at        interface 3,
                                                     128-cycle and 4-cycle spacing served        6.2, 8
                                                     within one sweep and the ring round trip,
@@ -286,6 +290,8 @@ Runs scheduling and ring_access came later. The whole bench was then built with 
    ten runs, revision 1             3,347 us    46 and 58 s
    eleven runs, revision 2          3,384 us    48 s            run drop_clear 37 us
    ===============================  ==========  ==============  ==================================================
+
+Parts alternation_far and stronger_later came with release 1.3. They add 951 us and 298 us of simulated time, so run scheduling simulates 2,490 us, and it took 35 to 53 s of wall time alone on the shared machine.
 
 The simulated time of each phase was measured with time stamps on a scratch copy of the testbench of commit 67f6fe6. Samples sent at the case rate of 7.68 Msps took 1,565 us of the 1,832 us, because each costs about 146 core cycles and the runs sent 12,022 of them. The rate measurement of run workload takes about 108 us, the window records' stream of run redirect 52 us, and engine starts, drains, the readiness trials and the two runs without a case the remaining 107 us. The simulator runs at 27 to 33 us of simulated time per second while samples stream and at about 50 us/s while the design idles.
 
@@ -558,8 +564,8 @@ The table gives the test of each rule.
    ==========================  ==========================  ======================================  =====================
    Rule                        Bench part                  Unit test                               Planted fault
    ==========================  ==========================  ======================================  =====================
-   alternation with an idle    scheduling: alternation     control: alternation                    admission_wait
-   chain
+   alternation with an idle    scheduling: alternation,    control: alternation                    admission_wait
+   chain                       stronger_later
    one eviction for a fifth    scheduling: slot_eviction   control: eviction, eviction_phase       every_eviction
    cell
    held threshold for          scheduling: peak_hold       control: threshold                      hold_newest

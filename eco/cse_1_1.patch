@@ -38,7 +38,7 @@ diff -ruN a/model/cse_model/array.py b/model/cse_model/array.py
 diff -ruN a/model/cse_model/scheduler.py b/model/cse_model/scheduler.py
 --- a/model/cse_model/scheduler.py
 +++ b/model/cse_model/scheduler.py
-@@ -553,7 +553,13 @@
+@@ -633,7 +633,13 @@
  # ----------------------------------------------------------------------------
  # Register map
  # ----------------------------------------------------------------------------
@@ -53,7 +53,7 @@ diff -ruN a/model/cse_model/scheduler.py b/model/cse_model/scheduler.py
  
  REGISTERS = {
      0x0000: ("IDENTITY", "ro"),
-@@ -580,6 +586,22 @@
+@@ -660,6 +666,22 @@
  )
  
  

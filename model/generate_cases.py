@@ -253,6 +253,60 @@ def alternation():
         confirm=confirm_alternation)
 
 
+def alternation_far():
+    period = 1948
+    gap = 34
+    shifts = (0, 0, 0, 1)
+    early = Cell(599, 151, -1.0e3,
+                 [Block(b, 1, shift, (0.75j, 0.6)) for b, shift in enumerate(shifts)],
+                 first_frame=300)
+    late = Cell(400, 151 + gap, 2.0e3,
+                [Block(b, 0, shift, (1.0, 0.8j)) for b, shift in enumerate(shifts)])
+    scenario = Scenario([early, late], 3 * period + 1420, period, 30.0, 1213)
+    return Case(
+        "alternation_far",
+        "Cells 599 and 400 in four bursts 1,948 samples apart, with 400's block 34 samples after "
+        "599's (ends 424 and 458 in the first burst) and 599 2.5 dB weaker. Both blocks of the "
+        "fourth burst come one sample later (ends 6,269 and 6,303). Offsets -1 and +2 kHz, SNR "
+        "30 dB per subcarrier. THRESHOLD is fixed at 1,628, which keeps the margins of the "
+        "format. The chain is idle when 599's candidate reaches the queue, so it is admitted at "
+        "once, and 400's candidate comes too late for the wait and finds the chain busy.",
+        "Alternation of two cells of different primary sequences whose blocks overlap in every "
+        "burst and end farther apart than PEAK_HOLD + 4 samples (interface, section 7.3). The "
+        "earlier cell 599 is served in the first burst, 400 in the second, 599 in the third and "
+        "400 in the fourth, and the other cell of each burst is dropped as late.",
+        scenario,
+        scheduler.Settings(threshold=1628, mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        threshold="fixed",
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        confirm=confirm_alternation)
+
+
+def stronger_later():
+    period = 1000
+    weak = Cell(400, 10, 2.0e3, [Block(b, 0, 0, (0.75, 0.6j)) for b in range(2)])
+    strong = Cell(599, 15, -1.0e3, [Block(b, 1, 0, (1.0j, 0.8)) for b in range(2)],
+                  first_frame=300)
+    scenario = Scenario([weak, strong], period + 1250, period, 14.0, 1301)
+    return Case(
+        "stronger_later",
+        "Cells 400 and 599 in two bursts 1,000 samples apart, with 599's block 5 samples after "
+        "400's (ends 283 and 288 in the first burst) and 2.5 dB stronger. Offsets +2 and -1 kHz, "
+        "SNR 14 dB per subcarrier. The chain is idle when the first burst's blocks arrive and "
+        "has ended before the second burst's, so 400's candidate of each burst reaches the "
+        "queue with the chain idle, 5 samples ahead of 599's.",
+        "The admission wait of an idle chain (interface, section 7.3). 400's candidate waits "
+        "for 599's held candidate, and the two are chosen together. The stronger cell 599 is "
+        "therefore served in the first burst, although its block ends later, and 400 in the "
+        "second. The other cell of each burst is dropped as late.",
+        scenario,
+        scheduler.Settings(mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        confirm=confirm_stronger_later)
+
+
 def slot_eviction():
     spacing = 720
     period = 4900
@@ -328,6 +382,24 @@ def confirm_alternation(case, words, replica_words, outcome):
                                 result["index_margin"]))
 
 
+def confirm_stronger_later(case, words, replica_words, outcome):
+    """599 served first with the larger metric in every burst, and every block decodes."""
+    confirm_alternation(case, words, replica_words, outcome)
+    served = [(r["cell_id"], r["end"]) for r in outcome.reports if r["type"] == "cell"]
+    if served != [(599, 288), (400, 1283)]:
+        raise SystemExit("%s: the model serves %s" % (case.name, served))
+    metrics, _ = engine.window_metrics(words, replica_words)
+    best = metrics.max(axis=0)
+    ends = {}
+    for cell, block, end in true_blocks(case.scenario):
+        ends.setdefault(block.burst, {})[cell.cell_id] = end
+    for burst, pair in sorted(ends.items()):
+        weak, strong = int(best[pair[400]]), int(best[pair[599]])
+        if strong < PEAK_MARGIN * weak:
+            raise SystemExit("%s: burst %d metrics %d of cell 599 and %d of cell 400"
+                             % (case.name, burst + 1, strong, weak))
+
+
 def confirm_slot_eviction(case, words, replica_words, outcome):
     """Only the oldest slot leaves at the fifth cell, and 753 keeps one slot."""
     sent = [(s["cell_id"], s["blocks"]) for s in outcome.sent_slots]
@@ -357,6 +429,8 @@ CASES = {
     "redirect": redirect,
     "reset": reset,
     "alternation": alternation,
+    "alternation_far": alternation_far,
+    "stronger_later": stronger_later,
     "slot_eviction": slot_eviction,
     "peak_hold": peak_hold,
 }
@@ -732,7 +806,14 @@ def write_case_from_words(case, words, output):
         note = "# THRESHOLD %d: %.2f of the first block's metric %d, largest unlisted window %d" % (
             threshold, case.threshold_share, first, floor)
     else:
-        note = "# THRESHOLD %d, fixed by the case" % case.settings.threshold
+        metrics, _ = engine.window_metrics(words, replica_words)
+        _, floor, weakest = choose_threshold(case, metrics)
+        threshold = case.settings.threshold
+        if threshold < floor * BACKGROUND_MARGIN or threshold * PEAK_MARGIN > weakest:
+            raise SystemExit("%s: THRESHOLD %d outside the margins of background %d and peak %d"
+                             % (case.name, threshold, floor, weakest))
+        note = "# THRESHOLD %d, fixed by the case: largest metric away from the peaks %d, " \
+            "weakest peak %d" % (threshold, floor, weakest)
 
     outcome = model_outcome(case, words, replica_words)
     if not case.restart:
