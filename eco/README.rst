@@ -14,9 +14,15 @@ file of commands. ``make eco ECO=FILE`` runs it with ``flow/eco.tcl`` on
 A change can start from the layout of an earlier change instead, which the
 Makefile names in ``ECO_START_NAME`` (a stage path below ``build/flow``).
 
-Release 1.2 is the final database after ``release_1_2.eco``. That file
+Release 1.3 is the final database after ``release_1_3.eco``. That file
 holds only the timing repairs, which change nothing when the extracted
 timing meets every check, and ``make route`` ends with its GDS.
+
+Release 1.2 was its own layout's final database after ``release_1_2.eco``,
+which resizes one copy of the correlator's job load gate and then repairs
+timing. The layout of 1.3 does not need that resize, so the file is not
+part of the build. It runs at commit 1750b0f, where ``make route`` builds
+release 1.2.
 
 The change files of releases 1.0 to 1.1 ran on an earlier layout and are
 not part of the build. They are kept with ``scripts/eco_1_1.py``, which
@@ -98,7 +104,9 @@ The files of this folder are listed below.
 ==============================  ==============================================
 File                            Content
 ==============================  ==============================================
-``release_1_2.eco``             timing repairs of release 1.2
+``release_1_3.eco``             timing repairs of release 1.3
+``release_1_2.eco``             gate resize and timing repairs of release
+                                1.2 (at 1750b0f)
 ``release.eco``                 timing repairs of release 1.0 (at 3a5e0dd)
 ``cse_1_0_1.eco``               select drivers of the root multiplexers,
                                 release 1.0.1, signed off by
