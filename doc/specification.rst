@@ -149,7 +149,7 @@ An RTL assertion checks the bound in every simulation, counting from the sample 
 
 A block of four symbols spans 1,096 samples, more than the buffer's 1,024. With c the end sample of the primary window, the useful part of symbol l starts at sample c - 255 + 274 l. Symbol 0 is overwritten when sample c + 769 is written, and symbol 1 when sample c + 1,043 is. The broadcast DMRS positions and sequence depend on the cell identity, which comes from symbol 2, so the chain takes the symbols in the order 0, 2, 1, 3. The broadcast-channel unit takes symbol 2's broadcast subcarriers from the same transform result as the secondary detector.
 
-The scheduler admits one candidate at a time into the half-domain chain, and only while at most 256 samples have been written after its end sample. The Chain unit specification derives the chain's timeline and shows that every candidate admitted within this limit reads symbols 0 and 1 before they are overwritten. Among waiting candidates the scheduler prefers the timing that was served longest ago, and then the larger metric, so that a weaker cell whose block overlaps a stronger one in every burst is still served. A candidate that finds the chain free waits for the candidates of other primary sequences still in their peak holds, so that overlapping blocks are chosen together also then (Control Unit Specification, section 2.5).
+The scheduler admits one candidate at a time into the half-domain chain, and only while at most 256 samples have been written after its end sample. The Chain unit specification derives the chain's timeline and shows that every candidate admitted within this limit reads symbols 0 and 1 before they are overwritten. Among waiting candidates the scheduler prefers the timing that was served longest ago, and then the larger metric, so that a weaker cell whose block overlaps a stronger one in every burst is still served. A candidate that finds the chain free waits for the candidates of other primary sequences still in their peak holds, so that overlapping blocks are chosen together also then. When blocks end too far apart for that, a candidate yields to a later timing that its chain refused in the burst before and that was served longer ago, so the two alternate at any distance at which the chain can take only one of them (Control Unit Specification, section 2.5).
 
 Blocks of one burst of one cell are combined. Blocks of later bursts are combined only once the host has given the cell's frame phase. They are then first corrected by the codeword difference that their frame number causes. The broadcast-channel transport chain (3GPP TS 38.212, section 7.1) is linear over GF(2) for a fixed cell, except the payload scrambling of section 7.1.2, whose segment follows the second and third least significant bits of the frame number. The difference encoder therefore encodes the difference of the two payloads together with the difference of their two scrambling segments.
 

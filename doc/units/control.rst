@@ -68,7 +68,7 @@ The release margin of 4 samples covers the most written samples that can wait fo
 
 A peak is captured at the first quarter edge, its timing, window test and primary sequence are registered at the second, and the hold decision is made at the third. The hold compares end samples and metrics, so the two cycles change no outcome.
 
-A held candidate passes to the queue through a one-entry insertion register, one release per quarter cycle. When several are due at one edge, a candidate displaced by a new peak goes first, so that the peak is kept, and then the expired ones, the lowest sequence first. Expired candidates are also held back while an admission choice holds the queue (section 2.5), and an admission does not start in a cycle with a release. A choice holds the queue for at most about 20 quarter cycles (eight to visit the entries, the check, and the record write behind at most one ring operation), about half a sample period, and a window gives at most one peak, so the register is free for the one displacement that can come during a choice. The delays are a few quarter cycles, far inside the admission limit. The register stays busy for longer only while a full queue waits for the drop report register (section 2.8). If H_s must be released for a new peak while the insertion register is busy, the new peak is dropped without a report and counted in ADMIT_COUNT's dropped field. This happens only while the report port is stalled.
+A held candidate passes to the queue through a one-entry insertion register, one release per quarter cycle. When several are due at one edge, a candidate displaced by a new peak goes first, so that the peak is kept, and then the expired ones, the lowest sequence first. Expired candidates are also held back while an admission choice holds the queue (section 2.5), and an admission does not start in a cycle with a release. A choice holds the queue for at most about 20 quarter cycles (eight to visit the entries, the turn test, the check, and the record write behind at most one ring operation), about half a sample period, and a window gives at most one peak, so the register is free for the one displacement that can come during a choice. The delays are a few quarter cycles, far inside the admission limit. The register stays busy for longer only while a full queue waits for the drop report register (section 2.8). If H_s must be released for a new peak while the insertion register is busy, the new peak is dropped without a report and counted in ADMIT_COUNT's dropped field. This happens only while the report port is stalled.
 
 Two cells of one primary sequence whose blocks end within PEAK_HOLD samples of each other share H_s, and only the larger peak is held and queued. The array cannot tell the later block from a delayed path of the earlier cell, because both match the same primary sequence, so this limit is kept. Cells of different primary sequences are held separately and both reach the queue.
 
