@@ -27,7 +27,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=reset", "+test=admission", "+test=combine", "+test=redirect",
-      "+test=fairness", "+test=ring_forward", "+test=test_mode", "+test=scheduling", "+test=ring_access"
+      "+test=fairness", "+test=ring_forward", "+test=test_mode", "+test=scheduling", "+test=admission_order",
+      "+test=ring_access"
     ]
   },
   "spec": "doc/specification.rst",

@@ -152,18 +152,19 @@ The runs are these. Each starts with both resets low from time zero, waits for t
    test=test_mode                   none            register access on clk_scan alone, and      modes
                                                     both resets straight from their ports
                                                     (2.7)
-   test=scheduling                  five cases,     parts alternation (cells 400 and 599, 5     interface 7.2,
-                                    one for each    samples apart with the chain idle, served   7.3, 7.4
-                                    part            400, 599, 400), alternation_far (599 at
-                                                    -2.5 dB and 400 at 0 dB 34 samples later,
-                                                    served 599, 400, 599, 400),
-                                                    stronger_later (400 and the stronger 599
-                                                    5 samples later, served 599, 400),
-                                                    slot_eviction (a fifth cell sends only the
-                                                    oldest slot, and cell 753's two blocks
-                                                    share one slot) and peak_hold (a candidate
-                                                    in window e + PEAK_HOLD + 1 after one in
-                                                    window e, and its drop report)
+   test=scheduling                  alternation,    parts alternation (cells 400 and 599, 5     interface 7.2,
+                                    slot_eviction,  samples apart with the chain idle, served   7.3, 7.4
+                                    peak_hold       400, 599, 400), slot_eviction (a fifth
+                                                    cell sends only the oldest slot, and cell
+                                                    753's two blocks share one slot) and
+                                                    peak_hold (a candidate in window e +
+                                                    PEAK_HOLD + 1 after one in window e, and
+                                                    its drop report)
+   test=admission_order             one case for    parts alternation_far (599 at -2.5 dB and   interface 7.3
+                                    each part       400 at 0 dB 34 samples later, served 599,
+                                                    400, 599, 400) and stronger_later (400
+                                                    and the stronger 599 5 samples later,
+                                                    served 599, 400)
    test=ring_access                 none            parts replica_read (replica reads at        interface 3,
                                                     128-cycle and 4-cycle spacing served        6.2, 8
                                                     within one sweep and the ring round trip,
@@ -172,7 +173,7 @@ The runs are these. Each starts with both resets low from time zero, waits for t
                                                     cycles after byte 12, is never performed)
    ===============================  ==============  ==========================================  ===============
 
-Runs scheduling and ring_access are made of parts, one for each rule, which follow one another in the order given. Every part after the first asserts both resets again, clears the reports and slots taken so far and loads its own case, so it starts as a run does from time zero. A part that fails prints BENCH FAIL with its name and its first failed check, and the later parts still run.
+Runs scheduling, admission_order and ring_access are made of parts, one for each rule, which follow one another in the order given. Every part after the first asserts both resets again, clears the reports and slots taken so far and loads its own case, so it starts as a run does from time zero. A part that fails prints BENCH FAIL with its name and its first failed check, and the later parts still run.
 
 The model is bit-accurate, so every run with a case also compares each report word and each LLR slot with the model's, as section 1.3 gives. The agreement and offset checks stay in, because they say what a failure means.
 
@@ -291,7 +292,7 @@ Runs scheduling and ring_access came later. The whole bench was then built with 
    eleven runs, revision 2          3,384 us    48 s            run drop_clear 37 us
    ===============================  ==========  ==============  ==================================================
 
-Parts alternation_far and stronger_later came with release 1.3. They add 951 us and 298 us of simulated time, so run scheduling simulates 2,490 us, and it took 35 to 53 s of wall time alone on the shared machine.
+Parts alternation_far and stronger_later came with release 1.3, with 951 us and 298 us of simulated time. In run scheduling they took it to 2,490 us, and its gate simulation on the final netlist found no verdict within the 20 minutes of sign-off run s16. They therefore form run admission_order (1,249 us), and run scheduling keeps its 1,241 us. On revision 1 the bench has eleven runs, and on revision 2 twelve, the most that the sign-off command allows. Both runs took about 15 s of wall time on the shared machine.
 
 The simulated time of each phase was measured with time stamps on a scratch copy of the testbench of commit 67f6fe6. Samples sent at the case rate of 7.68 Msps took 1,565 us of the 1,832 us, because each costs about 146 core cycles and the runs sent 12,022 of them. The rate measurement of run workload takes about 108 us, the window records' stream of run redirect 52 us, and engine starts, drains, the readiness trials and the two runs without a case the remaining 107 us. The simulator runs at 27 to 33 us of simulated time per second while samples stream and at about 50 us/s while the design idles.
 
@@ -565,7 +566,8 @@ The table gives the test of each rule.
    Rule                        Bench part                  Unit test                               Planted fault
    ==========================  ==========================  ======================================  =====================
    alternation with an idle    scheduling: alternation,    control: alternation                    admission_wait
-   chain                       stronger_later
+   chain                       admission_order:
+                               stronger_later
    one eviction for a fifth    scheduling: slot_eviction   control: eviction, eviction_phase       every_eviction
    cell
    held threshold for          scheduling: peak_hold       control: threshold                      hold_newest

@@ -255,7 +255,7 @@ diff -ruN a/tb/cse_tb.sv b/tb/cse_tb.sv
    // ==========================================================================
    // Bench parts
    // ==========================================================================
-@@ -227,6 +251,7 @@
+@@ -228,6 +252,7 @@
    `CSE_RUN("fairness",     run_fairness)
    `CSE_RUN("ring_forward", run_ring_forward)
    `CSE_RUN("test_mode",    run_test_mode)
@@ -263,7 +263,7 @@ diff -ruN a/tb/cse_tb.sv b/tb/cse_tb.sv
  
    initial begin
      run_ended   = 1'b0;
-@@ -239,9 +264,10 @@
+@@ -240,9 +265,10 @@
      void'($value$plusargs("case=%s", case_name));
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
@@ -271,8 +271,8 @@ diff -ruN a/tb/cse_tb.sv b/tb/cse_tb.sv
 +    $display("cse_tb: run %s, case %s, seed %0d, clk_core period %0.4f ns, register map revision %0d", test_name,
 +             case_name, seed, core_period_ns, REVISION);
      if (!(test_name inside {"workload", "reset", "redirect", "admission", "combine", "fairness", "ring_forward",
--                            "test_mode", "scheduling", "ring_access"}))
-+                            "test_mode", "scheduling", "ring_access", "drop_clear"}))
+-                            "test_mode", "scheduling", "admission_order", "ring_access"}))
++                            "test_mode", "scheduling", "admission_order", "ring_access", "drop_clear"}))
        abort_run($sformatf("unknown run %s", test_name));
  
      #0.1;

@@ -4,9 +4,11 @@
 include = "signoff/cse.limits.toml"
 design  = "design_1_1.json"
 
-# Time-outs doubled, as for the earlier releases, for the workload run on the
-# final netlist
-patience = 2
+# Time-outs tripled for the gate simulation of the final netlist. With
+# doubled ones, run scheduling with the parts of release 1.3 (2,490 us
+# simulated) found no verdict in 20 minutes there, so those parts stand in
+# run admission_order now, and each run keeps about 1,250 us.
+patience = 3
 
 # ============================================================================
 # Files
@@ -126,12 +128,12 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 [[fault]]
 name  = "admission_wait"
 patch = "tests/faults/admission_wait.patch"
-fails = "bench:run/test=scheduling"
+fails = "bench:run/test=admission_order"
 
 [[fault]]
 name  = "turn_yield"
 patch = "tests/faults/turn_yield.patch"
-fails = "bench:run/test=scheduling"
+fails = "bench:run/test=admission_order"
 
 [[fault]]
 name  = "every_eviction"

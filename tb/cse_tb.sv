@@ -223,6 +223,7 @@ module cse_tb;
   `CSE_RUN("admission",    run_admission)
   `CSE_RUN("combine",      run_combine)
   `CSE_RUN("scheduling",   run_scheduling)
+  `CSE_RUN("admission_order", run_admission_order)
   `CSE_RUN("ring_access",  run_ring_access)
   `CSE_RUN("fairness",     run_fairness)
   `CSE_RUN("ring_forward", run_ring_forward)
@@ -241,7 +242,7 @@ module cse_tb;
     void'($urandom(seed));
     $display("cse_tb: run %s, case %s, seed %0d, clk_core period %0.4f ns", test_name, case_name, seed, core_period_ns);
     if (!(test_name inside {"workload", "reset", "redirect", "admission", "combine", "fairness", "ring_forward",
-                            "test_mode", "scheduling", "ring_access"}))
+                            "test_mode", "scheduling", "admission_order", "ring_access"}))
       abort_run($sformatf("unknown run %s", test_name));
 
     #0.1;

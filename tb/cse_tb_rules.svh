@@ -772,17 +772,20 @@
     begin_part("alternation");
     check_alternation();
     end_part();
-    begin_part("alternation_far");
-    check_alternation_far();
-    end_part();
-    begin_part("stronger_later");
-    check_stronger_later();
-    end_part();
     begin_part("slot_eviction");
     check_slot_eviction();
     end_part();
     begin_part("peak_hold");
     check_peak_hold();
+    end_part();
+  endtask
+
+  task automatic run_admission_order();
+    begin_part("alternation_far");
+    check_alternation_far();
+    end_part();
+    begin_part("stronger_later");
+    check_stronger_later();
     end_part();
   endtask
 
