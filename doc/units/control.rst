@@ -75,7 +75,7 @@ Two cells of one primary sequence whose blocks end within PEAK_HOLD samples of e
 2.4 Candidate Queue
 -------------------
 
-The queue has eight entries. An entry holds the end sample (12 bits), the hypothesis (4), the metric (16), the timing (24), and the lookup result (looked-up flag, served flag, 8-bit service stamp). The entry's primary sequence is its hypothesis / 5.
+The queue has eight entries. An entry holds the end sample (12 bits), the hypothesis (4), the metric (16), the timing (24), the lookup result (looked-up flag, served flag, 8-bit service stamp), and for the turn list (section 2.5) the blocked flag, the reach (12 bits) and the yielded flag. The entry's primary sequence is its hypothesis / 5.
 
 A candidate from the insertion register takes the lowest free entry. When all eight are taken, the entry with the smallest metric (the lowest index on a tie) is found. If the new metric is larger, that entry is dropped with reason 2 and the new candidate takes its place. Otherwise the new candidate is dropped with reason 2.
 
