@@ -31,17 +31,19 @@ The admission wait stays: blocks that it brings to one choice are ordered by the
 3. Tests
 ========
 
-The bench gained part alternation_far of run scheduling, the input above for four bursts, which requires cells 599, 400, 599 and 400 in turn and a drop report with reason 0 for the other block of each burst. On the RTL of release 1.2 it fails with this line, and with the mend it passes.
+The bench gained part alternation_far, the input above for four bursts, which requires cells 599, 400, 599 and 400 in turn and a drop report with reason 0 for the other block of each burst. It was first a part of run scheduling and stands in run admission_order since commit 06b9459. On the RTL of release 1.2 it fails with this line, and with the mend it passes.
 
 ::
 
-   BENCH FAIL alternation_far: burst 2 served cell 599 (end 2372), expected cell 400 (end 2406)
+   ERROR burst 2 served cell 599 (end 2372), expected cell 400 (end 2406)
 
-With the turn list, the planted fault of the admission wait no longer failed run scheduling, because part alternation has the stronger cell ending first, and with the wait removed the turn list alone gives the same order. Part stronger_later was therefore added, with the stronger cell ending 5 samples later, where only the wait puts it first.
+With the turn list, the planted fault of the admission wait no longer failed its bench run, because part alternation has the stronger cell ending first, and with the wait removed the turn list alone gives the same order. Part stronger_later was therefore added, with the stronger cell ending 5 samples later, where only the wait puts it first.
 
 The control unit test gained scenarios turn (34 samples, 599 first and weaker), turn_far (398 samples, 400 first and stronger) and turn_once (the later block in the first burst only), each checked against the admissions that the rule gives. On the RTL of release 1.2 all three fail, for example ``admission 2, in burst 2: admitted end 0x944 hypothesis 12, expected end 0x966 hypothesis 7``, and with the mend they pass. The model tests of tests/model/test_scheduler.py cover distances of 18 to 398 samples with either cell first and either stronger, a refused timing that does not come again, BURST_PERIOD 0, the 5-sample example and three overlapping timings. On the model of release 1.2, 61 of them fail.
 
-signoff/cse_1_3.toml plants tests/faults/turn_yield.patch, which removes the yield, and requires run scheduling to fail.
+signoff/cse_1_3.toml plants tests/faults/turn_yield.patch, which removes the yield, and requires run admission_order to fail, as it does for tests/faults/admission_wait.patch.
+
+On 2026-12-23, ``tests/bench/run_bench.sh test=admission_order`` on a working tree of commit 06b9459 with rtl/cse_scheduler.v of commit 1750b0f (release 1.2) failed part alternation_far with 18 errors, the first of them the line above, and passed part stronger_later (``BENCH FAIL 1 of 2 parts failed: alternation_far (18 errors)``).
 
 4. Not Checked
 ==============

@@ -51,6 +51,16 @@ Each run that decided something has a record beside this table. Timing is at the
    s14      5090a25         stopped         n/a          n/a       n/a        n/a       n/a  113,054, 18,081    signoff_6_release_1_2.rst
    pm11     585257c         mutant proofs   n/a          n/a       n/a        n/a       n/a  n/a                signoff_6_release_1_2.rst
    s15      7cdd741         record of 1.2   +54.8        0         +3.3       n/a       0    113,963, 18,215    signoff_6_release_1_2.rst
+   rtl 2    88b9428         RTL and tests   n/a          n/a       n/a        n/a       n/a  n/a                rtl_2_turn_list.rst
+   route 7  ce71997         GDS after ECO,  +47.1        0         +6.7       9 adj.    0    115,413, 18,581    route_7_release_1_3.rst
+                            release 1.3
+   s16      a1cc416         make signoff,   +53.2        0         +5.9       n/a       0    115,413, 18,581    signoff_7_release_1_3.rst
+                            gatesim failed
+   pm12     e48c94f         mutant proofs   n/a          n/a       n/a        n/a       n/a  n/a                signoff_7_release_1_3.rst
+   s17      06b9459         make signoff,   +53.2        0         +5.9       n/a       0    115,413, 18,581    signoff_7_release_1_3.rst
+                            record of 1.3
+   pm12b    06b9459         mutant 31       n/a          n/a       n/a        n/a       n/a  n/a                signoff_7_release_1_3.rst
+                            proofs
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -76,3 +86,5 @@ Run s13 is make signoff-1-0 with the release bars from a clean checkout of 8902f
 RTL run 1 mends five faults at the ports that releases 1.0 to 1.1 share: the alternation of overlapping cells with an idle chain, the fifth cell's eviction of every filling slot, a held threshold one window too long, replica reads that hung under fast input and ring writes performed after a short core reset. Its commits are 618b0a6 and d1b8fb0 for the RTL and unit tests and a98b2c0 for the bench. Route run 6 is the new layout of release 1.2 that carries them, with the clock-tree stage changed to close the insertion delay (f77b9b4), the signal pins of 1.0 to 1.1 (4784e0e) and one clock gate resized by the release change file (585257c). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record.
 
 Run s14 was the complete sign-off of the first layout of 1.2, whose pins had moved, and was stopped when the layout with frozen pins replaced it. Run s15 is the complete run with ``--record`` of release 1.2 on the build of route run 6, which gave SIGNOFF PASS and wrote the rows of cse_1_2 in signoff.csv. Run pm11 is make prove-mutants on the mended RTL.
+
+RTL run 2 adds the turn list, so that overlapping cells are served in turn at any distance (commits 88b9428 for the RTL and model, 4962f6c for the unit and model tests, b796375 and 06b9459 for the bench). Route run 7 is the new layout of release 1.3 with the scripts of 1.2, ended by a change file of timing repairs only (ce71997). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record. Run s16 was make signoff with ``--record`` on a clean checkout of a1cc416 with an empty build folder, which failed on the gate simulation of run scheduling, and run s17 is the same on 06b9459, where the new parts stand in run admission_order. Run s17 gave SIGNOFF PASS and wrote the rows of cse_1_3 in signoff.csv. Run pm12 is make prove-mutants on the RTL of 1.3, and run pm12b gave the undecided proof of survivor 31 more time and a second engine.

@@ -55,3 +55,17 @@ cse_1_2,setup_slack_ns,0.054828
 cse_1_2,synth_cells,100988
 cse_1_2,timed_endpoints,119767
 cse_1_2,wire_length_um,709762
+cse_1_3,bench_sustained_msps,8.75
+cse_1_3,cell_area_um2,18580.7
+cse_1_3,core_area_um2,47176.2
+cse_1_3,die_area_um2,49711.5
+cse_1_3,excepted_endpoints,19854
+cse_1_3,exceptions,21
+cse_1_3,hold_slack_ns,0.005894
+cse_1_3,max_delays_ns,14.4445
+cse_1_3,period_ns,0.8889
+cse_1_3,power_mw,88.7226
+cse_1_3,setup_slack_ns,0.053247
+cse_1_3,synth_cells,101815
+cse_1_3,timed_endpoints,121336
+cse_1_3,wire_length_um,730219
