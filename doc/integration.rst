@@ -116,7 +116,20 @@ One file serves both corners through the Tcl variable cse_port_corner. Left unse
 
 ``make test-handoff-sdc``, which ``make handoff`` runs, checks the delivered files against the working ones. For each mode and corner, fresh sessions of the open timer read the kit's Liberty of that corner, the SRAMs' Liberty and the delivered netlist and parasitics, once with the working constraints and once with each way of reading the delivered ones. The worst slack of every clock and of the input and output paths of each port clock must agree within 2 ps, at setup SS and hold FF for the unset file and at all four checks with cse_port_corner set. A file that sources another file, names an absolute path or calls the helper is rejected before the sessions start.
 
-On release 1.2 (route run 6, commit 585257c), the test compared 66 figures, and they agreed within 0.01 ps (build/test-handoff-sdc/figures.txt). The parasitics that the hand-off delivers are those that sign-off extracts, from the open extractor with the kit's via resistances, so the delivered constraints give sign-off's figures except where the two sessions take different reference registers. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s15 on the same layout.
+On release 1.3 (route run 7, commit ce71997), the test compared 66 figures, and they agreed within 0.01 ps (build/test-handoff-sdc/figures.txt). The parasitics that the hand-off delivers are those that sign-off extracts, from the open extractor with the kit's via resistances, so the delivered constraints give sign-off's figures except where the two sessions take different reference registers. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s17 on the same layout.
+
+.. table:: Delivered constraints against sign-off (ps), release 1.3
+
+   ======================  ===========  ========
+   Check                   Delivered    Sign-off
+   ======================  ===========  ========
+   Setup, func, SS         53.25        53.25
+   Hold, func, FF          5.89         5.89
+   Setup, shift, SS        6500.27      6500.27
+   Hold, shift, FF         5.89         5.89
+   ======================  ===========  ========
+
+The functional setup path runs between registers and both hold paths end at an SRAM data input, so no port delay enters them. The shift setup path starts at scan_en, and its two figures agree within 0.01 ps. The comparison of reference registers and port paths below was made on release 1.2 with run s15 and was not repeated on release 1.3.
 
 .. table:: Delivered constraints against sign-off (ps), release 1.2
 

@@ -6,7 +6,7 @@ Cell Search Engine Release Notes
 .. release_notes.rst : contents, sign-off and limits of each release
 .. ============================================================================
 
-Release 1.2 is the delivered layout. It is a new layout of revision 2 of the register map with five functional faults mended, in the outline of the earlier releases, and section 6 describes it. Release 1.1 is release 1.0.1 with revision 2 of the register map made in metal only with the layout's spare cells (section 5), and release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for the later releases except where sections 4 to 6 say otherwise. Releases 1.0 to 1.1 are built at commit 3a5e0dd.
+Release 1.3 is the delivered layout. It is a new layout of revision 2 of the register map in which overlapping cells are served in turn at any distance, in the outline and with the pins of the earlier releases, and section 7 describes it. Release 1.2 is the new layout of revision 2 with five functional faults mended (section 6), and it is built at commit 1750b0f. Release 1.1 is release 1.0.1 with revision 2 of the register map made in metal only with the layout's spare cells (section 5), and release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for the later releases except where sections 4 to 7 say otherwise. Releases 1.0 to 1.1 are built at commit 3a5e0dd.
 
 Release 1.0 delivers the cell search and beam measurement engine ``cse`` as one flat hardened block in ASAP7, at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. The die is 489.67 x 101.52 um. The release is the routed layout of commit 0760956 (route run 5), with the RTL frozen at e806c2a, and it was signed off from a clean checkout of commit 850124d, which adds only the hand-off views and the sign-off record.
 
@@ -275,6 +275,38 @@ The limits of sections 3, 4.3 and 5.3 hold for 1.2, except those of the spare-ce
 
 * clk_core meets its insertion delay limit with 10.2 ps to spare in the later timer (339.80 ps), after the release change file resized one clock gate copy, and the two timers lie within 0.10 ps. With the frozen pins the tree came out 17.5 ps later than with the flow's own pins, and the same scripts landed up to about 4 ps apart between trials on one netlist.
 * The worst setup slack of clk_core at SS is +54.8 ps, in the peak unit's magnitude (u_peak.absolute[146] to magnitude[89]). Hold at FF in shift mode is +3.3 ps (scan_in[0] to u_clkgen.core_enable/SI), below the +5 ps aim.
-* Admission waits for a neighbour only when the two blocks end within PEAK_HOLD + 4 samples and within 219 - PEAK_HOLD samples of each other, 12 samples at PEAK_HOLD 8. Farther overlapping blocks are still served in turn only when another block keeps the chain busy until both have arrived.
 * Case 1 with the positions swapped, case 2 with a frame phase (checked by the control unit test), replica reads in a stream at 7.68 Msps with the search running, and short resets during ring reads are not run by the bench.
 * The bench has ten runs on revision 1 and eleven on revision 2, which took 73 s together in run s15, over the 40 s that the sign-off command asks for.
+
+7 Release 1.3
+=============
+
+7.1 Change
+----------
+
+Release 1.2 served two cells of different primary sequences whose blocks overlap in every burst in turn only when their blocks ended within PEAK_HOLD + 4 samples of each other. Farther apart, the cell whose block ends first found the chain idle and was admitted in every burst, and the other was dropped late in every burst, so it was never identified or measured (cells 599 and 400 with blocks 34 samples apart, and every distance from 18 to 398 samples).
+
+Release 1.3 adds the turn list to the scheduler (Control Unit Specification, section 2.5). A candidate that reaches the queue while the chain runs and is dropped late enters the list, and in the next burst a candidate that ends within its reach before it, and was served more recently, yields to it. The two cells then alternate at any distance at which the chain can take only one of them, the one that ends first in the first burst. The admission wait of 1.2 stays, so blocks within its distance are still chosen together and the stronger is served first. The Cell Search Engine Interface, section 7.3, states the rule without the distance bound again. The mend is the same in both revisions of the register map and in the reference model, and it adds 309 registers (runs/rtl_2_turn_list.rst).
+
+Release 1.3 is therefore a new layout of revision 2 (route run 7, commit ce71997), with the outline of RTL freeze, the signal pins of releases 1.0 to 1.2 shape for shape and the layout scripts of 1.2. Its tree meets the insertion delay targets without the gate resize of 1.2, so the release change file eco/release_1_3.eco holds the timing repairs only, which changed nothing, and eco/release_1_2.eco is kept but not built (runs/route_7_release_1_3.rst). The register map is revision 2, and IDENTITY reads 0x0C5E0002. The bench checks the rule in run admission_order, parts alternation_far and stronger_later, and the sign-off configuration plants the fault again. The hand-off views in handoff/ are those of 1.3, with those of 1.2 in handoff/1.2.
+
+7.2 Sign-off
+------------
+
+signoff/cse_1_3.toml signs off 1.3 with the block's limits, the revision 2 design file and the revision 2 synthesis as the reference netlist, with no frozen table and with six planted faults. It triples the tools' time-outs for the gate simulation of the final netlist.
+
+Run s16, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of a1cc416 with an empty build folder, rebuilt the layout and the hand-off views, passed the own checks and the hand-off test, and gave 28 checks passed with gatesim failed: run scheduling, which then held the two new parts (2,490 us simulated), gave no verdict within 20 minutes on the final netlist. The parts moved to run admission_order (commit 06b9459). Run s17 is the same command on a clean checkout of 06b9459 with an empty build folder.
+
+Run s17 gave SIGNOFF PASS cse_1_3 with 29 checks passed (lock, frozen, antenna, levels and record had nothing to judge) and wrote the figures of cse_1_3 to runs/signoff.csv. Setup at SS is +53.2 ps and hold at FF +5.9 ps, 36 of 36 slack items pass, the bench passed 17 of 17 items with the twelve runs, the gate simulation 24 of 24, and the six planted faults were caught, turn_yield and admission_wait by run admission_order. Coverage is 98.66% of lines and 96.89% of branches, and 27 of 30 and 16 of 20 mutants were caught, with survivors 8, 30, 31, 91, 98, 101 and 102. Static IR drop is 1.44% (VDD) and 1.36% (VSS), and power 88.72 mW on run workload at TT, both estimates. No release run (``--release``) of 1.3 has been made.
+
+7.3 Known Limits
+----------------
+
+The limits of section 6.3 hold for 1.3, with these changes.
+
+* clk_core's insertion delay is 326.4 ps at SS (later timer), 23.6 ps inside its limit, and clk_half's skew at SS is 37.9 ps.
+* Hold at FF is +5.9 ps in both modes, at an SRAM data input (u_sample_buffer.g_bank[3].u_bank.u_macro/wd_in[0]). The shift-mode hold from scan_in[0] is +21.1 ps.
+* Survivor 31 of the mutant draw (a reset write of the scheduler's slot reference table) survives on revision 2 as on revision 1. Its unit proof, which passed on release 1.2, did not end on the larger scheduler of 1.3 in 1,200 s (run pm12), nor in 5,400 s with either of two engines (run pm12b), and is undecided.
+* The turn list has four entries, so a fifth refused timing in one burst is not entered. Of three overlapping timings, the model serves the earliest in half the bursts and the other two in a quarter each. A candidate that yields to a timing that does not come again loses its burst.
+* No test reaches a refused timing whose block wraps past the burst boundary, the reach limit of 4,095 samples, a full turn list or a burst end in the same quarter cycle as an admission.
+* The bench has eleven runs on revision 1 and twelve on revision 2, the most that the sign-off command allows, and they take over the 40 s that it asks for.

@@ -614,3 +614,63 @@ The results come from the complete sign-off run s15 of release 1.2 and from CI o
 * Replica reads are bounded at 128-cycle spacing and in overload, and only printed at 7.68 Msps with the search stopped.
 * Short resets are tried on ring writes only.
 * The bound of 256 core cycles on a replica read rests on the RTL. The longest wait seen was 248 cycles.
+
+8 Release 1.3
+=============
+
+Release 1.3 serves two overlapping cells of different primary sequences in turn at any distance at which the chain can take only one of them (Cell Search Engine Interface, section 7.3; Control Unit Specification, section 2.5). The rule has two bench parts in run admission_order, three control unit scenarios, model tests and two planted faults.
+
+8.1 Tests
+---------
+
+.. table:: Tests of the turn rule
+
+   ==========================  ==========================  ======================================  =====================
+   Rule                        Bench part                  Unit and model tests                    Planted fault
+   ==========================  ==========================  ======================================  =====================
+   a timing dropped late is    admission_order:            control: turn, turn_far, turn_once;     turn_yield
+   served in the next burst    alternation_far             tests/model/test_scheduler.py
+   blocks within the wait's    admission_order:            control: alternation                    admission_wait
+   distance, stronger first    stronger_later
+   ==========================  ==========================  ======================================  =====================
+
+Part alternation_far streams cells 599 (N_ID2 2, -2.5 dB) and 400 (N_ID2 1, 0 dB) alone on air for four bursts, 400's block ending 34 samples after 599's, with BURST_PERIOD 1,948, THRESHOLD 1,628 and PEAK_HOLD 8. It requires cells 599, 400, 599 and 400 in turn and a drop report with reason 0 for the other block of each burst. Part stronger_later has the stronger cell ending 5 samples after the weaker one for two bursts and requires the stronger first, which only the admission wait gives. Run admission_order holds the two parts (1,249 us simulated), and run scheduling keeps its three parts of release 1.2.
+
+8.2 Checks Seen to Fail
+-----------------------
+
+On 2026-12-23, run admission_order on a working tree of commit 06b9459 with the scheduler of release 1.2 (rtl/cse_scheduler.v of commit 1750b0f) failed part alternation_far with 18 errors, the first ``ERROR burst 2 served cell 599 (end 2372), expected cell 400 (end 2406)``, and passed part stronger_later. The three control unit scenarios and 61 of the model tests fail on release 1.2 (RTL run 2 in runs/ gives the lines). The sign-off configuration of release 1.3 plants tests/faults/turn_yield.patch, which removes the yield, and tests/faults/admission_wait.patch, which removes the wait, and requires run admission_order to fail for each.
+
+8.3 Results
+-----------
+
+The results come from the complete sign-off run s17 of release 1.3 (``make signoff`` on a clean checkout of commit 06b9459) and from CI on commit 06b9459, and are given below.
+
+.. table:: Results of release 1.3
+
+   ==============================  ===============================================  ===========
+   Check                           Result                                           Run
+   ==============================  ===============================================  ===========
+   bench, twelve runs on the RTL   17 of 17 items, 136 s together on the shared     s17
+                                   machine
+   gate simulation                 24 of 24 (twelve runs on the synthesized and     s17
+                                   final netlists, three random starts and all
+                                   ones)
+   planted faults                  6 of 6 caught                                    s17
+   coverage                        98.66% of lines (3,971 of 4,025), 96.89% of      s17
+                                   branches (1,930 of 1,992)
+   mutants, all and control        27 of 30 and 16 of 20, survivors 8, 30, 31,      s17
+                                   91, 98, 101 and 102
+   bench on revision 1             11 of 11 runs pass                               CI 06b9459
+   unit tests and model tests      pass in both revisions                           CI 06b9459
+   ==============================  ===============================================  ===========
+
+Survivor 31 of this draw is the reset write of slot reference 0 in the scheduler, a survivor of the revision 1 draw since release 1.0 (section 4.3). Its unit proof passed on release 1.2 and is undecided on the scheduler of 1.3 (runs pm12 and pm12b).
+
+8.4 Limits
+----------
+
+* Part alternation_far has the weaker cell ending first at 34 samples. The other orders and distances (18 to 398 samples, either cell first, either stronger) are run by the model tests and, at 34 and 398 samples, by the control unit test, not by the bench.
+* No test reaches a refused timing whose block wraps past the burst boundary, the reach limit of 4,095 samples, a full turn list of four entries or a burst end in the same quarter cycle as an admission.
+* Three overlapping timings are run in the model only.
+* Revision 2 has twelve bench runs, the most that the sign-off command allows, so a further rule needs a part in an existing run.
