@@ -297,7 +297,7 @@ signoff/cse_1_3.toml signs off 1.3 with the block's limits, the revision 2 desig
 
 Run s16, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of a1cc416 with an empty build folder, rebuilt the layout and the hand-off views, passed the own checks and the hand-off test, and gave 28 checks passed with gatesim failed: run scheduling, which then held the two new parts (2,490 us simulated), gave no verdict within 20 minutes on the final netlist. The parts moved to run admission_order (commit 06b9459). Run s17 is the same command on a clean checkout of 06b9459 with an empty build folder.
 
-Run s17 gave SIGNOFF PASS cse_1_3 with 29 checks passed (lock, frozen, antenna, levels and record had nothing to judge) and wrote the figures of cse_1_3 to runs/signoff.csv. Setup at SS is +53.2 ps and hold at FF +5.9 ps, 36 of 36 slack items pass, the bench passed 17 of 17 items with the twelve runs, the gate simulation 24 of 24, and the six planted faults were caught, turn_yield and admission_wait by run admission_order. Coverage is 98.66% of lines and 96.89% of branches, and 27 of 30 and 16 of 20 mutants were caught, with survivors 8, 30, 31, 91, 98, 101 and 102. Static IR drop is 1.44% (VDD) and 1.36% (VSS), and power 88.72 mW on run workload at TT, both estimates. No release run (``--release``) of 1.3 has been made.
+Run s17 gave SIGNOFF PASS cse_1_3 with 29 checks passed (lock, frozen, antenna, levels and record had nothing to judge) and wrote the figures of cse_1_3 to runs/signoff.csv. Setup at SS is +53.2 ps and hold at FF +5.9 ps, 36 of 36 slack items pass, the bench passed 17 of 17 items with the twelve runs, the gate simulation 24 of 24, and the six planted faults were caught, turn_yield and admission_wait by run admission_order. Coverage is 98.66% of lines and 96.89% of branches, and 27 of 30 and 16 of 20 mutants were caught, with survivors 8, 30, 31, 91, 98, 101 and 102. Static IR drop is 1.44% (VDD) and 1.36% (VSS), and power 88.72 mW on run workload at TT, both estimates. Run s18, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2bf818f, which holds that record, with an empty build folder, took 1 hour 40 minutes. It rebuilt the layout and the views with the same figures and gave SIGNOFF PASS cse_1_3 with 30 checks passed, the record check among them with 16 of 16 figures within their bounds.
 
 7.3 Known Limits
 ----------------

@@ -59,6 +59,8 @@ Each run that decided something has a record beside this table. Timing is at the
    pm12     e48c94f         mutant proofs   n/a          n/a       n/a        n/a       n/a  n/a                signoff_7_release_1_3.rst
    s17      06b9459         make signoff,   +53.2        0         +5.9       n/a       0    115,413, 18,581    signoff_7_release_1_3.rst
                             record of 1.3
+   s18      2bf818f         make signoff,   +53.2        0         +5.9       n/a       0    115,413, 18,581    signoff_7_release_1_3.rst
+                            release
    pm12b    06b9459         mutant 31       n/a          n/a       n/a        n/a       n/a  n/a                signoff_7_release_1_3.rst
                             proofs
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
@@ -87,4 +89,4 @@ RTL run 1 mends five faults at the ports that releases 1.0 to 1.1 share: the alt
 
 Run s14 was the complete sign-off of the first layout of 1.2, whose pins had moved, and was stopped when the layout with frozen pins replaced it. Run s15 is the complete run with ``--record`` of release 1.2 on the build of route run 6, which gave SIGNOFF PASS and wrote the rows of cse_1_2 in signoff.csv. Run pm11 is make prove-mutants on the mended RTL.
 
-RTL run 2 adds the turn list, so that overlapping cells are served in turn at any distance (commits 88b9428 for the RTL and model, 4962f6c for the unit and model tests, b796375 and 06b9459 for the bench). Route run 7 is the new layout of release 1.3 with the scripts of 1.2, ended by a change file of timing repairs only (ce71997). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record. Run s16 was make signoff with ``--record`` on a clean checkout of a1cc416 with an empty build folder, which failed on the gate simulation of run scheduling, and run s17 is the same on 06b9459, where the new parts stand in run admission_order. Run s17 gave SIGNOFF PASS and wrote the rows of cse_1_3 in signoff.csv. Run pm12 is make prove-mutants on the RTL of 1.3, and run pm12b gave the undecided proof of survivor 31 more time and a second engine.
+RTL run 2 adds the turn list, so that overlapping cells are served in turn at any distance (commits 88b9428 for the RTL and model, 4962f6c for the unit and model tests, b796375 and 06b9459 for the bench). Route run 7 is the new layout of release 1.3 with the scripts of 1.2, ended by a change file of timing repairs only (ce71997). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record. Run s16 was make signoff with ``--record`` on a clean checkout of a1cc416 with an empty build folder, which failed on the gate simulation of run scheduling, and run s17 is the same on 06b9459, where the new parts stand in run admission_order. Run s17 gave SIGNOFF PASS and wrote the rows of cse_1_3 in signoff.csv, and run s18 is make signoff with the release bars on 2bf818f, which holds them. Run pm12 is make prove-mutants on the RTL of 1.3, and run pm12b gave the undecided proof of survivor 31 more time and a second engine.

@@ -57,7 +57,7 @@ Run pm12b gave the same proof 5,400 s on a clean checkout of 06b9459, whose sche
    prove_mutant 31_slot_reference_reset: bmc3 clean to frame 11 (120 s)
    prove_mutant 31_slot_reference_reset: UNDECIDED: bmc3 clean to frame 11
 
-Two more tries at length 1, with Yices and with z3, failed their induction steps within 30 s on the equality of the queue registers. A failed step shows no difference between the copies, but it proves nothing either. The result of survivor 31 stays undecided, and signoff/pending lists it.
+Two more tries at length 1, with Yices and with z3, failed their induction steps within 30 s on the equality of the queue registers. A failed step shows no difference between the copies, but it proves nothing either. The same proof at length 2 with z3 did not end in 3,600 s either. The result of survivor 31 stays undecided, and signoff/pending lists it.
 
 3. Run s17
 ==========
@@ -107,3 +107,18 @@ The lock check was not applicable because the clean checkout had no locked limit
    ==================================  ==================================================
 
 The gate simulation of run admission_order passed on the final netlist from every start, and so did run scheduling, now with its three parts of 1.2 again. The bench took 136 s here against 73 s in run s15, with the machine shared.
+
+4. Run s18
+==========
+
+Run s18 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 2bf818f, which holds the record of run s17, with an empty build folder, from 08:15 to 09:55 UTC on 2026-12-23 (1 hour 40 minutes), while CI shared the machine for its first 12 minutes. It rebuilt the synthesis, route run 7 and the hand-off views with the same slack after each stage as s17, passed the hand-off test and the own checks, and the command gave SIGNOFF PASS with the release bars.
+
+::
+
+   PASS  bench        17 of 17 items passed, 120 s
+   PASS  gatesim      24 of 24 items passed, 5061 s
+   PASS  faults       6 of 6 items passed, 250 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cse_1_3: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Its figures equal those of s17: setup +53.2 ps at SS, hold +5.9 ps at FF in both modes, 36 of 36 slack items, coverage 98.66% of lines and 96.89% of branches, mutants 27 of 30 and 16 of 20 with the same survivors. The bench runs took 76 s in all.

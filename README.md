@@ -29,7 +29,7 @@ Each figure names the commit and the run that produced it, as the run table in r
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Setup, SS, func | no negative slack | +53.2 ps (worst, clk_core, in the peak unit from u_peak.absolute[72] to magnitude[45]; 1.2: +54.8 ps) | 06b9459, s17 |
-| Hold, FF, func and shift | not below +5 ps | +5.9 ps in both modes (u_sample_buffer.g_bank[3].u_bank.u_macro/wd_in[0]); shift from scan_in[0] +21.1 ps (1.2: +3.3 ps) | 06b9459, s17 |
+| Hold, FF, func and shift | not below +5 ps | +5.9 ps in both modes (u_sample_buffer.g_bank[3].u_bank.u_macro/wd_in[0]); shift from scan_in[0] +21.1 ps (1.2: +3.3 ps) | 06b9459, s17 and s18; scan_in figure ce71997, make handoff |
 | Slack in every mode and corner, sign-off | no negative slack | 36 of 36 items pass | 06b9459, s17 |
 | Crossings among the synchronous clocks, SS and FF | positive | worst setup +127.8 ps (clk_core to clk_half, SS), worst hold +17.1 ps (clk_core to clk_quarter, FF) | ce71997, route 7 own checks |
 | Insertion delay at SS, later timer | 350 ps (clk_core), 420 ps (divided) | 326.43 ps (clk_core), 356.69 and 324.27 ps | ce71997, route 7 own checks |
@@ -58,17 +58,16 @@ Each figure names the commit and the run that produced it, as the run table in r
 | Cells | about 50,000 estimated | 101,828 synthesized standard cells of revision 2, 115,413 placed and routed (with taps, spares, clock tree and repair buffers, without fill) | ce71997, route 7 |
 | Power, run test=workload, TT | reported | 88.72 mW, estimate | 06b9459, s17 |
 | Stand-alone constraints against the working ones | within 2 ps | 66 of 66 figures within 0.01 ps | ce71997, make handoff |
-| Complete sign-off of release 1.3 | SIGNOFF PASS, nothing pending | SIGNOFF PASS cse_1_3: 29 passed, with `--record`, faults 6 of 6 | 06b9459, s17 |
+| Complete sign-off of release 1.3 | SIGNOFF PASS, nothing pending | SIGNOFF PASS cse_1_3: 29 passed, with `--record`, faults 6 of 6; release run: SIGNOFF PASS cse_1_3, 30 passed, record 16 of 16; signoff/pending holds only the project's own rows for the proofs of survivors 31 and 90 | 06b9459, s17; 2bf818f, s18 |
 
 ## Status
 
 Release 1.3 is the delivered layout: a new layout of revision 2 of the register map with the turn list of RTL run 2 and the five mends of RTL run 1, in the outline of RTL freeze (die 489.67 x 101.52 um, 49,711.5 um2, core 485.35 x 97.20 um) and with the signal pins of releases 1.0 to 1.2, shape for shape (route run 7, commit ce71997). The layout scripts are those of 1.2, and eco/release_1_3.eco ends the route with the timing repairs only, which changed nothing. signoff/cse_1_3.toml signs it off against the revision 2 RTL and its synthesis, with no frozen table, and plants six faults again from tests/faults/, requiring its bench run to fail. The hand-off views in handoff/ are those of 1.3, with those of 1.2 in handoff/1.2, 1.1 in handoff/1.1 and 1.0.1 in handoff/1.0.1.
 
-Its complete run s17 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 06b9459 with an empty build folder, 06:21 to 08:10 UTC on 2026-12-23) rebuilt the synthesis, the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS with 29 checks passed and the six faults caught, and wrote the record (runs/signoff_7_release_1_3.rst). The lock check had nothing to compare beside the clean checkout and `signoff lock` in the working tree gave LOCK PASS. The earlier run s16 on a1cc416 had failed its gate simulation only, where run scheduling then held the two new parts.
+Its complete run s17 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 06b9459 with an empty build folder, 06:21 to 08:10 UTC on 2026-12-23) rebuilt the synthesis, the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS with 29 checks passed and the six faults caught, and wrote the record (runs/signoff_7_release_1_3.rst). The lock check had nothing to compare beside the clean checkout and `signoff lock` in the working tree gave LOCK PASS. The earlier run s16 on a1cc416 had failed its gate simulation only, where run scheduling then held the two new parts. The release run s18 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 2bf818f, which holds that record, with an empty build folder, 08:15 to 09:55 UTC on 2026-12-23) rebuilt everything again and gave SIGNOFF PASS with 30 checks passed, its record check among them (16 of 16 figures within their bounds of runs/signoff.csv).
 
 These points remain open or estimated:
 
-* No release run of 1.3 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder) has been made. Run s17 is `make signoff` with `--record`.
 * Mutant survivor 31 (a reset write of the scheduler's slot reference table) was proved equivalent on its unit for 1.2. On the larger scheduler of 1.3 the proof with its invariant did not end in 1,200 s (run pm12), nor in 5,400 s with Yices or with abc pdr (run pm12b), and is undecided. Survivor 90 is proved only for resets of two cycles or more, which the reset generator gives in functional mode. A reset of one cycle, which only the reset ports in test mode can give, is undecided. signoff/pending lists both under prove-mutants.
 * The turn list holds four timings, so a fifth refused timing in one burst is not entered. Of three overlapping timings the model serves the earliest in half the bursts and the others in a quarter each. A candidate that yields to a timing that does not come again loses that burst. No test reaches a refused block that wraps past the burst boundary, the reach limit, a full list or a burst end in the cycle of an admission.
 * The bench does not run case 2 with a frame phase (the control unit test does), replica reads in a stream at 7.68 Msps with the search running, or short resets during ring reads. The replica read's bound of 256 core cycles rests on the RTL, and the longest wait seen was 248 cycles.
@@ -82,7 +81,7 @@ The Cell Search Engine Release Notes list what each release contains and its kno
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants of revision 1, the model's and the units' own tests, the flow through detailed placement of the revision 2 netlist with its checks (the frozen pins among them), equivalence of the placed netlist with the revision 2 RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME and CI_JOBS=6 passed in 14 minutes on a clean checkout of 06b9459 while sign-off run s17 shared the machine.
+The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants of revision 1, the model's and the units' own tests, the flow through detailed placement of the revision 2 netlist with its checks (the frozen pins among them), equivalence of the placed netlist with the revision 2 RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME and CI_JOBS=6 passed in 12 minutes on a clean checkout of 2bf818f while sign-off run s18 shared the machine.
 
 Other targets: `make synth-1-1` (the revision 2 netlist of the layout), `make synth` (revision 1), `make rev2` (the patched copy), `make place`, `make route` (to the GDS of release 1.3, ending with its change file, and the picture), `make picture`, `make own-checks`, `make check-floorplan`, `make prove-mutants` (unit proofs of the mutant survivors), `make path-report` (worst paths of each clock group), `make equivalence` (a layout netlist against the revision 2 RTL), `make eco ECO=FILE` (a change file on the routed layout), `make spares` (the spare cells), `make handoff` (the views of release 1.3 for chip integration, listed in the integration notes, with the test of the stand-alone constraints) and `make handoff-commit` (the committed views in handoff/). `make signoff` rebuilds the layout from a clean checkout, builds the hand-off views, runs the complete sign-off of release 1.3 (signoff/cse_1_3.toml) beside the project's own checks and the hand-off test, and passes only on SIGNOFF PASS. `SIGNOFF_FLAGS=--release` gives the release run, which compares its figures with runs/signoff.csv, so the record is written first by a run of its own with `--record`. Everything is rebuilt from the committed files into `build/`. Release 1.2 is built and signed off at commit 1750b0f, and releases 1.0 to 1.1 at commit 3a5e0dd.
 
