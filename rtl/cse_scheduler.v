@@ -96,7 +96,15 @@ module cse_scheduler (
   localparam [6:0]  RECORD_ENTRIES = 7'd96;
   localparam [6:0]  RECORD_FIRST   = 7'd32;
   localparam [8:0]  NEVER_SERVED   = 9'd256;
-  localparam [11:0] REACH_LIMIT    = 12'd4095;
+  // The chain ends about 895 samples after its admitted end sample at the
+  // specified sample rate (Chain Unit Specification, section 5.3), within
+  // CHAIN_SPAN, so it refuses a timing that ends less than CHAIN_SPAN -
+  // AGE_LIMIT samples after that end sample. A listed timing may move by
+  // the tolerance of one timing, so a candidate yields to a listed timing
+  // at most YIELD_REACH (650) samples after it.
+  localparam [11:0] CHAIN_SPAN     = 12'd900;
+  localparam [2:0]  TOLERANCE      = 3'd7;
+  localparam [23:0] YIELD_REACH    = {12'd0, CHAIN_SPAN - AGE_LIMIT} + {21'd0, TOLERANCE} - 24'd1;
 
   localparam [1:0] REASON_LATE        = 2'd0;
   localparam [1:0] REASON_OVERWRITTEN = 2'd1;
@@ -435,7 +443,6 @@ module cse_scheduler (
   reg  [7:0]  queue_served;
   reg  [7:0]  queue_blocked;
   reg  [7:0]  queue_yielded;
-  reg  [11:0] queue_reach [0:7];
   reg  [7:0]  queue_stamp [0:7];
   reg  [11:0] queue_end [0:7];
   reg  [3:0]  queue_hypothesis [0:7];
@@ -712,18 +719,15 @@ module cse_scheduler (
   // Turn list
   // ==========================================================================
   // Timings refused while the chain ran. A candidate that ends no more than
-  // an entry's reach before it yields to that entry when the entry's timing
-  // was served longer ago, because its own chain would refuse it again.
+  // YIELD_REACH samples before an entry's timing yields to that entry when
+  // the entry's timing was served longer ago, because its own chain would
+  // keep the chain busy past that timing's admission limit.
   reg  [3:0]  turn_valid;
   reg  [1:0]  turn_primary [0:3];
   reg  [23:0] turn_timing [0:3];
   reg  [3:0]  turn_served;
   reg  [7:0]  turn_stamp [0:3];
-  reg  [11:0] turn_reach [0:3];
   reg  [3:0]  turn_period;
-  wire [23:0] reach_raw;
-  wire [23:0] reach_wrapped;
-  wire [11:0] insert_reach;
   wire        chain_running;
   wire [2:0]  refused_index;
   wire [1:0]  refused_primary;
@@ -739,18 +743,6 @@ module cse_scheduler (
   reg  [8:0]  turn_since;
 
   assign chain_running = (chain_state != CHAIN_IDLE);
-  assign reach_raw     = insert_timing - chain_timing;
-  assign reach_wrapped = (insert_timing < chain_timing) ? (reach_raw + burst_period) : reach_raw;
-  assign insert_reach  = (reach_wrapped[23:12] != 12'd0) ? REACH_LIMIT : reach_wrapped[11:0];
-
-  always @(posedge payload_clk) begin
-    if (reset) begin
-      for (k = 0; k < 8; k = k + 1)
-        queue_reach[k] <= 12'd0;
-    end else if (queue_write) begin
-      queue_reach[queue_write_index] <= insert_reach;
-    end
-  end
 
   assign refused_index   = expire_now ? expired_index : best_index;
   assign refused_primary = primary_of(queue_hypothesis[refused_index]);
@@ -787,7 +779,7 @@ module cse_scheduler (
       turn_raw      = turn_timing[k] - queue_timing[best_index];
       turn_distance = (turn_timing[k] < queue_timing[best_index]) ? (turn_raw + burst_period) : turn_raw;
       turn_since    = turn_served[k] ? {1'b0, admit_sequence - turn_stamp[k]} : NEVER_SERVED;
-      yield_hit[k]  = turn_valid[k] & ~admitted_match[k] & (turn_distance <= {12'd0, turn_reach[k]})
+      yield_hit[k]  = turn_valid[k] & ~admitted_match[k] & (turn_distance <= YIELD_REACH)
                     & (turn_since > best_key[24:16]);
     end
   end
@@ -802,7 +794,6 @@ module cse_scheduler (
         turn_primary[k] <= 2'd0;
         turn_timing[k]  <= 24'd0;
         turn_stamp[k]   <= 8'd0;
-        turn_reach[k]   <= 12'd0;
       end
     end else begin
       turn_yield <= (burst_period != 24'd0) & (yield_hit != 4'd0);
@@ -819,7 +810,6 @@ module cse_scheduler (
         turn_timing[turn_write_index]  <= queue_timing[refused_index];
         turn_served[turn_write_index]  <= queue_served[refused_index];
         turn_stamp[turn_write_index]   <= queue_stamp[refused_index];
-        turn_reach[turn_write_index]   <= queue_reach[refused_index];
       end
     end
   end

@@ -20,7 +20,12 @@ SLOTS = 4
 NEVER_SERVED = 256
 PRIMARY_SEQUENCES = 3
 TURN_ENTRIES = 4
-REACH_LIMIT = 4095
+# The chain ends within CHAIN_SPAN samples of its admitted end sample, so it
+# refuses a timing that ends less than CHAIN_SPAN - AGE_LIMIT samples later.
+# A listed timing may move by TIMING_TOLERANCE, so a candidate yields to a
+# listed timing at most YIELD_REACH samples after it.
+CHAIN_SPAN = 900
+YIELD_REACH = CHAIN_SPAN - AGE_LIMIT - 1 + TIMING_TOLERANCE
 
 REPORT_CELL = 0x1
 REPORT_MEASURE = 0x2
@@ -188,7 +193,6 @@ class Candidate:
     metric: int
     timing: int
     blocked: bool = False
-    reach: int = 0
     yielded: bool = False
 
 
@@ -198,7 +202,6 @@ class TurnEntry:
     timing: int
     served: bool
     stamp: int
-    reach: int
     period: bool = False
 
 
@@ -365,9 +368,6 @@ class Scheduler:
     def _insert(self, candidate):
         candidate.yielded = False
         candidate.blocked = self.chain is not None
-        if candidate.blocked:
-            reach = self._distance(candidate.timing, self.chain["candidate"].timing)
-            candidate.reach = min(reach, REACH_LIMIT)
         for index, entry in enumerate(self.queue):
             if entry is None:
                 self._mark_held(candidate)
@@ -408,7 +408,7 @@ class Scheduler:
         since = self.lookup(candidate.timing, primary)
         served = since != NEVER_SERVED
         stamp = (self.sequence - since) & 0xFF if served else 0
-        turn = TurnEntry(primary, candidate.timing, served, stamp, candidate.reach)
+        turn = TurnEntry(primary, candidate.timing, served, stamp)
         for index, entry in enumerate(self.turns):
             if entry is not None and self._same_turn(entry, candidate):
                 self.turns[index] = turn
@@ -419,13 +419,13 @@ class Scheduler:
                 return
 
     def _yields(self, candidate, since):
-        """A listed timing within its reach after the candidate was served longer ago."""
+        """A listed timing within YIELD_REACH after the candidate was served longer ago."""
         if not self.settings.burst_period:
             return False
         for turn in self.turns:
             if turn is None or self._same_turn(turn, candidate):
                 continue
-            if self._distance(turn.timing, candidate.timing) > turn.reach:
+            if self._distance(turn.timing, candidate.timing) > YIELD_REACH:
                 continue
             turn_since = (self.sequence - turn.stamp) & 0xFF if turn.served else NEVER_SERVED
             if turn_since > since:

@@ -876,12 +876,13 @@ TURN_BURST = 1948
 CHAIN_SAMPLES = 1100
 
 
-def scenario_turn(distance, earlier, pattern, later_bursts=None):
+def scenario_turn(distance, earlier, pattern, later_bursts=None, shifts=None):
     """Cells 400 and 599, the later one distance samples after the earlier.
 
     pattern gives, for each burst, the candidate that the turn rule admits
     (0 for the earlier, 1 for the later, None for no admission). The later
     cell's block comes in the first later_bursts bursts, by default in all.
+    shifts moves both blocks of each burst by that many samples.
     Returns the bench and the expected admissions with their bursts.
     """
     bench = Bench()
@@ -899,9 +900,10 @@ def scenario_turn(distance, earlier, pattern, later_bursts=None):
     turns = []
     for burst, turn in enumerate(pattern):
         admitted = len(bench.scheduler.admissions)
-        ends = {order[0]: TURN_BURST * burst + 424}
+        first = TURN_BURST * burst + 424 + (shifts[burst] if shifts else 0)
+        ends = {order[0]: first}
         if burst < later_bursts:
-            ends[order[1]] = TURN_BURST * burst + 424 + distance
+            ends[order[1]] = first + distance
         for hypothesis in order[:len(ends)]:
             to_sample(bench, ends[hypothesis] + 1, WINDOW_SPACING)
             bench.peak(ends[hypothesis], hypothesis, cells[hypothesis][1])
@@ -984,6 +986,7 @@ def main():
     scenarios["turn"], turns["turn"] = scenario_turn(34, 599, (0, 1, 0, 1))
     scenarios["turn_far"], turns["turn_far"] = scenario_turn(398, 400, (0, 1, 0, 1))
     scenarios["turn_once"], turns["turn_once"] = scenario_turn(150, 599, (0, None, 0, 0), later_bursts=1)
+    scenarios["turn_moving"], turns["turn_moving"] = scenario_turn(34, 599, (0, 1, 0, 1), shifts=(0, -1, 1, 0))
     measure_bench, cases = scenario_measure()
     for name, bench in scenarios.items():
         with open(os.path.join(out, name + ".txt"), "w") as handle:

@@ -16,7 +16,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY -W
   || { tail -20 "$work/build.log"; exit 1; }
 
 scenarios="ring resets short_resets fairness sequences combining hold measure alternation eviction
-  eviction_phase threshold turn turn_far turn_once"
+  eviction_phase threshold turn turn_far turn_once turn_moving"
 for name in $scenarios; do
   "$work/obj/Vtb_control" +commands="$work/$name.txt" +log="$work/$name.log" > "$work/$name.out" 2>&1 \
     || echo "simulation of $name ended with an error"
