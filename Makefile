@@ -157,10 +157,10 @@ $(REVISION_APPLIED): $(REVISION_DIR)/.inputs
 # make eco ECO=FILE runs a change file into $(FLOW_DIR)/eco/NAME, where NAME
 # is the file's name without .eco. A change starts from the final database,
 # or from the layout of an earlier change where ECO_START_NAME names it.
-# Release 1.3 is the final database after eco/release_1_3.eco, which ends
-# the route with timing repairs. The change files of releases 1.0 to 1.2
+# Release 1.4 is the final database after eco/release_1_4.eco, which ends
+# the route with timing repairs. The change files of releases 1.0 to 1.3
 # ran on earlier layouts and are not part of this build.
-RELEASE_ECO = eco/release_1_3.eco
+RELEASE_ECO = eco/release_1_4.eco
 ECO        ?= $(RELEASE_ECO)
 ECO_SCRIPT  = flow/eco.tcl
 SUMMARY_eco = /^ECO /,/^  worst hold slack/p;/^  no change/p
