@@ -83,23 +83,25 @@ OTHER = {400: 599, 599: 400}
 DISTANCES = (18, 21, 34, 60, 97, 150, 203, 256, 300, 351, 398)
 
 
-def serve_bursts(schedule, period=BURST, hold=8):
+def serve_bursts(schedule, period=BURST, hold=8, chain=CHAIN_SAMPLES):
     """Hypotheses admitted and dropped as late in each burst.
 
     schedule holds, for each burst, the (offset, hypothesis, metric) of its
-    blocks, the offset being the end sample's position in the burst.
+    blocks, the offset being the end sample's position in the burst. With
+    period 0 the bursts are BURST samples apart.
     """
     model = scheduler.Scheduler(scheduler.Settings(threshold=1628, burst_period=period,
                                                    peak_hold=hold))
+    spacing = period or BURST
     peaks = {}
     for burst, blocks in enumerate(schedule):
         for offset, hypothesis, metric in blocks:
-            peaks.setdefault(BURST * burst + offset, []).append((hypothesis, metric))
+            peaks.setdefault(spacing * burst + offset, []).append((hypothesis, metric))
     served = [[] for _ in schedule]
     late = [[] for _ in schedule]
     chain_end = None
     reports = 0
-    for sample in range(BURST * len(schedule)):
+    for sample in range(spacing * len(schedule)):
         model.samples(1)
         for hypothesis, metric in peaks.get(sample, []):
             model.peak(record(sample & 0xFFF, hypothesis, metric))
@@ -108,12 +110,12 @@ def serve_bursts(schedule, period=BURST, hold=8):
             chain_end = None
         candidate = model.try_admit()
         if candidate is not None:
-            served[sample // BURST].append(candidate.hypothesis)
+            served[sample // spacing].append(candidate.hypothesis)
             end = sample - scheduler.sample_age(model.newest_index, candidate.end_index)
-            chain_end = end + CHAIN_SAMPLES
+            chain_end = end + chain
         for word in model.reports[reports:]:
             if word >> 60 == scheduler.REPORT_DROP and (word >> 26) & 3 == scheduler.DROP_LATE:
-                late[sample // BURST].append((word >> 44) & 0xF)
+                late[sample // spacing].append((word >> 44) & 0xF)
         reports = len(model.reports)
     return served, late
 
@@ -174,6 +176,49 @@ def test_five_samples_apart_stronger_first(earlier):
     stronger, weaker = CELLS[400], CELLS[599]
     served, late = serve_bursts(schedule)
     assert served == [[stronger], [weaker]] * 3, "served by burst %s" % served
+
+
+# Both blocks move by a few samples from burst to burst
+SHIFTS = (0, -1, 1, 0, -2, 2)
+
+
+@pytest.mark.parametrize("stronger", ["earlier", "later"])
+@pytest.mark.parametrize("earlier", [599, 400])
+@pytest.mark.parametrize("distance", (16, 34, 150, 398, 598))
+def test_moving_blocks_alternate(distance, earlier, stronger):
+    stronger_cell = earlier if stronger == "earlier" else OTHER[earlier]
+    (blocks,), first, second = two_cells(earlier, distance, stronger_cell, 1)
+    schedule = [[(offset + shift, hypothesis, metric) for offset, hypothesis, metric in blocks]
+                for shift in SHIFTS]
+    served, late = serve_bursts(schedule, chain=CHAIN_END)
+    assert served == [[first], [second]] * 3, "served by burst %s" % served
+    assert late == [[second], [first]] * 3, "dropped as late by burst %s" % late
+
+
+# The chain's end after the admitted end sample at 7.68 Msps
+CHAIN_END = 895
+EARLIER_BURST = 2166
+
+
+@pytest.mark.parametrize("shifts", [(0, 0, 0, 0), (0, 1, -1, 0)])
+def test_earlier_cell_keeps_its_bursts(shifts):
+    # Cell 867 ends 700 samples before the pair 599 and 400, 5 samples
+    # apart. Its chain refuses neither, so it never yields to the pair.
+    blocks = [(424, 2, 2000), (1124, 12, 2350), (1129, 7, 3133)]
+    schedule = [[(offset + shift, hypothesis, metric) for offset, hypothesis, metric in blocks]
+                for shift in shifts]
+    served, late = serve_bursts(schedule, period=EARLIER_BURST, chain=CHAIN_END)
+    assert served == [[2, 7], [2, 12], [2, 7], [2, 12]], "served by burst %s" % served
+    assert late == [[12], [7], [12], [7]], "dropped as late by burst %s" % late
+
+
+@pytest.mark.parametrize("distance", (660, 700, 1000))
+def test_blocks_beyond_the_chain_both_served(distance):
+    # The earlier chain ends before the later admission limit
+    schedule, first, second = two_cells(599, distance, 400, 4)
+    served, late = serve_bursts(schedule, chain=CHAIN_END)
+    assert served == [[first, second]] * 4, "served by burst %s" % served
+    assert late == [[]] * 4
 
 
 def test_three_overlapping_timings_each_served():
