@@ -75,7 +75,7 @@ Two cells of one primary sequence whose blocks end within PEAK_HOLD samples of e
 2.4 Candidate Queue
 -------------------
 
-The queue has eight entries. An entry holds the end sample (12 bits), the hypothesis (4), the metric (16), the timing (24), the lookup result (looked-up flag, served flag, 8-bit service stamp), and for the turn list (section 2.5) the blocked flag, the reach (12 bits) and the yielded flag. The entry's primary sequence is its hypothesis / 5.
+The queue has eight entries. An entry holds the end sample (12 bits), the hypothesis (4), the metric (16), the timing (24), the lookup result (looked-up flag, served flag, 8-bit service stamp), and for the turn list (section 2.5) the blocked flag and the yielded flag. The entry's primary sequence is its hypothesis / 5.
 
 A candidate from the insertion register takes the lowest free entry. When all eight are taken, the entry with the smallest metric (the lowest index on a tie) is found. If the new metric is larger, that entry is dropped with reason 2 and the new candidate takes its place. Otherwise the new candidate is dropped with reason 2.
 
@@ -111,7 +111,7 @@ When a candidate enters the queue, the scheduler marks the other primary sequenc
 
 An admission drives admit_valid for one quarter period with admit_end_index and admit_hypothesis (both held until the next admission), writes the record word at the write pointer, advances the pointer, the count and the sequence number, increments ADMIT_COUNT's admitted field, and takes the candidate's burst as b = B - 1 when t >= p and b = B otherwise (section 2.1).
 
-A candidate whose choice is made while the chain is free can still lose every burst to a block that ends earlier, because the earlier candidate is admitted before the later one reaches the queue. The turn list keeps the timings that were refused in this way, so that the earlier candidate yields to them in the next burst. A candidate that enters the queue while the chain state is not idle is marked as blocked, with its reach, which is its timing minus the timing of the candidate in the chain, modulo BURST_PERIOD, limited to 4,095. When a blocked candidate is dropped with reason 0, the entry of the turn list with the same timing takes its timing, primary sequence, lookup result and reach, and its period bit is cleared. Without such an entry the lowest free entry is written, and with none free the drop is not entered. The list has four entries, which are registers, in this layout.
+A candidate whose choice is made while the chain is free can still lose every burst to a block that ends earlier, because the earlier candidate is admitted before the later one reaches the queue. The turn list keeps the timings that were refused in this way, so that the earlier candidate yields to them in the next burst. A candidate that enters the queue while the chain state is not idle is marked as blocked. When a blocked candidate is dropped with reason 0, the entry of the turn list with the same timing takes its timing, primary sequence and lookup result, and its period bit is cleared. Without such an entry the lowest free entry is written, and with none free the drop is not entered. The list has four entries, which are registers, in this layout.
 
 .. table:: Turn list entry
 
@@ -123,15 +123,16 @@ A candidate whose choice is made while the chain is free can still lose every bu
    timing    24     timing of the refused candidate
    served    1      the timing was found in the service record at its lookup
    stamp     8      sequence number of that record word
-   reach     12     reach of the refused candidate
    period    1      a burst has ended since the entry was written
    ========  =====  ==============================================================
 
 At the end of a burst period, entries whose period bit is set are cleared and the bit is set in the others, so an entry lasts one or two burst ends. An admission clears every entry with the admitted timing. With BURST_PERIOD 0 no entry is written.
 
-After the eight entries are visited, one more quarter cycle compares the best candidate with the turn list. The candidate yields when an entry of another timing lies at most its reach after the candidate, (entry timing - candidate timing) mod BURST_PERIOD <= reach, and the timing of that entry was served longer ago than the candidate's, by the first field of the key (256 for a timing never served). A candidate that yields is not admitted. It stays in the queue, takes part in no later choice and is dropped with reason 0 when its age passes 256, and the choice is then made again among the other entries. The chain ends at a fixed time after the admitted candidate's end sample (Chain Unit Specification, section 5.3), so a candidate that ends no more than the reach before a refused one would keep the chain busy past that one's admission limit as well. No candidate yields while BURST_PERIOD is 0.
+After the eight entries are visited, one more quarter cycle compares the best candidate with the turn list. The candidate yields when an entry of another timing lies at most 650 samples after it, (entry timing - candidate timing) mod BURST_PERIOD <= 650, and the timing of that entry was served longer ago than the candidate's, by the first field of the key (256 for a timing never served). A candidate that yields is not admitted. It stays in the queue, takes part in no later choice and is dropped with reason 0 when its age passes 256, and the choice is then made again among the other entries. No candidate yields while BURST_PERIOD is 0.
 
-These rules answer the starvation case of two cells whose blocks overlap in every burst. With metric order the stronger cell is admitted in every burst. With the record, the weaker cell's timing has never been served (or was served longer ago) once the stronger one is served, so the two alternate from burst to burst when they wait together. Cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart reach the queue through separate holds 5 samples apart. With the chain free, 400's candidate waits for 599's, and the primary sequence in the record keeps their timings apart, so they alternate too, the stronger first. When the blocks end farther apart than a wait can bridge, the later candidate is refused while the earlier one's chain runs, and the earlier candidate yields to it in the next burst, so the two again alternate, the earlier first. Of several blocks that overlap in this way, each yields to the ones after it that were served longer ago. A refused timing that does not come again makes the candidates before it within its reach yield in at most two bursts. Two cells of one primary sequence within PEAK_HOLD samples are one candidate (section 2.3) and are not served in turn.
+The bound of 650 samples follows from the chain. The chain ends at a fixed time after the admitted end sample c, at c + 854.4 + P, where P is the broadcast-channel unit's time after symbol 3 (Chain Unit Specification, section 5.3). P is at most about 3,000 half cycles (Broadcast-Channel Unit Specification, section 8), or 41 sample periods at 7.68 Msps. The scheduler takes the chain's end as at most c + 900 samples (CHAIN_SPAN). A candidate admitted at c therefore keeps the chain busy past the admission limit of every timing that ends less than 900 - 256 = 644 samples after c, and of no timing that ends later than about 639 samples after c. The listed timing comes from an earlier burst and can move by up to 7 samples, the tolerance of one timing (section 2.2), so the bound is 643 + 7 = 650. The yield depends only on the two timings, whichever candidate was in the chain when the listed one was refused. A candidate between 640 and 650 samples before a listed timing can yield although its chain would not have refused that timing, and it then loses that burst.
+
+These rules answer the starvation case of two cells whose blocks overlap in every burst. With metric order the stronger cell is admitted in every burst. With the record, the weaker cell's timing has never been served (or was served longer ago) once the stronger one is served, so the two alternate from burst to burst when they wait together. Cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart reach the queue through separate holds 5 samples apart. With the chain free, 400's candidate waits for 599's, and the primary sequence in the record keeps their timings apart, so they alternate too, the stronger first. When the blocks end farther apart than a wait can bridge, the later candidate is refused while the earlier one's chain runs, and the earlier candidate yields to it in the next burst, so the two again alternate, the earlier first. Of several blocks that overlap in this way, each yields to the ones after it that were served longer ago. A refused timing that does not come again makes the candidates up to 650 samples before it yield in at most two bursts. A candidate that ends more than 650 samples before every listed timing is served whenever the chain is free, so a cell whose block ends before an overlapping pair keeps its bursts while the pair alternates behind it. Two cells of one primary sequence within PEAK_HOLD samples are one candidate (section 2.3) and are not served in turn.
 
 2.6 Cell List
 -------------
