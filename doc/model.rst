@@ -136,7 +136,7 @@ The cases are these.
                         (findings R6 and R7)
    ==========  =======  =====================================================================
 
-THRESHOLD is chosen per case from its samples (alternation_far takes its scenario's 1,628, within the same margins), 25% above the largest metric more than 4 samples away from any true block, and the generator stops when the weakest true peak is less than 15% above it. Every cell report of the model is checked against the generator's truth (identity, block index and end sample). The admissions of every case are run again with the chain ending 50 samples earlier and 50 samples later, and the generator stops when any report changes, so the expected reports do not rest on the exact broadcast-channel time.
+THRESHOLD is chosen per case from its samples (alternation_far, moving_ends and earlier_cell take the 1,628, 1,620 and 1,220 of their scenarios, within the same margins), 25% above the largest metric more than 4 samples away from any true block, and the generator stops when the weakest true peak is less than 15% above it. Every cell report of the model is checked against the generator's truth (identity, block index and end sample). The admissions of every case are run again with the chain ending 50 samples earlier and 50 samples later, and the generator stops when any report changes, so the expected reports do not rest on the exact broadcast-channel time.
 
 In the fairness case the two cells have different primary sequences, so each keeps its own peak hold and timing (interface document, sections 7.2 and 7.3), and they are served in alternate bursts. They have about the same gain, and the weaker metric comes from an offset between two hypotheses, because a cell 3 dB weaker under a fully overlapping block was not decoded with a safe margin in the model. The generator stops when the best secondary correlation or DMRS metric of an expected cell is less than 1.5 times the next, so that a small change of a unit model cannot turn an expected report into another identity.
 

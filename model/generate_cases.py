@@ -307,6 +307,67 @@ def stronger_later():
         confirm=confirm_stronger_later)
 
 
+def moving_ends():
+    period = 1948
+    gap = 34
+    shifts = (0, -1, 1, 0)
+    early = Cell(599, 151, -1.0e3,
+                 [Block(b, 1, shift, (0.75j, 0.6)) for b, shift in enumerate(shifts)],
+                 first_frame=300)
+    late = Cell(400, 151 + gap, 2.0e3,
+                [Block(b, 0, shift, (1.0, 0.8j)) for b, shift in enumerate(shifts)])
+    scenario = Scenario([early, late], 3 * period + 1420, period, 30.0, 1409)
+    return Case(
+        "moving_ends",
+        "Cells 599 and 400 in four bursts 1,948 samples apart, with 400's block 34 samples after "
+        "599's and 599 2.5 dB weaker. Both blocks move together by 0, -1, +1 and 0 samples in "
+        "the four bursts, so 599's block ends on samples 424, 2,371, 4,321 and 6,268 and 400's "
+        "on 458, 2,405, 4,355 and 6,302. Offsets -1 and +2 kHz, SNR 30 dB per subcarrier. "
+        "THRESHOLD is fixed at 1,620, which keeps the margins of the format.",
+        "The turn list with blocks that move between bursts (interface, section 7.3). In the "
+        "second burst 599's candidate ends one sample earlier than in the first, and it must "
+        "still yield to 400's listed timing, which ends 34 samples after it. The cells are "
+        "served in turn, 599, 400, 599 and 400, and the other cell of each burst is dropped as "
+        "late.",
+        scenario,
+        scheduler.Settings(threshold=1620, mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        threshold="fixed",
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        confirm=confirm_moving_ends)
+
+
+def earlier_cell():
+    period = 2166
+    shifts = (0, 1, -1)
+    first = Cell(867, 151, 4.0e3,
+                 [Block(b, 2, shift, (0.63, 0.5j)) for b, shift in enumerate(shifts)],
+                 first_frame=40)
+    weak = Cell(599, 851, -1.0e3,
+                [Block(b, 1, shift, (0.75j, 0.6)) for b, shift in enumerate(shifts)],
+                first_frame=300)
+    strong = Cell(400, 856, 2.0e3,
+                  [Block(b, 0, shift, (1.0, 0.8j)) for b, shift in enumerate(shifts)])
+    scenario = Scenario([first, weak, strong], 2 * period + 2150, period, 30.0, 1511)
+    return Case(
+        "earlier_cell",
+        "Cells 867, 599 and 400 in three bursts 2,166 samples apart. Cell 867's block ends on "
+        "samples 424, 2,591 and 4,755, 599's 700 samples later and 400's 5 samples after "
+        "599's. Gains -4, -2.5 and 0 dB, offsets +4, -1 and +2 kHz, SNR 30 dB per subcarrier. "
+        "THRESHOLD is fixed at 1,220, which keeps the margins of the format. Cell 867's chain "
+        "is still busy when the other two blocks arrive, so both wait and the stronger 400 is "
+        "chosen first.",
+        "A cell whose block ends well before an overlapping pair (interface, section 7.3). The "
+        "pair takes turns through the turn list, 400, 599 and 400, and the other cell of the "
+        "pair is dropped as late in each burst. Cell 867 ends 700 samples before the listed "
+        "timing of the pair, farther than a candidate yields, so it is served in every burst.",
+        scenario,
+        scheduler.Settings(threshold=1220, mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        threshold="fixed",
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        confirm=confirm_earlier_cell)
+
 def slot_eviction():
     spacing = 720
     period = 4900
@@ -400,6 +461,32 @@ def confirm_stronger_later(case, words, replica_words, outcome):
                              % (case.name, burst + 1, strong, weak))
 
 
+def confirm_turns(case, outcome, served):
+    """The model serves (cell, burst) in the order given, and drops every other block as late."""
+    ends = {(cell.cell_id, block.burst): end for cell, block, end in true_blocks(case.scenario)}
+    expected = [(cell_id, ends[(cell_id, burst)] % 4096) for cell_id, burst in served]
+    found = [(r["cell_id"], r["end"]) for r in outcome.reports if r["type"] == "cell"]
+    if found != expected:
+        raise SystemExit("%s: the model serves %s, expected %s" % (case.name, found, expected))
+    dropped = {r["end"] for r in outcome.reports
+               if r["type"] == "drop" and r["reason"] == scheduler.DROP_LATE}
+    for key, end in sorted(ends.items()):
+        if key not in served and end % 4096 not in dropped:
+            raise SystemExit("%s: block of cell %d at %d is not dropped as late"
+                             % (case.name, key[0], end))
+
+
+def confirm_moving_ends(case, words, replica_words, outcome):
+    """599 and 400 in turn, and every block decodes."""
+    confirm_alternation(case, words, replica_words, outcome)
+    confirm_turns(case, outcome, [(599, 0), (400, 1), (599, 2), (400, 3)])
+
+
+def confirm_earlier_cell(case, words, replica_words, outcome):
+    """867 in every burst, the pair in turn after it, and every block decodes."""
+    confirm_alternation(case, words, replica_words, outcome)
+    confirm_turns(case, outcome, [(867, 0), (400, 0), (867, 1), (599, 1), (867, 2), (400, 2)])
+
 def confirm_slot_eviction(case, words, replica_words, outcome):
     """Only the oldest slot leaves at the fifth cell, and 753 keeps one slot."""
     sent = [(s["cell_id"], s["blocks"]) for s in outcome.sent_slots]
@@ -431,6 +518,8 @@ CASES = {
     "alternation": alternation,
     "alternation_far": alternation_far,
     "stronger_later": stronger_later,
+    "moving_ends": moving_ends,
+    "earlier_cell": earlier_cell,
     "slot_eviction": slot_eviction,
     "peak_hold": peak_hold,
 }
