@@ -277,6 +277,164 @@
   endtask
 
   // ==========================================================================
+  // Cells served in turn
+  // ==========================================================================
+  // Every cell of the case sends one block in each burst, ending on
+  // first_end + burst * BURST_PERIOD + shift[burst]. served_cell and
+  // served_burst give the expected cell reports in order, and every other
+  // block must be dropped as late. A burst's reports are those whose end
+  // index is one of that burst's block ends.
+  function automatic int block_end(input int first_end, input int burst, input int shift);
+    return first_end + burst * int'(case_burst_period) + shift;
+  endfunction
+
+  function automatic string served_text(input int identity[$], input int ends[$]);
+    string text;
+    int    index;
+    if (identity.size() == 0)
+      return "no cell";
+    text = $sformatf("cell %0d (end %0d)", identity[0], ends[0]);
+    for (index = 1; index < identity.size(); index++)
+      text = {text, $sformatf(" then cell %0d (end %0d)", identity[index], ends[index])};
+    return text;
+  endfunction
+
+  function automatic bit same_list(input int first[$], input int second[$]);
+    int index;
+    if (first.size() != second.size())
+      return 1'b0;
+    for (index = 0; index < first.size(); index++)
+      if (first[index] != second[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_turns(input string name, input int cell_id[$], input int first_end[$], input int shift[$],
+                             input int served_cell[$], input int served_burst[$]);
+    int          identity[$];
+    int          end_index[$];
+    int          slot[$];
+    int          found_cell[$];
+    int          found_end[$];
+    int          expected_cell[$];
+    int          expected_end[$];
+    int          sent;
+    int          burst;
+    int          member;
+    int          report;
+    int          index;
+    int          near;
+    int          blocks;
+    int          drops;
+    bit          listed;
+    logic [63:0] admitted;
+    load_case(name, "setup.txt");
+    watchdog_after(300.0 + 1.5 * stream_us(sample_words.size(), case_rate()));
+    start_engine();
+    run_stream_only(case_rate(), sent);
+
+    // Cells served in each burst, in order
+    cell_reports(0, identity, end_index, slot);
+    note($sformatf("%s: cells served in order %s", name, cell_list_text(identity, end_index)));
+    blocks = 0;
+    for (burst = 0; burst < shift.size(); burst++) begin
+      near = block_end(first_end[0], burst, shift[burst]);
+      found_cell.delete();
+      found_end.delete();
+      for (report = 0; report < identity.size(); report++)
+        for (member = 0; member < cell_id.size(); member++)
+          if (end_index[report] == block_end(first_end[member], burst, shift[burst]) % 4096) begin
+            found_cell.push_back(identity[report]);
+            found_end.push_back(stream_sample(end_index[report], near));
+          end
+      expected_cell.delete();
+      expected_end.delete();
+      for (index = 0; index < served_cell.size(); index++)
+        if (served_burst[index] == burst)
+          for (member = 0; member < cell_id.size(); member++)
+            if (cell_id[member] == served_cell[index]) begin
+              expected_cell.push_back(cell_id[member]);
+              expected_end.push_back(block_end(first_end[member], burst, shift[burst]));
+            end
+      check(same_list(found_cell, expected_cell) && same_list(found_end, expected_end),
+            $sformatf("burst %0d served %s, expected %s", burst + 1, served_text(found_cell, found_end),
+                      served_text(expected_cell, expected_end)));
+
+      // Every other block of the burst dropped as late
+      for (member = 0; member < cell_id.size(); member++) begin
+        blocks = blocks + 1;
+        listed = 1'b0;
+        for (index = 0; index < expected_cell.size(); index++)
+          if (expected_cell[index] == cell_id[member])
+            listed = 1'b1;
+        if (!listed)
+          check(drop_reported(0, block_end(first_end[member], burst, shift[burst]), 0),
+                $sformatf("burst %0d: no drop report with reason 0 for the block of cell %0d ending on %0d", burst + 1,
+                          cell_id[member], block_end(first_end[member], burst, shift[burst])));
+      end
+    end
+    check(identity.size() == served_cell.size(),
+          $sformatf("%s: %0d cell reports, expected %0d", name, identity.size(), served_cell.size()));
+
+    // Admissions and drops against the reports
+    drops = count_reports(0, 4'h3);
+    ring_speed(1'b1);
+    read_register(REG_ADMIT_COUNT, admitted);
+    ring_speed(1'b0);
+    check(int'(admitted[15:0]) == identity.size() && int'(admitted[31:16]) == drops,
+          $sformatf("%s: ADMIT_COUNT 0x%h with %0d cell reports and %0d drop reports", name, admitted, identity.size(),
+                    drops));
+    check(drops == blocks - served_cell.size(),
+          $sformatf("%s: %0d drop reports for %0d blocks not served", name, drops, blocks - served_cell.size()));
+
+    check_counters(sent, scalar_int("drops", 0), name);
+    score_case(0, 0, SCORE_PLAIN, -1);
+  endtask
+
+  // ==========================================================================
+  // Turns with blocks that move between bursts
+  // ==========================================================================
+  // Cell 599's block ends 34 samples before cell 400's, and both move by
+  // one or two samples from one burst to the next. A refused timing stays
+  // listed when its block comes a sample earlier, so the cells must still
+  // be served in turn, the earlier one first.
+  task automatic check_moving_ends();
+    int cell_id[$];
+    int first_end[$];
+    int shift[$];
+    int served_cell[$];
+    int served_burst[$];
+    cell_id      = '{599, 400};
+    first_end    = '{424, 458};
+    shift        = '{0, -1, 1, 0};
+    served_cell  = '{599, 400, 599, 400};
+    served_burst = '{0, 1, 2, 3};
+    check_turns("moving_ends", cell_id, first_end, shift, served_cell, served_burst);
+  endtask
+
+  // ==========================================================================
+  // A cell well before an overlapping pair
+  // ==========================================================================
+  // Cell 867's block ends 700 samples before the pair of cells 599 and 400,
+  // whose blocks end 5 samples apart. The pair waits behind 867's chain in
+  // every burst and takes turns, the stronger 400 first. 867 lies beyond
+  // the distance at which a candidate yields to a listed timing, so it is
+  // served in every burst although the pair's refused timing is listed.
+  task automatic check_earlier_cell();
+    int cell_id[$];
+    int first_end[$];
+    int shift[$];
+    int served_cell[$];
+    int served_burst[$];
+    cell_id      = '{867, 599, 400};
+    first_end    = '{424, 1124, 1129};
+    shift        = '{0, 1, -1};
+    served_cell  = '{867, 400, 867, 599, 867, 400};
+    served_burst = '{0, 0, 1, 1, 2, 2};
+    check_turns("earlier_cell", cell_id, first_end, shift, served_cell, served_burst);
+  endtask
+
+  // ==========================================================================
   // Slot decision of a fifth cell
   // ==========================================================================
   // Five cells fill the four slots in one burst, and cell 753 sends a second

@@ -855,7 +855,7 @@
   // core reset the next sample follows the 256th at the shortest spacing,
   // four core cycles, before any admission can be made, so the candidate
   // has 257 samples after it and is dropped.
-  task automatic run_admission();
+  task automatic check_admission();
     int          count;
     int          first_end;
     int          first_hyp;
@@ -923,6 +923,15 @@
           $sformatf("ADMIT_COUNT 0x%h after the candidate with 257 samples after it", value));
   endtask
 
+  task automatic run_admission();
+    begin_part("admission");
+    check_admission();
+    end_part();
+    begin_part("earlier_cell");
+    check_earlier_cell();
+    end_part();
+  endtask
+
   // ==========================================================================
   // Combining with a frame phase
   // ==========================================================================
@@ -937,12 +946,21 @@
   // ==========================================================================
   // Fairness between two cells of overlapping blocks
   // ==========================================================================
-  task automatic run_fairness();
+  task automatic check_fairness();
     int sent;
     load_case("fairness", "setup.txt");
     run_case_stream(case_rate(), sent);
     check_counters(sent, scalar_int("drops", 0), "fairness");
     score_case(0, 0, SCORE_PLAIN, -1);
+  endtask
+
+  task automatic run_fairness();
+    begin_part("fairness");
+    check_fairness();
+    end_part();
+    begin_part("moving_ends");
+    check_moving_ends();
+    end_part();
   endtask
 
   // ==========================================================================
