@@ -119,12 +119,14 @@
   endtask
 
   // ==========================================================================
-  // Alternation with blocks far apart
+  // Cells served in turn
   // ==========================================================================
-  // Cell 599's block ends 34 samples before cell 400's in every burst, too
-  // far apart for the wait of an idle chain, so 400's candidate always finds
-  // the chain busy with 599's. The cells must still be served in turn, the
-  // earlier one first. The order is checked from the scenario of the case.
+  // Every cell of the case sends one block in each burst, ending on
+  // first_end + burst * BURST_PERIOD + shift[burst]. served_cell and
+  // served_burst give the expected cell reports in order, and every other
+  // block must be dropped as late. A burst's reports are those whose end
+  // index is one of that burst's block ends.
+
   // A reported end index is taken back to the stream sample nearest the
   // burst's blocks, since reports carry it modulo 4096.
   function automatic int stream_sample(input int end_index, input int near);
@@ -135,155 +137,6 @@
     return sample;
   endfunction
 
-  task automatic check_alternation_far();
-    localparam int BURSTS = 4;
-    int          cell_id[2];
-    int          ends[2][BURSTS];
-    int          identity[$];
-    int          end_index[$];
-    int          slot[$];
-    int          found[$];
-    int          sent;
-    int          burst;
-    int          report;
-    int          served;
-    int          other;
-    int          drops;
-    logic [63:0] admitted;
-    cell_id = '{599, 400};
-    ends    = '{'{424, 2372, 4320, 6269}, '{458, 2406, 4354, 6303}};
-    load_case("alternation_far", "setup.txt");
-    watchdog_after(300.0 + 1.5 * stream_us(sample_words.size(), case_rate()));
-    start_engine();
-    run_stream_only(case_rate(), sent);
-
-    // One cell served in each burst, the earlier one first
-    cell_reports(0, identity, end_index, slot);
-    note($sformatf("alternation_far: cells served in order %s", cell_list_text(identity, end_index)));
-    for (burst = 0; burst < BURSTS; burst++) begin
-      served = burst % 2;
-      other  = 1 - served;
-      found.delete();
-      for (report = 0; report < identity.size(); report++)
-        if (end_index[report] == ends[0][burst] % 4096 || end_index[report] == ends[1][burst] % 4096)
-          found.push_back(report);
-      if (found.size() == 0)
-        check(1'b0, $sformatf("burst %0d served no cell, expected cell %0d (end %0d)", burst + 1, cell_id[served],
-                              ends[served][burst]));
-      else if (found.size() > 1)
-        check(1'b0, $sformatf("burst %0d served %0d cells (%s), expected only cell %0d (end %0d)", burst + 1,
-                              found.size(), cell_list_text(identity, end_index), cell_id[served], ends[served][burst]));
-      else
-        check(identity[found[0]] == cell_id[served] && end_index[found[0]] == ends[served][burst] % 4096,
-              $sformatf("burst %0d served cell %0d (end %0d), expected cell %0d (end %0d)", burst + 1,
-                        identity[found[0]], stream_sample(end_index[found[0]], ends[0][burst]), cell_id[served],
-                        ends[served][burst]));
-      check(drop_reported(0, ends[other][burst], 0),
-            $sformatf("burst %0d: no drop report with reason 0 for the block of cell %0d ending on %0d", burst + 1,
-                      cell_id[other], ends[other][burst]));
-    end
-    check(identity.size() == BURSTS, $sformatf("%0d cell reports for %0d bursts", identity.size(), BURSTS));
-
-    // Admissions and drops against the reports
-    drops = count_reports(0, 4'h3);
-    ring_speed(1'b1);
-    read_register(REG_ADMIT_COUNT, admitted);
-    ring_speed(1'b0);
-    check(int'(admitted[15:0]) == identity.size() && int'(admitted[31:16]) == drops,
-          $sformatf("alternation_far: ADMIT_COUNT 0x%h with %0d cell reports and %0d drop reports", admitted,
-                    identity.size(), drops));
-    check(drops == BURSTS, $sformatf("%0d drop reports for %0d bursts", drops, BURSTS));
-
-    check_counters(sent, scalar_int("drops", 0), "alternation_far");
-    score_case(0, 0, SCORE_PLAIN, -1);
-  endtask
-
-  // ==========================================================================
-  // Admission wait with the stronger block later
-  // ==========================================================================
-  // Cell 599's block ends 5 samples after cell 400's in every burst and is
-  // the stronger, and the chain is idle when each burst's blocks arrive.
-  // 400's candidate must wait for 599's held candidate, and the two are
-  // then chosen together, which serves 599 in the first burst. The order
-  // is checked from the scenario of the case.
-  task automatic check_stronger_later();
-    localparam int FIRST_END = 283;
-    localparam int GAP       = 5;
-    localparam int BURSTS    = 2;
-    int          cell_id[2];
-    int          ends[2][BURSTS];
-    int          identity[$];
-    int          end_index[$];
-    int          slot[$];
-    int          found[$];
-    int          sent;
-    int          period;
-    int          burst;
-    int          report;
-    int          served;
-    int          other;
-    int          drops;
-    logic [63:0] admitted;
-    cell_id = '{400, 599};
-    load_case("stronger_later", "setup.txt");
-    period = int'(case_burst_period);
-    for (burst = 0; burst < BURSTS; burst++) begin
-      ends[0][burst] = FIRST_END + burst * period;
-      ends[1][burst] = FIRST_END + burst * period + GAP;
-    end
-    watchdog_after(300.0 + 1.5 * stream_us(sample_words.size(), case_rate()));
-    start_engine();
-    run_stream_only(case_rate(), sent);
-
-    // One cell served in each burst, the stronger one first
-    cell_reports(0, identity, end_index, slot);
-    note($sformatf("stronger_later: cells served in order %s", cell_list_text(identity, end_index)));
-    for (burst = 0; burst < BURSTS; burst++) begin
-      served = (burst % 2 == 0) ? 1 : 0;
-      other  = 1 - served;
-      found.delete();
-      for (report = 0; report < identity.size(); report++)
-        if (end_index[report] == ends[0][burst] % 4096 || end_index[report] == ends[1][burst] % 4096)
-          found.push_back(report);
-      if (found.size() == 0)
-        check(1'b0, $sformatf("burst %0d served no cell, expected cell %0d (end %0d)", burst + 1, cell_id[served],
-                              ends[served][burst]));
-      else if (found.size() > 1)
-        check(1'b0, $sformatf("burst %0d served %0d cells (%s), expected only cell %0d (end %0d)", burst + 1,
-                              found.size(), cell_list_text(identity, end_index), cell_id[served], ends[served][burst]));
-      else
-        check(identity[found[0]] == cell_id[served] && end_index[found[0]] == ends[served][burst] % 4096,
-              $sformatf("burst %0d served cell %0d (end %0d), expected cell %0d (end %0d)", burst + 1,
-                        identity[found[0]], stream_sample(end_index[found[0]], ends[0][burst]), cell_id[served],
-                        ends[served][burst]));
-      check(drop_reported(0, ends[other][burst], 0),
-            $sformatf("burst %0d: no drop report with reason 0 for the block of cell %0d ending on %0d", burst + 1,
-                      cell_id[other], ends[other][burst]));
-    end
-    check(identity.size() == BURSTS, $sformatf("%0d cell reports for %0d bursts", identity.size(), BURSTS));
-
-    // Admissions and drops against the reports
-    drops = count_reports(0, 4'h3);
-    ring_speed(1'b1);
-    read_register(REG_ADMIT_COUNT, admitted);
-    ring_speed(1'b0);
-    check(int'(admitted[15:0]) == identity.size() && int'(admitted[31:16]) == drops,
-          $sformatf("stronger_later: ADMIT_COUNT 0x%h with %0d cell reports and %0d drop reports", admitted,
-                    identity.size(), drops));
-    check(drops == BURSTS, $sformatf("%0d drop reports for %0d bursts", drops, BURSTS));
-
-    check_counters(sent, scalar_int("drops", 0), "stronger_later");
-    score_case(0, 0, SCORE_PLAIN, -1);
-  endtask
-
-  // ==========================================================================
-  // Cells served in turn
-  // ==========================================================================
-  // Every cell of the case sends one block in each burst, ending on
-  // first_end + burst * BURST_PERIOD + shift[burst]. served_cell and
-  // served_burst give the expected cell reports in order, and every other
-  // block must be dropped as late. A burst's reports are those whose end
-  // index is one of that burst's block ends.
   function automatic int block_end(input int first_end, input int burst, input int shift);
     return first_end + burst * int'(case_burst_period) + shift;
   endfunction
@@ -389,6 +242,48 @@
 
     check_counters(sent, scalar_int("drops", 0), name);
     score_case(0, 0, SCORE_PLAIN, -1);
+  endtask
+
+  // ==========================================================================
+  // Alternation with blocks far apart
+  // ==========================================================================
+  // Cell 599's block ends 34 samples before cell 400's in every burst, too
+  // far apart for the wait of an idle chain, so 400's candidate always finds
+  // the chain busy with 599's. The cells must still be served in turn, the
+  // earlier one first. Both blocks of the fourth burst come a sample later.
+  task automatic check_alternation_far();
+    int cell_id[$];
+    int first_end[$];
+    int shift[$];
+    int served_cell[$];
+    int served_burst[$];
+    cell_id      = '{599, 400};
+    first_end    = '{424, 458};
+    shift        = '{0, 0, 0, 1};
+    served_cell  = '{599, 400, 599, 400};
+    served_burst = '{0, 1, 2, 3};
+    check_turns("alternation_far", cell_id, first_end, shift, served_cell, served_burst);
+  endtask
+
+  // ==========================================================================
+  // Admission wait with the stronger block later
+  // ==========================================================================
+  // Cell 599's block ends 5 samples after cell 400's in every burst and is
+  // the stronger, and the chain is idle when each burst's blocks arrive.
+  // 400's candidate must wait for 599's held candidate, and the two are
+  // then chosen together, which serves 599 in the first burst.
+  task automatic check_stronger_later();
+    int cell_id[$];
+    int first_end[$];
+    int shift[$];
+    int served_cell[$];
+    int served_burst[$];
+    cell_id      = '{400, 599};
+    first_end    = '{283, 288};
+    shift        = '{0, 0};
+    served_cell  = '{599, 400};
+    served_burst = '{0, 1};
+    check_turns("stronger_later", cell_id, first_end, shift, served_cell, served_burst);
   endtask
 
   // ==========================================================================
