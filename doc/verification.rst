@@ -134,8 +134,11 @@ The runs are these. Each starts with both resets low from time zero, waits for t
    test=reset                       reset           ring resets while the chain runs, a core    R6, R7
                                                     reset in mid-traffic during a write, then
                                                     sample 0 in the first ready cycle (2.3)
-   test=admission                   admission       admission at exactly 256 samples, and a     R3
-                                                    drop at 257 (2.5)
+   test=admission                   admission,      parts admission (admission at exactly 256   R3,
+                                    earlier_cell    samples, and a drop at 257, 2.5) and        interface 7.3
+                                                    earlier_cell (867 700 samples before 599
+                                                    and 400, served 867 in every burst and
+                                                    the pair 400, 599, 400)
    test=combine                     combine         with setup_phase.txt, one slot of two       R4, S5
                                                     bursts that agrees with frame 2's codeword
    test=redirect                    redirect        all facts, one slot for each burst without  R2, R4, R9,
@@ -143,8 +146,11 @@ The runs are these. Each starts with both resets low from time zero, waits for t
                                                     writes during the search, candidate
                                                     records against the window metrics, and
                                                     the metric of 160 windows (2.4)
-   test=fairness                    fairness        the weaker cell 599, 5 samples behind 400,  S2
-                                                    must be served in the second burst
+   test=fairness                    fairness,       parts fairness (the weaker cell 599, 5      S2,
+                                    moving_ends     samples behind 400, must be served in the   interface 7.3
+                                                    second burst) and moving_ends (599 and 400
+                                                    34 samples apart, both moving by a sample
+                                                    between bursts, served 599, 400, 599, 400)
    test=ring_forward                none            register reset values and fields, every     S3, R9
                                                     status of the command table, FRAME_PHASE,
                                                     memory windows, a read with frames for
@@ -173,7 +179,7 @@ The runs are these. Each starts with both resets low from time zero, waits for t
                                                     cycles after byte 12, is never performed)
    ===============================  ==============  ==========================================  ===============
 
-Runs scheduling, admission_order and ring_access are made of parts, one for each rule, which follow one another in the order given. Every part after the first asserts both resets again, clears the reports and slots taken so far and loads its own case, so it starts as a run does from time zero. A part that fails prints BENCH FAIL with its name and its first failed check, and the later parts still run.
+Runs admission, fairness, scheduling, admission_order and ring_access are made of parts, one for each rule, which follow one another in the order given. Every part after the first asserts both resets again, clears the reports and slots taken so far and loads its own case, so it starts as a run does from time zero. A part that fails prints BENCH FAIL with its name and its first failed check, and the later parts still run.
 
 The model is bit-accurate, so every run with a case also compares each report word and each LLR slot with the model's, as section 1.3 gives. The agreement and offset checks stay in, because they say what a failure means.
 
