@@ -69,3 +69,17 @@ cse_1_3,setup_slack_ns,0.053247
 cse_1_3,synth_cells,101815
 cse_1_3,timed_endpoints,121336
 cse_1_3,wire_length_um,730219
+cse_1_4,bench_sustained_msps,8.75
+cse_1_4,cell_area_um2,18565.6
+cse_1_4,core_area_um2,47176.2
+cse_1_4,die_area_um2,49711.5
+cse_1_4,excepted_endpoints,19562
+cse_1_4,exceptions,21
+cse_1_4,hold_slack_ns,0.007603
+cse_1_4,max_delays_ns,14.4445
+cse_1_4,period_ns,0.8889
+cse_1_4,power_mw,88.9448
+cse_1_4,setup_slack_ns,0.101411
+cse_1_4,synth_cells,101692
+cse_1_4,timed_endpoints,120583
+cse_1_4,wire_length_um,725542
