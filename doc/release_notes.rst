@@ -6,7 +6,7 @@ Cell Search Engine Release Notes
 .. release_notes.rst : contents, sign-off and limits of each release
 .. ============================================================================
 
-Release 1.3 is the delivered layout. It is a new layout of revision 2 of the register map in which overlapping cells are served in turn at any distance, in the outline and with the pins of the earlier releases, and section 7 describes it. Release 1.2 is the new layout of revision 2 with five functional faults mended (section 6), and it is built at commit 1750b0f. Release 1.1 is release 1.0.1 with revision 2 of the register map made in metal only with the layout's spare cells (section 5), and release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for the later releases except where sections 4 to 7 say otherwise. Releases 1.0 to 1.1 are built at commit 3a5e0dd.
+Release 1.4 is the delivered layout. It is a new layout of revision 2 of the register map in which the turn list's yield is bounded by the chain's end, in the outline and with the pins of the earlier releases, and section 8 describes it. Release 1.3 is the new layout of revision 2 in which overlapping cells are served in turn at any distance (section 7), and it is built at commit e203e8b. Release 1.2 is the new layout of revision 2 with five functional faults mended (section 6), and it is built at commit 1750b0f. Release 1.1 is release 1.0.1 with revision 2 of the register map made in metal only with the layout's spare cells (section 5), and release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for the later releases except where sections 4 to 8 say otherwise. Releases 1.0 to 1.1 are built at commit 3a5e0dd.
 
 Release 1.0 delivers the cell search and beam measurement engine ``cse`` as one flat hardened block in ASAP7, at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. The die is 489.67 x 101.52 um. The release is the routed layout of commit 0760956 (route run 5), with the RTL frozen at e806c2a, and it was signed off from a clean checkout of commit 850124d, which adds only the hand-off views and the sign-off record.
 
@@ -40,7 +40,8 @@ The release contains the items below. Everything is rebuilt from the committed f
                                                path report
    Hand-off views          handoff/            LEF, slow and fast Liberty, stand-alone SDC of both modes,
                                                crossing report and MANIFEST of the delivered release
-                                               (1.1), and those of 1.0.1 in handoff/1.0.1
+                                               (1.4), and those of 1.0.1 to 1.3 in handoff/1.0.1 to
+                                               handoff/1.3
    Documents               doc/, runs/         specification, interface, unit specifications, integration
                                                notes, design review, verification plan, reference model,
                                                own checks, these notes, run table and run records
@@ -310,3 +311,34 @@ The limits of section 6.3 hold for 1.3, with these changes.
 * The turn list has four entries, so a fifth refused timing in one burst is not entered. Of three overlapping timings, the model serves the earliest in half the bursts and the other two in a quarter each. A candidate that yields to a timing that does not come again loses its burst.
 * No test reaches a refused timing whose block wraps past the burst boundary, the reach limit of 4,095 samples, a full turn list or a burst end in the same quarter cycle as an admission.
 * The bench has eleven runs on revision 1 and twelve on revision 2, the most that the sign-off command allows, and they take over the 40 s that it asks for.
+
+8 Release 1.4
+=============
+
+8.1 Change
+----------
+
+Release 1.3 let a candidate yield to a listed timing that lay at most a reach after it, where the reach was the refused candidate's distance from the candidate in the chain when it arrived, compared exactly. Two overlapping cells whose blocks moved by a sample between bursts were then not served in turn (cells 599 and 400, 34 samples apart, with 599 served in three of four bursts), and a cell whose block ended 700 samples before an overlapping pair yielded although its own chain refused nothing, and lost one burst in every two or three (cell 867 before cells 599 and 400).
+
+In release 1.4 a candidate yields when a listed timing of another candidate, served longer ago, ends at most 650 samples after it (Control Unit Specification, section 2.5). The chain ends at most 900 samples after the admitted end sample, so it refuses a timing that ends less than 644 samples later, and the bound adds the 7 samples by which a timing can move between bursts. The Cell Search Engine Interface, section 7.3, states the rule. The mend is the same in both revisions of the register map and in the reference model, and it removes the reach of the queue and turn-list entries, 144 registers (runs/rtl_3_yield_bound.rst).
+
+Release 1.4 is therefore a new layout of revision 2 (route run 8, commit be973bd), with the outline of RTL freeze, the signal pins of releases 1.0 to 1.3 shape for shape and the layout scripts of 1.3. The release change file eco/release_1_4.eco holds the timing repairs only, which changed nothing, and eco/release_1_3.eco is kept but not built (runs/route_8_release_1_4.rst). The register map is revision 2, and IDENTITY reads 0x0C5E0002. The bench checks the rule in part moving_ends of run fairness and part earlier_cell of run admission, and the sign-off configuration plants a fault that lets a candidate yield however far away. The hand-off views in handoff/ are those of 1.4, with those of 1.3 in handoff/1.3.
+
+8.2 Sign-off
+------------
+
+signoff/cse_1_4.toml signs off 1.4 with the block's limits, the revision 2 design file and the revision 2 synthesis as the reference netlist, with no frozen table and with seven planted faults.
+
+Run s19, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of f06e23c with an empty build folder, from 16:23 to 18:30 UTC on 2026-12-23, rebuilt the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS cse_1_4 with 29 checks passed (lock, frozen, antenna, levels and record had nothing to judge). It wrote the figures of cse_1_4 to runs/signoff.csv. Setup at SS is +101.4 ps and hold at FF +7.6 ps, 36 of 36 slack items pass, the bench passed 17 of 17 items, the gate simulation 24 of 24, and the seven planted faults were caught, yield_far by run admission. Coverage is 98.66% of lines and 96.93% of branches, and 27 of 30 and 16 of 20 mutants were caught, with survivors 8, 30, 31, 91, 98, 101 and 102. Static IR drop is 1.49% (VDD) and 1.44% (VSS), and power 88.94 mW on run workload at TT, both estimates. Run s20, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of c534075, which holds that record, with an empty build folder, took 2 hours 10 minutes. It rebuilt the layout and the views with the same figures and gave SIGNOFF PASS cse_1_4 with 30 checks passed, the record check among them with 16 of 16 figures within their bounds.
+
+8.3 Known Limits
+----------------
+
+The limits of section 7.3 hold for 1.4, with these changes.
+
+* clk_core's insertion delay is 343.6 ps at SS (later timer), 6.4 ps inside its limit.
+* Hold at FF is +7.6 ps in both modes, at an SRAM data input (u_sample_buffer.g_bank[2].u_bank.u_macro/wd_in[32]).
+* A candidate that ends about 640 to 650 samples before a listed timing can yield although its chain would not have refused that timing, and it then loses that burst. The bound assumes the specified sample rate. At the array's highest rate the chain can end up to about 902 samples after the end sample, and the bound keeps 5 of the 7 samples of tolerance. No test reaches either band.
+* The reach limit of 4,095 samples is gone. The other limits of the turn list stay: four entries, the shares of three overlapping timings, a yield to a timing that does not come again, and no test of a refused block that wraps past the burst boundary, a full list or a burst end in the quarter cycle of an admission.
+* Survivor 31 of the mutant draw is undecided on the scheduler of 1.4 too. Its proof did not end in 1,200 s, with bounded model checking clean to frame 15 (run pm13).
+* The delivered shift-mode constraints give a setup slack at SS 1.6 ps above that of the sign-off command, which was not traced.

@@ -680,3 +680,61 @@ Survivor 31 of this draw is the reset write of slot reference 0 in the scheduler
 * No test reaches a refused timing whose block wraps past the burst boundary, the reach limit of 4,095 samples, a full turn list of four entries or a burst end in the same quarter cycle as an admission.
 * Three overlapping timings are run in the model only.
 * Revision 2 has twelve bench runs, the most that the sign-off command allows, so a further rule needs a part in an existing run.
+
+9 Release 1.4
+=============
+
+Release 1.4 bounds the yield of the turn list by the chain's end (Cell Search Engine Interface, section 7.3; Control Unit Specification, section 2.5). A candidate yields to a listed timing of another candidate, served longer ago, that ends at most 650 samples after it. The rule has two bench parts, a control unit scenario, model tests in tests/model/test_scheduler.py and a planted fault.
+
+9.1 Tests
+---------
+
+.. table:: Tests of the yield bound
+
+   ==========================  ==========================  ======================================  =====================
+   Rule                        Bench part                  Unit and model tests                    Planted fault
+   ==========================  ==========================  ======================================  =====================
+   blocks that move by a few   fairness: moving_ends       control: turn_moving; model: moving     turn_yield
+   samples alternate                                       blocks at 16 to 598 samples
+   no yield to a timing more   admission: earlier_cell     model: an earlier cell 700 samples      yield_far
+   than 650 samples later                                  ahead, both blocks served at 660 to
+                                                           1,000 samples
+   ==========================  ==========================  ======================================  =====================
+
+Part moving_ends streams cells 599 (N_ID2 2, -2.5 dB) and 400 (N_ID2 1, 0 dB) for four bursts of 1,948 samples, 400's block 34 samples after 599's, with both blocks moved by 0, -1, +1 and 0 samples, and THRESHOLD 1,620. It requires 599, 400, 599 and 400 and a drop report with reason 0 for the other block of each burst. Part earlier_cell streams cells 867 (N_ID2 0, -4 dB), 599 and 400 for three bursts of 2,166 samples, 867 ending 700 samples before 599 and 400 5 samples after 599, with THRESHOLD 1,220, and requires 867 in every burst and the pair in turn, 400, 599 and 400. The parts stand in runs fairness (1,218 us simulated) and admission (1,099 us), since runs scheduling and admission_order hold about 1,250 us each and revision 2 has the most runs that the sign-off command allows. One task checks all four parts of cells served in turn.
+
+9.2 Checks Seen to Fail
+-----------------------
+
+On 2026-12-23, with rtl/cse_scheduler.v of commit e203e8b (release 1.3) in a working tree, part moving_ends failed with 25 errors, the first ``ERROR burst 2 served cell 599 (end 2371), expected cell 400 (end 2405)``, and part earlier_cell with 15 errors, the first ``ERROR burst 2 served cell 599 (end 3291), expected cell 867 (end 2591) then cell 599 (end 3291)``. The control unit scenario turn_moving and 22 of the model tests fail on release 1.3 (RTL run 3 in runs/ gives the lines). The sign-off configuration of release 1.4 plants tests/faults/yield_far.patch, which lets a candidate yield to a listed timing however far after it, and requires run admission to fail. Run s19 saw it fail part earlier_cell with the line above.
+
+9.3 Results
+-----------
+
+The results come from the complete sign-off run s19 of release 1.4 (``make signoff`` on a clean checkout of commit f06e23c) and are given below.
+
+.. table:: Results of release 1.4
+
+   ==============================  ===============================================  ===========
+   Check                           Result                                           Run
+   ==============================  ===============================================  ===========
+   bench, twelve runs on the RTL   17 of 17 items, 102 s together                   s19
+   gate simulation                 24 of 24 (twelve runs on the synthesized and     s19
+                                   final netlists, three random starts and all
+                                   ones)
+   planted faults                  7 of 7 caught                                    s19
+   coverage                        98.66% of lines (3,961 of 4,015), 96.93% of      s19
+                                   branches (1,924 of 1,985)
+   mutants, all and control        27 of 30 and 16 of 20, survivors 8, 30, 31,      s19
+                                   91, 98, 101 and 102
+   survivor proofs                 8, 30, 90 (two-cycle resets), 97 and 101         pm13
+                                   proved, 31 undecided in 1,200 s
+   ==============================  ===============================================  ===========
+
+9.4 Limits
+----------
+
+* No test places a candidate 640 to 650 samples before a listed timing, where it can yield needlessly, or checks the bound of 650 itself.
+* Part earlier_cell passes with the fault turn_yield, because the pair alternates by the service record alone, and neither new part catches the fault admission_wait.
+* The overlapping blocks lower the LLR agreement that the new parts require (0.85 in earlier_cell), and cell 599's slots get no codeword line.
+* Run fairness now holds 1,218 us of simulated time, 32 us under the 1,250 us of the longest runs whose gate simulation has ended on the final netlist.
