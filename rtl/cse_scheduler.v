@@ -96,13 +96,12 @@ module cse_scheduler (
   localparam [6:0]  RECORD_ENTRIES = 7'd96;
   localparam [6:0]  RECORD_FIRST   = 7'd32;
   localparam [8:0]  NEVER_SERVED   = 9'd256;
-  // The chain ends about 895 samples after its admitted end sample at the
-  // specified sample rate (Chain Unit Specification, section 5.3), within
-  // CHAIN_SPAN, so it refuses a timing that ends less than CHAIN_SPAN -
-  // AGE_LIMIT samples after that end sample. A listed timing may move by
-  // the tolerance of one timing, so a candidate yields to a listed timing
-  // at most YIELD_REACH (650) samples after it.
-  localparam [11:0] CHAIN_SPAN     = 12'd900;
+  // At 7.68 Msps the chain is free at most CHAIN_SPAN samples after its
+  // admitted end sample, so it refuses a timing that ends less than
+  // CHAIN_SPAN - AGE_LIMIT samples after that end sample. A listed timing
+  // may move by the tolerance of one timing, so a candidate yields to a
+  // listed timing at most YIELD_REACH samples after it.
+  localparam [11:0] CHAIN_SPAN     = 12'd925;
   localparam [2:0]  TOLERANCE      = 3'd7;
   localparam [23:0] YIELD_REACH    = {12'd0, CHAIN_SPAN - AGE_LIMIT} + {21'd0, TOLERANCE} - 24'd1;
 
@@ -701,9 +700,11 @@ module cse_scheduler (
                      & ((queue_valid & ~queue_yielded) != 8'd0)
                      & ((queue_valid & ~queue_looked) == 8'd0) & ~lookup_busy & ~insert_valid & ~release_any
                      & ~admission_wait;
-  assign check_drop   = (admit_state == ADMIT_CHECK) & (best_age > AGE_LIMIT) & ~drop_valid;
-  assign admit_remove = (admit_state == ADMIT_CHECK) & (best_age <= AGE_LIMIT) & ~turn_yield;
-  assign yield_now    = (admit_state == ADMIT_CHECK) & (best_age <= AGE_LIMIT) & turn_yield;
+  // An expiry in the cycle that starts a choice can leave the scan with no
+  // candidate. The choice then ends without acting on best_index.
+  assign check_drop   = (admit_state == ADMIT_CHECK) & best_valid & (best_age > AGE_LIMIT) & ~drop_valid;
+  assign admit_remove = (admit_state == ADMIT_CHECK) & best_valid & (best_age <= AGE_LIMIT) & ~turn_yield;
+  assign yield_now    = (admit_state == ADMIT_CHECK) & best_valid & (best_age <= AGE_LIMIT) & turn_yield;
 
   // Admitted candidate
   reg  [11:0] chain_end;
@@ -872,7 +873,7 @@ module cse_scheduler (
             chain_timing     <= queue_timing[best_index];
             chain_burst      <= burst_count - {15'd0, previous_burst};
             admit_state      <= ADMIT_RECORD;
-          end else if (check_drop || yield_now) begin
+          end else if (check_drop || yield_now || !best_valid) begin
             admit_state <= ADMIT_IDLE;
           end
         end

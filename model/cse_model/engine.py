@@ -12,15 +12,17 @@ from .channel import words_to_values
 
 FIRST_WINDOW = array.TAPS - 1
 
-# Chain timeline in samples after the candidate's end sample (Chain unit
-# specification, section 5): the secondary result comes near c + 662 and
-# symbol 3 is transformed near c + 855.
+# Chain timeline in samples after the candidate's end sample at 7.68 Msps
+# (Chain Unit Specification, section 5): the secondary result comes near
+# c + 662 and block_valid near c + 870, after the broadcast-channel unit's
+# symbol 1 step and the symbol 3 transform.
 SECONDARY_DONE = 662
-SYMBOL3_DONE = 855
+SYMBOL3_DONE = 870
 
-# Broadcast-channel time from symbol 3 to pbch_done: at most about 3,300
-# half cycles (Broadcast Channel unit specification, section 8), 45 samples
-PBCH_TAIL = 45
+# Time from block_valid to the chain's end. The chain really ends 901 to
+# 918 samples after c, and every case is generated to give the same
+# admissions with the chain ending 50 samples earlier or later than here.
+PBCH_TAIL = 30
 
 
 # ---------------------------------------------------------------------

@@ -20,11 +20,11 @@ SLOTS = 4
 NEVER_SERVED = 256
 PRIMARY_SEQUENCES = 3
 TURN_ENTRIES = 4
-# The chain ends within CHAIN_SPAN samples of its admitted end sample, so it
-# refuses a timing that ends less than CHAIN_SPAN - AGE_LIMIT samples later.
-# A listed timing may move by TIMING_TOLERANCE, so a candidate yields to a
-# listed timing at most YIELD_REACH samples after it.
-CHAIN_SPAN = 900
+# At 7.68 Msps the chain is free within CHAIN_SPAN samples of its admitted
+# end sample, so it refuses a timing that ends less than CHAIN_SPAN -
+# AGE_LIMIT samples later. A listed timing may move by TIMING_TOLERANCE, so
+# a candidate yields to a listed timing at most YIELD_REACH samples after it.
+CHAIN_SPAN = 925
 YIELD_REACH = CHAIN_SPAN - AGE_LIMIT - 1 + TIMING_TOLERANCE
 
 REPORT_CELL = 0x1

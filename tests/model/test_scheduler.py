@@ -184,7 +184,7 @@ SHIFTS = (0, -1, 1, 0, -2, 2)
 
 @pytest.mark.parametrize("stronger", ["earlier", "later"])
 @pytest.mark.parametrize("earlier", [599, 400])
-@pytest.mark.parametrize("distance", (16, 34, 150, 398, 598))
+@pytest.mark.parametrize("distance", (16, 34, 150, 398, 598, 651, 656, 661))
 def test_moving_blocks_alternate(distance, earlier, stronger):
     stronger_cell = earlier if stronger == "earlier" else OTHER[earlier]
     (blocks,), first, second = two_cells(earlier, distance, stronger_cell, 1)
@@ -195,8 +195,8 @@ def test_moving_blocks_alternate(distance, earlier, stronger):
     assert late == [[second], [first]] * 3, "dropped as late by burst %s" % late
 
 
-# The chain's end after the admitted end sample at 7.68 Msps
-CHAIN_END = 895
+# The chain's latest end after the admitted end sample at 7.68 Msps
+CHAIN_END = 918
 EARLIER_BURST = 2166
 
 
@@ -212,7 +212,22 @@ def test_earlier_cell_keeps_its_bursts(shifts):
     assert late == [[12], [7], [12], [7]], "dropped as late by burst %s" % late
 
 
-@pytest.mark.parametrize("distance", (660, 700, 1000))
+@pytest.mark.parametrize("chain", (901, 910, 918))
+@pytest.mark.parametrize("distance", range(645, 662))
+def test_blocks_within_the_chain_never_lose_two_bursts(distance, chain):
+    # Whether a chain of this length refuses the later block or not, each
+    # cell is served at least once in any two bursts running
+    for earlier in (599, 400):
+        (blocks,), first, second = two_cells(earlier, distance, 599, 1)
+        schedule = [[(offset + shift, hypothesis, metric) for offset, hypothesis, metric in blocks]
+                    for shift in (0, 1, 2, 2, 1, 0)]
+        served, late = serve_bursts(schedule, chain=chain)
+        for cell in (first, second):
+            missed = [cell not in admitted for admitted in served]
+            assert not any(a and b for a, b in zip(missed, missed[1:])), "served by burst %s" % served
+
+
+@pytest.mark.parametrize("distance", (662, 700, 1000))
 def test_blocks_beyond_the_chain_both_served(distance):
     # The earlier chain ends before the later admission limit
     schedule, first, second = two_cells(599, distance, 400, 4)
