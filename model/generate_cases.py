@@ -45,6 +45,11 @@ OFFSET_SANITY = 160
 LLR_AGREEMENT = 0.98
 TIMING_MARGIN = 50
 
+# The chain's end after the admitted end sample at 7.68 Msps. A case whose
+# admissions change within this range lists only the facts that hold at
+# every end of it.
+CHAIN_ENDS = (901, 918)
+
 # Least ratio of the best to the next secondary correlation and DMRS metric,
 # so that a small change of a unit model cannot change a decision
 DECISION_MARGIN = 1.5
@@ -74,6 +79,8 @@ class Case:
     chain_cache: dict = field(default_factory=dict)
     windows: tuple = ()
     threshold_share: float = 0.0
+    setup_cells: dict = field(default_factory=dict)
+    chain_range: bool = False
     confirm: object = None
 
 
@@ -85,6 +92,11 @@ def offset_field(hertz):
 def cell_entry_word(cell_id, phase):
     """Tracked cell entry with the frame phase known (interface, section 7.4)."""
     return 1 | (cell_id << 1) | (1 << 11) | (phase << 12)
+
+
+def tracked_entry_word(cell_id):
+    """Tracked cell entry without a frame phase."""
+    return 1 | (cell_id << 1)
 
 
 # ---------------------------------------------------------------------
@@ -368,6 +380,73 @@ def earlier_cell():
         scalars=[("rate_msps", "7.68"), ("drops", "0")],
         confirm=confirm_earlier_cell)
 
+
+def yield_reach():
+    period = 1925
+    shifts = (0, 1, -1)
+    gaps = (657, 652, 659)
+    early = Cell(599, 152, -1.0e3,
+                 [Block(b, 7, shift, (1.0j, 0.8)) for b, shift in enumerate(shifts)],
+                 first_frame=300)
+    late = Cell(400, 152 + gaps[0], 2.0e3,
+                [Block(b, 0, shift + gap - gaps[0], (0.75, 0.6j))
+                 for b, (shift, gap) in enumerate(zip(shifts, gaps))])
+    scenario = Scenario([early, late], 2 * period + 2030, period, 30.0, 1613)
+    return Case(
+        "yield_reach",
+        "Cells 599 and 400 in three bursts 1,925 samples apart, 599 2.5 dB stronger. 599's "
+        "block (index 7) ends on samples 425, 2,351 and 4,274, and 400's 657, 652 and 659 "
+        "samples later, on samples 1,082, 3,003 and 4,933. Offsets -1 and +2 kHz, SNR 30 dB "
+        "per subcarrier. Block index 7 gives the broadcast-channel unit its longest symbol 1 "
+        "step, so 599's chain is free 916 or 917 samples after its end sample, and 400's "
+        "candidate of the first two bursts passes its admission limit while that chain runs.",
+        "The yield of the turn list at distances of 651 to 661 samples (interface, section 7.3). "
+        "400's timing refused in the first burst ends 656 samples after 599's block of the "
+        "second burst, beyond the 650 samples to which release 1.4 bounded the yield, and 599 "
+        "must yield to it. The outcome of each burst depends on the chain's end within a few "
+        "samples, so the expected facts are those that hold wherever the chain ends from 901 "
+        "to 918 samples after its end sample, and the bench judges the rule: every block is "
+        "served or dropped as late, and neither cell goes unserved in two bursts running.",
+        scenario,
+        scheduler.Settings(mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        chain_range=True,
+        confirm=confirm_yield_reach)
+
+
+def drop_once():
+    period = 1920
+    gap = 653
+    first = Cell(599, 151, -1.0e3, [Block(0, 4, 0, (1.0j, 0.8))], first_frame=300)
+    second = Cell(400, 151 + gap, 2.0e3, [Block(0, 0, 0, (0.75, 0.6j))])
+    scenario = Scenario([first, second], period + 100, period, 30.0, 1709)
+    return Case(
+        "drop_once",
+        "Cells 599 and 400 in one burst, 599's block (index 4) ending on sample 424 and 400's "
+        "653 samples later, on sample 1,077. 599 is 2.5 dB stronger and is written in cell list "
+        "entry 0 before the stream. Offsets -1 and +2 kHz, SNR 30 dB per subcarrier, "
+        "BURST_PERIOD 1,920.",
+        "One drop report for each candidate (interface, section 4). 599's candidate is admitted "
+        "at once, and 400's waits behind its chain until its admission limit has passed, which "
+        "is sample 1,334. Block index 4 and the search that ends at entry 0 make 599's chain "
+        "free in the quarter cycle in which 400's candidate expires, so the scheduler starts a "
+        "choice as the only waiting candidate leaves the queue. The distance, block index and "
+        "entry were found by simulating the RTL of release 1.4, because the model does not "
+        "resolve quarter cycles. Entries 1 to 3 make the chain free one to three quarter "
+        "cycles after the expiry, and the fault then does not show. 400 must be dropped with "
+        "reason 0 and reported once, and ADMIT_COUNT must count one drop. The expected facts "
+        "are those that hold wherever the chain ends from 901 to 918 samples after its end "
+        "sample.",
+        scenario,
+        scheduler.Settings(mask=0x7FFF, burst_period=period, search_window=0,
+                           combine_period=1, peak_hold=8),
+        scalars=[("rate_msps", "7.68"), ("drops", "0")],
+        setup_cells={0: tracked_entry_word(599)},
+        chain_range=True,
+        confirm=confirm_drop_once)
+
+
 def slot_eviction():
     spacing = 720
     period = 4900
@@ -487,6 +566,67 @@ def confirm_earlier_cell(case, words, replica_words, outcome):
     confirm_alternation(case, words, replica_words, outcome)
     confirm_turns(case, outcome, [(867, 0), (400, 0), (867, 1), (599, 1), (867, 2), (400, 2)])
 
+
+def confirm_rule(case, outcome, label):
+    """Every block served or dropped as late once, and no cell unserved in two bursts running."""
+    blocks = true_blocks(case.scenario)
+    served = {(cell.cell_id, block.burst): 0 for cell, block, _ in blocks}
+    dropped = dict(served)
+    seen = set()
+    for report in outcome.reports:
+        if report["type"] == "measure":
+            continue
+        found = match_block(case.scenario, report["end"],
+                            report["cell_id"] if report["type"] == "cell" else None)
+        if found is None:
+            raise SystemExit("%s, %s: a report of end %d matches no block"
+                             % (case.name, label, report["end"]))
+        key = (found[0].cell_id, found[1].burst)
+        if report["type"] == "cell":
+            served[key] += 1
+            continue
+        if report["reason"] != scheduler.DROP_LATE or (report["end"], report["hypothesis"]) in seen:
+            raise SystemExit("%s, %s: drop report of end %d, reason %d, repeated or not late"
+                             % (case.name, label, report["end"], report["reason"]))
+        seen.add((report["end"], report["hypothesis"]))
+        dropped[key] += 1
+    for key in sorted(served):
+        if served[key] + dropped[key] != 1:
+            raise SystemExit("%s, %s: block of cell %d in burst %d served %d times, dropped %d"
+                             % (case.name, label, key[0], key[1] + 1, served[key], dropped[key]))
+        following = (key[0], key[1] + 1)
+        if following in served and not served[key] and not served[following]:
+            raise SystemExit("%s, %s: cell %d served in neither burst %d nor %d"
+                             % (case.name, label, key[0], key[1] + 1, key[1] + 2))
+
+
+def confirm_yield_reach(case, words, replica_words, outcome):
+    """The rule at every chain end, and at the latest a turn by a yield beyond 650 samples."""
+    confirm_alternation(case, words, replica_words, outcome)
+    outcomes = range_outcomes(case, words, replica_words)
+    for end, each in outcomes.items():
+        confirm_rule(case, each, "chain end %d" % end)
+    confirm_turns(case, outcomes[CHAIN_ENDS[1]], [(599, 0), (400, 1), (599, 2)])
+    ends = {(cell.cell_id, block.burst): end for cell, block, end in true_blocks(case.scenario)}
+    distance = (ends[(400, 0)] - ends[(599, 1)]) % case.settings.burst_period
+    if not 650 < distance <= scheduler.YIELD_REACH:
+        raise SystemExit("%s: the refused timing lies %d samples after the next block"
+                         % (case.name, distance))
+
+
+def confirm_drop_once(case, words, replica_words, outcome):
+    """The later candidate expires within the range of the chain's end, and the rule holds."""
+    confirm_alternation(case, words, replica_words, outcome)
+    outcomes = range_outcomes(case, words, replica_words)
+    for end, each in outcomes.items():
+        confirm_rule(case, each, "chain end %d" % end)
+    ends = [end for _, _, end in true_blocks(case.scenario)]
+    expiry = max(ends) + scheduler.AGE_LIMIT + 1 - min(ends)
+    if not CHAIN_ENDS[0] < expiry < CHAIN_ENDS[1]:
+        raise SystemExit("%s: the later candidate expires %d samples after the first block"
+                         % (case.name, expiry))
+
+
 def confirm_slot_eviction(case, words, replica_words, outcome):
     """Only the oldest slot leaves at the fifth cell, and 753 keeps one slot."""
     sent = [(s["cell_id"], s["blocks"]) for s in outcome.sent_slots]
@@ -520,6 +660,8 @@ CASES = {
     "stronger_later": stronger_later,
     "moving_ends": moving_ends,
     "earlier_cell": earlier_cell,
+    "yield_reach": yield_reach,
+    "drop_once": drop_once,
     "slot_eviction": slot_eviction,
     "peak_hold": peak_hold,
 }
@@ -596,6 +738,10 @@ def setup_lines(case, replica_words, phase):
         lines.append("# cell list entries with the frame phase known")
         for entry, word in sorted(case.cell_list.items()):
             lines.append("w %04x %016x" % (CELL_LIST + entry, word))
+    elif case.setup_cells:
+        lines.append("# cell list entries")
+        for entry, word in sorted(case.setup_cells.items()):
+            lines.append("w %04x %016x" % (CELL_LIST + entry, word))
     settings = case.settings
     lines.append("# search settings")
     lines.append("w %04x %016x" % (THRESHOLD, settings.threshold))
@@ -610,9 +756,10 @@ def setup_lines(case, replica_words, phase):
 
 def run_model(case, words, replica_words, phase=False, tail=engine.PBCH_TAIL):
     cell_list = None
-    if phase:
+    entries = case.cell_list if phase else case.setup_cells
+    if entries:
         cell_list = [0] * 128
-        for entry, word in case.cell_list.items():
+        for entry, word in entries.items():
             cell_list[entry] = word
     return engine.Engine(words, replica_words, case.settings, cell_list, tail,
                          case.chain_cache.setdefault((words.ctypes.data, len(words)), {})).run()
@@ -658,6 +805,13 @@ def model_outcome(case, words, replica_words, tail=engine.PBCH_TAIL):
     if case.restart:
         return run_with_reset(case, words, replica_words, tail)
     return run_model(case, words, replica_words, tail=tail)
+
+
+def range_outcomes(case, words, replica_words):
+    """The model's outcome for every chain end of CHAIN_ENDS."""
+    first, last = CHAIN_ENDS
+    return {end: model_outcome(case, words, replica_words, end - engine.SYMBOL3_DONE)
+            for end in range(first, last + 1)}
 
 
 def stream_end(item, end):
@@ -850,6 +1004,64 @@ def expected_lines(case, outcome, phase_outcome, threshold_note, saturated=None)
     return lines
 
 
+RANGE_FACTS = ("cell", "dropreport", "measure", "nocell")
+
+
+def range_lines(case, words, replica_words, note):
+    """Facts that hold at every chain end of CHAIN_ENDS, and the codewords of every block."""
+    outcomes = list(range_outcomes(case, words, replica_words).values())
+    per_end = [expected_lines(case, each, None, note) for each in outcomes]
+    common = set.intersection(*(set(lines) for lines in per_end))
+    lines = [HEADER, "# %s" % case.name]
+    lines.append("# units: array.py, estimator.py, transform.py, sss.py, pbch.py, scheduler.py")
+    lines.append("# chain timeline after the end sample: secondary result +%d, block +%d to +%d"
+                 % (engine.SECONDARY_DONE, CHAIN_ENDS[0], CHAIN_ENDS[1]))
+    lines.append("# the admissions change within that range, so only the facts that hold at "
+                 "every end are listed")
+    lines.append(note)
+    lines.append("burst_period %d" % case.settings.burst_period)
+    for key, value in case.scalars:
+        lines.append("%s %s" % (key, value))
+
+    comments = []
+    for line in per_end[0]:
+        if line.startswith("# cell ") or line.startswith("# the estimate"):
+            comments.append(line)
+            continue
+        if line.split(" ")[0] in RANGE_FACTS and line in common:
+            lines.extend(comments)
+            lines.append(line)
+        comments = []
+
+    # Codewords of every block, since any block can take a slot of its own
+    metrics, _ = engine.window_metrics(words, replica_words)
+    shares = {}
+    for cell, block, end in true_blocks(case.scenario):
+        result = engine.run_chain(words, replica_words, end, int(np.argmax(metrics[:, end])))
+        shares.setdefault(cell.cell_id, []).append(
+            (block.burst, agreement(result["llrs"], cell.codeword(block.burst))))
+    listed = [share for blocks in shares.values() for _, share in blocks
+              if min(other for _, other in blocks) >= LOWEST_AGREEMENT + AGREEMENT_MARGIN]
+    required = LLR_AGREEMENT
+    if listed and min(listed) < LLR_AGREEMENT + AGREEMENT_MARGIN:
+        required = np.floor(100 * (min(listed) - AGREEMENT_MARGIN)) / 100
+        lines.append("# blocks overlap other cells' blocks, so the agreement is lowered")
+    lines.append("llr_agreement %.2f" % required)
+    for cell in case.scenario.cells:
+        blocks = shares[cell.cell_id]
+        usable = min(share for _, share in blocks) >= LOWEST_AGREEMENT + AGREEMENT_MARGIN
+        for burst, share in blocks:
+            lines.append("# block of cell %d from frame %d: model agreement %.4f"
+                         % (cell.cell_id, cell.frame(burst), share))
+            if usable:
+                lines.append("codeword %d %d %s" % (cell.cell_id, cell.frame(burst),
+                                                    nr.bits_to_hex(cell.codeword(burst))))
+        if not usable:
+            lines.append("# a block of cell %d is below the least agreement, so no line"
+                         % cell.cell_id)
+    return lines
+
+
 def check_windows(case, outcome, words, replica_words):
     """The vectorized metrics against the array unit model, at every peak."""
     checked = {peak[0] for peak in outcome.peaks}
@@ -907,7 +1119,7 @@ def write_case_from_words(case, words, output):
     outcome = model_outcome(case, words, replica_words)
     if not case.restart:
         check_windows(case, outcome, words, replica_words)
-    if not timing_margin(case, words, replica_words, outcome):
+    if not case.chain_range and not timing_margin(case, words, replica_words, outcome):
         raise SystemExit("%s: admissions change within %d samples of the chain timeline"
                          % (case.name, TIMING_MARGIN))
     if case.confirm:
@@ -922,8 +1134,11 @@ def write_case_from_words(case, words, output):
         (folder / "setup_phase.txt").write_text(
             "\n".join(setup_lines(case, replica_words, True)) + "\n")
     saturated = engine.window_metrics(words, replica_words)[1] if case.record_windows else None
-    (folder / "expected.txt").write_text(
-        "\n".join(expected_lines(case, outcome, phase_outcome, note, saturated)) + "\n")
+    if case.chain_range:
+        lines = range_lines(case, words, replica_words, note)
+    else:
+        lines = expected_lines(case, outcome, phase_outcome, note, saturated)
+    (folder / "expected.txt").write_text("\n".join(lines) + "\n")
     (folder / "README.rst").write_text(readme_text(case))
     return outcome
 
