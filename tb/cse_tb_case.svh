@@ -516,6 +516,9 @@
   localparam int SCORE_PLAIN      = 0;
   localparam int SCORE_PHASE      = 1;
   localparam int SCORE_CORE_RESET = 2;
+  // A codeword need not be met when the chain's end decides which blocks
+  // are served.
+  localparam int SCORE_RULE       = 3;
 
   function automatic void score_case(input int first_report, input int first_slot, input int mode, input int weak_cell);
     int index;

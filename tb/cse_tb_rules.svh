@@ -330,6 +330,141 @@
   endtask
 
   // ==========================================================================
+  // Turns judged by rule
+  // ==========================================================================
+  // Where a burst's outcome depends on the chain's end within a few samples,
+  // a part judges the rule, not a list of cells. Every block of the case is
+  // either reported as a cell or dropped with reason 0, every drop report
+  // comes once, and no cell goes unserved in two bursts running.
+  // block_cell, block_burst and block_end list the blocks of the case.
+  function automatic int block_of(input int identity, input int end_index, input int block_cell[$], input int block_end[$]);
+    int block;
+    for (block = 0; block < block_end.size(); block++)
+      if ((identity < 0 || block_cell[block] == identity) && block_end[block] % 4096 == end_index)
+        return block;
+    return -1;
+  endfunction
+
+  task automatic check_turn_rule(input string name, input int block_cell[$], input int block_burst[$],
+                                 input int block_end[$]);
+    int          identity[$];
+    int          end_index[$];
+    int          slot[$];
+    int          served[$];
+    int          dropped[$];
+    int          sent;
+    int          block;
+    int          other;
+    int          report;
+    int          earlier;
+    int          late_drops;
+    logic [63:0] word;
+    logic [63:0] admitted;
+    load_case(name, "setup.txt");
+    watchdog_after(300.0 + 1.5 * stream_us(sample_words.size(), case_rate()));
+    start_engine();
+    run_stream_only(case_rate(), sent);
+
+    cell_reports(0, identity, end_index, slot);
+    note($sformatf("%s: cells served in order %s", name, cell_list_text(identity, end_index)));
+    for (block = 0; block < block_end.size(); block++) begin
+      served.push_back(0);
+      dropped.push_back(0);
+    end
+
+    // Cell reports against the blocks
+    for (report = 0; report < identity.size(); report++) begin
+      block = block_of(identity[report], end_index[report], block_cell, block_end);
+      check(block >= 0, $sformatf("%s: cell %0d reported with end %0d, which no block of the case has", name,
+                                  identity[report], end_index[report]));
+      if (block >= 0)
+        served[block] = served[block] + 1;
+    end
+
+    // Drop reports, each sent once
+    late_drops = 0;
+    for (report = 0; report < reports.size(); report++) begin
+      word = reports[report];
+      if (word[63:60] != 4'h3)
+        continue;
+      for (earlier = 0; earlier < report; earlier++)
+        if (reports[earlier][63:60] == 4'h3 && reports[earlier][59:44] == word[59:44])
+          check(1'b0, $sformatf("%s: drop report %h (end %0d, hypothesis %0d, reason %0d) sent twice, as reports %0d and %0d",
+                                name, word, word[59:48], word[47:44], word[27:26], earlier + 1, report + 1));
+      if (word[27:26] != 2'd0) begin
+        check(1'b0, $sformatf("%s: drop report %h with reason %0d", name, word, word[27:26]));
+        continue;
+      end
+      late_drops = late_drops + 1;
+      block = block_of(-1, int'(word[59:48]), block_cell, block_end);
+      check(block >= 0, $sformatf("%s: drop report of end %0d, which no block of the case has", name, word[59:48]));
+      if (block >= 0)
+        dropped[block] = dropped[block] + 1;
+    end
+
+    // Every block served or dropped, once
+    for (block = 0; block < block_end.size(); block++)
+      check(served[block] + dropped[block] == 1,
+            $sformatf("burst %0d: block of cell %0d ending on %0d has %0d cell reports and %0d drop reports of reason 0",
+                      block_burst[block] + 1, block_cell[block], block_end[block], served[block], dropped[block]));
+
+    // No cell unserved in two bursts running
+    for (block = 0; block < block_end.size(); block++)
+      for (other = 0; other < block_end.size(); other++)
+        if (block_cell[other] == block_cell[block] && block_burst[other] == block_burst[block] + 1 &&
+            served[block] == 0 && served[other] == 0)
+          check(1'b0, $sformatf("cell %0d served in neither burst %0d nor burst %0d (ends %0d and %0d)", block_cell[block],
+                                block_burst[block] + 1, block_burst[other] + 1, block_end[block], block_end[other]));
+
+    // Admissions and drops against the reports
+    ring_speed(1'b1);
+    read_register(REG_ADMIT_COUNT, admitted);
+    ring_speed(1'b0);
+    check(int'(admitted[15:0]) == identity.size() && int'(admitted[31:16]) == late_drops,
+          $sformatf("%s: ADMIT_COUNT 0x%h with %0d cell reports and %0d drop reports of reason 0", name, admitted,
+                    identity.size(), late_drops));
+
+    check_counters(sent, scalar_int("drops", 0), name);
+    score_case(0, 0, SCORE_RULE, -1);
+  endtask
+
+  // ==========================================================================
+  // Turns of blocks 651 to 661 samples apart
+  // ==========================================================================
+  // Cell 599's block (index 7) keeps the chain busy for about 916 samples,
+  // and cell 400's block ends 657, 652 and 659 samples after it, so 400's
+  // candidate is refused in a burst in which the chain ends late. 400's
+  // refused timing lies 656 samples after 599's next block, so 599 must
+  // yield to it there. Whether a burst serves one cell or both depends on
+  // the chain's end within a few samples, so the rule is judged.
+  task automatic check_yield_reach();
+    int block_cell[$];
+    int block_burst[$];
+    int block_end[$];
+    block_cell  = '{599, 599, 599, 400, 400, 400};
+    block_burst = '{0, 1, 2, 0, 1, 2};
+    block_end   = '{425, 2351, 4274, 1082, 3003, 4933};
+    check_turn_rule("yield_reach", block_cell, block_burst, block_end);
+  endtask
+
+  // ==========================================================================
+  // One drop report for a candidate that expires as a choice starts
+  // ==========================================================================
+  // Cell 599's chain becomes free in the quarter cycle in which cell 400's
+  // candidate, the only one waiting, passes its admission limit and leaves
+  // the queue. The choice that starts in that cycle finds no candidate, and
+  // 400's block must have exactly one drop report.
+  task automatic check_drop_once();
+    int block_cell[$];
+    int block_burst[$];
+    int block_end[$];
+    block_cell  = '{599, 400};
+    block_burst = '{0, 0};
+    block_end   = '{424, 1077};
+    check_turn_rule("drop_once", block_cell, block_burst, block_end);
+  endtask
+
+  // ==========================================================================
   // Slot decision of a fifth cell
   // ==========================================================================
   // Five cells fill the four slots in one burst, and cell 753 sends a second
@@ -848,5 +983,8 @@
     end_part();
     begin_part("short_reset");
     check_short_reset();
+    end_part();
+    begin_part("yield_reach");
+    check_yield_reach();
     end_part();
   endtask

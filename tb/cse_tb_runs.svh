@@ -973,7 +973,7 @@
     check(status == expected, $sformatf("%s answered %s, not %s", label, status_name(status), status_name(expected)));
   endtask
 
-  task automatic run_ring_forward();
+  task automatic check_ring_forward();
     int          index;
     logic [63:0] value;
     logic [63:0] readback;
@@ -986,7 +986,7 @@
     logic [15:0] rw_address[6];
     logic [63:0] rw_mask[6];
     logic [63:0] rw_reset[6];
-    watchdog_us = 600.0;
+    watchdog_after(600.0);
     start_engine();
 
     // Reset values
@@ -1116,6 +1116,15 @@
       write_register(REG_PEAK_HOLD, 64'd21);
     read_register(REG_PEAK_HOLD, value);
     check(value == 64'd21, $sformatf("PEAK_HOLD reads %0d after writes of 20 and 21", value));
+  endtask
+
+  task automatic run_ring_forward();
+    begin_part("ring_forward");
+    check_ring_forward();
+    end_part();
+    begin_part("drop_once");
+    check_drop_once();
+    end_part();
   endtask
 
   // ==========================================================================
