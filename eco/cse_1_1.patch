@@ -291,7 +291,7 @@ diff -ruN a/tb/cse_tb_ring.svh b/tb/cse_tb_ring.svh
 diff -ruN a/tb/cse_tb_runs.svh b/tb/cse_tb_runs.svh
 --- a/tb/cse_tb_runs.svh
 +++ b/tb/cse_tb_runs.svh
-@@ -1183,3 +1183,168 @@
+@@ -1192,3 +1192,168 @@
      check(value == 64'd0, $sformatf("SAMPLE_COUNT %0d after a core reset in test mode", value));
      check_identity();
    endtask
