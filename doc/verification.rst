@@ -111,7 +111,7 @@ Every line of a case's expected.txt is judged as this table gives. All reports a
    reset_at, restart          the core reset point and the line sent as sample 0 after it
    =========================  ========================================================================
 
-After every stream SAMPLE_COUNT must equal the samples sent less DROP_COUNT, and STATUS.overrun must be set exactly when DROP_COUNT is not zero.
+After every stream SAMPLE_COUNT must equal the samples sent less DROP_COUNT, and STATUS.overrun must be set exactly when DROP_COUNT is not zero. In parts yield_reach and drop_once a codeword need not be met by a slot, because the chain's end decides which blocks are served (section 10).
 
 2 Runs
 ======
@@ -151,10 +151,14 @@ The runs are these. Each starts with both resets low from time zero, waits for t
                                                     second burst) and moving_ends (599 and 400
                                                     34 samples apart, both moving by a sample
                                                     between bursts, served 599, 400, 599, 400)
-   test=ring_forward                none            register reset values and fields, every     S3, R9
-                                                    status of the command table, FRAME_PHASE,
-                                                    memory windows, a read with frames for
-                                                    other nodes right behind it (2.6)
+   test=ring_forward                drop_once       parts ring_forward (register reset values   S3, R9,
+                                                    and fields, every status of the command     interface 4
+                                                    table, FRAME_PHASE, memory windows, a read
+                                                    with frames for other nodes right behind
+                                                    it, 2.6) and drop_once (599's chain free
+                                                    in the quarter cycle in which 400's
+                                                    candidate, 653 samples later, expires, and
+                                                    one drop report for it)
    test=test_mode                   none            register access on clk_scan alone, and      modes
                                                     both resets straight from their ports
                                                     (2.7)
@@ -171,15 +175,20 @@ The runs are these. Each starts with both resets low from time zero, waits for t
                                                     400, 599, 400) and stronger_later (400
                                                     and the stronger 599 5 samples later,
                                                     served 599, 400)
-   test=ring_access                 none            parts replica_read (replica reads at        interface 3,
-                                                    128-cycle and 4-cycle spacing served        6.2, 8
+   test=ring_access                 yield_reach     parts replica_read (replica reads at        interface 3,
+                                                    128-cycle and 4-cycle spacing served        6.2, 7.3, 8
                                                     within one sweep and the ring round trip,
-                                                    then STATUS) and short_reset (a write cut
-                                                    by core resets of 4 to 11 cycles, 0 to 11
+                                                    then STATUS), short_reset (a write cut by
+                                                    core resets of 4 to 11 cycles, 0 to 11
                                                     cycles after byte 12, is never performed)
+                                                    and yield_reach (400 657, 652 and 659
+                                                    samples after 599, whose chain is free 916
+                                                    or 917 samples after its block, and
+                                                    neither cell unserved in two bursts
+                                                    running)
    ===============================  ==============  ==========================================  ===============
 
-Runs admission, fairness, scheduling, admission_order and ring_access are made of parts, one for each rule, which follow one another in the order given. Every part after the first asserts both resets again, clears the reports and slots taken so far and loads its own case, so it starts as a run does from time zero. A part that fails prints BENCH FAIL with its name and its first failed check, and the later parts still run.
+Runs admission, fairness, scheduling, admission_order, ring_access and ring_forward are made of parts, one for each rule, which follow one another in the order given. Every part after the first asserts both resets again, clears the reports and slots taken so far and loads its own case, so it starts as a run does from time zero. A part that fails prints BENCH FAIL with its name and its first failed check, and the later parts still run.
 
 The model is bit-accurate, so every run with a case also compares each report word and each LLR slot with the model's, as section 1.3 gives. The agreement and offset checks stay in, because they say what a failure means.
 
@@ -738,3 +747,100 @@ The results come from the complete sign-off run s19 of release 1.4 (``make signo
 * Part earlier_cell passes with the fault turn_yield, because the pair alternates by the service record alone, and neither new part catches the fault admission_wait.
 * The overlapping blocks lower the LLR agreement that the new parts require (0.85 in earlier_cell), and cell 599's slots get no codeword line.
 * Run fairness now holds 1,218 us of simulated time, 32 us under the 1,250 us of the longest runs whose gate simulation has ended on the final netlist.
+
+10 Chain End and Empty Choice
+=============================
+
+The scheduler of commit fd95748 mends two faults of release 1.4 (Cell Search Engine Interface, sections 4 and 7.3). It takes the chain as free at most 925 samples after the admitted end sample, where release 1.4 took 900, so a candidate yields to a listed timing up to 675 samples after it, not 650. A choice whose scan finds no candidate now ends without acting, where release 1.4 acted on the entry of the choice before. Each mend has a bench part.
+
+10.1 Tests
+----------
+
+The table gives the part of each mended rule.
+
+.. table:: Tests of the chain end and the empty choice
+
+   ==========================  ==========================  ==================================================
+   Rule                        Bench part                  Case
+   ==========================  ==========================  ==================================================
+   overlapping cells 651 to    ring_access: yield_reach    599 and 400 657, 652 and 659 samples apart in three
+   661 samples apart served                                bursts, 599's chain free 916 or 917 samples after
+   in turn                                                 its end sample
+   one drop report for each    ring_forward: drop_once     599's chain free in the quarter cycle in which
+   candidate                                               400's candidate, 653 samples later, expires
+   ==========================  ==========================  ==================================================
+
+The chain's end was read on the RTL of release 1.4 from a scratch copy of the testbench, outside the repository, that printed the scheduler's chain state. With cell 599's block 653 samples before cell 400's in bursts of 1,920 samples, the chain was free the number of samples after 599's end sample that the table gives. The first burst's search reads the whole cell list for a new cell, and the second finds 599's entry at once.
+
+.. table:: Chain end after the end sample by block index of cell 599
+
+   ===========  ===========  ============
+   Block index  First burst  Second burst
+   ===========  ===========  ============
+   0            902          901
+   1            904          903
+   2            906          905
+   3            908          907
+   4            910          910
+   5            913          912
+   6            915          914
+   7            917          916
+   ===========  ===========  ============
+
+Part yield_reach streams cells 599 (N_ID2 2, 0 dB, block index 7) and 400 (N_ID2 1, -2.5 dB) for three bursts of 1,925 samples. 599's blocks end on samples 425, 2,351 and 4,274 and 400's 657, 652 and 659 samples later, so both move between bursts. 400's candidate of the first two bursts passes its admission limit while 599's chain runs, and its timing refused in the first burst lies 656 samples after 599's block of the second burst. Whether a burst serves one cell or both depends on the chain's end within a few samples, so the part judges the rule. Every cell report and drop report must belong to a block of the case, every block must have one of them and no more, no drop report may come twice, neither cell may go unserved in two bursts running, and ADMIT_COUNT must equal the cell reports and the drop reports of reason 0. Of the model's facts it keeps those that hold for every chain end from 901 to 918 samples: 599's cell report of the first burst, the first measurement of each cell and an agreement of 0.93 with the codeword of each block.
+
+Part drop_once streams one burst in which 599's block (index 4) ends on sample 424 and 400's on sample 1,077. 599 is written in cell list entry 0 before the stream, so the search ends at that entry and the chain is free in the quarter cycle in which 400's candidate, the only one waiting, expires with sample 1,334. The scheduler starts a choice in that cycle. The part makes the checks of yield_reach, so 400's block must have exactly one drop report of reason 0. The distance, the block index and the entry were found by simulating release 1.4. With 599 in entries 1, 2 or 3 the chain was free 4, 8 or 12 core cycles after the expiry, and no drop report came twice.
+
+10.2 Checks Seen to Fail
+------------------------
+
+On 2026-12-25 the testbench of commit 46009c7 was built with rtl/cse_scheduler.v of commit acf1ed3 (release 1.4), for revision 1 and, with the patch of commit 092f05b, for revision 2. Both revisions gave the same lines. Run ring_access failed part yield_reach with 3 errors:
+
+.. code-block:: text
+
+   ERROR cell 400 served in neither burst 1 nor burst 2 (ends 1082 and 3003)
+   ERROR cell 400 served in neither burst 2 nor burst 3 (ends 3003 and 4933)
+   ERROR no measurement report of entry 1 beam 0
+
+Run ring_forward failed part drop_once with 2 errors:
+
+.. code-block:: text
+
+   ERROR drop_once: drop report 3435707e50000000 (end 1077, hypothesis 7, reason 0) sent twice, as reports 3 and 4
+   ERROR burst 1: block of cell 400 ending on 1077 has 0 cell reports and 2 drop reports of reason 0
+
+The two drop reports left the port 35 ns (about 40 core cycles) apart. On release 1.4 part drop_once also failed with seeds 2 and 3, and, placed first in its run, with seeds 1 to 5. The other parts of both runs passed.
+
+10.3 Results
+------------
+
+The runs were made on 2026-12-25 with ``tests/bench/run_bench.sh`` on commit 46009c7 (revision 1, four runs side by side) and with the same simulator options on the sources of make rev2 of commit 092f05b (revision 2, runs ring_forward, ring_access and drop_clear together, then the other nine together). The results are given below.
+
+.. table:: Results of the chain end and the empty choice
+
+   ==============================  ===============================================  ===========
+   Check                           Result                                           Revision
+   ==============================  ===============================================  ===========
+   bench on the mended RTL         11 of 11 runs pass                               1
+   bench on the mended RTL         12 of 12 runs pass                               2
+   run ring_access                 954 us simulated, 15.6 s wall time. Parts        1 and 2
+                                   replica_read 50 us, short_reset 134 us and
+                                   yield_reach 771 us
+   run ring_forward                295 us simulated, 4.3 s wall time. Parts         1 and 2
+                                   ring_forward 27 us and drop_once 268 us
+   make cases                      all fifteen cases written again, the thirteen    1
+                                   earlier ones unchanged
+   model tests                     211 passed                                       1
+   ==============================  ===============================================  ===========
+
+On the mended RTL part yield_reach served 599, 400 and 599, and dropped 400's blocks of the first and third bursts as late. Part drop_once served 599 and sent one drop report for 400.
+
+10.4 Limits
+-----------
+
+* Part drop_once catches the repeated drop only while 599's chain is free in the very quarter cycle in which 400's candidate expires. The ports cannot show that this cycle was met, so a change of the chain's timing by one quarter cycle would let a faulty scheduler pass the part. A correct scheduler passes it whatever the timing.
+* ADMIT_COUNT does not show the repeated drop alone, because release 1.4 also counted it twice. The repeated drop report fails the part.
+* In part yield_reach 400's block of the third burst is 257 samples old when 599's chain is free, so whether it is served is decided within one sample. The part then requires only the rule.
+* Neither part compares report words or LLR slots with the model bit for bit. The model's own chain timeline (900 samples) lies outside the range of 901 to 918 samples that these cases use, and the generator runs the model at every end of that range instead.
+* Gate simulation of the two changed runs, coverage, mutants, the unit tests and the sign-off command were not run. No planted fault of the sign-off configuration undoes either mend.
+* Run ring_access now holds 954 us of simulated time, under the 1,250 us of the longest runs whose gate simulation has ended on the final netlist.
