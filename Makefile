@@ -157,10 +157,10 @@ $(REVISION_APPLIED): $(REVISION_DIR)/.inputs
 # make eco ECO=FILE runs a change file into $(FLOW_DIR)/eco/NAME, where NAME
 # is the file's name without .eco. A change starts from the final database,
 # or from the layout of an earlier change where ECO_START_NAME names it.
-# Release 1.4 is the final database after eco/release_1_4.eco, which ends
-# the route with timing repairs. The change files of releases 1.0 to 1.3
+# Release 1.5 is the final database after eco/release_1_5.eco, which ends
+# the route with timing repairs. The change files of releases 1.0 to 1.4
 # ran on earlier layouts and are not part of this build.
-RELEASE_ECO = eco/release_1_4.eco
+RELEASE_ECO = eco/release_1_5.eco
 ECO        ?= $(RELEASE_ECO)
 ECO_SCRIPT  = flow/eco.tcl
 SUMMARY_eco = /^ECO /,/^  worst hold slack/p;/^  no change/p
@@ -260,7 +260,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
 ci-early: $(FLOW_DIR)/3_2_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG_1_4) --early $(FLOW_DIR)/3_2_detail_place.def --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG_1_5) --early $(FLOW_DIR)/3_2_detail_place.def --out $(CI_DIR)/early
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -284,14 +284,14 @@ test-units:
 # sign-off of its function as far as the bench, and the bench's drop_clear
 # run on the revision 1 RTL, which must see the behaviour of 1.0. Coverage
 # and mutants of revision 2 run in make signoff.
-SIGNOFF_CONFIG_1_4 = signoff/cse_1_4.toml
+SIGNOFF_CONFIG_1_5 = signoff/cse_1_5.toml
 UNIT_TESTS_1_1     = $(UNIT_TESTS) ingress
 
 .PHONY: ci-revision-2 test-model-1-1 test-units-1-1 bench-drop-clear-1-0
 
 ci-revision-2:
 	@$(MAKE) --no-print-directory -j 1 test-model-1-1 test-units-1-1 bench-drop-clear-1-0
-	signoff run $(SIGNOFF_CONFIG_1_4) --only lock,design,bench -j 4 --out $(CI_DIR)/function_1_4
+	signoff run $(SIGNOFF_CONFIG_1_5) --only lock,design,bench -j 4 --out $(CI_DIR)/function_1_5
 
 test-model-1-1: $(REVISION_APPLIED)
 	cd $(REVISION_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -335,7 +335,7 @@ ci-flow: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_2_detail_place.odb
 	  --frozen-pins flow/frozen_pins.tcl
 
 early: $(FLOW_DIR)/3_2_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG_1_4) --early $(FLOW_DIR)/3_2_detail_place.def
+	signoff run $(SIGNOFF_CONFIG_1_5) --early $(FLOW_DIR)/3_2_detail_place.def
 
 check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_5_pdn.def \
@@ -595,12 +595,12 @@ handoff-commit: handoff
 # ============================================================================
 # The route and the hand-off views come first, because the command compares
 # the committed views with the ones just built. The command then signs off
-# release 1.4 (signoff/cse_1_4.toml) beside the test of the stand-alone
+# release 1.5 (signoff/cse_1_5.toml) beside the test of the stand-alone
 # constraints and the own checks of the delivered layout. Every step runs
 # even after an earlier one fails, so that one run lists all misses, except
 # those after a failed layout flow. The configuration names its files under
 # build/, so BUILD must stay at its default here.
-SIGNOFF_CONFIGS = signoff/cse_1_4.toml
+SIGNOFF_CONFIGS = signoff/cse_1_5.toml
 SIGNOFF_JOBS    = 12
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LOG     = $(BUILD)/signoff_run.log

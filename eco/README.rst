@@ -14,9 +14,13 @@ file of commands. ``make eco ECO=FILE`` runs it with ``flow/eco.tcl`` on
 A change can start from the layout of an earlier change instead, which the
 Makefile names in ``ECO_START_NAME`` (a stage path below ``build/flow``).
 
-Release 1.4 is the final database after ``release_1_4.eco``. That file
+Release 1.5 is the final database after ``release_1_5.eco``. That file
 holds only the timing repairs, which change nothing when the extracted
 timing meets every check, and ``make route`` ends with its GDS.
+
+Release 1.4 was its own layout's final database after ``release_1_4.eco``,
+which holds the same timing repairs. The file is not part of the build. It
+runs at commit acf1ed3, where ``make route`` builds release 1.4.
 
 Release 1.3 was its own layout's final database after ``release_1_3.eco``,
 which holds the same timing repairs. The file is not part of the build. It
