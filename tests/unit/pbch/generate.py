@@ -34,6 +34,13 @@ BLOCKS = [
     dict(cell=17, frame=4, index=1, snr=25, slot=2, first=0, correct=1, known=1, reference=0),
     dict(cell=1007, frame=9, index=6, snr=6, slot=3, first=1, correct=0, known=1, reference=9),
     dict(cell=1007, frame=11, index=2, snr=40, slot=3, first=0, correct=1, known=1, reference=9),
+    dict(cell=300, frame=0, index=4, snr=20, slot=0, first=1, correct=0, known=1, reference=0),
+    dict(cell=300, frame=0, index=7, snr=20, slot=0, first=0, correct=0, known=1, reference=0),
+    dict(cell=300, frame=0, index=0, snr=20, slot=0, first=0, correct=0, known=1, reference=0),
+    dict(cell=300, frame=0, index=6, snr=20, slot=0, first=0, correct=0, known=1, reference=0),
+    dict(cell=300, frame=0, index=2, snr=20, slot=0, first=0, correct=0, known=1, reference=0),
+    dict(cell=300, frame=0, index=5, snr=20, slot=0, first=0, correct=0, known=1, reference=0),
+    dict(cell=300, frame=2, index=7, snr=20, slot=0, first=0, correct=1, known=1, reference=0),
 ]
 
 # Operations: block n, a block abandoned after symbol 1, the send of a slot,
@@ -43,6 +50,8 @@ OPERATIONS = [
     ("block", 3), ("block", 4), ("send", 1),
     ("block", 5), ("block", 6), ("block", 7), ("block", 8), ("send", 2), ("send", 3),
     ("store", 0), ("block", 0), ("reset", 5), ("block", 7), ("send", 3),
+    ("block", 9), ("block", 10), ("block", 11), ("block", 12), ("block", 13), ("block", 14), ("block", 15),
+    ("send", 0),
 ]
 
 AMPLITUDE = 2500.0

@@ -55,6 +55,45 @@ def simulate(binary):
 
 
 # -----------------------------------------------------------------------------
+# Latencies
+# -----------------------------------------------------------------------------
+# The chain's end at 7.68 Msps, and so the scheduler's yield bound, takes
+# these as the worst cases (Chain Unit Specification, section 5.3)
+SYMBOL_ONE_LIMIT = 11022
+COMBINE_LIMIT = 3185
+
+
+def latencies(lines):
+    """Symbol 1 step and combine_valid to pbch_done of each block, by i_SSB."""
+    steps = {}
+    combines = {}
+    ready = None
+    step = None
+    block_index = None
+    combine_time = None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[:3] == ["TIME", "symbol_ready", "1"]:
+            ready = int(words[3])
+            step = None
+        elif words[:3] == ["TIME", "symbol_ready", "2"]:
+            ready = None
+        elif words[:2] == ["TIME", "pbch_symbol_done"] and ready is not None and step is None:
+            step = int(words[2]) - ready
+        elif words[0] == "BLOCK":
+            block_index = int(words[2])
+            steps.setdefault(block_index, []).append(step)
+        elif words[:2] == ["TIME", "combine_valid"]:
+            combine_time = int(words[2])
+        elif words[:2] == ["TIME", "pbch_done"]:
+            combines.setdefault(block_index, []).append(int(words[2]) - combine_time)
+            ready = None
+    return steps, combines
+
+
+# -----------------------------------------------------------------------------
 # Unit with the LLR port
 # -----------------------------------------------------------------------------
 def unit_test():
@@ -94,6 +133,18 @@ def unit_test():
 
     edges = [int(line.split()[1]) for line in lines if line.startswith("QUARTER_EDGES_BLOCK_VALID")]
     check("block_valid lasts one quarter period", edges == [len(wanted)], edges)
+
+    steps, combines = latencies(lines)
+    for index in sorted(steps):
+        print("      i_SSB %d: symbol 1 step %s, combine_valid to pbch_done %s half cycles"
+              % (index, sorted(set(steps[index])), sorted(set(combines.get(index, [])))))
+    all_steps = [t for times in steps.values() for t in times]
+    all_combines = [t for times in combines.values() for t in times]
+    check("every i_SSB 0 to 7 timed", sorted(steps) == list(range(8)), sorted(steps))
+    check("symbol 1 step at most %d half cycles (%d to %d)" % (SYMBOL_ONE_LIMIT, min(all_steps), max(all_steps)),
+          max(all_steps) <= SYMBOL_ONE_LIMIT)
+    check("combine_valid to pbch_done at most %d half cycles (%d to %d)"
+          % (COMBINE_LIMIT, min(all_combines), max(all_combines)), max(all_combines) <= COMBINE_LIMIT)
 
     for item in expected["sign_checks"]:
         check("corrected block %d agrees with the codeword of frame %d (frames %s)"
