@@ -278,9 +278,11 @@ Two cells of one primary sequence whose blocks end within PEAK_HOLD samples of e
 7.3 Admission
 -------------
 
-Candidates wait in a queue of eight. The chain takes one candidate at a time. When it is free, the scheduler admits the waiting candidate whose timing was served longest ago, and among equals the one with the largest metric. Two candidates have the same timing when their primary sequences are equal and their end indices modulo BURST_PERIOD lie within 8 samples of each other. A candidate is admitted only while at most 256 samples have been written after its end sample, and one that waits longer is dropped with reason 0. While the chain is free, a candidate that enters the queue waits for the candidates of other primary sequences that are in their peak holds at that moment, until they leave their holds, so that candidates of blocks that overlap are chosen together. A hold ends when PEAK_HOLD + 5 samples have been written after the held candidate's end sample, or earlier when a later peak of its sequence displaces it, and every admission ends the wait. No candidate waits once a waiting candidate has 224 samples written after its end sample. Two candidates of different primary sequences whose end samples are d samples apart are therefore chosen together when d is 0, or when d is at most PEAK_HOLD + 4 and at most 219 - PEAK_HOLD (12 at PEAK_HOLD 8). A candidate that enters the queue while the chain is busy and is then dropped with reason 0 is kept in a turn list of four timings until its timing is admitted or until the second burst end after the drop. The list is not used while BURST_PERIOD is 0. The chain ends at most 900 samples after the end sample of the candidate that it takes, so it refuses every candidate that ends less than 644 samples after that one. In a later choice, a candidate yields when a listed timing of another candidate ends at most 650 samples after it, modulo BURST_PERIOD, and was served longer ago than the candidate's own timing. The 650 samples cover the 644 and the 7 samples by which a timing can move between bursts. A candidate that yields is not admitted, takes part in no later choice, and is dropped with reason 0 once its age passes 256. A candidate that arrives to a full queue is dropped with reason 2, unless its metric is larger than the smallest in the queue, which is then dropped in its place.
+Candidates wait in a queue of eight. The chain takes one candidate at a time. When it is free, the scheduler admits the waiting candidate whose timing was served longest ago, and among equals the one with the largest metric. Two candidates have the same timing when their primary sequences are equal and their end indices modulo BURST_PERIOD lie within 8 samples of each other. A candidate is admitted only while at most 256 samples have been written after its end sample, and one that waits longer is dropped with reason 0. While the chain is free, a candidate that enters the queue waits for the candidates of other primary sequences that are in their peak holds at that moment, until they leave their holds, so that candidates of blocks that overlap are chosen together. A hold ends when PEAK_HOLD + 5 samples have been written after the held candidate's end sample, or earlier when a later peak of its sequence displaces it, and every admission ends the wait. No candidate waits once a waiting candidate has 224 samples written after its end sample. Two candidates of different primary sequences whose end samples are d samples apart are therefore chosen together when d is 0, or when d is at most PEAK_HOLD + 4 and at most 219 - PEAK_HOLD (12 at PEAK_HOLD 8). A candidate that enters the queue while the chain is busy and is then dropped with reason 0 is kept in a turn list of four timings until its timing is admitted or until the second burst end after the drop. The list is not used while BURST_PERIOD is 0. At 7.68 Msps the chain is free for the next choice at most 925 samples after the end sample of the candidate that it takes, so it can refuse a candidate that ends less than 669 samples after that one. In a later choice, a candidate yields when a listed timing of another candidate ends at most 675 samples after it, modulo BURST_PERIOD, and was served longer ago than the candidate's own timing. The 675 samples cover the 668 and the 7 samples by which a timing can move between bursts. A candidate that yields is not admitted, takes part in no later choice, and is dropped with reason 0 once its age passes 256. A candidate that arrives to a full queue is dropped with reason 2, unless its metric is larger than the smallest in the queue, which is then dropped in its place.
 
-Two cells whose blocks overlap in every burst are therefore served in turn, one in each burst, when their primary sequences differ. For example, cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart are served in alternate bursts, the stronger first. When the blocks end farther apart than a wait can bridge, the cell whose block ends first is served first. A candidate never yields to a listed timing that ends more than 650 samples after it, so a cell whose chain refuses no other block is served in every burst.
+Two cells whose blocks overlap in every burst are therefore served in turn, one in each burst, when their primary sequences differ. For example, cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart are served in alternate bursts, the stronger first. When the blocks end farther apart than a wait can bridge, the cell whose block ends first is served first. A candidate never yields to a listed timing that ends more than 675 samples after it, so a cell whose chain refuses no other block is served in every burst, for example a cell whose block ends 700 samples before an overlapping pair.
+
+The turn rule holds for input at 7.68 Msps or slower, while the LLR port and the report port keep up with the chain (Chain Unit Specification, section 5.3). The chain's steps after symbol 2 take a fixed number of core cycles, so faster input makes it longer in samples. At one sample every 128 core cycles it is free up to 979 samples after the end sample, and 952 to 968 were measured. Two overlapping cells whose blocks end 676 to about 722 samples apart are then not served in turn: the cell whose block ends later is dropped with reason 0 in every burst.
 
 7.4 Cell List and Combining
 ---------------------------

@@ -101,11 +101,13 @@ An admitted candidate goes through the chain at once: partial correlations (arra
    Event                                   Sample           Source
    ======================================  ===============  =======================================
    cell_valid (secondary result)           c + 662          Chain unit specification, section 5
-   symbol 3 transformed                    c + 855          Chain unit specification, section 5
-   block_valid and chain end               c + 900          Broadcast Channel unit specification,
-                                                            section 8 (at most about 3,300 half
-                                                            cycles, 45 samples)
+   block_valid                             c + 870          Chain unit specification, section 5
+                                                            (at most c + 876.3)
+   chain end                               c + 900          Chain unit specification, section 5
+                                                            (at most c + 924.5)
    ======================================  ===============  =======================================
+
+Every case is generated so that its admissions stay the same with the chain ending 50 samples earlier or later, which covers the chain's true end at 7.68 Msps. The scheduler model's yield bound takes the latest end, c + 925, as the hardware does.
 
 Combining follows the scheduler's commands and pbch.py's slots. A slot is sent, and freed, in the sample period in which the scheduler starts it, because the LLR port's time does not change any report. The model assumes that no sample is dropped, which holds at 7.68 Msps.
 

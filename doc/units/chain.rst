@@ -321,12 +321,34 @@ The timeline counts in sample periods of 73.24 half cycles, from the write of th
 
 A candidate is admitted at the latest when sample c + 256 is written. Its symbol 0 load then starts by c + 262.2 and ends by c + 266.0. Symbol 0 is overwritten when sample c + 769 is written, so the margin is 503 sample periods.
 
-Symbol 0's transform and channel store end by c + 298.2, long before symbol 2 is written at c + 548. Symbol 2's load therefore starts when sample c + 548 is written, whenever the candidate was admitted. Its load, transform and detector reading take 35.8 periods and the search 77.5 more, so sss_done comes by c + 661.3, and symbol 1's load ends by c + 665.1. Symbol 1 is overwritten when sample c + 1,043 is written, so the margin is 378 sample periods. The chain waits for the broadcast-channel unit's pbch_symbol_done of symbol 2 as well, so this margin holds while that unit takes at most 455 sample periods (33,300 half cycles) from symbol_ready of symbol 2. Symbol 2 (overwritten at c + 1,317) and symbol 3 (at c + 1,591) are read right after their last sample is written.
+Symbol 0's transform and channel store end by c + 298.2, long before symbol 2 is written at c + 548. Symbol 2's load therefore starts when sample c + 548 is written, whenever the candidate was admitted. Its load, transform and detector reading take 35.8 periods and the search 77.5 more, so sss_done comes by c + 661.3, and symbol 1's load ends by c + 665.1. Symbol 1 is overwritten when sample c + 1,043 is written, so the margin is 378 sample periods. The chain waits for the broadcast-channel unit's pbch_symbol_done of symbol 2 as well, so this margin holds while that unit takes at most 455 sample periods (33,300 half cycles) from symbol_ready of symbol 2. Symbol 2 is read right after its last sample is written and is overwritten at c + 1,317. Symbol 3 is read by c + 844.0 (section 5.3) and is overwritten at c + 1,591.
 
 5.3 Throughput
 --------------
 
-Symbol 3 is written at c + 822. Its load starts then if the broadcast-channel unit has finished symbol 1 within 128 sample periods (9,400 half cycles) of its symbol_ready, and its transform ends at c + 854.4. With P the broadcast-channel unit's time from symbol_ready of symbol 3 to pbch_done, the chain ends at c + 854.4 + P, whatever the admission time. The next block of a burst ends its primary symbol 1,096 samples or more after c and can be admitted until 256 samples after that, so every block position of a burst is served while P is at most 497 sample periods (36,400 half cycles). The chain therefore takes one candidate per block position, up to the number of blocks in the burst. A second candidate at the same position waits until the chain is free and is dropped by the scheduler once its admission limit has passed.
+Symbol 3 is written at c + 822, but its load waits for the broadcast-channel unit's symbol 1 step. Symbol 1 is handed over by c + 693.5, after sss_done and its own load and transform (2,361 half cycles). The step then takes 10,266 + 108 i_SSB half cycles, at most 11,022 (Broadcast-Channel Unit Specification, section 8), so the symbol 3 load starts by c + 844.0 and its transform ends by c + 876.2. The wait for sample c + 822 is the later one only below 7.11 Msps.
+
+The table gives the steps after symbol_ready of symbol 3 and their worst cases. The scheduler's answer is that of the Control Unit Specification, section 2.7, with a lookup of 96 record words running when block_valid comes and one ring access before the search and one before the update.
+
+.. table:: Chain end after symbol 3
+
+   ==========================================  ===========  ===============================================
+   Step                                        Half cycles  Note
+   ==========================================  ===========  ===============================================
+   symbol_ready to block_valid                 3            next quarter edge
+   block_valid to combine_valid                314          lookup, ring accesses, cell list search, update
+   combine_valid to pbch_done                  3,187        2,555 + 54 i_SSB, plus 252 with combine_correct
+   pbch_done to chain_done                     3            next quarter edge
+   chain_done to the scheduler's idle state    4            cell and measurement reports already sent
+   idle state to the next age comparison       20           eight entries and the turn list
+   total P                                     3,531        48.2 sample periods at 7.68 Msps
+   ==========================================  ===========  ===============================================
+
+At 7.68 Msps the chain is therefore free, and the next choice compares the waiting candidates' ages, by c + 924.5, whatever the admission time. Every step after the write of c + 548 takes a fixed number of core cycles, 27,572 half cycles in all, so the end in sample periods grows with the input rate. At one sample every 128 core cycles (64 half cycles) it is c + 978.8. A copy of the top-level testbench with a monitor of the scheduler measured the next age comparison at c + 901 to 915 at 7.68 Msps and at c + 952 to 968 at one sample every 128 core cycles, over every admission of its runs but those of run workload, which holds report_ready low.
+
+The end holds while no block waits for a free LLR slot, no combine waits behind a send of its slot, and the report port takes the cell and measurement reports before pbch_done, which needs report_ready high in about three core cycles of the 5,100 after combine_valid. Each of these waits adds its length to the end. A block that waited for a slot in the bench added 286 half cycles, and with llr_ready or report_ready held low the wait has no bound.
+
+The next block of a burst ends its primary symbol 1,096 samples or more after c and can be admitted until 256 samples after that, so every block position of a burst is served while P is at most 475 sample periods (34,800 half cycles). The chain therefore takes one candidate per block position, up to the number of blocks in the burst. A second candidate at the same position waits until the chain is free and is dropped by the scheduler once its admission limit has passed.
 
 5.4 Safety Net
 --------------

@@ -276,20 +276,21 @@ A store access during the clear or during block processing is not expected by th
 
 The passes over the transform and the symbol 2 store run in slots of eight half cycles. A slot issues one read in its first cycle (phase 0), and the bin is taken at the end of phase 2 from the transform or of phase 1 from the memory. The next slot processes it: the channel values are registered at the slot boundary, phase 0 forms the interpolation or the second difference, phases 1 to 4 each hold two 12 x 12 multiplications with the accumulation one phase later, the LLR gain multiplication of z_I is in phase 4 and that of z_Q in phase 6, each finished (rounding, shift, saturation, descrambling) in the next phase. The LLR pair is packed in phase 0 of the following slot, and a full word is written in its phase 4. Every register-to-register path therefore holds one multiplication or one addition. The combining runs in word slots of four half cycles: block word read, slot word read, write of the previous word's result, and a cycle left for the output.
 
-The unit test (tests/unit/pbch, run.py) measured these times, in half cycles, over its eleven blocks and five sends.
+The unit test (tests/unit/pbch, run.py) measured these times, in half cycles, over its eighteen blocks, which take every i_SSB from 0 to 7, and six sends. The test checks the two times that the chain's end depends on against their worst cases.
 
 .. table:: Measured latencies
 
-   =============================================  ================
+   =============================================  ====================================================
    Interval                                       Half cycles
-   =============================================  ================
+   =============================================  ====================================================
    symbol_ready (2) to pbch_symbol_done           1,577
-   symbol_ready (1) to pbch_symbol_done           10,266 - 11,022
-   combine_valid to pbch_done                     2,555 - 2,969
+   symbol_ready (1) to pbch_symbol_done           10,266 + 108 i_SSB, 10,266 - 11,022
+   combine_valid to pbch_done                     2,555 + 54 i_SSB, plus 252 with combine_correct,
+                                                  2,555 - 3,185
    send_valid to send_done (pins ready 75%)       276
-   =============================================  ================
+   =============================================  ====================================================
 
-The symbol 1 step is dominated by the eight decision passes (84 slots and a Gold start of 100 half cycles each) and by the Gold starts of the descrambling sequence (up to 500 half cycles for i_SSB = 7). From symbol_ready with symbol 3 to pbch_done the unit takes at most about 3,000 half cycles plus the scheduler's time to answer block_valid, against the 36,400 half cycles that keep one candidate per block position (chain specification, section 5.3). Symbol 3 is written about 400 sample periods (29,000 half cycles) after symbol 1 has been read, so the symbol 1 step has a margin of more than 2.5 times.
+The symbol 1 step is dominated by the eight decision passes (84 slots and a Gold start of 100 half cycles each) and by the Gold starts of the descrambling sequence, which skip 1,600 + 864 i_SSB positions (360 more for symbol 2) at 16 positions per half cycle. Nothing in the passes depends on the data. Combining takes 54 half cycles more for each unit of i_SSB as well, and the difference encoder adds 252 when combine_correct is set. The symbol 1 step ends by c + 844.0 at 7.68 Msps, later than the write of symbol 3 at c + 822, so the chain's symbol 3 load waits for it. From symbol_ready with symbol 3 to pbch_done the unit takes at most 3,190 half cycles plus the scheduler's time to answer block_valid (Chain Unit Specification, section 5.3).
 
 9 Reset
 =======

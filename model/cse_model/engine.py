@@ -19,9 +19,9 @@ FIRST_WINDOW = array.TAPS - 1
 SECONDARY_DONE = 662
 SYMBOL3_DONE = 870
 
-# Time from block_valid to the chain's end. The chain really ends 901 to
-# 918 samples after c, and every case is generated to give the same
-# admissions with the chain ending 50 samples earlier or later than here.
+# Time from block_valid to the chain's end. The chain really ends by
+# c + 924.5, and every case is generated to give the same admissions with
+# the chain ending 50 samples earlier or later than here.
 PBCH_TAIL = 30
 
 
