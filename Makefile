@@ -418,8 +418,8 @@ FINAL_SESSION     = FLOW_DIR=$(patsubst %/,%,$(dir $(FINAL_STAGE))) HANDOFF_STAG
 
 # The layout of the views, as the run table names it. The constraints and
 # the crossing report name it, so both values are renewed with each layout.
-LAYOUT_RUN        ?= route 8
-LAYOUT_COMMIT     ?= be973bd
+LAYOUT_RUN        ?= route 9
+LAYOUT_COMMIT     ?= 7571cf6
 layout_commit      = $(shell git rev-parse --short=7 --verify -q '$(LAYOUT_COMMIT)^{commit}' 2>/dev/null)
 layout_check       = [ -n '$(layout_commit)' ] || { echo "FAIL handoff: LAYOUT_COMMIT $(LAYOUT_COMMIT) is not a commit of this repository"; exit 2; }
 

@@ -71,7 +71,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # lies nearest the mean of its clock's registers. A timer counts a -max
 # delay from the late arrival at a reference pin and a -min delay from the
 # early one, both with the 5% OCV derate, so the table holds both. They were
-# measured on the layout of route 8 (commit be973bd) in one timing session
+# measured on the layout of route 9 (commit 7571cf6) in one timing session
 # per corner, with propagated clocks and the extracted parasitics of the
 # delivery.
 #
@@ -82,18 +82,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # inputs and optimistic for outputs.
 #
 # Reference registers and mean arrival (ps)
-#   slow  clk_core       297.221  u_correlator.g_block[1].g_lane[11].operands_a[23]$_DFF_P_/CLK
-#   slow  clk_ring       105.843  u_ring_node.frame_data[56]$_SDFFE_PP0P_/CLK
-#   fast  clk_core       198.761  u_correlator.g_block[2].g_lane[17].operands_b[28]$_DFF_P_/CLK
-#   fast  clk_ring        65.913  u_ring_node.access_address[13]$_DFFE_PP_/CLK
+#   slow  clk_core       296.260  u_correlator.g_block[0].g_lane[1].u_lane_b.accumulator_q[20]$_DFF_P_/CLK
+#   slow  clk_ring       101.402  u_ring_node.frame_data[48]$_SDFFE_PP0P_/CLK
+#   fast  clk_core       194.546  u_correlator.g_delay[54].row_word[15]$_DFF_P_/CLK
+#   fast  clk_ring        62.749  u_ring_node.frame_data[12]$_SDFFE_PP0P_/CLK
 #   parasitics: cse_slow.spef (slow), cse_fast.spef (fast)
 
 # Early and late arrival (ps)
 set port_arrival {
-  slow,clk_core  {  270.475   323.967}
-  slow,clk_ring  {   95.361   116.331}
-  fast,clk_core  {  181.937   215.584}
-  fast,clk_ring  {   60.057    71.769}
+  slow,clk_core  {  270.490   322.029}
+  slow,clk_ring  {   91.325   111.500}
+  fast,clk_core  {  178.665   210.429}
+  fast,clk_ring  {   57.124    68.365}
 }
 
 if {[info exists ::cse_port_corner]} {

@@ -53,7 +53,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # lies nearest the mean of its clock's registers. A timer counts a -max
 # delay from the late arrival at a reference pin and a -min delay from the
 # early one, both with the 5% OCV derate, so the table holds both. They were
-# measured on the layout of route 8 (commit be973bd) in one timing session
+# measured on the layout of route 9 (commit 7571cf6) in one timing session
 # per corner, with propagated clocks and the extracted parasitics of the
 # delivery.
 #
@@ -64,14 +64,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # inputs and optimistic for outputs.
 #
 # Reference registers and mean arrival (ps)
-#   slow  clk_scan       316.558  u_scheduler.queue_timing[6][13]$_SDFFE_PP0P_/CLK
-#   fast  clk_scan       210.331  u_report_port.spare_data[32]$_SDFFE_PP0P_/CLK
+#   slow  clk_scan       314.470  u_pbch.llr_beat_data[78]$_SDFFE_PP0P_/CLK
+#   fast  clk_scan       206.683  u_peak.magnitude[7]$_SDFF_PP0_/CLK
 #   parasitics: cse_slow.spef (slow), cse_fast.spef (fast)
 
 # Early and late arrival (ps)
 set port_arrival {
-  slow,clk_scan  {  289.833   343.282}
-  fast,clk_scan  {  192.981   227.679}
+  slow,clk_scan  {  287.931   341.009}
+  fast,clk_scan  {  189.852   223.514}
 }
 
 if {[info exists ::cse_port_corner]} {
