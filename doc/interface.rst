@@ -282,7 +282,7 @@ Candidates wait in a queue of eight. The chain takes one candidate at a time. Wh
 
 Two cells whose blocks overlap in every burst are therefore served in turn, one in each burst, when their primary sequences differ. For example, cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart are served in alternate bursts, the stronger first. When the blocks end farther apart than a wait can bridge, the cell whose block ends first is served first. A candidate never yields to a listed timing that ends more than 675 samples after it, so a cell whose chain refuses no other block is served in every burst, for example a cell whose block ends 700 samples before an overlapping pair.
 
-The turn rule holds for input at 7.68 Msps or slower, while the LLR port and the report port keep up with the chain (Chain Unit Specification, section 5.3). The chain's steps after symbol 2 take a fixed number of core cycles, so faster input makes it longer in samples. At one sample every 128 core cycles it is free up to 979 samples after the end sample, and 952 to 968 were measured. Two overlapping cells whose blocks end 676 to about 722 samples apart are then not served in turn: the cell whose block ends later is dropped with reason 0 in every burst.
+The turn rule holds for input at 7.68 Msps or slower, while the LLR port and the report port keep up with the chain (Chain Unit Specification, section 5.3). The chain's steps after symbol 2 take a fixed number of core cycles, so faster input makes it longer in samples. At one sample every 128 core cycles it is free up to 979 samples after the end sample, and 952 to 968 were measured. Two overlapping cells whose blocks end 676 to 722 samples apart are then not served in turn whenever the chain, running for the earlier cell, refuses the later block: the cell whose block ends later is dropped with reason 0 in every burst. At that rate cells 599 and 400 with blocks 690 samples apart lost cell 400 in all five bursts of a simulation, and with blocks 700 or 715 samples apart both were served in every burst.
 
 7.4 Cell List and Combining
 ---------------------------

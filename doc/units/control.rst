@@ -132,7 +132,7 @@ After the eight entries are visited, one more quarter cycle compares the best ca
 
 The bound of 675 samples follows from the chain. At 7.68 Msps the chain is free, and the next choice compares ages, by the write of sample c + 924.5 after the admitted end sample c (Chain Unit Specification, section 5.3), which the scheduler takes as c + 925 (CHAIN_SPAN). A candidate admitted at c can therefore keep the chain busy past the admission limit of a timing that ends less than 925 - 256 = 669 samples after c. The listed timing comes from an earlier burst and can move by up to 7 samples, the tolerance of one timing (section 2.2), so the bound is 668 + 7 = 675. The yield depends only on the two timings, whichever candidate was in the chain when the listed one was refused. The chain ends earlier for a block of low i_SSB and a short answer of the scheduler, at c + 901 in the testbench, so a candidate about 645 to 675 samples before a listed timing can yield although its chain would not have refused that timing, and it then loses that burst.
 
-The bound holds for input at 7.68 Msps or slower, while no block waits for a free LLR slot or behind the send of its slot and the report port takes the cell and measurement reports in time (Chain Unit Specification, section 5.3). Faster input makes the chain longer in samples, up to c + 978.8 at one sample every 128 core cycles. Two overlapping cells whose blocks end 676 to about 722 samples apart are then not served in turn, because the chain refuses the later block and the earlier candidate does not yield to it, so the later cell is dropped in every burst. A longer bound would make a cell that ends about 700 samples before an overlapping pair yield at 7.68 Msps, where its chain refuses neither.
+The bound holds for input at 7.68 Msps or slower, while no block waits for a free LLR slot or behind the send of its slot and the report port takes the cell and measurement reports in time (Chain Unit Specification, section 5.3). Faster input makes the chain longer in samples, up to c + 978.8 at one sample every 128 core cycles. Two overlapping cells whose blocks end more than 675 samples apart, and at most 722, are then not served in turn when the chain refuses the later block, because the earlier candidate does not yield to it, so the later cell is dropped in every burst (Cell Search Engine Interface, section 7.3). A longer bound would make a cell that ends about 700 samples before an overlapping pair yield at 7.68 Msps, where its chain refuses neither.
 
 These rules answer the starvation case of two cells whose blocks overlap in every burst. With metric order the stronger cell is admitted in every burst. With the record, the weaker cell's timing has never been served (or was served longer ago) once the stronger one is served, so the two alternate from burst to burst when they wait together. Cells 400 and 599 (N_ID2 1 and 2) with blocks 5 samples apart reach the queue through separate holds 5 samples apart. With the chain free, 400's candidate waits for 599's, and the primary sequence in the record keeps their timings apart, so they alternate too, the stronger first. When the blocks end farther apart than a wait can bridge, the later candidate is refused while the earlier one's chain runs, and the earlier candidate yields to it in the next burst, so the two again alternate, the earlier first. Of several blocks that overlap in this way, each yields to the ones after it that were served longer ago. A refused timing that does not come again makes the candidates up to 675 samples before it yield in at most two bursts. A candidate that ends more than 675 samples before every listed timing is served whenever the chain is free, so a cell whose block ends before an overlapping pair keeps its bursts while the pair alternates behind it. Two cells of one primary sequence within PEAK_HOLD samples are one candidate (section 2.3) and are not served in turn.
 
