@@ -45,10 +45,10 @@ OFFSET_SANITY = 160
 LLR_AGREEMENT = 0.98
 TIMING_MARGIN = 50
 
-# The chain's end after the admitted end sample at 7.68 Msps. A case whose
-# admissions change within this range lists only the facts that hold at
-# every end of it.
-CHAIN_ENDS = (901, 918)
+# The chain's end after the admitted end sample at 7.68 Msps, from the
+# earliest seen on the RTL to the scheduler's bound. A case whose admissions
+# change within this range lists only the facts that hold at every end of it.
+CHAIN_ENDS = (901, scheduler.CHAIN_SPAN)
 
 # Least ratio of the best to the next secondary correlation and DMRS metric,
 # so that a small change of a unit model cannot change a decision
@@ -405,7 +405,7 @@ def yield_reach():
         "second burst, beyond the 650 samples to which release 1.4 bounded the yield, and 599 "
         "must yield to it. The outcome of each burst depends on the chain's end within a few "
         "samples, so the expected facts are those that hold wherever the chain ends from 901 "
-        "to 918 samples after its end sample, and the bench judges the rule: every block is "
+        "to 925 samples after its end sample, and the bench judges the rule: every block is "
         "served or dropped as late, and neither cell goes unserved in two bursts running.",
         scenario,
         scheduler.Settings(mask=0x7FFF, burst_period=period, search_window=0,
@@ -436,7 +436,7 @@ def drop_once():
         "resolve quarter cycles. Entries 1 to 3 make the chain free one to three quarter "
         "cycles after the expiry, and the fault then does not show. 400 must be dropped with "
         "reason 0 and reported once, and ADMIT_COUNT must count one drop. The expected facts "
-        "are those that hold wherever the chain ends from 901 to 918 samples after its end "
+        "are those that hold wherever the chain ends from 901 to 925 samples after its end "
         "sample.",
         scenario,
         scheduler.Settings(mask=0x7FFF, burst_period=period, search_window=0,
