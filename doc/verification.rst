@@ -751,7 +751,7 @@ The results come from the complete sign-off run s19 of release 1.4 (``make signo
 10 Chain End and Empty Choice
 =============================
 
-The scheduler of commit fd95748 mends two faults of release 1.4 (Cell Search Engine Interface, sections 4 and 7.3). It takes the chain as free at most 925 samples after the admitted end sample, where release 1.4 took 900, so a candidate yields to a listed timing up to 675 samples after it, not 650. A choice whose scan finds no candidate now ends without acting, where release 1.4 acted on the entry of the choice before. Each mend has a bench part.
+The scheduler of release 1.5 (commit fd95748) mends two faults of release 1.4 (Cell Search Engine Interface, sections 4 and 7.3). It takes the chain as free at most 925 samples after the admitted end sample, where release 1.4 took 900, so a candidate yields to a listed timing up to 675 samples after it, not 650. A choice whose scan finds no candidate now ends without acting, where release 1.4 acted on the entry of the choice before. Each mend has a bench part.
 
 10.1 Tests
 ----------
@@ -787,7 +787,7 @@ The chain's end was read on the RTL of release 1.4 from a scratch copy of the te
    7            917          916
    ===========  ===========  ============
 
-Part yield_reach streams cells 599 (N_ID2 2, 0 dB, block index 7) and 400 (N_ID2 1, -2.5 dB) for three bursts of 1,925 samples. 599's blocks end on samples 425, 2,351 and 4,274 and 400's 657, 652 and 659 samples later, so both move between bursts. 400's candidate of the first two bursts passes its admission limit while 599's chain runs, and its timing refused in the first burst lies 656 samples after 599's block of the second burst. Whether a burst serves one cell or both depends on the chain's end within a few samples, so the part judges the rule. Every cell report and drop report must belong to a block of the case, every block must have one of them and no more, no drop report may come twice, neither cell may go unserved in two bursts running, and ADMIT_COUNT must equal the cell reports and the drop reports of reason 0. Of the model's facts it keeps those that hold for every chain end from 901 to 918 samples: 599's cell report of the first burst, the first measurement of each cell and an agreement of 0.93 with the codeword of each block.
+Part yield_reach streams cells 599 (N_ID2 2, 0 dB, block index 7) and 400 (N_ID2 1, -2.5 dB) for three bursts of 1,925 samples. 599's blocks end on samples 425, 2,351 and 4,274 and 400's 657, 652 and 659 samples later, so both move between bursts. 400's candidate of the first two bursts passes its admission limit while 599's chain runs, and its timing refused in the first burst lies 656 samples after 599's block of the second burst. Whether a burst serves one cell or both depends on the chain's end within a few samples, so the part judges the rule. Every cell report and drop report must belong to a block of the case, every block must have one of them and no more, no drop report may come twice, neither cell may go unserved in two bursts running, and ADMIT_COUNT must equal the cell reports and the drop reports of reason 0. Of the model's facts it keeps those that hold for every chain end from 901 to 925 samples, the earliest end seen on the RTL and the scheduler's bound: 599's cell report of the first burst, the first measurement of each cell and an agreement of 0.93 with the codeword of each block.
 
 Part drop_once streams one burst in which 599's block (index 4) ends on sample 424 and 400's on sample 1,077. 599 is written in cell list entry 0 before the stream, so the search ends at that entry and the chain is free in the quarter cycle in which 400's candidate, the only one waiting, expires with sample 1,334. The scheduler starts a choice in that cycle. The part makes the checks of yield_reach, so 400's block must have exactly one drop report of reason 0. The distance, the block index and the entry were found by simulating release 1.4. With 599 in entries 1, 2 or 3 the chain was free 4, 8 or 12 core cycles after the expiry, and no drop report came twice.
 
@@ -841,6 +841,6 @@ On the mended RTL part yield_reach served 599, 400 and 599, and dropped 400's bl
 * Part drop_once catches the repeated drop only while 599's chain is free in the very quarter cycle in which 400's candidate expires. The ports cannot show that this cycle was met, so a change of the chain's timing by one quarter cycle would let a faulty scheduler pass the part. A correct scheduler passes it whatever the timing.
 * ADMIT_COUNT does not show the repeated drop alone, because release 1.4 also counted it twice. The repeated drop report fails the part.
 * In part yield_reach 400's block of the third burst is 257 samples old when 599's chain is free, so whether it is served is decided within one sample. The part then requires only the rule.
-* Neither part compares report words or LLR slots with the model bit for bit. The model's own chain timeline (900 samples) lies outside the range of 901 to 918 samples that these cases use, and the generator runs the model at every end of that range instead.
+* Neither part compares report words or LLR slots with the model bit for bit. The model's own chain timeline (900 samples) lies outside the range of 901 to 925 samples that these cases use, and the generator runs the model at every end of that range instead.
 * Gate simulation of the two changed runs, coverage, mutants, the unit tests and the sign-off command were not run. No planted fault of the sign-off configuration undoes either mend.
 * Run ring_access now holds 954 us of simulated time, under the 1,250 us of the longest runs whose gate simulation has ended on the final netlist.
