@@ -811,6 +811,8 @@ Run ring_forward failed part drop_once with 2 errors:
 
 The two drop reports left the port 35 ns (about 40 core cycles) apart. On release 1.4 part drop_once also failed with seeds 2 and 3, and, placed first in its run, with seeds 1 to 5. The other parts of both runs passed.
 
+The sign-off configuration of release 1.5 plants both faults again: yield_short takes the chain's end as 900 samples (YIELD_REACH 650) and must fail run ring_access, and stale_choice lets a choice act on its entry when the scan found no candidate and must fail run ring_forward. On 2026-12-25, with each patch applied to a copy of commit fdcc452 (revision 1), run ring_access failed part yield_reach and run ring_forward failed part drop_once, each with the lines above.
+
 10.3 Results
 ------------
 
@@ -842,5 +844,5 @@ On the mended RTL part yield_reach served 599, 400 and 599, and dropped 400's bl
 * ADMIT_COUNT does not show the repeated drop alone, because release 1.4 also counted it twice. The repeated drop report fails the part.
 * In part yield_reach 400's block of the third burst is 257 samples old when 599's chain is free, so whether it is served is decided within one sample. The part then requires only the rule.
 * Neither part compares report words or LLR slots with the model bit for bit. The model's own chain timeline (900 samples) lies outside the range of 901 to 925 samples that these cases use, and the generator runs the model at every end of that range instead.
-* Gate simulation of the two changed runs, coverage, mutants, the unit tests and the sign-off command were not run. No planted fault of the sign-off configuration undoes either mend.
+* Gate simulation of the two changed runs, coverage, mutants, the unit tests and the sign-off command were not run for the results of section 10.3.
 * Run ring_access now holds 954 us of simulated time, under the 1,250 us of the longest runs whose gate simulation has ended on the final netlist.

@@ -123,7 +123,7 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 # ============================================================================
 # Faults
 # ============================================================================
-# Each rule mended in releases 1.2 to 1.4, undone again in a copy of the
+# Each rule mended in releases 1.2 to 1.5, undone again in a copy of the
 # project, must fail the bench run that checks it.
 [[fault]]
 name  = "admission_wait"
@@ -139,6 +139,16 @@ fails = "bench:run/test=admission_order"
 name  = "yield_far"
 patch = "tests/faults/yield_far.patch"
 fails = "bench:run/test=admission"
+
+[[fault]]
+name  = "yield_short"
+patch = "tests/faults/yield_short.patch"
+fails = "bench:run/test=ring_access"
+
+[[fault]]
+name  = "stale_choice"
+patch = "tests/faults/stale_choice.patch"
+fails = "bench:run/test=ring_forward"
 
 [[fault]]
 name  = "every_eviction"
