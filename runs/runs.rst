@@ -71,6 +71,9 @@ Each run that decided something has a record beside this table. Timing is at the
                             record of 1.4
    s20      c534075         make signoff,   +101.4       0         +7.6       n/a       0    115,895, 18,566    signoff_8_release_1_4.rst
                             release
+   rtl 4    fd95748         RTL and tests   n/a          n/a       n/a        n/a       n/a  n/a                rtl_4_chain_end.rst
+   route 9  7571cf6         GDS after ECO,  +92.1        0         +4.3       40 adj.   0    114,656, 18,466    route_9_release_1_5.rst
+                            release 1.5
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -100,3 +103,5 @@ Run s14 was the complete sign-off of the first layout of 1.2, whose pins had mov
 RTL run 2 adds the turn list, so that overlapping cells are served in turn at any distance (commits 88b9428 for the RTL and model, 4962f6c for the unit and model tests, b796375 and 06b9459 for the bench). Route run 7 is the new layout of release 1.3 with the scripts of 1.2, ended by a change file of timing repairs only (ce71997). Its timing figures are those of the final stage on the layout tool's extraction, and the own checks' figures are in its record. Run s16 was make signoff with ``--record`` on a clean checkout of a1cc416 with an empty build folder, which failed on the gate simulation of run scheduling, and run s17 is the same on 06b9459, where the new parts stand in run admission_order. Run s17 gave SIGNOFF PASS and wrote the rows of cse_1_3 in signoff.csv, and run s18 is make signoff with the release bars on 2bf818f, which holds them. Run pm12 is make prove-mutants on the RTL of 1.3, and run pm12b gave the undecided proof of survivor 31 more time and a second engine.
 
 RTL run 3 bounds the yield of the turn list by the chain's end, so that overlapping cells whose blocks move by a few samples between bursts alternate and a cell that ends well before an overlapping pair keeps its bursts (commits 803aea6 for the RTL, model and unit test, 471d319 for the model tests, 934422e to f06e23c for the bench). Route run 8 is the new layout of release 1.4 with the scripts of 1.3 (be973bd). Its setup and hold figures are those of the release change file on the open extractor's parasitics, and the own checks' figures are in its record. Run pm13 is make prove-mutants on the RTL of 1.4. Run s19 is make signoff with ``--record`` on a clean checkout of f06e23c with an empty build folder, which gave SIGNOFF PASS and wrote the rows of cse_1_4 in signoff.csv, and run s20 is make signoff with the release bars on c534075, which holds them.
+
+RTL run 4 bounds the yield of the turn list by the chain's true end at 7.68 Msps, 925 samples rather than 900, and ends a choice that finds no candidate without acting (commits fd95748 for the RTL, model and model tests, 83cc552 for the broadcast-channel unit test, 96de0ee and 2b4f4ee for the specifications, 336e96d to fdcc452 for the bench, da828b9 for the planted faults). Route run 9 is the new layout of release 1.5 with the scripts of 1.4 (7571cf6). Its setup and hold figures are those of the release change file on the open extractor's parasitics, the hold figure in mode shift, and the own checks' figures are in its record.

@@ -344,7 +344,7 @@ The table gives the steps after symbol_ready of symbol 3 and their worst cases. 
    total P                                     3,531        48.2 sample periods at 7.68 Msps
    ==========================================  ===========  ===============================================
 
-At 7.68 Msps the chain is therefore free, and the next choice compares the waiting candidates' ages, by c + 924.5, whatever the admission time. Every step after the write of c + 548 takes a fixed number of core cycles, 27,572 half cycles in all, so the end in sample periods grows with the input rate. At one sample every 128 core cycles (64 half cycles) it is c + 978.8. A copy of the top-level testbench with a monitor of the scheduler measured the next age comparison at c + 901 to 915 at 7.68 Msps and at c + 952 to 968 at one sample every 128 core cycles, over every admission of its runs but those of run workload, which holds report_ready low.
+At 7.68 Msps the chain is therefore free, and the next choice compares the waiting candidates' ages, by c + 924.5, whatever the admission time. Every step after the write of c + 548 takes a fixed number of core cycles, 27,572 half cycles in all, so the end in sample periods grows with the input rate. At one sample every 128 core cycles (64 half cycles) it is c + 978.8. A copy of the top-level testbench with a monitor of the scheduler measured the next age comparison at c + 901 to 915 at 7.68 Msps and at c + 952 to 968 at one sample every 128 core cycles, over every admission of its runs but those of run workload, which holds report_ready low, with block indices up to 5. With block index 7 the chain was free at c + 916 and 917.
 
 The end holds while no block waits for a free LLR slot, no combine waits behind a send of its slot, and the report port takes the cell and measurement reports before pbch_done, which needs report_ready high in about three core cycles of the 5,100 after combine_valid. Each of these waits adds its length to the end. A block that waited for a slot in the bench added 286 half cycles, and with llr_ready or report_ready held low the wait has no bound.
 
