@@ -83,3 +83,17 @@ cse_1_4,setup_slack_ns,0.101411
 cse_1_4,synth_cells,101692
 cse_1_4,timed_endpoints,120583
 cse_1_4,wire_length_um,725542
+cse_1_5,bench_sustained_msps,8.75
+cse_1_5,cell_area_um2,18466.1
+cse_1_5,core_area_um2,47176.2
+cse_1_5,die_area_um2,49711.5
+cse_1_5,excepted_endpoints,19570
+cse_1_5,exceptions,21
+cse_1_5,hold_slack_ns,0.005386
+cse_1_5,max_delays_ns,14.4445
+cse_1_5,period_ns,0.8889
+cse_1_5,power_mw,88.3219
+cse_1_5,setup_slack_ns,0.099845
+cse_1_5,synth_cells,101520
+cse_1_5,timed_endpoints,120607
+cse_1_5,wire_length_um,735480
