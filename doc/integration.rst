@@ -34,14 +34,14 @@ The block is delivered with the views below. ``make handoff`` writes them to bui
 
 Each timing view is written in a session that has only its own corner loaded, because with both corners loaded the fast view can take the slow corner's clock-to-output and hide hold misses at the top level. The views time the functional mode with propagated clocks and the extracted parasitics. They are written from the functional constraints without the set_driving_cell line, so that the top level's own driver of each input is not counted twice. No typical view is delivered, because the block is closed at the slow and fast corners only.
 
-The delay arcs of the timing views carry no OCV derate, while their setup and hold arcs include the derate of the paths inside the block. The top level must therefore apply its own 5% derate on cell delays to the block as to any other cell. With that derate, the clock-to-output of report_valid and the setup and hold of sample_valid agreed with flat timing of the delivered netlist and parasitics of release 1.2 (route run 6, commit 585257c) within 0.7 ps at both corners. That comparison was not repeated on releases 1.3 and 1.4.
+The delay arcs of the timing views carry no OCV derate, while their setup and hold arcs include the derate of the paths inside the block. The top level must therefore apply its own 5% derate on cell delays to the block as to any other cell. With that derate, the clock-to-output of report_valid and the setup and hold of sample_valid agreed with flat timing of the delivered netlist and parasitics of release 1.2 (route run 6, commit 585257c) within 0.7 ps at both corners. That comparison was not repeated on releases 1.3 to 1.5.
 
 The abstract blocks every layer from M1 to M9 over the whole block, so the top level cannot route across it. The kit's extraction rules hold one process model, so cse_slow.spef and cse_fast.spef contain the same extraction. The two constraint files read on their own in any STA session, as section 4.1 describes.
 
 1.1 Committed Views
 -------------------
 
-The LEF, the two timing views, the two constraint files, the crossing report and the MANIFEST of the delivered layout, release 1.4, are also committed in handoff/, so that chip integration can take them from the repository. Those of release 1.3 stand in handoff/1.3, built at commit e203e8b, those of release 1.2 in handoff/1.2, built at commit 1750b0f, those of release 1.1 in handoff/1.1 and those of release 1.0.1 in handoff/1.0.1. The last two are built from commit 3a5e0dd, where ``make handoff`` builds the views of 1.1 and ``make handoff-1-0-1`` those of 1.0.1. The LEF of 1.4 equals those of 1.3, 1.2, 1.1 and 1.0.1 (section 8). The GDS, the netlist and the parasitics are too large to commit, and the MANIFEST gives their size and checksum. ``make handoff-commit`` builds the views and copies them to handoff/, and every copied file says that it is generated and by which script. ``make signoff`` builds the views before it runs the sign-off command, whose rebuilt check compares each committed view with the one just built, so that a committed view that no longer matches the layout fails sign-off. The MANIFEST is left out of that comparison, because it names the commit of the checkout.
+The LEF, the two timing views, the two constraint files, the crossing report and the MANIFEST of the delivered layout, release 1.5, are also committed in handoff/, so that chip integration can take them from the repository. Those of release 1.4 stand in handoff/1.4, built at commit acf1ed3, those of release 1.3 in handoff/1.3, built at commit e203e8b, those of release 1.2 in handoff/1.2, built at commit 1750b0f, those of release 1.1 in handoff/1.1 and those of release 1.0.1 in handoff/1.0.1. The last two are built from commit 3a5e0dd, where ``make handoff`` builds the views of 1.1 and ``make handoff-1-0-1`` those of 1.0.1. The LEF of 1.5 equals those of 1.4, 1.3, 1.2, 1.1 and 1.0.1 (section 8). The GDS, the netlist and the parasitics are too large to commit, and the MANIFEST gives their size and checksum. ``make handoff-commit`` builds the views and copies them to handoff/, and every copied file says that it is generated and by which script. ``make signoff`` builds the views before it runs the sign-off command, whose rebuilt check compares each committed view with the one just built, so that a committed view that no longer matches the layout fails sign-off. The MANIFEST is left out of that comparison, because it names the commit of the checkout.
 
 The views name the layout that they were made from by its run in the run table and the commit that it was built from, which the Makefile holds as ``LAYOUT_RUN`` and ``LAYOUT_COMMIT``. Both are renewed with each new layout, before the views are committed.
 
@@ -57,19 +57,19 @@ All clock ports enter on the west edge. The block's tree is built from the root 
 
 The port registers are the first and last registers on the paths of the data ports. Their clock latency is measured by ``make handoff`` with the open timer (OpenSTA) on the delivered netlist and parasitics, with propagated clocks and the 5% OCV derates, in one session per corner and mode. The mean takes the midpoint of each register's early and late arrival, and the earliest early and latest late arrival bound the spread. The last column is the mean over all registers of the clock, by which the constraints choose their reference register (section 4.1). In shift mode scan_en reaches every register, so every register counts as a port register of clk_scan.
 
-The figures below are those of release 1.4 (route run 8, commit be973bd), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt. On the same layout the layout tool's timer, which writes the Liberty views, placed the earliest and latest sink of every functional clock within 0.08 ps of the open timer at both corners, so the views and this table carry one latency.
+The figures below are those of release 1.5 (route run 9, commit 7571cf6), made by ``make handoff``, which writes them to build/flow/handoff_arrival_CORNER_MODE.txt. On the same layout the layout tool's timer, which writes the Liberty views, placed the earliest and latest sink of every functional clock within 0.07 ps of the open timer at both corners, so the views and this table carry one latency.
 
-.. table:: Clock latency at the port registers (ps), release 1.4
+.. table:: Clock latency at the port registers (ps), release 1.5
 
    ===========  ======  =========  ======  ========  ======  =============
    Clock        Corner  Registers  Mean    Earliest  Latest  All registers
    ===========  ======  =========  ======  ========  ======  =============
-   clk_core     SS      259        297.0   261.4     334.1   297.2
-   clk_core     FF      259        204.4   177.7     231.0   198.8
-   clk_ring     SS      197        105.7   94.7      116.9   105.8
-   clk_ring     FF      197        65.9    59.1      72.7    65.9
-   clk_scan     SS      23,500     316.6   266.9     368.8   316.6
-   clk_scan     FF      23,500     210.3   175.0     250.5   210.3
+   clk_core     SS      259        295.6   265.7     333.0   296.3
+   clk_core     FF      259        198.5   178.0     228.4   194.5
+   clk_ring     SS      197        101.4   89.4      112.7   101.4
+   clk_ring     FF      197        62.9    55.7      69.5    62.7
+   clk_scan     SS      23,500     314.5   271.2     359.7   314.5
+   clk_scan     FF      23,500     206.7   177.3     239.7   206.7
    ===========  ======  =========  ======  ========  ======  =============
 
 3 Resets
@@ -116,20 +116,20 @@ One file serves both corners through the Tcl variable cse_port_corner. Left unse
 
 ``make test-handoff-sdc``, which ``make handoff`` runs, checks the delivered files against the working ones. For each mode and corner, fresh sessions of the open timer read the kit's Liberty of that corner, the SRAMs' Liberty and the delivered netlist and parasitics, once with the working constraints and once with each way of reading the delivered ones. The worst slack of every clock and of the input and output paths of each port clock must agree within 2 ps, at setup SS and hold FF for the unset file and at all four checks with cse_port_corner set. A file that sources another file, names an absolute path or calls the helper is rejected before the sessions start.
 
-On release 1.4 (route run 8, commit be973bd), the test compared 66 figures, and they agreed within 0.01 ps (build/test-handoff-sdc/figures.txt). The parasitics that the hand-off delivers are those that sign-off extracts, from the open extractor with the kit's via resistances, so the delivered constraints give sign-off's figures except where the two sessions take different reference registers. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s19 on the same layout.
+On release 1.5 (route run 9, commit 7571cf6), the test compared 66 figures, and they agreed within 0.01 ps (build/test-handoff-sdc/figures.txt). The parasitics that the hand-off delivers are those that sign-off extracts, from the open extractor with the kit's via resistances, so the delivered constraints give sign-off's figures except where the two sessions take different reference registers. The table compares the worst slack of each mode with the delivered constraints and with the sign-off command's run s21 on the same layout.
 
-.. table:: Delivered constraints against sign-off (ps), release 1.4
+.. table:: Delivered constraints against sign-off (ps), release 1.5
 
    ======================  ===========  ========
    Check                   Delivered    Sign-off
    ======================  ===========  ========
-   Setup, func, SS         101.41       101.41
-   Hold, func, FF          7.60         7.60
-   Setup, shift, SS        5739.86      5738.3
-   Hold, shift, FF         7.60         7.60
+   Setup, func, SS         99.85        99.85
+   Hold, func, FF          7.99         7.99
+   Setup, shift, SS        6121.72      6121.7
+   Hold, shift, FF         5.39         5.39
    ======================  ===========  ========
 
-The functional setup path runs between registers and both hold paths end at an SRAM data input, so no port delay enters them. The shift setup path starts at scan_en, whose input delay the delivered file holds as a number. Its two figures differ by 1.6 ps, and the cause was not traced. On release 1.3 they agreed within 0.01 ps. The comparison of reference registers and port paths below was made on release 1.2 with run s15 and was not repeated on releases 1.3 and 1.4.
+The functional setup path runs between registers and both hold paths end at a scan input, so no port delay enters them except that of scan_in[15] in mode shift. The shift setup path starts at scan_en, whose input delay the delivered file holds as a number. All four figures agree within 0.01 ps. On release 1.4 the shift setup figures differed by 1.6 ps, which was not traced. The comparison of reference registers and port paths below was made on release 1.2 with run s15 and was not repeated on releases 1.3 to 1.5.
 
 .. table:: Delivered constraints against sign-off (ps), release 1.2
 
@@ -198,6 +198,7 @@ The register map has two revisions. Revision 2 adds one function, a clear of DRO
    1.2      2         0x0C5E0002
    1.3      2         0x0C5E0002
    1.4      2         0x0C5E0002
+   1.5      2         0x0C5E0002
    =======  ========  ==========
 
 The host tells the revisions apart by a read of IDENTITY once STATUS.engine_ready is set. It checks the block code 0x0C5E in bits 31:16 and takes the revision from bits 15:0. A driver written for revision 1 runs unchanged on revision 2, because it never sets CONTROL bit 2. A driver that clears DROP_COUNT must first find revision 2, because revision 1 ignores bit 2 and keeps the count.
@@ -206,7 +207,9 @@ Release 1.2 has the register map of release 1.1, so a driver written for revisio
 
 Release 1.3 has the same register map again. It also serves two cells of different primary sequences in turn when their blocks end farther apart than the admission wait can bridge, up to any distance at which the chain can take only one of them (section 7.3). Release 1.2 served such cells in turn only when their blocks ended within PEAK_HOLD + 4 samples of each other, and otherwise admitted the cell whose block ends first in every burst.
 
-Release 1.4 has the same register map again. Its scheduler decides a yield of the turn list from the chain's end and the admission limit alone (section 7.3), so two overlapping cells also alternate when their blocks move by a few samples between bursts, and a cell whose block ends more than 650 samples before an overlapping pair is served in every burst. Release 1.3 failed both.
+Release 1.4 has the same register map again. Its scheduler decides a yield of the turn list from the chain's end and the admission limit alone (section 7.3), so two overlapping cells also alternate when their blocks move by a few samples between bursts, and a cell whose block ends 700 samples before an overlapping pair is served in every burst. Release 1.3 failed both.
+
+Release 1.5 has the same register map again. Its turn list's yield covers the chain's true end at 7.68 Msps, so two overlapping cells whose blocks end 651 to 667 samples apart are also served in turn, where release 1.4 served the earlier one in every burst, and a choice that finds no candidate sends no second drop report (sections 4 and 7.3). At input faster than 7.68 Msps the turn rule does not hold for every pair 676 to 722 samples apart (section 7.3).
 
 7 Test
 ======
@@ -216,13 +219,13 @@ test_mode selects clk_scan at both root multiplexers and takes the resets from t
 8 Spare Cells and Changes
 =========================
 
-The layout of release 1.4 holds 31 groups of spare cells (910 cells) in its four regions, each sized from its region's logic: inverters, NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input multiplexer), XOR2, buffers, two flip-flops on the region's root clock net, and tie cells. Every standard cell lay within 34.8 um of a group after placement. Spare inputs are tied low, their outputs are open, they stay outside the scan chains, and the gates are marked dont_touch. Their names begin with ``spare_``, and ``make spares`` lists each with its cell and place.
+The layout of release 1.5 holds 30 groups of spare cells (846 cells) in its four regions, each sized from its region's logic: inverters, NAND2, NOR2, AOI21, OAI21, AO22 (the kit has no two-input multiplexer), XOR2, buffers, two flip-flops on the region's root clock net, and tie cells. Every standard cell lay within 35.1 um of a group after placement. Spare inputs are tied low, their outputs are open, they stay outside the scan chains, and the gates are marked dont_touch. Their names begin with ``spare_``, and ``make spares`` lists each with its cell and place.
 
-A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout. The delivered layout, release 1.4, is the final database after the release change file eco/release_1_4.eco, which runs the timing repairs only. They found setup and hold met and changed nothing. The sign-off configuration of release 1.4 (signoff/cse_1_4.toml) has no frozen table, because every cell is placed again.
+A change after routing is made as an ECO on the routed database, so that the frozen RTL and layout scripts still rebuild that database. ``make eco ECO=FILE`` runs a change file on it (resizes, buffers, swaps of like pins, connections of spare cells, and timing repairs), routes the changed nets again, adds fill, and writes its own database, netlist, parasitics, reports and GDS. The format and the stage are described in Change Files for the Routed Layout. The delivered layout, release 1.5, is the final database after the release change file eco/release_1_5.eco, which runs the timing repairs only. They found setup and hold met and changed nothing. The sign-off configuration of release 1.5 (signoff/cse_1_5.toml) has no frozen table, because every cell is placed again.
 
-Releases 1.2, 1.3 and 1.4 are new layouts of revision 2, not changes on the layout of 1.1. The five rules that 1.2 follows (section 6.1) take 29 more registers and their logic, the turn list of 1.3 another 309 registers, and the yield bound of 1.4 removes 144 of them, which spare cells cannot give. Their clock-tree stage inserts the drivers of the select pins of both root multiplexers. Release 1.2 is built at commit 1750b0f, where its change file eco/release_1_2.eco resizes one copy of the correlator's job load gate to set clk_core's insertion delay. The layouts of 1.3 and 1.4 meet that delay without it (326.4 and 343.6 ps at SS). Release 1.3 is built at commit e203e8b, where its change file eco/release_1_3.eco runs. Releases 1.0, 1.0.1 and 1.1 are built at commit 3a5e0dd. Release 1.0 is that commit's final database after its own release change file, release 1.0.1 is release 1.0 after a second change file, which adds the select drivers, and release 1.1 is release 1.0.1 after a third, which builds revision 2 from 23 spare cells in metal only.
+Releases 1.2 to 1.5 are new layouts of revision 2, not changes on the layout of 1.1. The five rules that 1.2 follows (section 6.1) take 29 more registers and their logic, the turn list of 1.3 another 309 registers, and the yield bound of 1.4 removes 144 of them, which spare cells cannot give. Release 1.5 keeps the registers of 1.4, with 172 fewer synthesized cells. Their clock-tree stage inserts the drivers of the select pins of both root multiplexers. Release 1.2 is built at commit 1750b0f, where its change file eco/release_1_2.eco resizes one copy of the correlator's job load gate to set clk_core's insertion delay. The layouts of 1.3 to 1.5 meet that delay without it (326.4, 343.6 and 341.1 ps at SS). Release 1.4 is built at commit acf1ed3 and release 1.3 at commit e203e8b, where their change files eco/release_1_4.eco and eco/release_1_3.eco run. Releases 1.0, 1.0.1 and 1.1 are built at commit 3a5e0dd. Release 1.0 is that commit's final database after its own release change file, release 1.0.1 is release 1.0 after a second change file, which adds the select drivers, and release 1.1 is release 1.0.1 after a third, which builds revision 2 from 23 spare cells in metal only.
 
-The abstract of releases 1.2 to 1.4 is that of releases 1.0.1 and 1.1, byte for byte: the die of 489.672 by 101.52 um, the 320 pins with their names, directions, layers and rectangles, the supply pins and the obstructions. The layout creates each of the 318 signal pins with the layer and rectangle of the 1.1 abstract, and the floorplan check (``make check-floorplan``) fails on any signal pin whose shape differs. A top level that was routed to the abstract of release 1.0 to 1.3 therefore takes release 1.4 without change.
+The abstract of releases 1.2 to 1.5 is that of releases 1.0.1 and 1.1, byte for byte: the die of 489.672 by 101.52 um, the 320 pins with their names, directions, layers and rectangles, the supply pins and the obstructions. The layout creates each of the 318 signal pins with the layer and rectangle of the 1.1 abstract, and the floorplan check (``make check-floorplan``) fails on any signal pin whose shape differs. A top level that was routed to the abstract of release 1.0 to 1.4 therefore takes release 1.5 without change.
 
 9 Limits
 ========

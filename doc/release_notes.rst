@@ -6,7 +6,7 @@ Cell Search Engine Release Notes
 .. release_notes.rst : contents, sign-off and limits of each release
 .. ============================================================================
 
-Release 1.4 is the delivered layout. It is a new layout of revision 2 of the register map in which the turn list's yield is bounded by the chain's end, in the outline and with the pins of the earlier releases, and section 8 describes it. Release 1.3 is the new layout of revision 2 in which overlapping cells are served in turn at any distance (section 7), and it is built at commit e203e8b. Release 1.2 is the new layout of revision 2 with five functional faults mended (section 6), and it is built at commit 1750b0f. Release 1.1 is release 1.0.1 with revision 2 of the register map made in metal only with the layout's spare cells (section 5), and release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for the later releases except where sections 4 to 8 say otherwise. Releases 1.0 to 1.1 are built at commit 3a5e0dd.
+Release 1.5 is the delivered layout. It is a new layout of revision 2 of the register map in which the turn list's yield covers the chain's true end and an empty admission choice does nothing, in the outline and with the pins of the earlier releases, and section 9 describes it. Release 1.4 is the new layout of revision 2 in which the yield was first bounded by the chain's end (section 8), and it is built at commit acf1ed3. Release 1.3 is the new layout of revision 2 in which overlapping cells are served in turn at any distance (section 7), and it is built at commit e203e8b. Release 1.2 is the new layout of revision 2 with five functional faults mended (section 6), and it is built at commit 1750b0f. Release 1.1 is release 1.0.1 with revision 2 of the register map made in metal only with the layout's spare cells (section 5), and release 1.0.1 is release 1.0 with one timing change on its routed database (section 4). Sections 1 to 3 describe release 1.0, and hold for the later releases except where sections 4 to 9 say otherwise. Releases 1.0 to 1.1 are built at commit 3a5e0dd.
 
 Release 1.0 delivers the cell search and beam measurement engine ``cse`` as one flat hardened block in ASAP7, at a 1.125 GHz core clock, with 64 correlator lanes and 13 single-port SRAMs. The die is 489.67 x 101.52 um. The release is the routed layout of commit 0760956 (route run 5), with the RTL frozen at e806c2a, and it was signed off from a clean checkout of commit 850124d, which adds only the hand-off views and the sign-off record.
 
@@ -40,8 +40,8 @@ The release contains the items below. Everything is rebuilt from the committed f
                                                path report
    Hand-off views          handoff/            LEF, slow and fast Liberty, stand-alone SDC of both modes,
                                                crossing report and MANIFEST of the delivered release
-                                               (1.4), and those of 1.0.1 to 1.3 in handoff/1.0.1 to
-                                               handoff/1.3
+                                               (1.5), and those of 1.0.1 to 1.4 in handoff/1.0.1 to
+                                               handoff/1.4
    Documents               doc/, runs/         specification, interface, unit specifications, integration
                                                notes, design review, verification plan, reference model,
                                                own checks, these notes, run table and run records
@@ -320,7 +320,7 @@ The limits of section 6.3 hold for 1.3, with these changes.
 
 Release 1.3 let a candidate yield to a listed timing that lay at most a reach after it, where the reach was the refused candidate's distance from the candidate in the chain when it arrived, compared exactly. Two overlapping cells whose blocks moved by a sample between bursts were then not served in turn (cells 599 and 400, 34 samples apart, with 599 served in three of four bursts), and a cell whose block ended 700 samples before an overlapping pair yielded although its own chain refused nothing, and lost one burst in every two or three (cell 867 before cells 599 and 400).
 
-In release 1.4 a candidate yields when a listed timing of another candidate, served longer ago, ends at most 650 samples after it (Control Unit Specification, section 2.5). The chain ends at most 900 samples after the admitted end sample, so it refuses a timing that ends less than 644 samples later, and the bound adds the 7 samples by which a timing can move between bursts. The Cell Search Engine Interface, section 7.3, states the rule. The mend is the same in both revisions of the register map and in the reference model, and it removes the reach of the queue and turn-list entries, 144 registers (runs/rtl_3_yield_bound.rst).
+In release 1.4 a candidate yields when a listed timing of another candidate, served longer ago, ends at most 650 samples after it (Control Unit Specification, section 2.5). The bound took the chain's end as at most 900 samples after the admitted end sample, so that it refused a timing that ended less than 644 samples later, and added the 7 samples by which a timing can move between bursts. The chain in fact ends up to 924.5 samples after the admitted end sample at 7.68 Msps (section 9). The Cell Search Engine Interface, section 7.3, states the rule. The mend is the same in both revisions of the register map and in the reference model, and it removes the reach of the queue and turn-list entries, 144 registers (runs/rtl_3_yield_bound.rst).
 
 Release 1.4 is therefore a new layout of revision 2 (route run 8, commit be973bd), with the outline of RTL freeze, the signal pins of releases 1.0 to 1.3 shape for shape and the layout scripts of 1.3. The release change file eco/release_1_4.eco holds the timing repairs only, which changed nothing, and eco/release_1_3.eco is kept but not built (runs/route_8_release_1_4.rst). The register map is revision 2, and IDENTITY reads 0x0C5E0002. The bench checks the rule in part moving_ends of run fairness and part earlier_cell of run admission, and the sign-off configuration plants a fault that lets a candidate yield however far away. The hand-off views in handoff/ are those of 1.4, with those of 1.3 in handoff/1.3.
 
@@ -338,7 +338,42 @@ The limits of section 7.3 hold for 1.4, with these changes.
 
 * clk_core's insertion delay is 343.6 ps at SS (later timer), 6.4 ps inside its limit.
 * Hold at FF is +7.6 ps in both modes, at an SRAM data input (u_sample_buffer.g_bank[2].u_bank.u_macro/wd_in[32]).
-* A candidate that ends about 640 to 650 samples before a listed timing can yield although its chain would not have refused that timing, and it then loses that burst. The bound assumes the specified sample rate. At the array's highest rate the chain can end up to about 902 samples after the end sample, and the bound keeps 5 of the 7 samples of tolerance. No test reaches either band.
+* Two overlapping cells whose blocks end 651 to 667 samples apart are not served in turn at 7.68 Msps: the chain refuses the later block, and the earlier candidate does not yield to it, so the later cell is dropped in bursts running. At one sample every 128 core cycles the range reaches 722 samples. Release 1.5 mends this (section 9).
+* A choice that starts in the quarter cycle in which the only waiting candidate expires sends that candidate's drop report twice, and ADMIT_COUNT counts it twice. Release 1.5 mends this (section 9).
+* A candidate that ends about 645 to 650 samples before a listed timing can yield although its chain would not have refused that timing, and it then loses that burst. No test reaches that band.
 * The reach limit of 4,095 samples is gone. The other limits of the turn list stay: four entries, the shares of three overlapping timings, a yield to a timing that does not come again, and no test of a refused block that wraps past the burst boundary, a full list or a burst end in the quarter cycle of an admission.
 * Survivor 31 of the mutant draw is undecided on the scheduler of 1.4 too. Its proof did not end in 1,200 s, with bounded model checking clean to frame 15 (run pm13).
 * The delivered shift-mode constraints give a setup slack at SS 1.6 ps above that of the sign-off command, which was not traced.
+
+9 Release 1.5
+=============
+
+9.1 Change
+----------
+
+Release 1.4 took the chain's end as at most 900 samples after the admitted end sample. The chain is free up to 924.5 samples after it at 7.68 Msps, because its symbol 3 load waits for the broadcast-channel unit's symbol 1 step, which takes 10,266 + 108 i_SSB half cycles (Chain Unit Specification, section 5.3). Two overlapping cells whose blocks ended 651 to 667 samples apart were therefore not served in turn: the chain refused the later block, and the earlier candidate did not yield to a timing more than 650 samples after it, so the later cell was dropped in bursts running. A choice that started in the quarter cycle in which the only waiting candidate expired also acted on that candidate after it had left the queue, and sent its drop report twice.
+
+In release 1.5 the scheduler takes the chain's end as 925 samples (CHAIN_SPAN), so a candidate yields to a listed timing of another candidate, served longer ago, that ends at most 675 samples after it (Control Unit Specification, section 2.5), and a cell 700 samples before an overlapping pair still never yields. A choice whose scan finds no candidate ends without acting. The rule holds for input at 7.68 Msps or slower, and the Cell Search Engine Interface, section 7.3, states what faster input does. The mends are the same in both revisions of the register map and in the reference model, and they change no register (runs/rtl_4_chain_end.rst).
+
+Release 1.5 is therefore a new layout of revision 2 (route run 9, commit 7571cf6), with the outline of RTL freeze, the signal pins of releases 1.0 to 1.4 shape for shape and the layout scripts of 1.4. The release change file eco/release_1_5.eco holds the timing repairs only, which changed nothing, and eco/release_1_4.eco is kept but not built (runs/route_9_release_1_5.rst). The register map is revision 2, and IDENTITY reads 0x0C5E0002. The bench checks the mends in part yield_reach of run ring_access and part drop_once of run ring_forward, and the sign-off configuration plants both faults again. The hand-off views in handoff/ are those of 1.5, with those of 1.4 in handoff/1.4.
+
+9.2 Sign-off
+------------
+
+signoff/cse_1_5.toml signs off 1.5 with the block's limits, the revision 2 design file and the revision 2 synthesis as the reference netlist, with no frozen table and with nine planted faults.
+
+Run s21, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of da828b9 with an empty build folder, from 23:15 UTC on 2026-12-25 to 01:44 UTC on 2026-12-26, rebuilt the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS cse_1_5 with 29 checks passed (lock, frozen, antenna, levels and record had nothing to judge). It wrote the figures of cse_1_5 to runs/signoff.csv. Setup at SS is +99.8 ps, hold at FF +8.0 ps in mode func and +5.4 ps in mode shift, 36 of 36 slack items pass, the bench passed 17 of 17 items, the gate simulation 24 of 24, and the nine planted faults were caught, yield_short by run ring_access and stale_choice by run ring_forward. Coverage is 98.66% of lines and 96.93% of branches, and 27 of 30 and 16 of 20 mutants were caught, with survivors 8, 30, 31, 91, 98, 101 and 102. Static IR drop is 1.49% (VDD) and 1.44% (VSS), and power 88.32 mW on run workload at TT, both estimates (runs/signoff_9_release_1_5.rst). No release run with ``--release`` was made on the commit that holds this record.
+
+9.3 Known Limits
+----------------
+
+The limits of section 8.3 hold for 1.5, with these changes.
+
+* clk_core's insertion delay is 341.1 ps at SS (later timer), 8.9 ps inside its limit.
+* Hold at FF is +8.0 ps in mode func and +5.4 ps in mode shift, at the scan input of u_ring_node.ring_out_data[1] from scan_in[15].
+* The overlapping cells 651 to 667 samples apart and the repeated drop report of section 8.3 are mended. A candidate that ends about 645 to 675 samples before a listed timing can yield although its chain would not have refused that timing, and it then loses that burst. No test reaches that band.
+* The turn rule holds for input at 7.68 Msps or slower, while no block waits for a free LLR slot, no combine waits behind a send of its slot and the report port takes the reports in time. At one sample every 128 core cycles the chain is free up to 978.8 samples after the end sample, and two overlapping cells 676 to 722 samples apart are not served in turn when the chain refuses the later block. In a simulation at that rate cells 599 and 400 690 samples apart lost cell 400 in all five bursts, and 700 or 715 apart both were served in every burst.
+* Bench part drop_once meets the quarter cycle of the expiry only with its present chain timing. Four to twelve core cycles later, the scheduler of 1.4 passed it.
+* Survivor 31 of the mutant draw is undecided on the scheduler of 1.5 too. Its proof did not end in 1,200 s, with bounded model checking clean to frame 12 (run pm14).
+* The delivered shift-mode constraints now agree with the sign-off command within 0.01 ps.
+

@@ -837,6 +837,27 @@ The runs were made on 2026-12-25 with ``tests/bench/run_bench.sh`` on commit 460
 
 On the mended RTL part yield_reach served 599, 400 and 599, and dropped 400's blocks of the first and third bursts as late. Part drop_once served 599 and sent one drop report for 400.
 
+Sign-off run s21 of release 1.5 (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit da828b9) then ran the twelve runs of revision 2 with the command's own build and gave the results below.
+
+.. table:: Results of release 1.5 in sign-off run s21
+
+   ==============================  ===============================================
+   Check                           Result
+   ==============================  ===============================================
+   bench                           17 of 17 items, 150 s for the twelve runs
+   gate simulation                 24 of 24, runs ring_access and ring_forward
+                                   pass on the synthesized and the final netlist
+                                   from three random starts and all ones, each
+                                   start of ring_access 33 to 36 minutes on the
+                                   final netlist
+   planted faults                  9 of 9, yield_short by run ring_access and
+                                   stale_choice by run ring_forward
+   coverage                        98.66% of lines (3,961 of 4,015) and 96.93%
+                                   of branches (1,924 of 1,985)
+   mutants                         27 of 30 and 16 of 20, survivors 8, 30, 31, 91,
+                                   98, 101 and 102
+   ==============================  ===============================================
+
 10.4 Limits
 -----------
 
