@@ -362,7 +362,7 @@ Release 1.5 is therefore a new layout of revision 2 (route run 9, commit 7571cf6
 
 signoff/cse_1_5.toml signs off 1.5 with the block's limits, the revision 2 design file and the revision 2 synthesis as the reference netlist, with no frozen table and with nine planted faults.
 
-Run s21, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of da828b9 with an empty build folder, from 23:15 UTC on 2026-12-25 to 01:44 UTC on 2026-12-26, rebuilt the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS cse_1_5 with 29 checks passed (lock, frozen, antenna, levels and record had nothing to judge). It wrote the figures of cse_1_5 to runs/signoff.csv. Setup at SS is +99.8 ps, hold at FF +8.0 ps in mode func and +5.4 ps in mode shift, 36 of 36 slack items pass, the bench passed 17 of 17 items, the gate simulation 24 of 24, and the nine planted faults were caught, yield_short by run ring_access and stale_choice by run ring_forward. Coverage is 98.66% of lines and 96.93% of branches, and 27 of 30 and 16 of 20 mutants were caught, with survivors 8, 30, 31, 91, 98, 101 and 102. Static IR drop is 1.49% (VDD) and 1.44% (VSS), and power 88.32 mW on run workload at TT, both estimates (runs/signoff_9_release_1_5.rst). No release run with ``--release`` was made on the commit that holds this record.
+Run s21, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of da828b9 with an empty build folder, from 23:15 UTC on 2026-12-25 to 01:44 UTC on 2026-12-26, rebuilt the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS cse_1_5 with 29 checks passed (lock, frozen, antenna, levels and record had nothing to judge). It wrote the figures of cse_1_5 to runs/signoff.csv. Setup at SS is +99.8 ps, hold at FF +8.0 ps in mode func and +5.4 ps in mode shift, 36 of 36 slack items pass, the bench passed 17 of 17 items, the gate simulation 24 of 24, and the nine planted faults were caught, yield_short by run ring_access and stale_choice by run ring_forward. Coverage is 98.66% of lines and 96.93% of branches, and 27 of 30 and 16 of 20 mutants were caught, with survivors 8, 30, 31, 91, 98, 101 and 102. Static IR drop is 1.49% (VDD) and 1.44% (VSS), and power 88.32 mW on run workload at TT, both estimates (runs/signoff_9_release_1_5.rst). Run s22, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of dcca6fd, which holds that record, rebuilt the layout with the same figures and had passed 25 checks when it was stopped without a verdict, before its gate simulation had ended.
 
 9.3 Known Limits
 ----------------

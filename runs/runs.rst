@@ -77,6 +77,9 @@ Each run that decided something has a record beside this table. Timing is at the
    pm14     da828b9         mutant proofs   n/a          n/a       n/a        n/a       n/a  n/a                signoff_9_release_1_5.rst
    s21      da828b9         make signoff,   +99.8        0         +5.4       n/a       0    114,656, 18,466    signoff_9_release_1_5.rst
                             record of 1.5
+   s22      dcca6fd         make signoff,   +99.8        0         +5.4       n/a       0    114,656, 18,466    signoff_9_release_1_5.rst
+                            release,
+                            stopped
    =======  ==============  ==============  ===========  ========  =========  ========  ===  =================  ==========================
 
 Route run 2 is recorded in route_2_core_insertion.rst, and the clock-tree trials in cts_1_insertion_delay.rst and cts_2_sram_clock_pins.rst, which ran on databases before scan stitching, and in cts_3_root_multiplexer.rst, which ran on the placed database of 735848e.
@@ -107,4 +110,4 @@ RTL run 2 adds the turn list, so that overlapping cells are served in turn at an
 
 RTL run 3 bounds the yield of the turn list by the chain's end, so that overlapping cells whose blocks move by a few samples between bursts alternate and a cell that ends well before an overlapping pair keeps its bursts (commits 803aea6 for the RTL, model and unit test, 471d319 for the model tests, 934422e to f06e23c for the bench). Route run 8 is the new layout of release 1.4 with the scripts of 1.3 (be973bd). Its setup and hold figures are those of the release change file on the open extractor's parasitics, and the own checks' figures are in its record. Run pm13 is make prove-mutants on the RTL of 1.4. Run s19 is make signoff with ``--record`` on a clean checkout of f06e23c with an empty build folder, which gave SIGNOFF PASS and wrote the rows of cse_1_4 in signoff.csv, and run s20 is make signoff with the release bars on c534075, which holds them.
 
-RTL run 4 bounds the yield of the turn list by the chain's true end at 7.68 Msps, 925 samples rather than 900, and ends a choice that finds no candidate without acting (commits fd95748 for the RTL, model and model tests, 83cc552 for the broadcast-channel unit test, 96de0ee and 2b4f4ee for the specifications, 336e96d to fdcc452 for the bench, da828b9 for the planted faults). Route run 9 is the new layout of release 1.5 with the scripts of 1.4 (7571cf6). Its setup and hold figures are those of the release change file on the open extractor's parasitics, the hold figure in mode shift, and the own checks' figures are in its record. Run pm14 is make prove-mutants on the RTL of 1.5. Run s21 is make signoff with ``--record`` on a clean checkout of da828b9 with an empty build folder, which gave SIGNOFF PASS and wrote the rows of cse_1_5 in signoff.csv. No release run has been made on the commit that holds them.
+RTL run 4 bounds the yield of the turn list by the chain's true end at 7.68 Msps, 925 samples rather than 900, and ends a choice that finds no candidate without acting (commits fd95748 for the RTL, model and model tests, 83cc552 for the broadcast-channel unit test, 96de0ee and 2b4f4ee for the specifications, 336e96d to fdcc452 for the bench, da828b9 for the planted faults). Route run 9 is the new layout of release 1.5 with the scripts of 1.4 (7571cf6). Its setup and hold figures are those of the release change file on the open extractor's parasitics, the hold figure in mode shift, and the own checks' figures are in its record. Run pm14 is make prove-mutants on the RTL of 1.5. Run s21 is make signoff with ``--record`` on a clean checkout of da828b9 with an empty build folder, which gave SIGNOFF PASS and wrote the rows of cse_1_5 in signoff.csv. Run s22, make signoff with the release bars on dcca6fd, which holds them, was stopped without a verdict before its gate simulation had ended.

@@ -68,8 +68,12 @@ Run pm14 is ``make -j 3 prove-mutants`` on a working tree of commit da828b9, fro
 
 The proof of survivor 31 with its invariant did not end at k-induction length 2 within 1,200 s on the scheduler of 1.5. signoff/pending keeps its row.
 
-3. Not Run
-==========
+3. Run s22, Stopped
+===================
 
-* No release run (``make signoff SIGNOFF_FLAGS=--release``) was made on the commit that holds the record of s21, so the record check has not yet compared a second run with runs/signoff.csv.
+Run s22 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit dcca6fd, which holds the record of s21, with an empty build folder, from 01:51 UTC on 2026-12-26, while CI shared the machine for its first 38 minutes. It rebuilt route run 9 with the same slack after each stage as s21, passed the hand-off test and the own checks, and the command had passed 25 checks (rebuilt, bench, slack, equiv, rtl, drc, lvs and the rest) with lock, frozen and antenna not applicable, when it was stopped at 03:54 UTC without a verdict. The gate simulation of the final netlist had not yet started run ring_access, and mutants, faults, goals and the record check had not ended, so the run could not end before the release had to be handed over. It gives no sign-off, and the record of s21 has not been compared with a second run.
+
+4. Not Checked
+==============
+
 * The hold slack in mode shift at FF is +5.4 ps, 0.4 ps above the 5 ps that the project keeps as its hold target, at the scan input of a ring node register fed from scan_in[15].

@@ -65,13 +65,13 @@ Each figure names the commit and the run that produced it, as the run table in r
 | Cells | about 50,000 estimated | 101,533 synthesized standard cells of revision 2, 114,656 placed and routed (with taps, spares, clock tree and repair buffers, without fill) | 7571cf6, route 9 |
 | Power, run test=workload, TT | reported | 88.32 mW, estimate | da828b9, s21 |
 | Stand-alone constraints against the working ones | within 2 ps | 66 of 66 figures within 0.01 ps | 7571cf6, make handoff |
-| Complete sign-off of release 1.5 | SIGNOFF PASS, nothing pending | SIGNOFF PASS cse_1_5: 29 passed, with `--record`, faults 9 of 9; signoff/pending holds only the project's own rows for the proofs of survivors 31 and 90; no release run with `--release` yet | da828b9, s21 |
+| Complete sign-off of release 1.5 | SIGNOFF PASS, nothing pending | SIGNOFF PASS cse_1_5: 29 passed, with `--record`, faults 9 of 9; signoff/pending holds only the project's own rows for the proofs of survivors 31 and 90; the release run s22 was stopped without a verdict | da828b9, s21 |
 
 ## Status
 
 Release 1.5 is the delivered layout: a new layout of revision 2 of the register map with the chain-end bound and the empty-choice mend of RTL run 4, the yield bound of RTL run 3, the turn list of RTL run 2 and the five mends of RTL run 1, in the outline of RTL freeze (die 489.67 x 101.52 um, 49,711.5 um2, core 485.35 x 97.20 um) and with the signal pins of releases 1.0 to 1.4, shape for shape (route run 9, commit 7571cf6). The layout scripts are those of 1.4, and eco/release_1_5.eco ends the route with the timing repairs only, which changed nothing. signoff/cse_1_5.toml signs it off against the revision 2 RTL and its synthesis, with no frozen table, and plants nine faults again from tests/faults/, requiring its bench run to fail. The hand-off views in handoff/ are those of 1.5, with those of 1.4 in handoff/1.4, 1.3 in handoff/1.3, 1.2 in handoff/1.2, 1.1 in handoff/1.1 and 1.0.1 in handoff/1.0.1.
 
-Its complete run s21 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit da828b9 with an empty build folder, 23:15 UTC on 2026-12-25 to 01:44 UTC on 2026-12-26) rebuilt the synthesis, the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS with 29 checks passed and the nine faults caught, and wrote the record (runs/signoff_9_release_1_5.rst). The lock check had nothing to compare beside the clean checkout, and `signoff lock` in the working tree gave LOCK PASS. No release run with `--release` has been made on the commit that holds that record.
+Its complete run s21 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit da828b9 with an empty build folder, 23:15 UTC on 2026-12-25 to 01:44 UTC on 2026-12-26) rebuilt the synthesis, the layout and the hand-off views, passed the own checks and the hand-off test, and gave SIGNOFF PASS with 29 checks passed and the nine faults caught, and wrote the record (runs/signoff_9_release_1_5.rst). The lock check had nothing to compare beside the clean checkout, and `signoff lock` in the working tree gave LOCK PASS. The release run s22 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit dcca6fd, which holds that record) rebuilt the layout with the same figures and had passed 25 checks when it was stopped without a verdict at 03:54 UTC, before its gate simulation had ended, so no release run has given a verdict on 1.5.
 
 These points remain open or estimated:
 
@@ -92,7 +92,7 @@ The Cell Search Engine Release Notes list what each release contains and its kno
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants of revision 1, the model's and the units' own tests, the flow through detailed placement of the revision 2 netlist with its checks (the frozen pins among them), equivalence of the placed netlist with the revision 2 RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME and CI_JOBS=6 passed in 23 minutes on a clean checkout of da828b9 while sign-off run s21 shared the machine.
+The test command is `make ci`. It runs the sign-off command on the lock, design.json, every bench run, coverage and mutants of revision 1, the model's and the units' own tests, the flow through detailed placement of the revision 2 netlist with its checks (the frozen pins among them), equivalence of the placed netlist with the revision 2 RTL, the early sign-off of the placed layout, the scan-chain check and the project's own checks against their bad inputs. For revision 2 it runs the model and unit tests of the patched copy, the sign-off command on its lock, design file and bench, and run drop_clear of the revision 2 testbench on the revision 1 RTL, which must keep DROP_COUNT as 1.0 does. The three parts run side by side. `.ci/run` with an empty HOME passed in 23 minutes on a clean checkout of da828b9 (CI_JOBS=6) while sign-off run s21 shared the machine, and in 38 minutes on dcca6fd (CI_JOBS=4) while run s22 did.
 
 Other targets: `make synth-1-1` (the revision 2 netlist of the layout), `make synth` (revision 1), `make rev2` (the patched copy), `make place`, `make route` (to the GDS of release 1.5, ending with its change file, and the picture), `make picture`, `make own-checks`, `make check-floorplan`, `make prove-mutants` (unit proofs of the mutant survivors), `make path-report` (worst paths of each clock group), `make equivalence` (a layout netlist against the revision 2 RTL), `make eco ECO=FILE` (a change file on the routed layout), `make spares` (the spare cells), `make handoff` (the views of release 1.5 for chip integration, listed in the integration notes, with the test of the stand-alone constraints) and `make handoff-commit` (the committed views in handoff/). `make signoff` rebuilds the layout from a clean checkout, builds the hand-off views, runs the complete sign-off of release 1.5 (signoff/cse_1_5.toml) beside the project's own checks and the hand-off test, and passes only on SIGNOFF PASS. `SIGNOFF_FLAGS=--release` gives the release run, which compares its figures with runs/signoff.csv, so the record is written first by a run of its own with `--record`. Everything is rebuilt from the committed files into `build/`. Release 1.4 is built and signed off at commit acf1ed3, release 1.3 at commit e203e8b, release 1.2 at commit 1750b0f, and releases 1.0 to 1.1 at commit 3a5e0dd.
 
